@@ -1,0 +1,12 @@
+// Root buffer of the transmit clock branch
+module mwd_clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  BUFx12f_ASAP7_75t_R u_buffer (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
