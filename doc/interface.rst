@@ -349,21 +349,25 @@ reset, training has failed.
 The block starts with no credits. Every write or read frame takes one credit,
 and every read data or acknowledge frame returns the number in its credits
 field. The mirror controller grants its first credits in acknowledge frames
-(with no acknowledge valid) after the link is up. The block never holds more
-than 15 credits' worth of frames in flight, so the controller must not return
-more than it was granted plus its initial grant of at most 15.
+(with no acknowledge valid) after the link is up. The block never has more
+than 15 frames in flight, so the controller's initial grant is at most 15,
+and after it the controller returns no more credits than the frames it has
+consumed.
 
 The link is marked failed, with ``LINK_FAIL_CAUSE`` and the interrupt, on any
 of these:
 
-* a received frame with a bad CRC, a frame type that is not used, or a
-  sequence number that differs between the groups or from the one expected,
+* a received frame with a bad CRC, a frame type that is not used in the
+  receive direction (anything but 3, 4 and 5), or a sequence number that
+  differs between the groups or from the one expected,
 * an elastic buffer overflow in either receive group,
 * a training failure,
 * one group delivering frames while the other is silent for 16 core cycles,
   or their frame counts more than two apart,
-* a mirror write or mirror read that has been outstanding for more than two
-  age periods (``AGE_PERIOD``),
+* a mirror write still waiting for its acknowledge, or a mirror read for its
+  data, at two age sweeps in a row. The sweeps are ``AGE_PERIOD`` core cycles
+  apart, so a request is caught between one and two periods after it began
+  to wait,
 * an uncorrectable acknowledge word in the data lanes of an acknowledge frame.
 
 A failed link sends no frames and ignores received ones until software writes
@@ -454,16 +458,16 @@ Ordering and outcomes
 Resets
 ------
 
-============ ==================== ===========================================================
-Reset        Minimum length       Alone, it
-============ ==================== ===========================================================
+============ ====================== ===========================================================
+Reset        Minimum length         Alone, it
+============ ====================== ===========================================================
 core_rst_n   16 ``core_clk`` cycles clears the write buffer, scoreboard, read control, mirror
-                                  link and control registers, drops every request in flight,
-                                  and retrains the link. Completions and read responses in
-                                  flight are lost.
+                                    link and control registers, drops every request in flight,
+                                    and retrains the link. Completions and read responses in
+                                    flight are lost.
 cfg_rst_n    8 ``cfg_clk`` cycles   clears the AXI4-Lite port, IRQ_ENABLE, AGE_PERIOD and the
-                                  ``irq`` register. Traffic and CONTROL are unaffected.
-============ ==================== ===========================================================
+                                    ``irq`` register. Traffic and CONTROL are unaffected.
+============ ====================== ===========================================================
 
 While ``core_rst_n`` is low, and for 4 ``core_clk`` cycles after it rises, the
 west and local ports accept nothing (every ``ready`` output is 0) and present

@@ -1,0 +1,182 @@
+Conebill-MWD design review findings
+===================================
+
+Each row is a case that broke the plan as it was first written, worked
+through step by step, with its severity, the fix that the specification
+(*Conebill-MWD specification*) now carries, and the test or run that covers
+it. Rows DR-1 to DR-11 were found before design work, and rows R2-1 to R2-5
+in a second review of the plan. Test names are runs of the testbench
+(``test=NAME``), checks of the sign-off tool, or the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Frames on a fixed 4-cycle grid. A write whose beat 0 arrives two
+       cycles after a frame boundary has its frame ready at edge 6 and waits
+       for the slot at edge 12, 10 cycles against the mirror limit of 8.
+     - high
+     - A frame can start on any core cycle, marked by the start flag on
+       command lane 7. The mirror latency is 7 at every phase.
+     - ``test=latency`` (all four phases, ``mirror_latency``)
+   * - DR-2
+     - An acknowledge carried only in group 0 of an idle frame is written by
+       group 0 and skipped by group 1. The core waits for a partner that
+       never comes, or pairs sequence 5 with 6 and fails the link.
+     - high
+     - There are no idle frames. Every frame is sent on both groups and
+       paired on the core side.
+     - ``test=link`` (acknowledge-only frames with one write in flight)
+   * - DR-3
+     - The receive reader could stall. With ``rd_rsp_ready`` low for 48
+       cycles and 12 mirror reads outstanding, a depth-8 buffer overflows in
+       about 32 cycles. A rewrite at the head finds all 256 entries waiting
+       on the mirror, so nothing behind it is read. A fifth failing read
+       finds the four retry slots busy.
+     - high
+     - The core pops every pair at once and applies acknowledges and credits
+       in that cycle. Mirror data goes to a four-line return buffer with a
+       slot reserved at issue. Four entries are held back for rewrites. A
+       failing read with no free slot is parked in the read scoreboard.
+     - ``test=backpressure`` (``rd_rsp_ready`` low for 200 cycles),
+       ``test=errors`` (full buffer with a local double-bit error, five
+       failing reads)
+   * - DR-4
+     - A mirror read request did not fit its command field: type 2,
+       sequence 4, index 6, address 46 and CRC 8 make 66 bits in 64.
+     - high
+     - The two groups' command bits form one 120-bit header with a CRC-16
+       checked after pairing. Read requests ride in the data lanes of a read
+       frame, one in each (72,64) word, up to eight a frame.
+     - ``test=reads`` (mirror policies), ``test=errors`` (retries from the
+       mirror), frame decoding in the bench's mirror controller on every run
+   * - DR-5
+     - The entry header needed 65 bits (address 46, tag 10, mask 2, rewrite
+       flag 1, read index 6) in a 64-bit macro word.
+     - high
+     - The header holds address and tag only (56 bits). The mask and the
+       rewrite marking are scoreboard flip-flops.
+     - ``test=errors`` (rewrites), floorplan check script in CI (9 + 2 + 2
+       macro instances)
+   * - DR-6
+     - A one-bit generation let a stale acknowledge complete a reused entry.
+       Entry 17 waits on a stalled mirror, mirroring is turned off and it
+       completes with status 1, it is reused twice, mirroring is turned on,
+       and the late acknowledge matches generation 0. A write with one copy
+       is then reported mirrored.
+     - high
+     - A 4-bit mirror epoch in the link identifier, stepped when
+       ``mirror_enable`` is set. Acknowledges of another epoch are dropped.
+       Reads use the mirror again only after ``mirror_in_sync`` is set.
+     - ``test=mirror_toggle`` (stale acknowledges released after
+       re-enable), message model
+   * - DR-7
+     - The transmit window compares a lane with its forwarded clock at the
+       same edge. Charged the 30 ps setup uncertainty and the derate of a
+       160 ps clock-to-pin path, every lane has 35 - 30 - 16 = -11 ps before
+       any mismatch.
+     - high
+     - Jitter is common to a lane and its clock at one edge, so both sides
+       take the 8 ps same-edge uncertainty, as the locked limits state. The
+       transmit branch is kept to about 160 ps, which leaves 11 ps for lane
+       mismatch.
+     - sign-off timing at SS and FF on the routed layout; planned: the
+       per-lane report of all 176 lanes (script not written yet)
+   * - DR-8
+     - A core reset alone could reuse identifiers outstanding outside the
+       block. Read index 0 for line A is pending at the local controller,
+       the core is reset, index 0 goes to line B, and A's line returns as
+       B's with a clean check. Stale commits and restarted credits fail the
+       same way.
+     - high
+     - The local controller drops its outstanding requests on
+       ``core_rst_n``, and after a core reset the link retrains before any
+       frame, with the mirror controller discarding what it received
+       before.
+     - ``test=core_reset``
+   * - DR-9
+     - ``mirror_enable`` and the read policy were ``cfg_clk`` flops with an
+       asynchronous reset, feeding core logic timed as synchronous. A reset
+       edge 0.4 ns into a core cycle can split the allocator's view or go
+       metastable, and the reset value changes the mode without a write.
+     - high
+     - Core and cfg logic are reset synchronously. The datapath controls
+       are ``core_clk`` flops written by a strobe from the port and reset
+       only by ``core_rst_n``.
+     - ``test=cfg_reset``
+   * - DR-10
+     - With ``rx_fwd1`` stopped, group 0's buffer laps, no pair completes,
+       no acknowledge arrives, the 256 entries fill in about 1 us, and the
+       west channel stalls with no status.
+     - medium
+     - The link is marked failed, with status and interrupt, on a sticky
+       buffer overflow, on one group silent for 16 core cycles while the
+       other delivers, or on frame counts more than two apart.
+     - ``test=link`` (stopped ``rx_fwd1``, recovery by retrain)
+   * - DR-11
+     - South pins could not sit on M4, which is horizontal in ASAP7.
+     - low
+     - West and east pins on M4 (M6 second), south pins on M5 (M7 second).
+     - floorplan check script in CI (pin sides and layers)
+   * - R2-1
+     - Reads outstanding at the mirror when it is lost or disabled never
+       return. Their read indices and return slots stay held, and a return
+       that arrives late lands in a slot already given to another read.
+     - high
+     - Reads outstanding at the mirror are reissued to the local copy, a
+       retry whose partner is the mirror ends with status 2, and their
+       return slots are released. Read requests and returns carry the epoch
+       and index, and a return that matches no outstanding mirror read is
+       dropped.
+     - ``test=mirror_toggle`` (reads outstanding at the mirror), message
+       model
+   * - R2-2
+     - An entry freed at its last commit, with the completion queued by
+       entry number, can be reused while ``wr_cpl_ready`` is low, so the
+       completion reads a new tag. Entries completed by a mirror disable
+       have no commit to take the tag from.
+     - high
+     - The entry stays allocated until its completion is accepted. The tag
+       comes from the commit that finished the entry when the completion
+       register is free, else from the header SRAM in its free cycle, one in
+       four at full rate.
+     - ``test=backpressure`` (``wr_cpl_ready`` low for over 1,000 cycles
+       with 250 writes committed), ``test=mirror_toggle`` (tags of
+       mirror-lost completions), pipeline model
+   * - R2-3
+     - A transmit frame lost on the way, or a companion die that goes silent
+       on both groups. No group is more silent than the other and an idle
+       mirror legitimately sends nothing, so no check fires, and the writes
+       wait for ever.
+     - medium
+     - An age sweep over outstanding mirror writes and reads, one age bit
+       each, ticked every ``AGE_PERIOD``. A request that sees two ticks
+       marks the link failed (cause ``age``) with its interrupt.
+     - ``test=link`` (dropped frame, silent companion die)
+   * - R2-4
+     - An AXI4-Lite write to CONTROL while the core is in reset is answered
+       OKAY and lost, because its register is held in reset. Software
+       believes that mirroring is on.
+     - medium
+     - ``s_axil_awready`` and ``s_axil_wready`` stay low until the core
+       reset has ended, and the write then takes effect. Reads are answered
+       throughout.
+     - ``test=cfg_reset`` (write during a core reset), ``test=resets``
+   * - R2-5
+     - The short transmit branch (about 150 ps) against the main tree (about
+       300 ps). With the lane flops on the branch, ``core_clk`` skew is
+       about 150 ps against its limit of 80 ps, and every lane needs a hold
+       fix.
+     - high
+     - Lane flops stay on the main tree, and only the multiplexer selects
+       are on the branch. Each flop output is stable for the whole time it
+       is selected, with about 300 ps before and 150 ps after.
+     - sign-off clock and timing checks at SS and FF on the routed layout
+       (skew, flop to ``u_select`` paths); planned: the per-lane report
+       (script not written yet)
