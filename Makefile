@@ -1,0 +1,92 @@
+# Conebill-MWD: flow, checks and sign-off
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+CORES ?= 8
+WORK := $(CURDIR)/build/flow
+RESULTS := $(WORK)/results/asap7/mwd/$(FLOW_VARIANT)
+REPORTS := $(WORK)/reports/asap7/mwd/$(FLOW_VARIANT)
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The platform sets DONT_USE_CELLS itself, so the whole
+# list goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
+
+.PHONY: all synth floorplan place global-place cts route finish pin-order check-floorplan \
+  check-floorplan-case timing picture early signoff-design ci signoff clean-flow
+
+all: finish
+
+# flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+
+# The floorplan writes the pin order into the build. It is committed as flow/pin_order.csv.
+pin-order: $(RESULTS)/2_1_floorplan.odb
+	cp $(WORK)/objects/asap7/mwd/$(FLOW_VARIANT)/pin_order.csv flow/pin_order.csv
+
+$(RESULTS)/2_1_floorplan.odb:
+	$(ORFS) $@
+
+# own checks on the placed database
+PLACED ?= $(RESULTS)/3_3_place_gp.odb
+check-floorplan:
+	MWD_DB=$(PLACED) MWD_PIN_ORDER=flow/pin_order.csv MWD_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the check must reject a pin order with the groups of the east edge swapped
+check-floorplan-case:
+	@if MWD_DB=$(PLACED) MWD_PIN_ORDER=tests/cases/pin_order_groups_swapped.csv MWD_CONFIG=flow/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > build/check_floorplan_case.log 2>&1; then \
+	  echo "check_floorplan passed a swapped pin order"; exit 1; \
+	else \
+	  grep -q "^check_floorplan: .* [1-9][0-9]* failed" build/check_floorplan_case.log && \
+	  echo "check_floorplan rejects tests/cases/pin_order_groups_swapped.csv"; \
+	fi
+
+# timing of the placed database at the slow corner, in both modes
+timing:
+	for mode in func shift; do \
+	  MWD_DB=$(RESULTS)/3_place.odb MWD_SDC=constraints/mwd_$$mode.sdc MWD_CORNER=SS FLOW_HOME=$(FLOW_HOME) \
+	    MWD_REPORT=$(REPORTS)/timing_placed_$${mode}_SS.txt openroad -no_init -exit scripts/report_timing.tcl || exit 1; \
+	  head -3 $(REPORTS)/timing_placed_$${mode}_SS.txt; \
+	done
+
+picture:
+	openroad -python -exit scripts/layout_picture.py $(PLACED) $(REPORTS)/placed.png
+
+early:
+	$(SIGNOFF) --early $(PLACED) --out build/signoff_early
+
+signoff-design:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff_design
+
+ci: signoff-design global-place early check-floorplan check-floorplan-case
+
+signoff: finish
+	$(SIGNOFF) --out build/signoff_full
+
+clean-flow:
+	rm -rf $(WORK)/results/asap7/mwd/$(FLOW_VARIANT) $(WORK)/logs/asap7/mwd/$(FLOW_VARIANT) \
+	  $(WORK)/objects/asap7/mwd/$(FLOW_VARIANT) $(REPORTS)

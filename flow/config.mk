@@ -1,0 +1,66 @@
+# Conebill-MWD, ORFS configuration
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = mwd
+export DESIGN_NICKNAME = mwd
+export PLATFORM = asap7
+export NUM_CORES ?= 8
+
+# sources
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/mwd_pkg.sv \
+                       $(filter-out %/mwd_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/mwd_func.sdc
+export MWD_SDC = $(SDC_FILE)
+
+# SRAM macros
+MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# corners
+# Synthesis maps at the slow corner, and every later stage repairs at both ends. The macros have
+# only a typical view, so it stands in at both corners (the SDC derates it).
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 900
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan
+# The core is the first full synthesis at 52% (14,981 um2 of cells and 7,198 um2 of SRAM), square on
+# the site grid, with its top edge on the M4 track grid so that the north SRAM row can sit flush.
+export MWD_OUTLINE_CELL_AREA = 14981
+export DIE_AREA = 0 0 211.680 212.220
+export CORE_AREA = 2.592 2.700 209.088 209.520
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MWD_PIN_ORDER = $(OBJECTS_DIR)/pin_order.csv
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export MWD_SCAN_CHAINS = 32
+export MWD_SCAN_REPORT = $(REPORTS_DIR)/scan_chains.txt
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MWD_SYNC_STAGES = 2
