@@ -1,0 +1,1562 @@
+// Top-level testbench of Conebill-MWD
+`timescale 1ns/1ps
+
+module mwd_tb;
+  import mwd_code_pkg::*;
+  import mwd_reference_pkg::*;
+  import mwd_tb_pkg::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_LINK_CONTROL = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_LINK_FAIL_CAUSE = 12'h010;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h014;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h018;
+  localparam logic [11:0] REG_AGE_PERIOD = 12'h01C;
+  localparam logic [11:0] REG_COMMITS_DROPPED = 12'h020;
+  localparam logic [11:0] REG_INGRESS_CORRECTED = 12'h024;
+  localparam logic [11:0] REG_INGRESS_POISONED = 12'h028;
+  localparam logic [11:0] REG_READ_RETRIES = 12'h02C;
+  localparam logic [11:0] REG_READ_POISONED = 12'h030;
+  localparam logic [11:0] REG_REWRITES = 12'h034;
+  localparam logic [11:0] REG_REWRITES_CANCELLED = 12'h038;
+
+  localparam int CAUSE_CRC = 0;
+  localparam int CAUSE_SEQUENCE = 1;
+  localparam int CAUSE_OVERFLOW0 = 2;
+  localparam int CAUSE_OVERFLOW1 = 3;
+  localparam int CAUSE_TRAINING = 4;
+  localparam int CAUSE_SILENCE = 5;
+  localparam int CAUSE_AGE = 6;
+  localparam int CAUSE_TYPE = 7;
+  localparam int CAUSE_ACK_WORD = 8;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // Clocks and resets
+
+  logic core_clk = '0;
+  logic cfg_clk = '0;
+  logic core_rst_n = '0;
+  logic cfg_rst_n = '0;
+  real period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
+    period_ns = period;
+    rx_period_ns[0] = period;
+    rx_period_ns[1] = period;
+    core_clk = 0;
+    cfg_clk = 0;
+    #(period / 2);
+    forever begin
+      core_clk = 1;
+      cfg_clk = ~cfg_clk;
+      cycle++;
+      if (reference != null) reference.cycle = cycle;
+      #(period / 2);
+      core_clk = 0;
+      #(period / 2);
+    end
+  end
+
+  // Block and its neighbours
+
+  logic         wr_req_valid;
+  logic         wr_req_ready;
+  logic [287:0] wr_req_data;
+  logic [45:0]  wr_req_addr;
+  logic [9:0]   wr_req_tag;
+  logic         wr_req_last;
+  logic         wr_cpl_valid;
+  logic         wr_cpl_ready;
+  logic [9:0]   wr_cpl_tag;
+  logic [1:0]   wr_cpl_status;
+  logic         rd_req_valid;
+  logic         rd_req_ready;
+  logic [45:0]  rd_req_addr;
+  logic [9:0]   rd_req_tag;
+  logic         rd_rsp_valid;
+  logic         rd_rsp_ready;
+  logic [287:0] rd_rsp_data;
+  logic [9:0]   rd_rsp_tag;
+  logic         rd_rsp_last;
+  logic [1:0]   rd_rsp_status;
+  logic         lp_wr_valid;
+  logic         lp_wr_ready;
+  logic [287:0] lp_wr_data;
+  logic [45:0]  lp_wr_addr;
+  logic [18:0]  lp_wr_id;
+  logic         lp_wr_last;
+  logic         lp_cm_valid;
+  logic [18:0]  lp_cm_id;
+  logic         lp_rd_valid;
+  logic         lp_rd_ready;
+  logic [45:0]  lp_rd_addr;
+  logic [5:0]   lp_rd_id;
+  logic         lp_rdat_valid;
+  logic         lp_rdat_ready;
+  logic [287:0] lp_rdat_data;
+  logic [5:0]   lp_rdat_id;
+  logic         lp_rdat_last;
+  logic [35:0]  mtx0_data;
+  logic [7:0]   mtx0_cmd;
+  logic         tx_fwd0;
+  logic [35:0]  mtx1_data;
+  logic [7:0]   mtx1_cmd;
+  logic         tx_fwd1;
+  logic [35:0]  mrx0_data;
+  logic [7:0]   mrx0_cmd;
+  logic         rx_fwd0;
+  logic [35:0]  mrx1_data;
+  logic [7:0]   mrx1_cmd;
+  logic         rx_fwd1;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         irq;
+  logic [31:0]  scan_out;
+
+  mwd dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (32'd0),
+    .scan_out       (scan_out),
+    .wr_req_valid   (wr_req_valid),
+    .wr_req_ready   (wr_req_ready),
+    .wr_req_data    (wr_req_data),
+    .wr_req_addr    (wr_req_addr),
+    .wr_req_tag     (wr_req_tag),
+    .wr_req_last    (wr_req_last),
+    .wr_cpl_valid   (wr_cpl_valid),
+    .wr_cpl_ready   (wr_cpl_ready),
+    .wr_cpl_tag     (wr_cpl_tag),
+    .wr_cpl_status  (wr_cpl_status),
+    .rd_req_valid   (rd_req_valid),
+    .rd_req_ready   (rd_req_ready),
+    .rd_req_addr    (rd_req_addr),
+    .rd_req_tag     (rd_req_tag),
+    .rd_rsp_valid   (rd_rsp_valid),
+    .rd_rsp_ready   (rd_rsp_ready),
+    .rd_rsp_data    (rd_rsp_data),
+    .rd_rsp_tag     (rd_rsp_tag),
+    .rd_rsp_last    (rd_rsp_last),
+    .rd_rsp_status  (rd_rsp_status),
+    .lp_wr_valid    (lp_wr_valid),
+    .lp_wr_ready    (lp_wr_ready),
+    .lp_wr_data     (lp_wr_data),
+    .lp_wr_addr     (lp_wr_addr),
+    .lp_wr_id       (lp_wr_id),
+    .lp_wr_last     (lp_wr_last),
+    .lp_cm_valid    (lp_cm_valid),
+    .lp_cm_id       (lp_cm_id),
+    .lp_rd_valid    (lp_rd_valid),
+    .lp_rd_ready    (lp_rd_ready),
+    .lp_rd_addr     (lp_rd_addr),
+    .lp_rd_id       (lp_rd_id),
+    .lp_rdat_valid  (lp_rdat_valid),
+    .lp_rdat_ready  (lp_rdat_ready),
+    .lp_rdat_data   (lp_rdat_data),
+    .lp_rdat_id     (lp_rdat_id),
+    .lp_rdat_last   (lp_rdat_last),
+    .mtx0_data      (mtx0_data),
+    .mtx0_cmd       (mtx0_cmd),
+    .tx_fwd0        (tx_fwd0),
+    .mtx1_data      (mtx1_data),
+    .mtx1_cmd       (mtx1_cmd),
+    .tx_fwd1        (tx_fwd1),
+    .mrx0_data      (mrx0_data),
+    .mrx0_cmd       (mrx0_cmd),
+    .rx_fwd0        (rx_fwd0),
+    .mrx1_data      (mrx1_data),
+    .mrx1_cmd       (mrx1_cmd),
+    .rx_fwd1        (rx_fwd1),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .irq            (irq)
+  );
+
+  mwd_home_agent u_home (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .wr_req_valid  (wr_req_valid),
+    .wr_req_ready  (wr_req_ready),
+    .wr_req_data   (wr_req_data),
+    .wr_req_addr   (wr_req_addr),
+    .wr_req_tag    (wr_req_tag),
+    .wr_req_last   (wr_req_last),
+    .wr_cpl_valid  (wr_cpl_valid),
+    .wr_cpl_ready  (wr_cpl_ready),
+    .wr_cpl_tag    (wr_cpl_tag),
+    .wr_cpl_status (wr_cpl_status),
+    .rd_req_valid  (rd_req_valid),
+    .rd_req_ready  (rd_req_ready),
+    .rd_req_addr   (rd_req_addr),
+    .rd_req_tag    (rd_req_tag),
+    .rd_rsp_valid  (rd_rsp_valid),
+    .rd_rsp_ready  (rd_rsp_ready),
+    .rd_rsp_data   (rd_rsp_data),
+    .rd_rsp_tag    (rd_rsp_tag),
+    .rd_rsp_last   (rd_rsp_last),
+    .rd_rsp_status (rd_rsp_status)
+  );
+
+  mwd_local_controller u_local (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lp_wr_valid   (lp_wr_valid),
+    .lp_wr_ready   (lp_wr_ready),
+    .lp_wr_data    (lp_wr_data),
+    .lp_wr_addr    (lp_wr_addr),
+    .lp_wr_id      (lp_wr_id),
+    .lp_wr_last    (lp_wr_last),
+    .lp_cm_valid   (lp_cm_valid),
+    .lp_cm_id      (lp_cm_id),
+    .lp_rd_valid   (lp_rd_valid),
+    .lp_rd_ready   (lp_rd_ready),
+    .lp_rd_addr    (lp_rd_addr),
+    .lp_rd_id      (lp_rd_id),
+    .lp_rdat_valid (lp_rdat_valid),
+    .lp_rdat_ready (lp_rdat_ready),
+    .lp_rdat_data  (lp_rdat_data),
+    .lp_rdat_id    (lp_rdat_id),
+    .lp_rdat_last  (lp_rdat_last)
+  );
+
+  mwd_mirror_controller u_mirror (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .mtx0_data  (mtx0_data),
+    .mtx0_cmd   (mtx0_cmd),
+    .tx_fwd0    (tx_fwd0),
+    .mtx1_data  (mtx1_data),
+    .mtx1_cmd   (mtx1_cmd),
+    .tx_fwd1    (tx_fwd1),
+    .mrx0_data  (mrx0_data),
+    .mrx0_cmd   (mrx0_cmd),
+    .rx_fwd0    (rx_fwd0),
+    .mrx1_data  (mrx1_data),
+    .mrx1_cmd   (mrx1_cmd),
+    .rx_fwd1    (rx_fwd1)
+  );
+
+  mwd_axi_master u_axi (
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp)
+  );
+
+  // Reset rules at the pins
+
+  int core_low_edges = 0;
+  int core_high_edges = 1000;
+  bit core_reset_seen = 0;
+  int cfg_low_edges = 0;
+  longint first_write_edge = 0;
+  longint first_read_edge = 0;
+  bit watch_first_transfer = 0;
+  bit watch_released = 0;
+
+  // The core reset reaches the logic through its synchronizer, so the ports are judged idle from the sixth
+  // edge after core_rst_n falls, and the AXI4-Lite port, which sees the core reset one cfg_clk cycle later,
+  // from the eighth. A write handshake is an error from the sixth edge on, because it would be lost.
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges >= 6) core_reset_seen = 1;
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    if (core_reset_seen && ((!core_rst_n && core_low_edges >= 6) || (core_rst_n && core_high_edges <= 5))) begin
+      if (wr_req_ready || rd_req_ready || lp_rdat_ready)
+        reference.fail($sformatf("ready high %0s core_rst_n (edge %0d): wr_req %b rd_req %b lp_rdat %b",
+                                 core_rst_n ? "after" : "during", core_rst_n ? core_high_edges : core_low_edges,
+                                 wr_req_ready, rd_req_ready, lp_rdat_ready));
+      if (wr_cpl_valid || rd_rsp_valid || lp_wr_valid || lp_rd_valid)
+        reference.fail($sformatf("valid high %0s core_rst_n (edge %0d): wr_cpl %b rd_rsp %b lp_wr %b lp_rd %b",
+                                 core_rst_n ? "after" : "during", core_rst_n ? core_high_edges : core_low_edges,
+                                 wr_cpl_valid, rd_rsp_valid, lp_wr_valid, lp_rd_valid));
+      if (mtx0_data != 0 || mtx0_cmd != 0 || mtx1_data != 0 || mtx1_cmd != 0)
+        reference.fail("mirror lanes not idle in core reset");
+    end
+    if (core_reset_seen && !core_rst_n && cfg_rst_n && cfg_low_edges == 0 &&
+        ((core_low_edges >= 8 && (s_axil_awready || s_axil_wready)) ||
+         (core_low_edges >= 6 && ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)))))
+      reference.fail($sformatf("AXI4-Lite awready %b wready %b while the core domain is in reset (edge %0d)",
+                               s_axil_awready, s_axil_wready, core_low_edges));
+    if (watch_first_transfer && !core_rst_n) watch_released = 1;
+    if (watch_first_transfer && watch_released && core_rst_n) begin
+      if (wr_req_valid && wr_req_ready && first_write_edge < 0) first_write_edge = core_high_edges;
+      if (rd_req_valid && rd_req_ready && first_read_edge < 0) first_read_edge = core_high_edges;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) cfg_low_edges++;
+    else cfg_low_edges = 0;
+  end
+
+  // Helpers
+
+  task automatic step(string name);
+    $display("cycle %0d: %s", cycle, name);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic check(bit condition, string message);
+    if (!condition) reference.fail(message);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                           logic [1:0] expected = RESP_OKAY);
+    logic [1:0] response;
+    bit aborted;
+    u_axi.write(address, data, strobe, response, aborted);
+    if (aborted) reference.fail($sformatf("AXI write of %h cut by cfg reset", address));
+    else if (response != expected)
+      reference.fail($sformatf("AXI write of %h answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] expected = RESP_OKAY);
+    logic [1:0] response;
+    bit aborted;
+    u_axi.read(address, data, response, aborted);
+    if (aborted) reference.fail($sformatf("AXI read of %h cut by cfg reset", address));
+    else if (response != expected)
+      reference.fail($sformatf("AXI read of %h answered %0d, expected %0d", address, response, expected));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string name,
+                            logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      reference.fail($sformatf("%s reads %h, expected %h (mask %h)", name, data, expected, mask));
+  endtask
+
+  logic [31:0] control_value = '0;
+
+  // software view of CONTROL, with the reference told when the mode may be changing
+  task automatic set_control(bit enable, bit in_sync, logic [1:0] policy);
+    logic [31:0] value = {28'd0, policy, in_sync, enable};
+    bit mode_change = (value[1:0] != control_value[1:0]);
+    reference.policy_known = 0;
+    if (mode_change) reference.mode_change_begin();
+    if (enable && !control_value[0]) reference.epoch = reference.epoch + 1;
+    reg_write(REG_CONTROL, value);
+    control_value = value;
+    wait_cycles(12);
+    if (mode_change) reference.mode_change_end(enable, in_sync, reference.link_up);
+    reference.policy = int'(policy);
+    reference.policy_known = 1;
+  endtask
+
+  task automatic wait_link_up(int timeout = 8000);
+    logic [31:0] status;
+    longint start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[0]) break;
+      if (cycle - start > timeout) begin
+        reference.fail($sformatf("link not up after %0d cycles (STATUS %h)", timeout, status));
+        break;
+      end
+      wait_cycles(20);
+    end
+    reference.link_up = 1;
+  endtask
+
+  task automatic bring_up(logic [1:0] policy = 2'd0);
+    wait_link_up();
+    reference.mode_change_begin();
+    reference.mode_change_end(control_value[0], control_value[1], 1);
+    set_control(1, 1, policy);
+  endtask
+
+  // wait until every request has finished and both controllers are idle
+  task automatic wait_quiet(int timeout = 20000, string what = "traffic");
+    longint start = cycle;
+    forever begin
+      wait_cycles(8);
+      if (write_queue.size() == 0 && read_queue.size() == 0 && !write_busy && !read_busy &&
+          reference.writes_in_flight() == 0 && reference.reads_in_flight() == 0 && local_pending == 0)
+        break;
+      if (cycle - start > timeout) begin
+        reference.fail($sformatf("%s not finished after %0d cycles: %0d writes and %0d reads in flight, %0d queued",
+                                 what, timeout, reference.writes_in_flight(), reference.reads_in_flight(),
+                                 write_queue.size() + read_queue.size()));
+        break;
+      end
+    end
+    wait_cycles(30);
+    if (reference.reads_in_flight() == 0 && !reference.mode_changing) reference.check_returns_used();
+  endtask
+
+  task automatic wait_for(ref int counter, input int target, input int timeout, input string what);
+    longint start = cycle;
+    while (counter < target) begin
+      wait_cycles(1);
+      if (cycle - start > timeout) begin
+        reference.fail($sformatf("%s: waited %0d cycles", what, timeout));
+        break;
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    control_value = 0;
+    wait_cycles(24);
+    #(period / 2);
+    cfg_rst_n = 1;
+    core_rst_n = 1;
+    wait_cycles(6);
+  endtask
+
+  // first_access puts a write and a read in the queues, so that they are offered in the first cycle after
+  task automatic core_reset(int length, bit first_access = 0);
+    @(posedge core_clk);
+    #(period * 0.3);
+    core_rst_n = 0;
+    mirror_link_reset = 1;
+    wait_cycles(length);
+    if (first_access) begin
+      write_queue.delete();
+      read_queue.delete();
+      queue_write(pool_address(64), random_line());
+      read_queue.push_back(pool_address(64));
+    end
+    #(period * 0.5);
+    core_rst_n = 1;
+    control_value = 0;
+    wait_cycles(1);
+  endtask
+
+  task automatic cfg_reset(int cfg_cycles, real offset);
+    @(posedge cfg_clk);
+    #(offset);
+    cfg_rst_n = 0;
+    #(2.0 * period * cfg_cycles);
+    cfg_rst_n = 1;
+  endtask
+
+  function automatic address_t pool_address(int pool, int base = 'h1000);
+    return address_t'(base + random.range(0, pool - 1));
+  endfunction
+
+  task automatic queue_writes(int count, int pool, int base = 'h1000);
+    for (int i = 0; i < count; i++) queue_write(pool_address(pool, base), random_line());
+  endtask
+
+  task automatic queue_reads(int count, int pool, int base = 'h1000);
+    for (int i = 0; i < count; i++) read_queue.push_back(pool_address(pool, base));
+  endtask
+
+  // Both copies end equal for every line whose last write was mirrored, and hold a possible line otherwise.
+  task automatic check_copies();
+    foreach (reference.lines[address]) begin
+      line_history line = reference.lines[address];
+      int last = line.writer[line.writer.size() - 1];
+      if (!reference.copy_may_hold(address, local_clean_line(address)))
+        reference.fail($sformatf("local copy of line %h holds a line no write explains", address));
+      if (last >= 0 && reference.writes[last].completed && reference.writes[last].mirror_acked &&
+          !reference.writes[last].saw_disabled) begin
+        if (local_clean_line(address) != line.data[line.data.size() - 1])
+          reference.fail($sformatf("local copy of line %h is not the last write", address));
+        if (mirror_clean_line(address) != line.data[line.data.size() - 1])
+          reference.fail($sformatf("mirror copy of line %h is not the last write", address));
+      end
+    end
+  endtask
+
+  // Software copy before mirror_in_sync: rewrite every line whose copies differ.
+  task automatic resynchronize();
+    foreach (reference.lines[address]) begin
+      if (local_clean_line(address) != mirror_clean_line(address) || local_line(address) != mirror_line(address))
+        queue_write(address, reference.latest(address));
+    end
+    wait_quiet(40000, "resynchronizing writes");
+  endtask
+
+  task automatic expect_counters(int corrected, int poisoned_writes, int retries, int poisoned_reads, int rewrites,
+                                 int cancelled);
+    if (corrected >= 0) reg_expect(REG_INGRESS_CORRECTED, corrected, "INGRESS_CORRECTED");
+    if (poisoned_writes >= 0) reg_expect(REG_INGRESS_POISONED, poisoned_writes, "INGRESS_POISONED");
+    if (retries >= 0) reg_expect(REG_READ_RETRIES, retries, "READ_RETRIES");
+    if (poisoned_reads >= 0) reg_expect(REG_READ_POISONED, poisoned_reads, "READ_POISONED");
+    if (rewrites >= 0) reg_expect(REG_REWRITES, rewrites, "REWRITES");
+    if (cancelled >= 0) reg_expect(REG_REWRITES_CANCELLED, cancelled, "REWRITES_CANCELLED");
+  endtask
+
+  task automatic clear_counters();
+    for (logic [11:0] address = REG_COMMITS_DROPPED; address <= REG_REWRITES_CANCELLED; address += 4)
+      reg_write(address, 32'd0);
+    reference.clear_counts();
+  endtask
+
+  // Link failure and the recovery that software performs
+  task automatic wait_link_failed(int cause, logic [8:0] allowed, int timeout = 3000);
+    logic [31:0] status;
+    logic [31:0] causes;
+    longint start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[2]) break;
+      if (cycle - start > timeout) begin
+        reference.fail($sformatf("link not failed after %0d cycles, waiting for cause %0d", timeout, cause));
+        return;
+      end
+      wait_cycles(10);
+    end
+    reference.mode_change_begin();
+    reference.link_up = 0;
+    check(!status[0], "STATUS shows the link both up and failed");
+    reg_read(REG_LINK_FAIL_CAUSE, causes);
+    if (!causes[cause]) reference.fail($sformatf("LINK_FAIL_CAUSE %h lacks bit %0d", causes, cause));
+    if ((causes[8:0] & ~allowed) != 0 || causes[31:9] != 0)
+      reference.fail($sformatf("LINK_FAIL_CAUSE %h has bits beyond %h", causes, allowed));
+    reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after a link failure", 32'h1);
+    wait_cycles(4);
+    check(irq == 1'b1, "irq low with a link failure enabled");
+  endtask
+
+  task automatic recover_link(logic [1:0] policy = 2'd0);
+    logic [31:0] causes;
+    set_control(0, control_value[1], control_value[3:2]);
+    wait_quiet(20000, "writes waiting for a failed mirror");
+    reg_read(REG_LINK_FAIL_CAUSE, causes);
+    reg_write(REG_LINK_FAIL_CAUSE, causes);
+    reg_expect(REG_LINK_FAIL_CAUSE, 0, "LINK_FAIL_CAUSE after its clear");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after its clear", 32'h1);
+    mirror_link_reset = 1;
+    reg_write(REG_LINK_CONTROL, 32'h1);
+    wait_link_up();
+    reg_expect(REG_STATUS, 32'h1, "STATUS after retraining", 32'h7);
+    set_control(1, 0, policy);
+    resynchronize();
+    set_control(1, 1, policy);
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    longint window_start;
+    longint window_end;
+    longint count_start;
+    real cycles_per_write;
+    bring_up(2'd0);
+    commit_delay_min = 1;
+    commit_delay_max = 6;
+    ack_delay_min = 1;
+    ack_delay_max = 6;
+    queue_writes(3200, 4096);
+    while (mirrored_completion_count < 400) wait_cycles(1);
+    window_start = cycle;
+    count_start = mirrored_completion_count;
+    while (mirrored_completion_count < 2900) wait_cycles(1);
+    window_end = cycle;
+    cycles_per_write = real'(window_end - window_start) / real'(mirrored_completion_count - count_start);
+    $display("FIGURE cycles_per_write %0.2f", cycles_per_write);
+    wait_quiet();
+    check(reference.mirrored_completions == 3200, "workload: not every write completed mirrored");
+    expect_counters(0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic test_latency();
+    int worst_local = 0;
+    int worst_mirror = 0;
+    bit phase_seen[4] = '{default: 0};
+    bring_up(2'd0);
+    commit_delay_min = 1;
+    commit_delay_max = 3;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      int local_cycles;
+      int mirror_cycles;
+      int phase;
+      wait_quiet(4000, "latency write");
+      while (cycle % 4 != attempt % 4) wait_cycles(1);
+      queue_write(pool_address(64), random_line());
+      wait_quiet(4000, "latency write");
+      phase = int'(last_beat0_cycle % 4);
+      local_cycles = int'((last_local_time - last_beat0_time) / period + 0.5);
+      mirror_cycles = int'($floor((last_mirror_time - last_beat0_time) / period)) + 1;
+      $display("latency phase %0d: local %0d, mirror %0d", phase, local_cycles, mirror_cycles);
+      phase_seen[phase] = 1;
+      if (local_cycles > worst_local) worst_local = local_cycles;
+      if (mirror_cycles > worst_mirror) worst_mirror = mirror_cycles;
+    end
+    foreach (phase_seen[p]) check(phase_seen[p], $sformatf("latency: arrival phase %0d never measured", p));
+    $display("FIGURE local_latency %0d", worst_local);
+    $display("FIGURE mirror_latency %0d", worst_mirror);
+  endtask
+
+  task automatic test_reads();
+    int local_first;
+    int mirror_first;
+    bring_up(2'd0);
+
+    // lines to read, written through both copies
+    step("lines to read, written through both copies");
+    queue_writes(96, 64);
+    wait_quiet();
+
+    // each policy, with and without the mirror in sync
+    step("each policy, with and without the mirror in sync");
+    for (int policy = 0; policy < 4; policy++) begin
+      set_control(1, 1, 2'(policy));
+      local_first = reference.first_requests[PATH_LOCAL];
+      mirror_first = reference.first_requests[PATH_MIRROR];
+      queue_reads(80, 64);
+      wait_quiet();
+      local_first = reference.first_requests[PATH_LOCAL] - local_first;
+      mirror_first = reference.first_requests[PATH_MIRROR] - mirror_first;
+      $display("policy %0d: %0d reads local first, %0d mirror first", policy, local_first, mirror_first);
+      case (policy)
+        0: check(mirror_first == 0, "policy 0 sent reads to the mirror");
+        1: check(local_first == 0, "policy 1 sent reads to the local copy");
+        2: check(local_first - mirror_first <= 1 && mirror_first - local_first <= 1, "policy 2 does not alternate");
+        default: check(local_first > 10 && mirror_first > 10, "policy 3 did not use both copies");
+      endcase
+    end
+    set_control(1, 0, 2'd1);
+    mirror_first = reference.first_requests[PATH_MIRROR];
+    queue_reads(32, 64);
+    wait_quiet();
+    check(reference.first_requests[PATH_MIRROR] == mirror_first, "a read used the mirror while it was not in sync");
+
+    // reads of lines still in the buffer, old or new but never mixed
+    step("reads of lines still in the buffer, old or new but never mixed");
+    completion_ready_percent = 50;
+    local_write_ready_percent = 70;
+    for (int policy = 0; policy < 4; policy++) begin
+      set_control(1, 1, 2'(policy));
+      for (int i = 0; i < 120; i++) begin
+        address_t address = pool_address(6, 'h2000);
+        queue_write(address, random_line());
+        if (random.chance(70)) read_queue.push_back(address);
+        if (random.chance(40)) read_queue.push_back(pool_address(6, 'h2000));
+      end
+      wait_quiet();
+    end
+    completion_ready_percent = 100;
+    local_write_ready_percent = 100;
+
+    // read after a completed write returns it from either copy
+    step("read after a completed write returns it from either copy");
+    for (int i = 0; i < 24; i++) begin
+      address_t address = pool_address(64, 'h3000);
+      set_control(1, 1, 2'(i % 2));
+      queue_write(address, random_line());
+      wait_quiet();
+      read_queue.push_back(address);
+      wait_quiet();
+    end
+    check_copies();
+    expect_counters(0, 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic test_errors();
+    int corrected = 0;
+    int poisoned = 0;
+    address_t address;
+    address_t lines_failing[5];
+    int rewrites_before;
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    bring_up(2'd0);
+    queue_writes(64, 64);
+    wait_quiet();
+    clear_counters();
+
+    // ingress single-bit errors, corrected and counted
+    step("ingress single-bit errors, corrected and counted");
+    for (int i = 0; i < 24; i++) begin
+      line_t raw = random_line();
+      int words = random.range(1, 3);
+      for (int w = 0; w < words; w++) raw = damaged_line(raw, (i + 3 * w) % 8, 1);
+      queue_write(pool_address(64), raw);
+    end
+    wait_quiet();
+    check(reference.status_count[1] == 0 && reference.status_count[2] == 0, "corrected writes did not complete mirrored");
+    expect_counters(reference.corrected_words, 0, 0, 0, 0, 0);
+    reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after corrected writes");
+
+    // ingress double-bit errors, stored poisoned in both copies
+    step("ingress double-bit errors, stored poisoned in both copies");
+    for (int i = 0; i < 6; i++) begin
+      line_t raw = damaged_line(random_line(), i % 8, 2);
+      if (i % 2 == 1) raw = damaged_line(raw, (i + 4) % 8, 1);
+      queue_write(address_t'('h4000 + i), raw);
+    end
+    wait_quiet();
+    expect_counters(reference.corrected_words, 6, 0, 0, 0, 0);
+    reg_expect(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after poisoned writes");
+    wait_cycles(4);
+    check(irq, "irq low with a poisoned write enabled");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    wait_cycles(4);
+    check(!irq, "irq high after IRQ_STATUS was cleared");
+
+    // reads of the poisoned lines fail on both copies
+    step("reads of the poisoned lines fail on both copies");
+    for (int i = 0; i < 6; i++) read_queue.push_back(address_t'('h4000 + i));
+    wait_quiet();
+    expect_counters(-1, 6, 6, 6, 0, 0);
+    reg_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after poisoned reads");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    clear_counters();
+
+    // a local double-bit error, recovered from the mirror and rewritten
+    step("a local double-bit error, recovered from the mirror and rewritten");
+    address = pool_address(64);
+    corrupt(PATH_LOCAL, address, 5, 3, 40);
+    read_queue.push_back(address);
+    wait_quiet();
+    check(local_line(address) == local_clean_line(address), "local copy not rewritten after a recovered read");
+    read_queue.push_back(address);
+    wait_quiet();
+    check(reference.status_count[1] == 1, "local double-bit error not recovered");
+    expect_counters(-1, -1, 1, 0, 1, 0);
+
+    // a mirror double-bit error under policy 1
+    step("a mirror double-bit error under policy 1");
+    set_control(1, 1, 2'd1);
+    address = pool_address(64);
+    corrupt(PATH_MIRROR, address, 2, 7, 8);
+    read_queue.push_back(address);
+    wait_quiet();
+    check(mirror_line(address) == mirror_clean_line(address), "mirror copy not rewritten after a recovered read");
+    read_queue.push_back(address);
+    wait_quiet();
+    expect_counters(-1, -1, 2, 0, 2, 0);
+
+    // both copies failing
+    step("both copies failing");
+    address = pool_address(64);
+    corrupt(PATH_MIRROR, address, 0, 1, 2);
+    corrupt(PATH_LOCAL, address, 7, 60, 70);
+    read_queue.push_back(address);
+    wait_quiet();
+    expect_counters(-1, -1, 3, 1, 2, 0);
+    queue_write(address, random_line());
+    wait_quiet();
+    read_queue.push_back(address);
+    wait_quiet();
+    reg_write(REG_IRQ_STATUS, 32'h4);
+
+    // the partner not usable: no retry, status 2
+    step("the partner not usable: no retry, status 2");
+    set_control(1, 0, 2'd0);
+    address = pool_address(64);
+    corrupt(PATH_LOCAL, address, 1, 10, 11);
+    read_queue.push_back(address);
+    wait_quiet();
+    expect_counters(-1, -1, 3, 2, 2, 0);
+    queue_write(address, random_line());
+    wait_quiet();
+    set_control(1, 1, 2'd0);
+    clear_counters();
+
+    // five failing reads at once, the fifth waits for a retry slot
+    step("five failing reads at once, the fifth waits for a retry slot");
+    hold_reads = 1;
+    for (int i = 0; i < 5; i++) begin
+      lines_failing[i] = address_t'('h1000 + 8 * i + 3);
+      corrupt(PATH_LOCAL, lines_failing[i], i, 9, 33);
+      read_queue.push_back(lines_failing[i]);
+    end
+    wait_for(mirror_reads_held, 4, 2000, "four retries at the mirror");
+    wait_cycles(200);
+    check(mirror_reads_held == 4, "more than four retries in flight");
+    hold_reads = 0;
+    release_held_reads = 1;
+    wait_quiet();
+    check(reference.status_count[1] >= 7, "five failing reads not all recovered");
+    expect_counters(-1, -1, 5, 0, 5, 0);
+    for (int i = 0; i < 5; i++) read_queue.push_back(lines_failing[i]);
+    wait_quiet();
+    clear_counters();
+
+    // a full buffer with a local double-bit error: the rewrite uses its held-back entry
+    step("a full buffer with a local double-bit error: the rewrite uses its held-back entry");
+    hold_acks = 1;
+    queue_writes(270, 64, 'h5000);
+    wait_for(mirror_acks_held, 252, 6000, "write buffer filling");
+    wait_cycles(100);
+    check(mirror_acks_held == 252, "write buffer took more than 252 writes");
+    address = address_t'('h1000 + 7);
+    corrupt(PATH_LOCAL, address, 3, 0, 71);
+    rewrites_before = local_rewrites_seen;
+    read_queue.push_back(address);
+    wait_for(local_rewrites_seen, rewrites_before + 1, 3000, "rewrite with a full write buffer");
+    wait_cycles(50);
+    check(reference.reads_in_flight() == 0, "recovered read not answered with a full write buffer");
+    hold_acks = 0;
+    release_held_acks = 1;
+    wait_quiet();
+    expect_counters(-1, -1, 1, 0, 1, 0);
+    clear_counters();
+
+    // a west write after the retry was issued cancels the rewrite
+    step("a west write after the retry was issued cancels the rewrite");
+    hold_reads = 1;
+    address = address_t'('h1000 + 11);
+    corrupt(PATH_LOCAL, address, 6, 20, 21);
+    rewrites_before = local_rewrites_seen;
+    read_queue.push_back(address);
+    wait_for(mirror_reads_held, 1, 2000, "retry at the mirror");
+    wait_cycles(20);
+    queue_write(address, random_line());
+    wait_for(writes_accepted, writes_accepted + 1, 2000, "cancelling write");
+    wait_cycles(20);
+    hold_reads = 0;
+    release_held_reads = 1;
+    wait_quiet();
+    check(local_rewrites_seen == rewrites_before, "rewrite sent although a later write cancelled it");
+    expect_counters(-1, -1, 1, 0, 0, 1);
+    check_copies();
+  endtask
+
+  task automatic test_link();
+    bring_up(2'd0);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+
+    // acknowledge-only frames with a single write in flight
+    step("acknowledge-only frames with a single write in flight");
+    for (int i = 0; i < 30; i++) begin
+      queue_write(pool_address(64), random_line());
+      wait_quiet(3000, "single write");
+    end
+    check(reference.status_count[0] == 30, "single writes not all mirrored");
+
+    // a bad CRC
+    step("a bad CRC");
+    queue_writes(40, 64);
+    wait_cycles(60);
+    corrupt_next_crc = 1;
+    wait_link_failed(CAUSE_CRC, 9'h001);
+    recover_link();
+
+    // group sequence numbers that differ
+    step("group sequence numbers that differ");
+    queue_writes(40, 64);
+    wait_cycles(60);
+    corrupt_next_pairing = 1;
+    wait_link_failed(CAUSE_SEQUENCE, 9'h002);
+    recover_link();
+
+    // a frame type that is not used
+    step("a frame type that is not used");
+    queue_writes(20, 64);
+    wait_cycles(40);
+    next_frame_type = 6;
+    wait_link_failed(CAUSE_TYPE, 9'h080);
+    recover_link();
+
+    // an uncorrectable acknowledge word
+    step("an uncorrectable acknowledge word");
+    queue_writes(40, 64);
+    wait_cycles(40);
+    corrupt_next_ack_word = 1;
+    wait_link_failed(CAUSE_ACK_WORD, 9'h100);
+    recover_link();
+
+    // rx_fwd1 stopped in mid-traffic
+    step("rx_fwd1 stopped in mid-traffic");
+    queue_writes(120, 64);
+    wait_cycles(100);
+    stop_rx_clock[1] = 1;
+    wait_link_failed(CAUSE_SILENCE, 9'h02E);
+    wait_cycles(50);
+    stop_rx_clock[1] = 0;
+    recover_link();
+
+    // both rx clocks five times too fast: the only way from the pins to overflow the elastic buffers
+    step("both rx clocks five times too fast: the only way from the pins to overflow the elastic buffers");
+    flood_frames = 1;
+    rx_period_ns[0] = period / 5.0;
+    rx_period_ns[1] = period / 5.0;
+    wait_link_failed(CAUSE_OVERFLOW0, 9'h00E);
+    flood_frames = 0;
+    rx_period_ns[0] = period;
+    rx_period_ns[1] = period;
+    wait_cycles(20);
+    recover_link();
+
+    // a write frame dropped at the mirror, found by the age rule
+    step("a write frame dropped at the mirror, found by the age rule");
+    reg_write(REG_AGE_PERIOD, 32'd64);
+    reg_expect(REG_AGE_PERIOD, 32'd64, "AGE_PERIOD");
+    drop_next_write = 1;
+    queue_writes(10, 64);
+    wait_link_failed(CAUSE_AGE, 9'h040, 1000);
+    recover_link();
+
+    // the companion die silent on both groups
+    step("the companion die silent on both groups");
+    queue_writes(10, 64);
+    wait_cycles(30);
+    mirror_mute = 1;
+    queue_writes(10, 64);
+    wait_link_failed(CAUSE_AGE, 9'h040, 1000);
+    mirror_mute = 0;
+    recover_link();
+    reg_write(REG_AGE_PERIOD, 32'd4096);
+
+    // training that never completes
+    step("training that never completes");
+    set_control(0, 1, 2'd0);
+    mirror_mute = 1;
+    mirror_link_reset = 1;
+    reg_write(REG_LINK_CONTROL, 32'h1);
+    wait_cycles(100);
+    reg_expect(REG_STATUS, 32'h2, "STATUS while training", 32'h7);
+    wait_link_failed(CAUSE_TRAINING, 9'h010, 6000);
+    mirror_mute = 0;
+    recover_link();
+    queue_writes(40, 64);
+    wait_quiet();
+    check_copies();
+  endtask
+
+  task automatic test_backpressure();
+    bring_up(2'd2);
+    completion_ready_percent = 60;
+    response_ready_percent = 50;
+    local_write_ready_percent = 60;
+    local_read_ready_percent = 50;
+    write_gap_percent = 20;
+    beat_gap_percent = 20;
+    read_gap_percent = 30;
+    initial_credits = 3;
+    mirror_link_reset = 1;
+    reg_write(REG_LINK_CONTROL, 32'h1);
+    reference.mode_change_begin();
+    wait_link_up();
+    reference.mode_change_end(1, 1, 1);
+    for (int round = 0; round < 6; round++) begin
+      hold_credits = (round % 2 == 1);
+      queue_writes(150, 128);
+      queue_reads(150, 128);
+      wait_cycles(400);
+      hold_credits = 0;
+      wait_quiet(30000);
+    end
+    completion_ready_percent = 100;
+    response_ready_percent = 100;
+    local_write_ready_percent = 100;
+    local_read_ready_percent = 100;
+    write_gap_percent = 0;
+    beat_gap_percent = 0;
+    read_gap_percent = 0;
+    initial_credits = 15;
+    mirror_link_reset = 1;
+    reg_write(REG_LINK_CONTROL, 32'h1);
+    reference.mode_change_begin();
+    wait_link_up();
+    reference.mode_change_end(1, 1, 1);
+
+    // west read backpressure for 200 cycles with mirror reads and sustained writes
+    step("west read backpressure for 200 cycles with mirror reads and sustained writes");
+    set_control(1, 1, 2'd1);
+    mirror_read_delay_min = 10;
+    mirror_read_delay_max = 30;
+    queue_writes(400, 256);
+    wait_cycles(40);
+    response_hold = 1;
+    queue_reads(40, 256);
+    wait_cycles(200);
+    response_hold = 0;
+    wait_quiet();
+    reg_expect(REG_STATUS, 32'h1, "STATUS after west read backpressure", 32'h7);
+
+    // completions held for more than 1000 cycles with 250 writes committed
+    step("completions held for more than 1000 cycles with 250 writes committed");
+    begin
+      int count_before = reference.completions;
+      completion_hold = 1;
+      queue_writes(250, 256);
+      wait_for(mirror_acks_sent, mirror_acks_sent + 250, 4000, "250 writes committed");
+      wait_cycles(1100);
+      check(reference.completions == count_before, "completion sent while wr_cpl_ready was low");
+      completion_hold = 0;
+      wait_quiet();
+      check(reference.completions == count_before + 250, "held completions lost or duplicated");
+    end
+
+    // mirror-lost completions while wr_cpl_ready is low
+    step("mirror-lost completions while wr_cpl_ready is low");
+    clear_counters();
+    begin
+      int count_before = reference.status_count[1];
+      completion_hold = 1;
+      hold_acks = 1;
+      queue_writes(120, 256);
+      wait_for(mirror_acks_held, 120, 4000, "writes waiting for the mirror");
+      wait_cycles(50);
+      set_control(0, 1, 2'd1);
+      wait_cycles(1000);
+      completion_hold = 0;
+      wait_quiet();
+      check(reference.status_count[1] == count_before + 120, "mirror-lost completions missing");
+      hold_acks = 0;
+      set_control(1, 0, 2'd1);
+      release_held_acks = 1;
+      wait_cycles(200);
+      reg_expect(REG_COMMITS_DROPPED, 120, "COMMITS_DROPPED after stale acknowledges");
+      resynchronize();
+      set_control(1, 1, 2'd1);
+    end
+    check_copies();
+  endtask
+
+  task automatic test_mirror_toggle();
+    bring_up(2'd0);
+
+    // DR-6: stalled acknowledges, mirroring off, entries reused, mirroring on, stale acknowledges released
+    step("DR-6: stalled acknowledges, mirroring off, entries reused, mirroring on, stale acknowledges released");
+    clear_counters();
+    hold_acks = 1;
+    queue_writes(20, 64);
+    wait_for(mirror_acks_held, 20, 2000, "acknowledges held");
+    wait_cycles(40);
+    set_control(0, 1, 2'd0);
+    wait_quiet();
+    check(reference.status_count[1] == 20, "writes waiting for the mirror did not complete local only");
+    queue_writes(560, 64);
+    wait_quiet();
+    hold_acks = 0;
+    set_control(1, 1, 2'd0);
+    reg_expect(REG_STATUS, {24'd0, reference.epoch, 4'd0}, "STATUS mirror_epoch", 32'hF0);
+    reg_expect(REG_CONTROL, 32'h3, "CONTROL after mirroring on");
+    set_control(1, 0, 2'd0);
+    resynchronize();
+    release_held_acks = 1;
+    queue_writes(40, 64);
+    wait_quiet();
+    reg_expect(REG_COMMITS_DROPPED, 20, "COMMITS_DROPPED after stale acknowledges");
+    set_control(1, 1, 2'd0);
+
+    // mirroring off keeps mirror_in_sync
+    step("mirroring off keeps mirror_in_sync");
+    set_control(0, 1, 2'd0);
+    reg_expect(REG_CONTROL, 32'h2, "CONTROL after mirroring off");
+    set_control(1, 1, 2'd0);
+
+    // (a) reads outstanding at the mirror when mirroring goes off
+    step("(a) reads outstanding at the mirror when mirroring goes off");
+    set_control(1, 1, 2'd1);
+    hold_reads = 1;
+    queue_reads(10, 64);
+    wait_for(mirror_reads_held, 4, 2000, "reads held at the mirror");
+    wait_cycles(50);
+    check(mirror_reads_held == 4, "more mirror reads in flight than read return slots");
+    set_control(0, 1, 2'd1);
+    wait_quiet(4000, "reads reissued to the local copy");
+
+    // a retry whose partner is the mirror ends poisoned
+    step("a retry whose partner is the mirror ends poisoned");
+    set_control(1, 1, 2'd0);
+    begin
+      address_t address = pool_address(64);
+      int held = mirror_reads_held;
+      corrupt(PATH_LOCAL, address, 4, 4, 5);
+      read_queue.push_back(address);
+      wait_for(mirror_reads_held, held + 1, 2000, "retry held at the mirror");
+      set_control(0, 1, 2'd0);
+      wait_quiet(4000, "retry ended by mirroring off");
+      check(reference.status_count[2] == 1, "retry with the mirror gone did not end poisoned");
+      queue_write(address, random_line());
+      wait_quiet();
+    end
+
+    // late returns with the old epoch are dropped
+    step("late returns with the old epoch are dropped");
+    late_reads_garbled = 1;
+    hold_reads = 0;
+    set_control(1, 0, 2'd1);
+    resynchronize();
+    set_control(1, 1, 2'd1);
+    release_held_reads = 1;
+    queue_reads(20, 64);
+    wait_quiet();
+    late_reads_garbled = 0;
+
+    // random toggling with traffic in flight
+    step("random toggling with traffic in flight");
+    for (int round = 0; round < 8; round++) begin
+      queue_writes(60, 64);
+      queue_reads(40, 64);
+      wait_cycles(random.range(20, 150));
+      set_control(round % 2, round % 2 == 0, 2'(round % 4));
+      wait_quiet();
+      if (round % 2 == 1) begin
+        set_control(1, 0, 2'(round % 4));
+        resynchronize();
+        set_control(1, 1, 2'(round % 4));
+      end
+    end
+    check_copies();
+  endtask
+
+  task automatic reset_recovery(logic [1:0] policy);
+    reg_expect(REG_CONTROL, 0, "CONTROL after core reset");
+    reg_expect(REG_STATUS, 0, "STATUS epoch after core reset", 32'h1F0);
+    reference.mode_change_begin();
+    reference.mode_change_end(0, 0, 0);
+    wait_link_up();
+    set_control(1, 0, policy);
+    resynchronize();
+    set_control(1, 1, policy);
+  endtask
+
+  task automatic first_transfer_after_reset(int length);
+    first_write_edge = -1;
+    first_read_edge = -1;
+    watch_released = 0;
+    watch_first_transfer = 1;
+    core_reset(length, 1);
+    wait_cycles(12);
+    watch_first_transfer = 0;
+    check(first_write_edge == 6, $sformatf("first write after core reset accepted at edge %0d, expected 6",
+                                           first_write_edge));
+    check(first_read_edge == 6, $sformatf("first read after core reset accepted at edge %0d, expected 6",
+                                          first_read_edge));
+  endtask
+
+  task automatic test_core_reset();
+    bring_up(2'd2);
+    for (int round = 0; round < 3; round++) begin
+      local_read_delay_min = 20;
+      local_read_delay_max = 40;
+      mirror_read_delay_min = 20;
+      mirror_read_delay_max = 40;
+      commit_delay_max = 30;
+      queue_writes(200, 64);
+      queue_reads(80, 64);
+      wait_cycles(300 + 37 * round);
+      check(reference.reads_in_flight() > 0 && reference.writes_in_flight() > 0,
+            "core reset test: nothing outstanding at the reset");
+      write_queue.delete();
+      read_queue.delete();
+      first_transfer_after_reset(16 + 7 * round);
+      local_read_delay_min = 2;
+      local_read_delay_max = 12;
+      mirror_read_delay_min = 2;
+      mirror_read_delay_max = 16;
+      commit_delay_max = 8;
+      wait_quiet(6000, "first transfers after core reset");
+      reset_recovery(2'(round + 1));
+      queue_writes(150, 64);
+      queue_reads(100, 64);
+      wait_quiet();
+      check_copies();
+    end
+  endtask
+
+  task automatic test_cfg_reset();
+    real offsets[6] = '{0.1, 0.3, 1.1, 1.4, 0.6, 1.9};
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    bring_up(2'd3);
+    for (int round = 0; round < 6; round++) begin
+      int completions_before;
+      reg_write(REG_IRQ_ENABLE, 32'h5);
+      reg_write(REG_AGE_PERIOD, 32'd3000);
+      queue_writes(200, 64);
+      queue_reads(100, 64);
+      wait_cycles(150);
+      completions_before = reference.completions;
+      cfg_reset(8, offsets[round] * period);
+      u_axi.read(REG_CONTROL, data, response, aborted);
+      check(!aborted && response == RESP_OKAY && data == control_value,
+            $sformatf("CONTROL read right after cfg reset gave %h", data));
+      reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after cfg reset");
+      reg_expect(REG_AGE_PERIOD, 4096, "AGE_PERIOD after cfg reset");
+      reg_expect(REG_STATUS, 32'h1, "STATUS after cfg reset", 32'h107);
+      check(!irq, "irq high after cfg reset");
+      wait_quiet();
+      check(reference.completions > completions_before + 100, "traffic stopped by a cfg reset");
+    end
+
+    // (d) a control write during a core reset waits for its end
+    step("(d) a control write during a core reset waits for its end");
+    queue_writes(60, 64);
+    wait_cycles(50);
+    fork
+      core_reset(30);
+      begin
+        logic [1:0] write_response;
+        bit write_aborted;
+        wait_cycles(10);
+        reg_expect(REG_STATUS, 32'h100, "STATUS in core reset", 32'h100);
+        u_axi.write(REG_CONTROL, 32'h6, 4'hF, write_response, write_aborted);
+        check(core_rst_n, "control write finished during core reset");
+        check(!write_aborted && write_response == RESP_OKAY, "control write after core reset failed");
+      end
+    join
+    write_queue.delete();
+    read_queue.delete();
+    wait_cycles(40);
+    control_value = 32'h6;
+    reg_expect(REG_CONTROL, 32'h6, "CONTROL written across a core reset");
+    reference.mode_change_begin();
+    reference.mode_change_end(0, 1, 0);
+    wait_quiet(6000, "writes after core reset");
+    wait_link_up();
+    set_control(1, 0, 2'd3);
+    resynchronize();
+    set_control(1, 1, 2'd3);
+    queue_writes(100, 64);
+    queue_reads(60, 64);
+    wait_quiet();
+    check_copies();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bring_up(2'd2);
+
+    // random traffic, then each reset alone and both together at their minimum lengths
+    step("random traffic, then each reset alone and both together at their minimum lengths");
+    for (int round = 0; round < 4; round++) begin
+      queue_writes(120, 64);
+      queue_reads(60, 64);
+      wait_cycles(random.range(50, 250));
+      case (round)
+        0: core_reset(16);
+        1: cfg_reset(8, 0.1 * period);
+        2: fork
+             core_reset(16);
+             cfg_reset(8, 0.5 * period);
+           join
+        default: fork
+             core_reset(16);
+             begin
+               wait_cycles(9);
+               cfg_reset(8, 1.1 * period);
+             end
+           join
+      endcase
+      write_queue.delete();
+      read_queue.delete();
+      wait_quiet(6000, "traffic after reset");
+      if (round != 1) reset_recovery(2'd2);
+      else reg_expect(REG_CONTROL, control_value, "CONTROL after cfg reset");
+      queue_writes(60, 64);
+      queue_reads(30, 64);
+      wait_quiet();
+    end
+
+    // core reset in each cycle of a control write
+    step("core reset in each cycle of a control write");
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [1:0] response;
+      bit aborted;
+      fork
+        u_axi.write(REG_CONTROL, 32'hB, 4'hF, response, aborted);
+        begin
+          wait_cycles(offset);
+          core_reset(16);
+        end
+      join
+      wait_cycles(10);
+      reg_read(REG_CONTROL, data);
+      check(data == 0 || data == 32'hB, $sformatf("CONTROL %h after a core reset across its write", data));
+      control_value = data;
+      reg_write(REG_CONTROL, 0);
+      control_value = 0;
+    end
+    reference.mode_change_begin();
+    reference.mode_change_end(0, 0, 0);
+    reg_read(REG_STATUS, data);
+    reference.epoch = data[7:4];
+    wait_link_up();
+
+    // cfg reset in each cycle of a control write
+    step("cfg reset in each cycle of a control write");
+    set_control(1, 1, 2'd0);
+    for (int offset = 0; offset < 10; offset++) begin
+      logic [1:0] response;
+      bit aborted;
+      logic [31:0] old_value = control_value;
+      logic [31:0] new_value = {28'd0, 2'(offset % 4), 2'b11};
+      reference.mode_change_begin();
+      queue_writes(20, 64);
+      fork
+        u_axi.write(REG_CONTROL, new_value, 4'hF, response, aborted);
+        begin
+          #(period * (offset + 0.13));
+          cfg_rst_n = 0;
+          #(16.0 * period);
+          cfg_rst_n = 1;
+        end
+      join
+      wait_cycles(10);
+      reg_read(REG_CONTROL, data);
+      check(data == old_value || data == new_value, $sformatf("CONTROL %h after a cfg reset across its write", data));
+      control_value = data;
+      reference.mode_change_end(1, 1, 1);
+      reference.policy = int'(data[3:2]);
+      wait_quiet();
+    end
+
+    // core reset in each cycle of an elastic-buffer crossing
+    step("core reset in each cycle of an elastic-buffer crossing");
+    for (int offset = 0; offset < 8; offset++) begin
+      queue_writes(30, 64);
+      wait_for(mirror_acks_sent, mirror_acks_sent + 5, 2000, "acknowledges on the link");
+      do @(posedge rx_fwd0); while (!mrx0_cmd[7]);
+      wait_cycles(offset);
+      core_reset(16);
+      write_queue.delete();
+      read_queue.delete();
+      wait_quiet(6000, "traffic after reset");
+      reset_recovery(2'd0);
+    end
+    queue_writes(100, 64);
+    queue_reads(60, 64);
+    wait_quiet();
+    check_copies();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+
+    // reset values
+    step("reset values");
+    reg_expect(REG_ID, 32'h4D574431, "ID");
+    reg_expect(REG_CONTROL, 0, "CONTROL reset value");
+    reg_expect(REG_LINK_CONTROL, 0, "LINK_CONTROL");
+    reg_expect(REG_LINK_FAIL_CAUSE, 0, "LINK_FAIL_CAUSE reset value");
+    reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS reset value");
+    reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE reset value");
+    reg_expect(REG_AGE_PERIOD, 4096, "AGE_PERIOD reset value");
+    for (logic [11:0] address = REG_COMMITS_DROPPED; address <= REG_REWRITES_CANCELLED; address += 4)
+      reg_expect(address, 0, $sformatf("counter %h reset value", address));
+    reg_expect(REG_STATUS, 0, "STATUS epoch and reset bit", 32'h1F4);
+    wait_link_up();
+    reg_expect(REG_STATUS, 32'h1, "STATUS with the link up", 32'h1F7);
+
+    // read-only and write-only registers
+    step("read-only and write-only registers");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h4D574431, "ID after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a write", 32'hFFFF_FFFF);
+
+    // CONTROL bits and strobes
+    step("CONTROL bits and strobes");
+    reference.mode_change_begin();
+    reg_write(REG_CONTROL, 32'hFFFF_FFF0);
+    reg_expect(REG_CONTROL, 0, "CONTROL unused bits");
+    reg_write(REG_CONTROL, 32'h0000_000D, 4'h0);
+    reg_expect(REG_CONTROL, 0, "CONTROL after a write with no strobe");
+    reg_write(REG_CONTROL, 32'h0000_000D, 4'hE);
+    reg_expect(REG_CONTROL, 0, "CONTROL after a write without byte 0");
+    reference.epoch = reference.epoch + 1;
+    reg_write(REG_CONTROL, 32'h0000_000D, 4'h1);
+    reg_expect(REG_CONTROL, 32'hD, "CONTROL");
+    reg_expect(REG_STATUS, 32'h10, "STATUS epoch after mirroring on", 32'hF0);
+    reg_write(REG_CONTROL + 12'h1, 32'h0000_0003);
+    reg_expect(REG_CONTROL + 12'h3, 32'h3, "CONTROL by an address with bits 1:0 set");
+    control_value = 32'h3;
+    reference.mode_change_end(1, 1, 1);
+    reference.policy = 0;
+    reference.policy_known = 1;
+
+    // IRQ_ENABLE and AGE_PERIOD
+    step("IRQ_ENABLE and AGE_PERIOD");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
+    reg_write(REG_AGE_PERIOD, 32'hFFFF_FFFF);
+    reg_expect(REG_AGE_PERIOD, 32'hFFFF, "AGE_PERIOD all ones");
+    reg_write(REG_AGE_PERIOD, 32'd5);
+    reg_expect(REG_AGE_PERIOD, 32'd16, "AGE_PERIOD below 16");
+    reg_write(REG_AGE_PERIOD, 32'd17);
+    reg_expect(REG_AGE_PERIOD, 32'd17, "AGE_PERIOD 17");
+    reg_write(REG_AGE_PERIOD, 32'h0000_1234);
+    reg_write(REG_AGE_PERIOD, 32'h0000_AB00, 4'h2);
+    reg_expect(REG_AGE_PERIOD, 32'hAB34, "AGE_PERIOD after a byte 1 write");
+    reg_write(REG_AGE_PERIOD, 32'h0000_00CD, 4'h1);
+    reg_expect(REG_AGE_PERIOD, 32'hABCD, "AGE_PERIOD after a byte 0 write");
+    reg_write(REG_AGE_PERIOD, 32'd4096);
+
+    // unused addresses
+    step("unused addresses");
+    for (int k = 0; k < 5; k++) begin
+      logic [11:0] address = (k == 0) ? 12'h03C : (k == 1) ? 12'h040 : (k == 2) ? 12'h100 : (k == 3) ? 12'h800 : 12'hFFC;
+      reg_read(address, data, RESP_SLVERR);
+      reg_write(address, 32'hFFFF_FFFF, 4'hF, RESP_SLVERR);
+    end
+    reg_expect(REG_CONTROL, 32'h3, "CONTROL after writes to unused addresses");
+
+    // counters count, clear on any write, and saturate
+    step("counters count, clear on any write, and saturate");
+    for (int i = 0; i < 3; i++) queue_write(pool_address(64), damaged_line(random_line(), i, 1));
+    queue_write(pool_address(64), damaged_line(random_line(), 2, 2));
+    wait_quiet();
+    reg_expect(REG_INGRESS_CORRECTED, 3, "INGRESS_CORRECTED");
+    reg_expect(REG_INGRESS_POISONED, 1, "INGRESS_POISONED");
+    reg_expect(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after a poisoned write");
+    check(irq, "irq low with a poisoned write enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h5);
+    wait_cycles(4);
+    check(!irq, "irq high with its enable cleared");
+    reg_write(REG_IRQ_STATUS, 32'h5);
+    reg_expect(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after clearing other bits");
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after W1C");
+    reg_write(REG_INGRESS_CORRECTED, 32'h1234);
+    reg_expect(REG_INGRESS_CORRECTED, 0, "INGRESS_CORRECTED after a write");
+    reg_write(REG_INGRESS_POISONED, 0);
+    reg_expect(REG_INGRESS_POISONED, 0, "INGRESS_POISONED after a write");
+
+    // mismatching commits are dropped and counted, up to saturation
+    step("mismatching commits are dropped and counted, up to saturation");
+    begin
+      int first = reference.writes.size();
+      local_hold_commits = 1;
+      queue_write(pool_address(64), random_line());
+      while (!(reference.writes.size() > first && reference.writes[first].slot_known)) wait_cycles(1);
+      wait_cycles(20);
+      for (int i = 0; i < 3; i++) injected_commits.push_back({reference.writes[first].tag,
+                                                              ~reference.writes[first].slot[8],
+                                                              reference.writes[first].slot[7:0]});
+      wait_cycles(20);
+      reg_expect(REG_COMMITS_DROPPED, 3, "COMMITS_DROPPED");
+      check(reference.writes_in_flight() == 1, "a mismatching commit completed a write");
+      for (int i = 0; i < 65540; i++) injected_commits.push_back({reference.writes[first].tag,
+                                                                  ~reference.writes[first].slot[8],
+                                                                  reference.writes[first].slot[7:0]});
+      while (injected_commits.size() != 0) wait_cycles(1);
+      wait_cycles(20);
+      reg_expect(REG_COMMITS_DROPPED, 32'hFFFF, "COMMITS_DROPPED saturated");
+      local_hold_commits = 0;
+      wait_quiet();
+      reg_write(REG_COMMITS_DROPPED, 32'hFFFF_FFFF);
+      reg_expect(REG_COMMITS_DROPPED, 0, "COMMITS_DROPPED after a write");
+    end
+
+    // LINK_FAIL_CAUSE is write-one-to-clear, LINK_CONTROL retrains
+    step("LINK_FAIL_CAUSE is write-one-to-clear, LINK_CONTROL retrains");
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    queue_writes(10, 64);
+    corrupt_next_crc = 1;
+    wait_link_failed(CAUSE_CRC, 9'h001);
+    reg_write(REG_LINK_FAIL_CAUSE, 32'h0);
+    reg_expect(REG_LINK_FAIL_CAUSE, 32'h1, "LINK_FAIL_CAUSE after writing 0");
+    recover_link();
+    reg_expect(REG_LINK_CONTROL, 0, "LINK_CONTROL reads 0");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE cleared");
+    queue_writes(20, 64);
+    queue_reads(20, 64);
+    wait_quiet();
+  endtask
+
+  // Run selection, watchdog and verdict
+
+  string test_name;
+  int seed = 0;
+  real watchdog_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = 2_000_000;
+    #(watchdog_ns);
+    $display("BENCH FAIL watchdog: test %s still running at %0t", test_name, $time);
+    $finish;
+  end
+
+  initial begin
+    reference = new();
+    random = new(longint'(seed) * 7919 + 1);
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    #(period);
+    random = new(longint'(seed) * 7919 + 1);
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reads": test_reads();
+      "errors": test_errors();
+      "link": test_link();
+      "backpressure": test_backpressure();
+      "mirror_toggle": test_mirror_toggle();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "resets": test_resets();
+      "registers": test_registers();
+      default: reference.fail($sformatf("no test named %s", test_name));
+    endcase
+    wait_quiet(20000, "final traffic");
+    $display("%0d writes, %0d reads, %0d completions, %0d responses, %0d cycles", reference.writes.size(),
+             reference.reads.size(), reference.completions, reference.responses, cycle);
+    if (reference.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", reference.errors);
+    $finish;
+  end
+
+endmodule
