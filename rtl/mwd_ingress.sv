@@ -1,9 +1,7 @@
-// Write ingress: west beats and rewrites in, checked beats out to the bank write registers.
-// Beats are taken from one source a line at a time (a rewrite wins at a line boundary) into a
-// two-deep input stage, so that the ready outputs can be registers. Each beat is checked and
-// corrected on its way to the write register of its bank, and the two banks are written strictly
-// in beat order, which keeps the scoreboard's written pointers simple. Dispatch reads have the
-// banks first, so a write waits while its bank is being read.
+// Write ingress. Beats come from one source a line at a time (a rewrite wins at a line boundary)
+// into a two-deep input stage, so that both ready outputs can be registers. Each beat is checked
+// and corrected on its way to its bank's write register, and the banks are written strictly in beat
+// order, waiting while a dispatch read has the bank.
 module mwd_ingress
   import mwd_pkg::*;
 (
@@ -306,31 +304,43 @@ module mwd_ingress
   logic line_poisoned;
   logic beat_poisoned;
   logic count_beat;
+  logic checked_valid;
+  logic checked_last;
 
   assign count_beat = main_go & main_beat.west;
   assign beat_poisoned = |double_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      line_poisoned <= 1'b0;
+      checked_valid <= 1'b0;
       poison_valid <= 1'b0;
       ingress_corrected_count <= '0;
-      ingress_poisoned_event <= 1'b0;
     end else begin
+      checked_valid <= count_beat;
       poison_valid <= count_beat & beat_poisoned;
       ingress_corrected_count <= count_beat ?
         4'({3'b000, single_error[0]} + {3'b000, single_error[1]} +
            {3'b000, single_error[2]} + {3'b000, single_error[3]}) : 4'd0;
-      ingress_poisoned_event <= count_beat & main_beat.beat & (line_poisoned | beat_poisoned);
-      if (count_beat) begin
-        line_poisoned <= ~main_beat.beat & beat_poisoned;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (main_go) begin
       poison_entry <= main_beat.entry;
+      checked_last <= main_beat.beat;
+    end
+  end
+
+  // one event per write, a cycle after its second beat is checked
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_poisoned <= 1'b0;
+      ingress_poisoned_event <= 1'b0;
+    end else begin
+      ingress_poisoned_event <= checked_valid & checked_last & (line_poisoned | poison_valid);
+      if (checked_valid) begin
+        line_poisoned <= ~checked_last & poison_valid;
+      end
     end
   end
 

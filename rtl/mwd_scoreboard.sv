@@ -1,10 +1,8 @@
-// Commit scoreboard: entry state, allocation, dispatch to both paths, commits and completions.
-// Ring entries are taken in circular order and each path walks the ring behind the allocation
-// pointer, a rewrite entry going out when the path reaches the ring position it recorded. Local
-// commits and mirror acknowledges are registered, checked against the entry's generation, mask
-// and the mirror epoch, and applied together. A finished entry completes with the tag of the commit
-// that finished it when the completion register is free, otherwise its tag is read back from the
-// header in a spare cycle. The entry is freed once its completion has been accepted.
+// Commit scoreboard. Ring entries are taken in circular order and each path walks the ring behind
+// the allocation pointer, a rewrite entry going out when the path reaches the ring position it
+// recorded. Commits and acknowledges are registered, checked against the entry's generation, mask
+// and epoch, and applied together. A finished entry completes with the tag of the commit that
+// finished it, or with its tag read back from the header, and is freed once the completion is accepted.
 module mwd_scoreboard
   import mwd_pkg::*;
 (
@@ -224,6 +222,7 @@ module mwd_scoreboard
   position_t              local_position;
   logic                   local_second_written;
   logic [ENTRY_W-1:0]     local_first_entry;
+  logic                   local_first_generation;
   logic                   mirror_go;
 
   always_comb begin
@@ -261,7 +260,7 @@ module mwd_scoreboard
   always_ff @(posedge clk) begin
     if (local_first) begin
       local_entry <= local_first_entry;
-      local_generation <= generation[local_first_entry];
+      local_generation <= local_first_generation;
       local_west <= ~(|local_rewrite_ready);
       local_rewrite <= |local_rewrite_ready;
       local_slot <= local_rewrite_slot;
@@ -272,7 +271,10 @@ module mwd_scoreboard
   assign local_issue = local_first | local_second;
   assign local_issue_beat = local_second;
   assign local_issue_entry = local_second ? local_entry : local_first_entry;
-  assign local_issue_generation = local_second ? local_generation : generation[local_first_entry];
+  // generation looked up at the pointer and at the slot in parallel, to keep it off the dispatch decision
+  assign local_first_generation = (|local_rewrite_ready) ? generation[ENTRY_W'(RING_ENTRIES) + ENTRY_W'(local_rewrite_slot)] :
+                                                           generation[local_pointer[7:0]];
+  assign local_issue_generation = local_second ? local_generation : local_first_generation;
   assign local_issue_west = local_second ? local_west : ~(|local_rewrite_ready);
 
   // mirror dispatch
@@ -327,7 +329,8 @@ module mwd_scoreboard
   always_ff @(posedge clk) begin
     if (mirror_go) begin
       sent_entry <= mirror_entry;
-      sent_generation <= generation[mirror_entry];
+      sent_generation <= mirror_ring_go ? generation[mirror_pointer[7:0]] :
+                                          generation[ENTRY_W'(RING_ENTRIES) + ENTRY_W'(mirror_rewrite_slot)];
       sent_epoch <= mirror_epoch;
     end
   end
@@ -614,9 +617,10 @@ module mwd_scoreboard
     end
   end
 
-  // search for a finished entry without a tag, two cycles of priority encoding
-  logic [15:0]      group_found;
-  logic [15:0][3:0] group_index;
+  // search for a finished entry without a tag, three cycles of priority encoding
+  logic [15:0]        group_found;
+  logic [15:0][3:0]   group_index;
+  logic [ENTRY_W-1:0] search_pick;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -640,13 +644,25 @@ module mwd_scoreboard
   end
 
   always_comb begin
-    search_found = |group_found;
-    search_entry = {4'd15, group_index[15]};
+    search_pick = {4'd15, group_index[15]};
     for (int g = 15; g >= 0; g--) begin
       if (group_found[g]) begin
-        search_entry = {4'(g), group_index[g]};
+        search_pick = {4'(g), group_index[g]};
       end
     end
+  end
+
+  // The pick is two cycles old, so it is checked again against the entry before use.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_found <= 1'b0;
+    end else begin
+      search_found <= |group_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    search_entry <= search_pick;
   end
 
   // bank and header reads
