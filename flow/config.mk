@@ -52,6 +52,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export MWD_SCAN_CHAINS = 32
 export MWD_SCAN_REPORT = $(REPORTS_DIR)/scan_chains.txt
 

@@ -1,7 +1,4 @@
-# SRAM placement of mwd
-# Bank 0 lines the north core edge and bank 1 the south edge, each as two mirrored pairs whose pin
-# edges face a shared channel, followed by the check-bit macro. The entry header and the two read
-# scoreboard macros sit in the centre band. Each macro is found by its master and its RTL path.
+# SRAM placement of mwd, each macro found by its master and its RTL path
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,6 +1,5 @@
 # Power grid of mwd
-# Rails on M1 and M2, straps on M5 and M6 as in the kit, and a top grid on M8 and M9 that the bumps
-# feed. M7 carries short risers only, under the M9 straps, to join M6 to M8.
+# M6 and M8 run the same way, so sparse M7 straps under the M9 straps join them.
 
 # supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

@@ -1,6 +1,5 @@
 # Pin placement of mwd, written out as the pin order
-# Ports are found by name and laid out edge by edge on routing tracks. Along the west and east
-# edges the position is y, along the south edge it is x, both in um from the die origin.
+# A position is y on the west and east edges and x on the south edge, in um from the die origin.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -1,7 +1,6 @@
 # Scan flop replacement of mwd
-# The flow's own scan insertion fails on ASAP7, so every plain flop is replaced here by the scan flop
-# of the same edge, drive and Vt, and its SE pin joins scan_en. SI stays open until the chains are
-# stitched after global placement. Flops with an asynchronous reset have no scan twin and stay out.
+# The flow's own scan insertion fails on ASAP7. SI stays open until the chains are stitched after
+# global placement, and flops with an asynchronous reset have no scan twin, so they stay out.
 
 set block [ord::get_db_block]
 set db [ord::get_db]

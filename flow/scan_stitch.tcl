@@ -1,7 +1,6 @@
-# Scan chain stitching of mwd, after global placement
-# The scan flops are ordered along a serpentine over horizontal bands of the core and cut into
-# equal runs, one per chain. In each chain the falling-edge flops come first, so that no bit is
-# passed on twice in one shift cycle. SDF cells have QN only, so every stage inverts.
+# Scan chain stitching of mwd, by location after global placement
+# Falling-edge flops lead each chain, so that no bit is passed on twice in one shift cycle.
+# SDF cells have QN only, so every stage inverts.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

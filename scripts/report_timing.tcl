@@ -3,12 +3,11 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(MWD_CORNER)
-set library_corner [dict get {SS SS FF FF} $corner]
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${library_corner}_nldm_*.lib.gz] 0]
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz] 0]
   }
-  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${library_corner}_nldm_*.lib] 0]
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib] 0]
 }
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
   read_liberty $platform/lib/NLDM/$macro.lib
