@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
-.PHONY: all synth floorplan place global-place cts route finish pin-order check-floorplan \
+.PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
   check-floorplan-case timing picture early signoff-design ci signoff clean-flow
 
 all: finish
@@ -83,6 +83,10 @@ signoff-design:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff_design
 
 ci: signoff-design global-place early check-floorplan check-floorplan-case
+
+# protocol models, outside CI (rumur)
+model:
+	$(MAKE) -C model/murphi model MURPHI_BUILD=$(CURDIR)/build/murphi
 
 signoff: finish
 	$(SIGNOFF) --out build/signoff_full
