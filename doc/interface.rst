@@ -430,8 +430,15 @@ partner copy is the mirror ends with status 2.
 
 Lines written while mirroring was off are stale in the mirror and still pass
 their check there. Software must copy them and then set ``mirror_in_sync``
-before reads use the mirror again. Clearing ``mirror_enable`` does not clear
-``mirror_in_sync``.
+before reads use the mirror again. Clearing ``mirror_enable`` also clears
+``mirror_in_sync`` in the same cycle, so that reads never reach a stale mirror
+after mirroring is turned on again.
+
+The epoch is 4 bits, so an acknowledge that is held back across 16 sets of
+``mirror_enable`` would match again. The mirror controller must therefore
+answer every frame within one age period (``AGE_PERIOD``), and software must
+wait at least two age periods after clearing ``mirror_enable`` before it sets
+it again.
 
 Ordering and outcomes
 ---------------------
@@ -447,8 +454,8 @@ Ordering and outcomes
   order, so both copies end with the later one.
 * A read that fails its check and is retried is sent to the partner copy under
   the first rule at the time of the retry. A west write to the same line
-  accepted between the retry's issue and the rewrite's start cancels the
-  rewrite (counted in ``REWRITES_CANCELLED``), because that write reaches both
+  accepted in or after the cycle in which the retry captures its write count,
+  and before the rewrite starts, cancels the rewrite (counted in ``REWRITES_CANCELLED``), because that write reaches both
   copies anyway.
 * Up to four retries are in flight. A fifth failing read waits, without
   stalling any channel, until a retry slot frees.
@@ -496,3 +503,6 @@ On the mirror controller:
 * It must train after every link reset as above, and after a core reset of the
   block it must discard everything it received before the new training.
 * It must return credits only for frames it has consumed.
+* It must answer every write and read frame within one age period, so that no
+  acknowledge outlives the epoch it was sent under (see "Mirroring on and
+  off").

@@ -571,8 +571,9 @@ for a slot, so a fifth failing read cannot block the acknowledges behind it.
 Rewrite cancel
 ~~~~~~~~~~~~~~
 
-A west write to the same line that is allocated after the retry was issued
-and before the rewrite is allocated cancels the rewrite, and
+A west write to the same line that is allocated in or after the cycle in
+which the retry captured its write count, and before the rewrite is
+allocated, cancels the rewrite, and
 ``REWRITES_CANCELLED`` counts it. Such a write is ahead of the rewrite in the
 failing path's order but was not seen by the partner read, so the rewrite
 would put the older line over it on one copy only. The write reaches both
@@ -605,7 +606,9 @@ Setting ``mirror_enable`` steps the 4-bit ``mirror_epoch``. Every link
 identifier and every read request carries the epoch, and acknowledges and read
 returns of another epoch are dropped. Reads go to the mirror again only after
 software sets ``mirror_in_sync``, because lines written while mirroring was
-off are stale in the mirror and still pass their check there.
+off are stale in the mirror and still pass their check there. Clearing
+``mirror_enable`` clears ``mirror_in_sync`` with it, so a later enable
+cannot steer reads to the stale copy before software has copied the lines.
 
 The case that the epoch exists for: entry 17 waits on a stalled mirror,
 ``mirror_enable`` is cleared and entry 17 completes with status 1, it is

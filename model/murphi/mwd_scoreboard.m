@@ -8,9 +8,15 @@ const
   EPOCHS: 4;
   DRAIN_CYCLES: 40;
 
-  -- event switches, set per run by the Makefile
+  -- event switches, set per run by the Makefile. A change limit of 0 lets
+  -- software change mirror_enable without limit.
   ENABLE_CHANGES: true;
+  ENABLE_CHANGE_LIMIT: 0;
   LINK_EVENTS: true;
+
+  -- false gives the allocation in the cycle of a clear the old mirror_enable,
+  -- which leaves a write waiting on a mirror that is off
+  ALLOCATE_WITH_NEW_ENABLE: true;
 
 type
   entry_t: 0..ENTRIES-1;
@@ -55,6 +61,7 @@ var
   mirror_commit_in: array[ack_lane_t] of commit_rec;
   mirror_enable: boolean;
   link_up: boolean;
+  enable_changes: 0..ENABLE_CHANGE_LIMIT;
 
   -- local controller: writes issued and not yet committed
   at_local: array[entry_t] of boolean;
@@ -95,6 +102,11 @@ begin
     endif;
   end;
   return false;
+end;
+
+function change_allowed(): boolean;
+begin
+  return ENABLE_CHANGE_LIMIT = 0 | enable_changes < ENABLE_CHANGE_LIMIT;
 end;
 
 function idle(): boolean;
@@ -224,8 +236,8 @@ begin
   endif;
 end;
 
--- One core_clk cycle. Every stage reads the registers as they were at the
--- start of the cycle (the was_ copies) and writes their next value.
+-- One core_clk cycle. Every stage reads the registers as they stood at the
+-- start of the cycle (was, was_alloc and the rest) and writes their next value.
 
 procedure cycle(west: boolean; rewrite: rewrite_t; local_commit: 0..ENTRIES;
                 acks: 0..CREDITS; event: event_t);
@@ -353,7 +365,7 @@ begin
   if west then
     e := ring_index(was_alloc);
     assert !was[e].valid "west write accepted without a free entry";
-    allocate(e, true, enable, was_alloc);
+    allocate(e, true, (ALLOCATE_WITH_NEW_ENABLE ? enable : mirror_enable), was_alloc);
     alloc_pointer := (was_alloc + 1) % (2 * RING_ENTRIES);
   endif;
 
@@ -372,6 +384,9 @@ begin
     for i: credit_t do
       if i < in_flight_count then in_flight[i].age := (in_flight[i].age + 1) % EPOCHS; endif;
     end;
+  endif;
+  if enable != mirror_enable & ENABLE_CHANGE_LIMIT > 0 & enable_changes < ENABLE_CHANGE_LIMIT then
+    enable_changes := enable_changes + 1;
   endif;
   mirror_enable := enable;
 
@@ -446,6 +461,7 @@ begin
   for l: ack_lane_t do clear_commit(mirror_commit_in[l]); end;
   mirror_enable := true;
   link_up := true;
+  enable_changes := 0;
   undefine in_flight;
   in_flight_count := 0;
   undefine order;
@@ -465,8 +481,9 @@ ruleset west: boolean; rewrite: rewrite_t; local_commit: 0..ENTRIES; acks: 0..CR
     & (local_commit = ENTRIES | at_local[local_commit])
     & acks <= in_flight_count
     & (event != READY_LOW | completion_valid)
-    & (event != CLEAR_ENABLE | (ENABLE_CHANGES & mirror_enable))
-    & (event != SET_ENABLE | (ENABLE_CHANGES & !mirror_enable & link_up & !age_in_flight(EPOCHS - 1)))
+    & (event != CLEAR_ENABLE | (ENABLE_CHANGES & mirror_enable & change_allowed()))
+    & (event != SET_ENABLE | (ENABLE_CHANGES & !mirror_enable & link_up & change_allowed()
+                              & !age_in_flight(EPOCHS - 1)))
     & (event != LINK_FAIL | (LINK_EVENTS & link_up))
     & (event != LINK_RESET | (LINK_EVENTS & !link_up & !mirror_enable))
   ==>
