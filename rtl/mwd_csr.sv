@@ -293,7 +293,8 @@ module mwd_csr (
     end else begin
       if (core_write & (write_index == REG_CONTROL) & write_strobe_bytes[0]) begin
         mirror_enable <= write_data[0];
-        mirror_in_sync <= write_data[1];
+        // In-sync never outlives mirroring, so a later enable cannot steer reads to a stale mirror.
+        mirror_in_sync <= write_data[1] & write_data[0];
         read_policy <= write_data[3:2];
         if (write_data[0] & ~mirror_enable) begin
           mirror_epoch <= mirror_epoch + 4'd1;

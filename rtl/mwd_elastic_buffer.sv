@@ -1,8 +1,9 @@
 // Elastic buffer of one mirror receive group. The receive side writes each frame a segment per
 // cycle into the entry at its write pointer and moves the pointer on with the last segment, or drops
-// the frame and flips the overflow toggle if the buffer is full. The core side pops whole entries
-// and reads a popped entry in the cycle after the pop, which is safe because the read pointer is
-// handed to the receive side one cycle late. Both pointers cross as Gray codes.
+// the frame and flips the overflow toggle if the buffer is full. The core side pops whole entries,
+// reads a popped entry in the cycle after the pop and registers it right after the read multiplexer,
+// which is safe because the read pointer is handed to the receive side one cycle late. Both
+// pointers cross as Gray codes.
 module mwd_elastic_buffer #(
   parameter int DEPTH = 8,
   parameter int SEGMENT_W = 87,
@@ -77,7 +78,8 @@ module mwd_elastic_buffer #(
   // core side state
   logic [INDEX_W-1:0]   read_index;
   logic [ADDRESS_W-1:0] read_address;
-  logic [ADDRESS_W-1:0] popped_address;
+  logic [DEPTH-1:0]     popped_select;
+  logic [ENTRY_W-1:0]   popped_entry;
   logic [INDEX_W-1:0]   release_gray;
   logic [INDEX_W-1:0]   write_gray_sync;
   logic [INDEX_W-1:0]   write_index_seen;
@@ -146,7 +148,7 @@ module mwd_elastic_buffer #(
       write_index_seen <= '0;
       read_index <= '0;
       read_address <= '0;
-      popped_address <= '0;
+      popped_select <= '0;
       release_gray <= index_to_gray('0);
       overflow_seen <= overflow_toggle_sync;
     end else begin
@@ -155,13 +157,29 @@ module mwd_elastic_buffer #(
         read_index <= (read_index == LAST_INDEX) ? '0 : read_index + 1'b1;
         read_address <= (read_address == LAST_ADDRESS) ? '0 : read_address + 1'b1;
       end
-      popped_address <= read_address;
+      for (int e = 0; e < DEPTH; e++) begin
+        popped_select[e] <= pop & nonempty & (read_address == ADDRESS_W'(e));
+      end
       release_gray <= index_to_gray(read_index);
       overflow_seen <= overflow_toggle_sync;
     end
   end
 
   assign head_field = storage[read_address][0][HEAD_LSB +: HEAD_W];
-  assign popped = storage[popped_address];
+
+  // Popped entry register. The one-hot select is all zero without a pop, so these flops only ever
+  // sample an entry that the receive side has finished and will not touch until the release.
+  always_comb begin
+    popped_entry = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      popped_entry = popped_entry | (storage[e] & {ENTRY_W{popped_select[e]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    popped <= popped_entry;
+  end
+
+  assert property (@(posedge clk) disable iff (rst) ((popped_select & (popped_select - 1'b1)) == '0));
 
 endmodule

@@ -1,13 +1,14 @@
 // Mirror link receiver. Each group captures its lanes and writes whole frames into its own elastic
 // buffer in its forwarded clock domain. The core side pops a pair as soon as both buffers hold a
-// frame, checks pairing, sequence, CRC and type in the next cycle and applies the frame in the
-// cycle after that (acknowledges, credits, read data, training). The link state machine trains
-// after a core reset or a retrain and fails the link on a frame error, an overflow, a silent group,
-// a training time-out or an age time-out.
+// frame and registers the two entries in the next cycle. The cycle after that computes CRC, pairing,
+// type, pattern and acknowledge word checks into a register, and the next one decides on the frame
+// and applies it (acknowledges, credits, read data, training). The link state machine trains after
+// a core reset or a retrain and fails the link on a frame error, an overflow, a silent group, a
+// training time-out or an age time-out.
 module mwd_mirror_rx
   import mwd_pkg::*;
 #(
-  parameter int RX_ELASTIC_DEPTH = 8
+  parameter int RX_ELASTIC_DEPTH = 6
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -112,10 +113,12 @@ module mwd_mirror_rx
   logic [3:0]           expected_sequence;
   logic                 monitoring;
 
-  // pairing
+  // pairing and pipeline valids
   logic [3:0]           sequence_gap;
   logic                 pair_pop;
-  logic                 pair_valid;
+  logic                 pair_read;
+  logic                 pair_held;
+  logic                 pair_checked;
 
   // frame fields
   logic [59:0]          header0;
@@ -132,15 +135,36 @@ module mwd_mirror_rx
   logic [3:0]           ack_word_bad;
   logic [15:0]          crc_computed;
 
-  // checks
+  // checks of the held pair
   logic                 crc_ok;
   logic                 sequence_paired;
-  logic                 sequence_expected;
   logic                 is_training;
   logic                 is_read_data;
   logic                 is_ack;
   logic                 type_known;
   logic                 pattern_ok;
+
+  // check register
+  logic                 checked_crc_ok;
+  logic                 checked_paired;
+  logic                 checked_training;
+  logic                 checked_read_data;
+  logic                 checked_ack;
+  logic                 checked_type_known;
+  logic                 checked_pattern_ok;
+  logic                 checked_ack_bad;
+  logic                 checked_trained_flag;
+  logic [3:0]           checked_sequence;
+  logic [ACKS_PER_CYCLE-1:0]           checked_ack_valid;
+  logic [ACKS_PER_CYCLE*LINK_ID_W-1:0] checked_ack_id;
+  logic [3:0]           checked_credit_count;
+  logic [READ_INDEX_W-1:0] checked_index;
+  logic [1:0]           checked_status;
+  logic [EPOCH_W-1:0]   checked_epoch;
+  logic [LINE_W-1:0]    checked_line;
+
+  // decisions
+  logic                 sequence_expected;
   logic                 frame_checked;
   logic                 frame_accept;
   logic                 training_checked;
@@ -275,15 +299,21 @@ module mwd_mirror_rx
     endcase
   end
 
+  // The buffers read the pair in the cycle after the pop and hold it in the next, and the check
+  // register holds its results one cycle later.
   always_ff @(posedge clk) begin
     if (rst) begin
-      pair_valid <= 1'b0;
+      pair_read <= 1'b0;
+      pair_held <= 1'b0;
+      pair_checked <= 1'b0;
     end else begin
-      pair_valid <= pair_pop;
+      pair_read <= pair_pop;
+      pair_held <= pair_read;
+      pair_checked <= pair_held;
     end
   end
 
-  // unpack the popped pair
+  // unpack the held pair
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       beat0[72*s +: 36] = popped0[SEGMENT_W*s +: 36];
@@ -303,7 +333,7 @@ module mwd_mirror_rx
   assign frame_sequence = header0[6:3];
   assign payload = {header1[43:4], header0[59:7]};
 
-  // frame checks
+  // frame checks, cycle P + 2
   mwd_crc16 u_crc (
     .data ({header1[43:0], header0}),
     .crc  (crc_computed)
@@ -311,7 +341,6 @@ module mwd_mirror_rx
 
   assign crc_ok = (crc_computed == header1[59:44]);
   assign sequence_paired = (frame_sequence == header1[3:0]);
-  assign sequence_expected = (frame_sequence == expected_sequence);
   assign is_training = (frame_type == FRAME_TRAINING);
   assign is_read_data = (frame_type == FRAME_READ_DATA);
   assign is_ack = (frame_type == FRAME_ACK);
@@ -327,17 +356,63 @@ module mwd_mirror_rx
     );
   end
 
-  // A frame that fails a check is not applied, and the link fails with it.
-  assign frame_checked = pair_valid & (state == LINK_UP);
-  assign frame_accept = frame_checked & crc_ok & sequence_paired & sequence_expected & type_known
-                      & ~(is_ack & (|ack_word_bad));
+  // acknowledges, two in a read data header, three in an acknowledge header, four in the data lanes
+  always_comb begin
+    if (is_read_data) begin
+      ack_valid_next[0] = payload[12];
+      ack_id_next[0 +: LINK_ID_W] = payload[35:13];
+      ack_valid_next[1] = payload[36];
+      ack_id_next[LINK_ID_W +: LINK_ID_W] = payload[59:37];
+      credit_count_next = payload[63:60];
+    end else begin
+      ack_valid_next[0] = payload[0];
+      ack_id_next[0 +: LINK_ID_W] = payload[23:1];
+      ack_valid_next[1] = payload[24];
+      ack_id_next[LINK_ID_W +: LINK_ID_W] = payload[47:25];
+      credit_count_next = payload[75:72];
+    end
+    ack_valid_next[2] = is_ack & payload[48];
+    ack_id_next[2*LINK_ID_W +: LINK_ID_W] = payload[71:49];
+    for (int w = 0; w < 4; w++) begin
+      ack_valid_next[3 + w] = is_ack & ack_word[w][0];
+      ack_id_next[(3 + w)*LINK_ID_W +: LINK_ID_W] = ack_word[w][23:1];
+    end
+  end
+
+  // check register, loaded every cycle because only pair_checked qualifies it
+  always_ff @(posedge clk) begin
+    checked_crc_ok <= crc_ok;
+    checked_paired <= sequence_paired;
+    checked_training <= is_training;
+    checked_read_data <= is_read_data;
+    checked_ack <= is_ack;
+    checked_type_known <= type_known;
+    checked_pattern_ok <= pattern_ok;
+    checked_ack_bad <= |ack_word_bad;
+    checked_trained_flag <= payload[0];
+    checked_sequence <= frame_sequence;
+    checked_ack_valid <= ack_valid_next;
+    checked_ack_id <= ack_id_next;
+    checked_credit_count <= credit_count_next;
+    checked_index <= payload[5:0];
+    checked_status <= payload[7:6];
+    checked_epoch <= payload[11:8];
+    checked_line <= {beat1, beat0};
+  end
+
+  // A frame that fails a check is not applied, and the link fails with it. Cycle P + 3.
+  assign sequence_expected = (checked_sequence == expected_sequence);
+  assign frame_checked = pair_checked & (state == LINK_UP);
+  assign frame_accept = frame_checked & checked_crc_ok & checked_paired & sequence_expected
+                      & checked_type_known & ~(checked_ack & checked_ack_bad);
 
   // training
-  assign training_checked = pair_valid & (state == LINK_TRAINING);
-  assign training_good = training_checked & crc_ok & sequence_paired & is_training & pattern_ok;
+  assign training_checked = pair_checked & (state == LINK_TRAINING);
+  assign training_good = training_checked & checked_crc_ok & checked_paired & checked_training
+                       & checked_pattern_ok;
   assign training_consecutive = (training_run == 3'd0) | sequence_expected;
   assign training_done = training_good & training_consecutive & (training_run == 3'(TRAINED_RUN))
-                       & payload[0];
+                       & checked_trained_flag;
   assign training_timeout = (state == LINK_TRAINING) & (training_timer == 12'hFFF) & ~training_done;
 
   always_comb begin
@@ -370,15 +445,15 @@ module mwd_mirror_rx
 
   // failure causes, in the bit order of LINK_FAIL_CAUSE
   always_comb begin
-    cause[0] = frame_checked & ~crc_ok;
-    cause[1] = frame_checked & crc_ok & ~(sequence_paired & sequence_expected);
+    cause[0] = frame_checked & ~checked_crc_ok;
+    cause[1] = frame_checked & checked_crc_ok & ~(checked_paired & sequence_expected);
     cause[2] = monitoring & overflow0;
     cause[3] = monitoring & overflow1;
     cause[4] = training_timeout;
     cause[5] = monitoring & (silence | (occupancy_gap > INDEX_W'(2)));
     cause[6] = monitoring & (write_timeout | read_timeout);
-    cause[7] = frame_checked & crc_ok & ~type_known;
-    cause[8] = frame_checked & crc_ok & is_ack & (|ack_word_bad);
+    cause[7] = frame_checked & checked_crc_ok & ~checked_type_known;
+    cause[8] = frame_checked & checked_crc_ok & checked_ack & checked_ack_bad;
   end
 
   assign fail = |cause;
@@ -441,7 +516,7 @@ module mwd_mirror_rx
       if ((state == LINK_RESET) | link_retrain) begin
         expected_sequence <= 4'd0;
       end else if (training_good | frame_accept) begin
-        expected_sequence <= frame_sequence + 4'd1;
+        expected_sequence <= checked_sequence + 4'd1;
       end
       send_training <= (state_next == LINK_TRAINING);
       rx_trained <= (training_run_next == 3'(TRAINED_RUN));
@@ -452,29 +527,6 @@ module mwd_mirror_rx
     end
   end
 
-  // acknowledges, two in a read data header, three in an acknowledge header, four in the data lanes
-  always_comb begin
-    if (is_read_data) begin
-      ack_valid_next[0] = payload[12];
-      ack_id_next[0 +: LINK_ID_W] = payload[35:13];
-      ack_valid_next[1] = payload[36];
-      ack_id_next[LINK_ID_W +: LINK_ID_W] = payload[59:37];
-      credit_count_next = payload[63:60];
-    end else begin
-      ack_valid_next[0] = payload[0];
-      ack_id_next[0 +: LINK_ID_W] = payload[23:1];
-      ack_valid_next[1] = payload[24];
-      ack_id_next[LINK_ID_W +: LINK_ID_W] = payload[47:25];
-      credit_count_next = payload[75:72];
-    end
-    ack_valid_next[2] = is_ack & payload[48];
-    ack_id_next[2*LINK_ID_W +: LINK_ID_W] = payload[71:49];
-    for (int w = 0; w < 4; w++) begin
-      ack_valid_next[3 + w] = is_ack & ack_word[w][0];
-      ack_id_next[(3 + w)*LINK_ID_W +: LINK_ID_W] = ack_word[w][23:1];
-    end
-  end
-
   // outputs
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -482,21 +534,21 @@ module mwd_mirror_rx
       credit_valid <= 1'b0;
       mirror_data_valid <= 1'b0;
     end else begin
-      ack_valid <= (frame_accept & (is_read_data | is_ack)) ? ack_valid_next : '0;
-      credit_valid <= frame_accept & (is_read_data | is_ack) & (credit_count_next != 4'd0);
-      mirror_data_valid <= frame_accept & is_read_data;
+      ack_valid <= (frame_accept & (checked_read_data | checked_ack)) ? checked_ack_valid : '0;
+      credit_valid <= frame_accept & (checked_read_data | checked_ack) & (checked_credit_count != 4'd0);
+      mirror_data_valid <= frame_accept & checked_read_data;
     end
   end
 
-  // The line register loads every popped pair, so its enable stays clear of the frame checks.
+  // The line register loads every checked pair, so its enable stays clear of the frame checks.
   always_ff @(posedge clk) begin
-    ack_id <= ack_id_next;
-    credit_count <= credit_count_next;
-    if (pair_valid) begin
-      mirror_data_line <= {beat1, beat0};
-      mirror_data_index <= payload[5:0];
-      mirror_data_status <= payload[7:6];
-      mirror_data_epoch <= payload[11:8];
+    ack_id <= checked_ack_id;
+    credit_count <= checked_credit_count;
+    if (pair_checked) begin
+      mirror_data_line <= checked_line;
+      mirror_data_index <= checked_index;
+      mirror_data_status <= checked_status;
+      mirror_data_epoch <= checked_epoch;
     end
   end
 

@@ -2,8 +2,9 @@
 // frame register and leave over the four cycles after it is loaded, one pair of unit intervals per
 // lane and cycle, so frames can follow each other back to back and start on any cycle. Read
 // requests are packed up to eight a frame and go out only between write frames, which keeps them
-// behind every write handed over before them. Every lane, the forwarded clocks included, is an
-// mwd_ddr_out cell whose select is the transmit branch clock.
+// behind every write handed over before them. The unit interval pair of every lane is prepared a
+// cycle ahead in a register that feeds the lane cell directly. Every lane, the forwarded clocks
+// included, is an mwd_ddr_out cell whose select is the transmit branch clock.
 module mwd_mirror_tx
   import mwd_pkg::*;
 (
@@ -46,11 +47,27 @@ module mwd_mirror_tx
   localparam int WORD_W = 72;
   localparam int PAYLOAD_W = ADDR_W + LINK_ID_W;
   localparam int STARVE_LIMIT = 4;
+  localparam int CRC_LOAD_BIT = 12;
+
+  // training data, bit 36u + l of group g is u[0] ^ l[0] ^ g
+  function automatic logic [LINE_W-1:0] training_data();
+    logic [LINE_W-1:0] line;
+    for (int g = 0; g < 2; g++) begin
+      for (int u = 0; u < 8; u++) begin
+        for (int l = 0; l < DATA_LANES; l++) begin
+          line[BEAT_W*g + DATA_LANES*u + l] = u[0] ^ l[0] ^ g[0];
+        end
+      end
+    end
+    return line;
+  endfunction
+
+  localparam logic [LINE_W-1:0] TRAINING_DATA = training_data();
 
   // frame register
   logic                 frame_active;
   logic [1:0]           frame_phase;
-  logic                 frame_training;
+  logic                 frame_start;
   logic                 frame_write;
   logic [2:0]           frame_type;
   logic [3:0]           frame_sequence;
@@ -88,19 +105,30 @@ module mwd_mirror_tx
   logic [3:0]           tx_sequence;
   logic [3:0]           load_sequence;
 
+  // frame being loaded
+  logic [2:0]           load_type;
+  logic [PAYLOAD_W-1:0] load_payload;
+  logic [LINE_W-1:0]    load_data;
+  logic [59:0]          load_header0;
+  logic [59:0]          load_header1;
+
   // header and CRC
   logic [59:0]          header0;
   logic [43:0]          header1_low;
   logic [15:0]          crc_now;
-  logic [4:0]           crc_low_q;
-  logic [59:0]          header1_first;
-  logic [59:0]          header1_second;
+  logic [59:0]          header1;
 
-  // lane values for the next cycle
+  // unit interval pairs, prepared a cycle ahead
+  logic [1:0]                 next_phase;
+  logic [1:0][DATA_LANES-1:0] data_first_next;
+  logic [1:0][DATA_LANES-1:0] data_second_next;
+  logic [1:0][CMD_LANES-1:0]  cmd_first_next;
+  logic [1:0][CMD_LANES-1:0]  cmd_second_next;
   logic [1:0][DATA_LANES-1:0] data_first;
   logic [1:0][DATA_LANES-1:0] data_second;
   logic [1:0][CMD_LANES-1:0]  cmd_first;
   logic [1:0][CMD_LANES-1:0]  cmd_second;
+  logic                       crc_lane_second;
 
   // frame selection
   assign link_usable = link_up & ~link_failed;
@@ -235,85 +263,117 @@ module mwd_mirror_tx
     if (rst) begin
       frame_active <= 1'b0;
       frame_phase <= 2'd0;
-      frame_training <= 1'b0;
+      frame_start <= 1'b0;
       frame_write <= 1'b0;
     end else begin
       frame_active <= active_next;
       frame_phase <= phase_next;
+      frame_start <= load_frame;
       if (load_frame) begin
-        frame_training <= load_training;
         frame_write <= ~load_training & load_write;
       end
+    end
+  end
+
+  always_comb begin
+    if (load_training) begin
+      load_type = FRAME_TRAINING;
+      load_payload = {{(PAYLOAD_W-1){1'b0}}, rx_trained};
+      load_data = TRAINING_DATA;
+    end else if (load_write) begin
+      load_type = FRAME_WRITE;
+      load_payload = {write_link_id, write_addr};
+      load_data = write_line;
+    end else begin
+      load_type = FRAME_READ;
+      load_payload = {{(PAYLOAD_W-4){1'b0}}, read_count};
+      load_data = read_frame_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_frame) begin
       frame_sequence <= load_sequence;
-      if (load_training) begin
-        frame_type <= FRAME_TRAINING;
-        frame_payload <= {{(PAYLOAD_W-1){1'b0}}, rx_trained};
-      end else if (load_write) begin
-        frame_type <= FRAME_WRITE;
-        frame_payload <= {write_link_id, write_addr};
-      end else begin
-        frame_type <= FRAME_READ;
-        frame_payload <= {{(PAYLOAD_W-4){1'b0}}, read_count};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_write | load_read) begin
-      frame_data <= load_write ? write_line : read_frame_data;
+      frame_type <= load_type;
+      frame_payload <= load_payload;
+      frame_data <= load_data;
     end
   end
 
   // header halves, with payload bits above the write fields at 0
   assign header0 = {frame_payload[52:0], frame_sequence, frame_type};
   assign header1_low = {{(92-PAYLOAD_W+1){1'b0}}, frame_payload[PAYLOAD_W-1:53], frame_sequence};
+  assign header1 = {crc_now, header1_low};
 
   mwd_crc16 u_crc (
     .data ({header1_low, header0}),
     .crc  (crc_now)
   );
 
-  // CRC bit 12 leaves in the second unit interval of the first cycle, a full cycle after the frame
-  // register is loaded. The only CRC bits in a first unit interval (bits 0 to 4, in the last cycle)
-  // are taken from a register to keep the half-cycle paths into the falling-edge lane flops short.
-  always_ff @(posedge clk) begin
-    crc_low_q <= crc_now[4:0];
-  end
+  // The CRC is not known when a frame loads, so the first pair leaves CRC bit 12 at 0.
+  assign load_header0 = {load_payload[52:0], load_sequence, load_type};
+  assign load_header1 = {16'd0, {(92-PAYLOAD_W+1){1'b0}}, load_payload[PAYLOAD_W-1:53], load_sequence};
 
-  assign header1_first = {crc_now[15:5], crc_low_q, header1_low};
-  assign header1_second = {crc_now, header1_low};
+  // unit interval pairs of the next cycle: the first pair of a frame being loaded, the next pair
+  // of the frame in the register, or idle lanes
+  assign next_phase = frame_phase + 2'd1;
 
-  // serializer
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       for (int l = 0; l < DATA_LANES; l++) begin
-        if (frame_training) begin
-          data_first[g][l] = frame_active & (l[0] ^ g[0]);
-          data_second[g][l] = frame_active & ~(l[0] ^ g[0]);
+        if (load_frame) begin
+          data_first_next[g][l] = load_data[BEAT_W*g + l];
+          data_second_next[g][l] = load_data[BEAT_W*g + 36 + l];
         end else begin
-          data_first[g][l] = frame_active & frame_data[BEAT_W*g + 72*frame_phase + l];
-          data_second[g][l] = frame_active & frame_data[BEAT_W*g + 72*frame_phase + 36 + l];
+          data_first_next[g][l] = active_next & frame_data[BEAT_W*g + 72*next_phase + l];
+          data_second_next[g][l] = active_next & frame_data[BEAT_W*g + 72*next_phase + 36 + l];
         end
       end
     end
 
     for (int l = 0; l < 7; l++) begin
-      cmd_first[0][l] = frame_active & header0[14*frame_phase + l];
-      cmd_second[0][l] = frame_active & header0[14*frame_phase + 7 + l];
-      cmd_first[1][l] = frame_active & header1_first[14*frame_phase + l];
-      cmd_second[1][l] = frame_active & header1_second[14*frame_phase + 7 + l];
+      if (load_frame) begin
+        cmd_first_next[0][l] = load_header0[l];
+        cmd_second_next[0][l] = load_header0[7 + l];
+        cmd_first_next[1][l] = load_header1[l];
+        cmd_second_next[1][l] = load_header1[7 + l];
+      end else begin
+        cmd_first_next[0][l] = active_next & header0[14*next_phase + l];
+        cmd_second_next[0][l] = active_next & header0[14*next_phase + 7 + l];
+        cmd_first_next[1][l] = active_next & header1[14*next_phase + l];
+        cmd_second_next[1][l] = active_next & header1[14*next_phase + 7 + l];
+      end
     end
 
-    cmd_first[0][7] = frame_active & (frame_phase == 2'd0);
-    cmd_first[1][7] = frame_active & (frame_phase == 2'd0);
-    cmd_second[0][7] = frame_active & header0[56 + int'(frame_phase)];
-    cmd_second[1][7] = frame_active & header1_second[56 + int'(frame_phase)];
+    cmd_first_next[0][7] = load_frame;
+    cmd_first_next[1][7] = load_frame;
+    if (load_frame) begin
+      cmd_second_next[0][7] = load_header0[56];
+      cmd_second_next[1][7] = load_header1[56];
+    end else begin
+      cmd_second_next[0][7] = active_next & header0[56 + int'(next_phase)];
+      cmd_second_next[1][7] = active_next & header1[56 + int'(next_phase)];
+    end
   end
+
+  // The pairs are reset, so the lanes go idle as early in a core reset as the frame register does.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_first <= '0;
+      data_second <= '0;
+      cmd_first <= '0;
+      cmd_second <= '0;
+    end else begin
+      data_first <= data_first_next;
+      data_second <= data_second_next;
+      cmd_first <= cmd_first_next;
+      cmd_second <= cmd_second_next;
+    end
+  end
+
+  // CRC bit 12 goes from the frame register through the CRC straight to its rising-edge lane flop,
+  // a full-cycle path. Every falling-edge lane flop is fed by a register alone.
+  assign crc_lane_second = cmd_second[1][7] | (frame_start & crc_now[CRC_LOAD_BIT]);
 
   // lane cells
   for (genvar l = 0; l < DATA_LANES; l++) begin : g_data
@@ -347,7 +407,7 @@ module mwd_mirror_tx
       .clk        (clk),
       .branch_clk (branch_clk),
       .first      (cmd_first[1][l]),
-      .second     (cmd_second[1][l]),
+      .second     ((l == CMD_LANES - 1) ? crc_lane_second : cmd_second[1][l]),
       .pin        (mtx1_cmd[l])
     );
   end
