@@ -102,6 +102,7 @@ package mwd_reference_pkg;
     logic [3:0] epoch = '0;
     int policy = 0;
     bit policy_known = 0;
+    longint policy_cycle = 0;
 
     // expected event counts since the counters were last cleared
     int corrected_words = 0;
@@ -114,6 +115,8 @@ package mwd_reference_pkg;
     int stale_acks = 0;
     int completions = 0;
     int open_writes = 0;
+    longint longest_write = 0;
+    int longest_write_tag = 0;
     int mirrored_completions = 0;
     int responses = 0;
     int status_count[4] = '{default: 0};
@@ -347,6 +350,10 @@ package mwd_reference_pkg;
       endcase
       record.completed = 1;
       open_writes--;
+      if (cycle - record.accepted_cycle > longest_write) begin
+        longest_write = cycle - record.accepted_cycle;
+        longest_write_tag = int'(tag);
+      end
       write_by_tag[tag] = -1;
       if (record.slot_known && entry_owner[record.slot[7:0]] == number) entry_owner[record.slot[7:0]] = -1;
       line = history(record.address);
@@ -443,7 +450,8 @@ package mwd_reference_pkg;
       if (!request.retry) begin
         int expected = expected_first_path(address);
         first_requests[path]++;
-        if (policy_known && !mode_changing && expected >= 0 && expected != path)
+        if (policy_known && !mode_changing && oldest.accepted_cycle > policy_cycle && expected >= 0 &&
+            expected != path)
           fail($sformatf("read of line %h went to the %s copy first under policy %0d", address,
                          path == PATH_LOCAL ? "local" : "mirror", policy));
       end
@@ -517,8 +525,10 @@ package mwd_reference_pkg;
         2'd0: begin
           used = find_return(record, -1, 1, 1, line);
           if (!line_good(line)) fail($sformatf("read tag %0d status 0 with a failing line", tag));
-          else if (used < 0) fail($sformatf("read tag %0d of line %h returned a line that no copy returned", tag,
-                                            record.address));
+          else if (used < 0) begin
+            fail($sformatf("read tag %0d of line %h returned a line that no copy returned", tag, record.address));
+            show_line(record.address);
+          end
           else if (!line_is_candidate(record, line))
             fail($sformatf("read tag %0d of line %h returned data older than a completed write, or a mix", tag,
                            record.address));
@@ -552,6 +562,12 @@ package mwd_reference_pkg;
             if (failed >= 0) requests[failed].consumed = 1;
             else if (!record.mirror_unusable_seen)
               fail($sformatf("read tag %0d status 2 without trying the partner copy", tag));
+
+            // a retry at a mirror that went away may be read again from the failing local copy first
+            if (record.mirror_unusable_seen)
+              for (int again = find_return(record, PATH_LOCAL, 0, 1, line); again >= 0;
+                   again = find_return(record, PATH_LOCAL, 0, 1, line))
+                requests[again].consumed = 1;
           end
         end
         default: fail($sformatf("read tag %0d answered with status 3", tag));

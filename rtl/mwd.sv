@@ -210,7 +210,6 @@ module mwd
   logic [ENTRY_W-1:0]     poison_entry;
 
   // write buffer ports
-  logic                   bank0_pending;
   logic                   bank0_write;
   logic [ENTRY_W-1:0]     bank0_write_entry;
   logic [BEAT_W-1:0]      bank0_write_data;
@@ -218,6 +217,8 @@ module mwd
   logic                   bank1_write;
   logic [ENTRY_W-1:0]     bank1_write_entry;
   logic [BEAT_W-1:0]      bank1_write_data;
+  logic                   bank0_busy;
+  logic                   bank1_busy;
   logic                   bank0_read;
   logic [ENTRY_W-1:0]     bank0_read_entry;
   logic                   bank1_read;
@@ -285,9 +286,8 @@ module mwd
     .write_accept_valid      (write_accept_valid),
     .write_accept_addr       (write_accept_addr),
     .write_accept_count      (write_accept_count),
-    .bank0_busy              (bank0_read),
-    .bank1_busy              (bank1_read),
-    .bank0_pending           (bank0_pending),
+    .bank0_busy              (bank0_busy),
+    .bank1_busy              (bank1_busy),
     .bank0_write             (bank0_write),
     .bank0_entry             (bank0_write_entry),
     .bank0_data              (bank0_write_data),
@@ -335,13 +335,14 @@ module mwd
     .alloc_rewrite          (alloc_rewrite),
     .alloc_slot             (alloc_slot),
     .alloc_to_mirror        (alloc_to_mirror),
-    .bank0_pending          (bank0_pending),
     .bank0_write            (bank0_write),
     .bank0_write_entry      (bank0_write_entry),
     .bank1_write            (bank1_write),
     .bank1_write_entry      (bank1_write_entry),
     .poison_valid           (poison_valid),
     .poison_entry           (poison_entry),
+    .bank0_busy             (bank0_busy),
+    .bank1_busy             (bank1_busy),
     .bank0_read             (bank0_read),
     .bank0_read_entry       (bank0_read_entry),
     .bank1_read             (bank1_read),

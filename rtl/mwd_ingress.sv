@@ -42,7 +42,6 @@ module mwd_ingress
   // bank writes
   input  logic                 bank0_busy,
   input  logic                 bank1_busy,
-  output logic                 bank0_pending,
   output logic                 bank0_write,
   output logic [ENTRY_W-1:0]   bank0_entry,
   output logic [BEAT_W-1:0]    bank0_data,
@@ -143,11 +142,16 @@ module mwd_ingress
   assign write_accept_valid = alloc_valid & ~alloc_rewrite;
 
   // The count steps at the acceptance edge, so a read accepted in any later cycle counts this write.
+  // The incremented count is kept ready, so the late west valid only enables the load.
+  logic [COUNT_W-1:0] write_accept_following;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_accept_count <= '0;
+      write_accept_following <= COUNT_W'(1);
     end else if (take_west & ~line_open) begin
-      write_accept_count <= write_accept_count + COUNT_W'(1);
+      write_accept_count <= write_accept_following;
+      write_accept_following <= write_accept_following + COUNT_W'(1);
     end
   end
 
@@ -258,7 +262,6 @@ module mwd_ingress
 
   assign bank0_write = w0_valid & ~next_bank & ~bank0_busy;
   assign bank1_write = w1_valid & next_bank & ~bank1_busy;
-  assign bank0_pending = w0_valid;
 
   assign w0_load = main_valid & ~main_beat.beat & (~w0_valid | bank0_write);
   assign w1_load = main_valid & main_beat.beat & (~w1_valid | bank1_write);

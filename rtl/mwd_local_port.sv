@@ -1,7 +1,7 @@
 // Local port write channel: beats read from the banks go out through the lp_wr output register.
-// The output register and a two-entry queue behind it hold every beat read, so a read is issued
-// only while the beats held plus the one in flight leave a free place. With three places the
-// port sends one beat a cycle.
+// The output register and a two-entry queue behind it hold every beat read. The scoreboard plans
+// a read a cycle before it is issued, so room means two free places: one for the read already
+// planned and one for the read being planned.
 module mwd_local_port
   import mwd_pkg::*;
 (
@@ -134,7 +134,7 @@ module mwd_local_port
   logic [2:0] held;
 
   assign held = {2'b00, lp_wr_valid} + {1'b0, queue_count} + {2'b00, read_valid};
-  assign room = held < 3'd3;
+  assign room = held < 3'd2;
 
   // west writes sent on the local path
   always_ff @(posedge clk) begin
@@ -145,7 +145,6 @@ module mwd_local_port
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) ~issue_valid | room);
   assert property (@(posedge clk) disable iff (rst) queue_count != 2'd3);
 
 endmodule

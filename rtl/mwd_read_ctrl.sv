@@ -79,6 +79,7 @@ module mwd_read_ctrl
   localparam int INDEX_W = READ_INDEX_W;
   localparam int SLOT_W = $clog2(RETURN_SLOTS);
   localparam int RETRY_W = $clog2(RETRY_SLOTS);
+  localparam logic [COUNT_W-1:0] COUNT_HALF = COUNT_W'(1) << (COUNT_W - 1);
 
   // READ_BUSY covers a read sent to the local copy and one whose line is being handled
   typedef enum logic [2:0] {
@@ -115,40 +116,43 @@ module mwd_read_ctrl
 
   // ---------------------------------------------------------------------------------------------
   // control inputs
+  //
+  // The counts come from flops of the write path, so they are compared before the edge. Each
+  // clear bit belongs to the accept_count_q registered with it.
 
   logic               enable_q;
-  logic               in_sync_q;
-  logic               link_up_q;
   logic [1:0]         policy_q;
   logic [EPOCH_W-1:0] epoch_q;
   logic [COUNT_W-1:0] local_count_q;
   logic [COUNT_W-1:0] mirror_count_q;
   logic [COUNT_W-1:0] accept_count_q;
   logic               usable;
+  logic               local_clear;
+  logic               mirror_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_q <= 1'b0;
-      in_sync_q <= 1'b0;
-      link_up_q <= 1'b0;
       policy_q <= POLICY_LOCAL;
       epoch_q <= '0;
       local_count_q <= '0;
       mirror_count_q <= '0;
       accept_count_q <= '0;
+      usable <= 1'b0;
+      local_clear <= 1'b1;
+      mirror_clear <= 1'b1;
     end else begin
       enable_q <= mirror_enable;
-      in_sync_q <= mirror_in_sync;
-      link_up_q <= link_up;
       policy_q <= read_policy;
       epoch_q <= mirror_epoch;
       local_count_q <= local_write_count;
       mirror_count_q <= mirror_write_count;
       accept_count_q <= write_accept_count;
+      usable <= mirror_enable & mirror_in_sync & link_up;
+      local_clear <= COUNT_W'(local_write_count - write_accept_count) < COUNT_HALF;
+      mirror_clear <= COUNT_W'(mirror_write_count - write_accept_count) < COUNT_HALF;
     end
   end
-
-  assign usable = enable_q & in_sync_q & link_up_q;
 
   // ---------------------------------------------------------------------------------------------
   // declarations shared by the sections below
@@ -212,8 +216,9 @@ module mwd_read_ctrl
     end
   end
 
+  // The capture registers load whenever ready is high and count only with capture_valid.
   always_ff @(posedge clk) begin
-    if (rd_req_valid & rd_req_ready) begin
+    if (rd_req_ready) begin
       capture_addr <= rd_req_addr;
       capture_tag <= rd_req_tag;
       capture_index <= offer_index;
@@ -294,8 +299,6 @@ module mwd_read_ctrl
 
   logic       attach_local;
   logic       attach_mirror;
-  logic       local_clear;
-  logic       mirror_clear;
   logic [2:0] local_attach_id;
   logic [2:0] mirror_attach_id;
   logic [7:0] local_live;
@@ -307,7 +310,6 @@ module mwd_read_ctrl
     .accept_count (accept_count_q),
     .path_count   (local_count_q),
     .attach       (attach_local),
-    .clear_now    (local_clear),
     .attach_id    (local_attach_id),
     .live         (local_live)
   );
@@ -318,7 +320,6 @@ module mwd_read_ctrl
     .accept_count (accept_count_q),
     .path_count   (mirror_count_q),
     .attach       (attach_mirror),
-    .clear_now    (mirror_clear),
     .attach_id    (mirror_attach_id),
     .live         (mirror_live)
   );
@@ -424,6 +425,7 @@ module mwd_read_ctrl
   logic [BEAT_W-1:0]       head_data;
   logic [INDEX_W-1:0]      head_id;
   logic                    head_last;
+  logic                    first_waiting;
   logic                    land_first;
   logic                    land_second;
 
@@ -439,18 +441,21 @@ module mwd_read_ctrl
     .head_data     (head_data),
     .head_id       (head_id),
     .head_last     (head_last),
+    .first_waiting (first_waiting),
     .pop           (land_first | land_second)
   );
 
   // ---------------------------------------------------------------------------------------------
   // return slot allocation
+  //
+  // A local line claims its slot a cycle before beat 0 lands, so that the landing and the wide
+  // write enables behind it depend only on flops and on mirror_data_valid.
 
   logic [RETURN_SLOTS-1:0] free_slots;
   logic [RETURN_SLOTS-1:0] filling_slots;
   logic                    free_any;
   logic [SLOT_W-1:0]       mirror_slot;
   logic                    single_free;
-  logic                    local_wants_slot;
   logic                    mirror_slot_ok;
   logic                    mirror_reserve;
   logic                    mirror_pending;
@@ -458,26 +463,22 @@ module mwd_read_ctrl
   logic                    filling_any;
   logic [SLOT_W-1:0]       filling_slot;
   logic                    favor_mirror;
+  logic                    claim_valid;
+  logic [SLOT_W-1:0]       claim_slot;
+  logic                    claim;
 
   // mirror reads take the highest free slot and local lines the lowest
   always_comb begin
     mirror_slot = '0;
     for (int k = 0; k < RETURN_SLOTS; k++) begin
-      free_slots[k] = slot_state[k] == SLOT_FREE;
+      free_slots[k] = (slot_state[k] == SLOT_FREE) & ~(claim_valid & (claim_slot == SLOT_W'(k)));
       filling_slots[k] = slot_state[k] == SLOT_FILLING;
-      if (slot_state[k] == SLOT_FREE) begin
+      if (free_slots[k]) begin
         mirror_slot = SLOT_W'(k);
       end
     end
   end
   assign single_free = free_any & ((free_slots & (free_slots - RETURN_SLOTS'(1))) == '0);
-  assign local_wants_slot = head_valid & ~head_last & ~mirror_data_valid;
-
-  // On the last free slot the mirror and the local side take turns. The local side decides from
-  // whether a mirror send could want the slot, not from the grant itself, to keep the SRAM
-  // arbiter off the path to lp_rdat_ready.
-  assign mirror_slot_ok = free_any & (~single_free | favor_mirror | ~local_wants_slot);
-  assign mirror_pending = (((mirror_pick_any & usable) | (capture_valid & capture_mirror)) & mirror_room);
 
   mwd_read_first #(.WIDTH(RETURN_SLOTS)) u_local_slot (
     .request (free_slots),
@@ -491,9 +492,39 @@ module mwd_read_ctrl
     .index   (filling_slot)
   );
 
+  // On the last free slot the two sides take turns. After the local side took it while a mirror
+  // send was waiting, it stands back until the mirror has reserved a slot or stops waiting.
+  assign claim = ~claim_valid & first_waiting & free_any & ~(single_free & favor_mirror);
+  assign mirror_slot_ok = free_any & ~(single_free & claim);
+  assign mirror_pending = ((mirror_pick_any & usable) | (capture_valid & capture_mirror)) & mirror_room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_valid <= 1'b0;
+      favor_mirror <= 1'b0;
+    end else begin
+      if (claim) begin
+        claim_valid <= 1'b1;
+      end else if (land_first) begin
+        claim_valid <= 1'b0;
+      end
+      if (mirror_reserve | ~mirror_pending) begin
+        favor_mirror <= 1'b0;
+      end else if (claim & single_free) begin
+        favor_mirror <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim) begin
+      claim_slot <= local_slot;
+    end
+  end
+
   // local landing, one beat a cycle when the mirror does not hold the buses
-  assign land_first = local_wants_slot & free_any & ~(single_free & favor_mirror & mirror_pending);
-  assign land_second = head_valid & head_last & ~mirror_data_valid & filling_any;
+  assign land_first = head_valid & ~head_last & claim_valid & ~mirror_data_valid;
+  assign land_second = head_valid & head_last & filling_any & ~mirror_data_valid;
 
   // mirror arrival
   logic [RETURN_SLOTS-1:0] arrival_hits;
@@ -519,12 +550,14 @@ module mwd_read_ctrl
   logic                    select_high;
   logic                    load_response;
   logic                    load_rewrite;
+  logic                    west_free;
+  logic                    rewrite_free;
 
   always_comb begin
     write_low = arrival_write;
     write_high = arrival_write;
     if (land_first) begin
-      write_low[local_slot] = 1'b1;
+      write_low[claim_slot] = 1'b1;
     end
     if (land_second) begin
       write_high[filling_slot] = 1'b1;
@@ -542,8 +575,8 @@ module mwd_read_ctrl
     .fail_high     (fail_high),
     .select_slot   (select_slot),
     .select_high   (select_high),
-    .load_response (load_response),
-    .load_rewrite  (load_rewrite),
+    .load_response (west_free),
+    .load_rewrite  (rewrite_free),
     .response_data (rd_rsp_data),
     .rewrite_data  (rewrite_data)
   );
@@ -895,24 +928,30 @@ module mwd_read_ctrl
   logic [READS-1:0] steer_away;
   logic [READS-1:0] retry_ends;
   logic [READS-1:0] pending_ends;
+  logic [READS-1:0] mirror_waits;
+  logic [READS-1:0] mirror_outstanding;
+  logic [READS-1:0] local_parked;
 
   always_comb begin
     for (int i = 0; i < READS; i++) begin
-      steer_away[i] = ((read_state[i] == READ_WAIT) & read_path[i] & ~usable) |
-                      ((read_state[i] == READ_MIRROR) & ~enable_q);
+      mirror_waits[i] = (read_state[i] == READ_WAIT) & read_path[i];
+      mirror_outstanding[i] = read_state[i] == READ_MIRROR;
+      local_parked[i] = (read_state[i] == READ_PENDING) & ~read_path[i];
+      steer_away[i] = (mirror_waits[i] & ~usable) | (mirror_outstanding[i] & ~enable_q);
       retry_ends[i] = steer_away[i] & (read_kind[i] == KIND_RETRY);
-      pending_ends[i] = (read_state[i] == READ_PENDING) & ~read_path[i] & ~usable;
+      pending_ends[i] = local_parked[i] & ~usable;
     end
   end
 
   // Barrier attach, at most one count a cycle since every mover waits on the same count. A read
-  // that is clear or goes straight out takes a barrier too, which leaves the queue a cycle later,
-  // so that the order checks stay off the attach path.
+  // that is clear or goes straight out takes a barrier too, which leaves the queue two cycles
+  // later, so that the order checks stay off the attach path.
   logic fetch_mirror;
   logic move_local;
 
   assign fetch_mirror = fetch_partner_mirror & ~fetch_final;
-  assign move_local = |(steer_away | pending_ends);
+  // the wide ORs run from flops only, and usable joins at the end
+  assign move_local = (~usable & |(mirror_waits | local_parked)) | (~enable_q & |mirror_outstanding);
   assign attach_local = (capture_valid & ~capture_mirror) | (stage2_fetch & ~fetch_mirror) | move_local;
   assign attach_mirror = (capture_valid & capture_mirror) | (stage2_fetch & fetch_mirror);
 
@@ -1117,6 +1156,8 @@ module mwd_read_ctrl
   // Both output registers load from the one beat multiplexer of the return buffer. A response
   // starts with beat 0 in both when it carries a rewrite, and each register then moves to beat 1
   // on its own handshake, so a west stall never holds a rewrite half done in the write path.
+  // The data registers load whenever they are free, whether or not a beat is due, so the ready
+  // inputs reach their 288 enables through one gate. A load that is not due leaves valid low.
 
   logic [RETURN_SLOTS-1:0] ready_slots;
   logic                    start_any;
@@ -1129,8 +1170,6 @@ module mwd_read_ctrl
   logic                    west_take;
   logic                    rewrite_take;
   logic                    rewrite_drop;
-  logic                    west_free;
-  logic                    rewrite_free;
   logic                    start_cancelled;
   logic                    start_rewrite;
   logic                    start;
@@ -1159,8 +1198,8 @@ module mwd_read_ctrl
   assign west_take = rd_rsp_valid & rd_rsp_ready;
   assign rewrite_take = rewrite_valid & rewrite_ready;
   assign rewrite_drop = rewrite_half & ~rewrite_take & retry_write_hit[rewrite_slot];
-  assign west_free = ~rd_rsp_valid | west_take;
-  assign rewrite_free = ~rewrite_valid | rewrite_take;
+  assign west_free = ~rd_rsp_valid | rd_rsp_ready;
+  assign rewrite_free = ~rewrite_valid | rewrite_ready;
 
   // A rewrite to the mirror copy is left out while mirroring is off.
   assign start_cancelled = slot_recover[start_slot] &
@@ -1244,7 +1283,7 @@ module mwd_read_ctrl
           SLOT_FREE: begin
             if (mirror_reserve & (mirror_slot == SLOT_W'(k))) begin
               slot_state[k] <= SLOT_OUTSTANDING;
-            end else if (land_first & (local_slot == SLOT_W'(k))) begin
+            end else if (land_first & (claim_slot == SLOT_W'(k))) begin
               slot_state[k] <= SLOT_FILLING;
             end
           end
@@ -1296,7 +1335,7 @@ module mwd_read_ctrl
         slot_index[k] <= grant_mirror ? mirror_pick_index : capture_index;
         slot_epoch[k] <= epoch_q;
         slot_mirror[k] <= 1'b1;
-      end else if (land_first & (local_slot == SLOT_W'(k))) begin
+      end else if (land_first & (claim_slot == SLOT_W'(k))) begin
         slot_index[k] <= head_id;
         slot_kind[k] <= read_kind[head_id];
         slot_mirror[k] <= 1'b0;
@@ -1341,17 +1380,6 @@ module mwd_read_ctrl
       end else if (age_tick & outstanding_slots[k]) begin
         slot_age[k] <= 1'b1;
       end
-    end
-  end
-
-  // slot contention
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      favor_mirror <= 1'b0;
-    end else if (mirror_reserve) begin
-      favor_mirror <= 1'b0;
-    end else if (land_first & single_free & mirror_pending) begin
-      favor_mirror <= 1'b1;
     end
   end
 

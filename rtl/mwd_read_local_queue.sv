@@ -1,5 +1,7 @@
-// Two-beat input queue for local read data, so that lp_rdat_ready can be a register and still
-// take a beat every cycle
+// Input queue for local read data. The pins are captured in an input register, which is loaded
+// whenever lp_rdat_ready is high, so no pin fans out to the wide registers. A beat that does not
+// leave the input register at once moves to a single spare entry, which is older, so the head is
+// the spare when it is valid. lp_rdat_ready is a register and still takes a beat every cycle.
 module mwd_read_local_queue
   import mwd_pkg::*;
 (
@@ -16,6 +18,7 @@ module mwd_read_local_queue
   output logic [BEAT_W-1:0]       head_data,
   output logic [READ_INDEX_W-1:0] head_id,
   output logic                    head_last,
+  output logic                    first_waiting,
   input  logic                    pop
 );
 
@@ -26,47 +29,63 @@ module mwd_read_local_queue
   } beat_t;
 
   beat_t      incoming;
+  beat_t      held;
+  beat_t      spare;
   beat_t      head;
-  beat_t      second;
+  logic       held_valid;
+  logic       spare_valid;
+  logic       spare_stays;
+  logic       move;
   logic [1:0] count;
-  logic       push;
   logic [1:0] bound;
 
   assign incoming = '{data: lp_rdat_data, id: lp_rdat_id, last: lp_rdat_last};
-  assign push = lp_rdat_valid & lp_rdat_ready;
 
-  // A push only happens with at most one beat held, because ready assumes every offer is taken.
+  // input register
   always_ff @(posedge clk) begin
-    if (count == 2'd2) begin
-      if (pop) begin
-        head <= second;
-      end
-    end else if (push & ((count == 2'd0) | pop)) begin
-      head <= incoming;
-    end
-    if (push & (count == 2'd1) & ~pop) begin
-      second <= incoming;
+    if (lp_rdat_ready) begin
+      held <= incoming;
     end
   end
 
-  assign bound = count + {1'b0, lp_rdat_ready} - {1'b0, pop};
+  // The held beat is popped straight when the spare is empty, and otherwise moves to the spare
+  // once the spare is free. It always leaves in a cycle with lp_rdat_ready high.
+  assign spare_stays = spare_valid & ~pop;
+  assign move = held_valid & (spare_valid ? pop : ~pop);
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      spare <= held;
+    end
+  end
+
+  assign count = 2'({1'b0, held_valid}) + 2'({1'b0, spare_valid});
+  assign bound = count + 2'({1'b0, lp_rdat_ready}) - 2'({1'b0, pop});
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= 2'd0;
+      held_valid <= 1'b0;
+      spare_valid <= 1'b0;
       lp_rdat_ready <= 1'b0;
     end else begin
-      count <= count + {1'b0, push} - {1'b0, pop};
+      if (lp_rdat_ready) begin
+        held_valid <= lp_rdat_valid;
+      end else begin
+        held_valid <= held_valid & spare_stays;
+      end
+      spare_valid <= spare_stays | move;
       lp_rdat_ready <= bound <= 2'd1;
     end
   end
 
-  assign head_valid = count != 2'd0;
+  assign head = spare_valid ? spare : held;
+  assign head_valid = spare_valid | held_valid;
   assign head_data = head.data;
   assign head_id = head.id;
   assign head_last = head.last;
+  assign first_waiting = (spare_valid & ~spare.last) | (held_valid & ~held.last);
 
-  assert property (@(posedge clk) disable iff (rst) ~push | (count != 2'd2));
   assert property (@(posedge clk) disable iff (rst) ~pop | head_valid);
+  assert property (@(posedge clk) disable iff (rst) ~(lp_rdat_ready & held_valid) | ~spare_stays);
 
 endmodule

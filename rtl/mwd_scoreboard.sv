@@ -1,8 +1,10 @@
 // Commit scoreboard. Ring entries are taken in circular order and each path walks the ring behind
 // the allocation pointer, a rewrite entry going out when the path reaches the ring position it
-// recorded. Commits and acknowledges are registered, checked against the entry's generation, mask
-// and epoch, and applied together. A finished entry completes with the tag of the commit that
-// finished it, or with its tag read back from the header, and is freed once the completion is accepted.
+// recorded. Every bank read is planned a cycle ahead from registered state, so a dispatch cycle
+// only checks write_ready and the planned reads, and the banks see registered addresses. Commits
+// and acknowledges are registered, checked against the entry's generation, mask and epoch and
+// applied together. A finished entry completes with the tag of the commit that finished it, or
+// with its tag read back from the header, and is freed once the completion is accepted.
 module mwd_scoreboard
   import mwd_pkg::*;
 (
@@ -25,7 +27,6 @@ module mwd_scoreboard
   input  logic                      alloc_to_mirror,
 
   // ingress writes
-  input  logic                      bank0_pending,
   input  logic                      bank0_write,
   input  logic [ENTRY_W-1:0]        bank0_write_entry,
   input  logic                      bank1_write,
@@ -33,7 +34,9 @@ module mwd_scoreboard
   input  logic                      poison_valid,
   input  logic [ENTRY_W-1:0]        poison_entry,
 
-  // bank and header reads
+  // bank and header reads, and the banks planned for reads in this cycle
+  output logic                      bank0_busy,
+  output logic                      bank1_busy,
   output logic                      bank0_read,
   output logic [ENTRY_W-1:0]        bank0_read_entry,
   output logic                      bank1_read,
@@ -206,46 +209,55 @@ module mwd_scoreboard
 
   assign mirror_off = enable_previous & ~mirror_enable;
 
-  // local dispatch
-  logic [RETRY_SLOTS-1:0] local_rewrite_wait;
-  logic [RETRY_SLOTS-1:0] local_rewrite_ready;
-  logic [1:0]             local_rewrite_slot;
-  logic                   local_ring_ready;
-  logic                   local_first;
-  logic                   local_second;
-  logic                   local_pending;
-  logic [ENTRY_W-1:0]     local_entry;
-  logic                   local_generation;
-  logic                   local_west;
-  logic                   local_rewrite;
-  logic [1:0]             local_slot;
-  position_t              local_position;
-  logic                   local_second_written;
-  logic [ENTRY_W-1:0]     local_first_entry;
-  logic                   local_first_generation;
-  logic                   mirror_go;
+  // Bank writes at the next edge, from the ingress write registers. Ring entries are written in
+  // order, so a ring write is always the entry at the written pointer.
+  logic                   ring_write0;
+  logic                   ring_write1;
+  logic [RETRY_SLOTS-1:0] written0_next;
+  logic [RETRY_SLOTS-1:0] written1_next;
 
-  always_comb begin
-    for (int s = 0; s < RETRY_SLOTS; s++) begin
-      local_rewrite_wait[s] = valid[RING_ENTRIES + s] & rewrite_mask_local[s] & ~local_sent[s] &
-                              (recorded[s] == local_pointer);
-      local_rewrite_ready[s] = local_rewrite_wait[s] & written0[s];
-    end
-    local_rewrite_slot = 2'd0;
-    for (int s = RETRY_SLOTS - 1; s >= 0; s--) begin
-      if (local_rewrite_ready[s]) begin
-        local_rewrite_slot = 2'(s);
-      end
-    end
+  assign ring_write0 = bank0_write & ~is_rewrite(bank0_write_entry[7:2]);
+  assign ring_write1 = bank1_write & ~is_rewrite(bank1_write_entry[7:2]);
+
+  for (genvar s = 0; s < RETRY_SLOTS; s++) begin : g_written_next
+    assign written0_next[s] = written0[s] | (bank0_write & (bank0_write_entry == ENTRY_W'(RING_ENTRIES + s)));
+    assign written1_next[s] = written1[s] | (bank1_write & (bank1_write_entry == ENTRY_W'(RING_ENTRIES + s)));
   end
 
-  assign local_ring_ready = (local_pointer != written0_pointer) & ~(|local_rewrite_wait);
-  assign local_second_written = local_rewrite ? written1[local_slot] : (written1_pointer != local_position);
+  // planned reads for this cycle
+  logic               plan_first;
+  logic               plan_second;
+  logic [ENTRY_W-1:0] plan_entry;
+  logic               plan_generation;
+  logic               plan_west;
+  logic               plan_rewrite;
+  logic [1:0]         plan_slot;
+  logic               plan_header;
+  logic               mirror_ready;
+  logic               mirror_skip;
+  logic [ENTRY_W-1:0] mirror_entry;
+  logic               mirror_generation;
+  logic               mirror_rewrite;
+  logic [1:0]         mirror_slot;
 
-  assign local_first = ~local_pending & local_room & ~mirror_go & ((|local_rewrite_ready) | local_ring_ready);
-  assign local_second = local_pending & local_room & ~mirror_go & local_second_written;
-  assign local_first_entry = (|local_rewrite_ready) ? ENTRY_W'(RING_ENTRIES) + ENTRY_W'(local_rewrite_slot) :
-                                                      local_pointer[7:0];
+  // The mirror takes both banks and the header when it is ready and mirror_tx is ready. It
+  // overrides a planned local or header read, which is planned again.
+  logic mirror_go;
+  logic local_first;
+  logic local_second;
+
+  assign mirror_go = write_ready & mirror_ready;
+  assign local_first = plan_first & ~mirror_go;
+  assign local_second = plan_second & ~mirror_go;
+
+  // local line in progress, between its two beats
+  logic               local_pending;
+  logic [ENTRY_W-1:0] local_entry;
+  logic               local_generation;
+  logic               local_west;
+  logic               local_rewrite;
+  logic [1:0]         local_slot;
+  position_t          local_position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -259,43 +271,103 @@ module mwd_scoreboard
 
   always_ff @(posedge clk) begin
     if (local_first) begin
-      local_entry <= local_first_entry;
-      local_generation <= local_first_generation;
-      local_west <= ~(|local_rewrite_ready);
-      local_rewrite <= |local_rewrite_ready;
-      local_slot <= local_rewrite_slot;
+      local_entry <= plan_entry;
+      local_generation <= plan_generation;
+      local_west <= plan_west;
+      local_rewrite <= plan_rewrite;
+      local_slot <= plan_slot;
       local_position <= local_pointer;
     end
   end
 
-  assign local_issue = local_first | local_second;
-  assign local_issue_beat = local_second;
-  assign local_issue_entry = local_second ? local_entry : local_first_entry;
-  // generation looked up at the pointer and at the slot in parallel, to keep it off the dispatch decision
-  assign local_first_generation = (|local_rewrite_ready) ? generation[ENTRY_W'(RING_ENTRIES) + ENTRY_W'(local_rewrite_slot)] :
-                                                           generation[local_pointer[7:0]];
-  assign local_issue_generation = local_second ? local_generation : local_first_generation;
-  assign local_issue_west = local_second ? local_west : ~(|local_rewrite_ready);
+  // local candidate at the pointer, as it will stand at the next edge
+  logic [RETRY_SLOTS-1:0] local_rewrite_wait;
+  logic [RETRY_SLOTS-1:0] local_rewrite_ready;
+  logic [1:0]             local_rewrite_slot;
+  logic                   local_ring_ready;
+  logic                   local_candidate;
+  logic [ENTRY_W-1:0]     local_candidate_entry;
+  logic                   local_candidate_generation;
 
-  // mirror dispatch
+  always_comb begin
+    for (int s = 0; s < RETRY_SLOTS; s++) begin
+      local_rewrite_wait[s] = valid[RING_ENTRIES + s] & rewrite_mask_local[s] & ~local_sent[s] &
+                              (recorded[s] == local_pointer);
+      local_rewrite_ready[s] = local_rewrite_wait[s] & written0_next[s];
+    end
+    local_rewrite_slot = 2'd0;
+    for (int s = RETRY_SLOTS - 1; s >= 0; s--) begin
+      if (local_rewrite_ready[s]) begin
+        local_rewrite_slot = 2'(s);
+      end
+    end
+  end
+
+  assign local_ring_ready = ((local_pointer != written0_pointer) | ring_write0) & ~(|local_rewrite_wait);
+  assign local_candidate = (|local_rewrite_ready) | local_ring_ready;
+  assign local_candidate_entry = (|local_rewrite_ready) ? ENTRY_W'(RING_ENTRIES) + ENTRY_W'(local_rewrite_slot) :
+                                                          local_pointer[7:0];
+  assign local_candidate_generation = (|local_rewrite_ready) ?
+                                      generation[ENTRY_W'(RING_ENTRIES) + ENTRY_W'(local_rewrite_slot)] :
+                                      generation[local_pointer[7:0]];
+
+  // second beat of the line in progress, or of the line whose first beat goes now
+  logic pending_written;
+  logic started_written;
+  logic pending_next;
+  logic second_next;
+
+  assign pending_written = local_rewrite ? written1_next[local_slot] :
+                                           (written1_pointer != local_position) | ring_write1;
+  assign started_written = plan_rewrite ? written1_next[plan_slot] :
+                                          (written1_pointer != local_pointer) | ring_write1;
+  assign pending_next = local_first | (local_pending & ~local_second);
+  assign second_next = local_first ? started_written : pending_written;
+
+  // The local plan counts on the port's room, which leaves a place for the read already planned.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_first <= 1'b0;
+      plan_second <= 1'b0;
+    end else begin
+      plan_first <= local_room & ~pending_next & local_candidate;
+      plan_second <= local_room & pending_next & second_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~pending_next) begin
+      plan_entry <= local_candidate_entry;
+      plan_generation <= local_candidate_generation;
+      plan_west <= ~(|local_rewrite_ready);
+      plan_rewrite <= |local_rewrite_ready;
+      plan_slot <= local_rewrite_slot;
+    end else if (~local_first) begin
+      plan_entry <= local_entry;
+      plan_generation <= local_generation;
+      plan_west <= local_west;
+    end
+  end
+
+  assign local_issue = local_first | local_second;
+  assign local_issue_beat = plan_second;
+  assign local_issue_entry = plan_entry;
+  assign local_issue_generation = plan_generation;
+  assign local_issue_west = plan_west;
+
+  // mirror candidate at the pointer, as it will stand at the next edge
   logic [RETRY_SLOTS-1:0] mirror_rewrite_wait;
   logic [RETRY_SLOTS-1:0] mirror_rewrite_ready;
   logic [1:0]             mirror_rewrite_slot;
   logic                   mirror_ring_ready;
   logic                   mirror_ring_mask;
-  logic                   mirror_skip;
-  logic                   mirror_ring_go;
-  logic [ENTRY_W-1:0]     mirror_entry;
-  logic                   mirror_step;
-  logic [ENTRY_W-1:0]     sent_entry;
-  logic                   sent_generation;
-  logic [EPOCH_W-1:0]     sent_epoch;
+  logic                   mirror_stale;
 
   always_comb begin
     for (int s = 0; s < RETRY_SLOTS; s++) begin
       mirror_rewrite_wait[s] = valid[RING_ENTRIES + s] & mask_mirror[RING_ENTRIES + s] & ~mirror_sent[s] &
                                (recorded[s] == mirror_pointer);
-      mirror_rewrite_ready[s] = mirror_rewrite_wait[s] & written0[s] & written1[s];
+      mirror_rewrite_ready[s] = mirror_rewrite_wait[s] & written0_next[s] & written1_next[s];
     end
     mirror_rewrite_slot = 2'd0;
     for (int s = RETRY_SLOTS - 1; s >= 0; s--) begin
@@ -305,14 +377,48 @@ module mwd_scoreboard
     end
   end
 
-  // write_ready is ignored in the cycle after a dispatch, as mirror_tx updates it a cycle late.
-  assign mirror_ring_ready = (mirror_pointer != written1_pointer) & ~(|mirror_rewrite_wait);
+  // A skip or a dispatch moves the pointer at this edge, and a mirror disable clears masks at it,
+  // so the candidate found in this cycle is stale and waits a cycle.
+  assign mirror_stale = mirror_skip | mirror_off;
+  assign mirror_ring_ready = ((mirror_pointer != written1_pointer) | ring_write1) & ~(|mirror_rewrite_wait);
   assign mirror_ring_mask = mask_mirror[mirror_pointer[7:0]];
-  assign mirror_skip = mirror_ring_ready & ~mirror_ring_mask;
-  assign mirror_ring_go = write_ready & ~write_valid & mirror_ring_ready & mirror_ring_mask;
-  assign mirror_go = mirror_ring_go | (write_ready & ~write_valid & (|mirror_rewrite_ready));
-  assign mirror_entry = mirror_ring_go ? mirror_pointer[7:0] :
-                                         ENTRY_W'(RING_ENTRIES) + ENTRY_W'(mirror_rewrite_slot);
+
+  // The mirror is made ready, and both banks held for it, when write_ready is high now (not in
+  // the cycle after a dispatch, which mirror_tx has not seen yet) or when it normally rises again,
+  // four cycles after the last dispatch. A hold that mirror_tx does not take costs a cycle, and
+  // write_ready rising at another time costs one.
+  logic [1:0] sent_delay;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_delay <= '0;
+      mirror_ready <= 1'b0;
+      mirror_skip <= 1'b0;
+    end else begin
+      sent_delay <= {sent_delay[0], write_valid};
+      mirror_ready <= ~mirror_stale & ~mirror_go & ((write_ready & ~write_valid) | sent_delay[1]) &
+                      ((|mirror_rewrite_ready) | (mirror_ring_ready & mirror_ring_mask));
+      mirror_skip <= ~mirror_stale & mirror_ring_ready & ~mirror_ring_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mirror_rewrite <= |mirror_rewrite_ready;
+    mirror_slot <= mirror_rewrite_slot;
+    if (|mirror_rewrite_ready) begin
+      mirror_entry <= ENTRY_W'(RING_ENTRIES) + ENTRY_W'(mirror_rewrite_slot);
+      mirror_generation <= generation[ENTRY_W'(RING_ENTRIES) + ENTRY_W'(mirror_rewrite_slot)];
+    end else begin
+      mirror_entry <= mirror_pointer[7:0];
+      mirror_generation <= generation[mirror_pointer[7:0]];
+    end
+  end
+
+  // mirror dispatch
+  logic               mirror_step;
+  logic [ENTRY_W-1:0] sent_entry;
+  logic               sent_generation;
+  logic [EPOCH_W-1:0] sent_epoch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -321,7 +427,7 @@ module mwd_scoreboard
       mirror_write_count <= '0;
     end else begin
       write_valid <= mirror_go;
-      mirror_step <= mirror_ring_go | mirror_skip;
+      mirror_step <= (mirror_go & ~mirror_rewrite) | mirror_skip;
       mirror_write_count <= mirror_write_count + COUNT_W'(mirror_step);
     end
   end
@@ -329,8 +435,7 @@ module mwd_scoreboard
   always_ff @(posedge clk) begin
     if (mirror_go) begin
       sent_entry <= mirror_entry;
-      sent_generation <= mirror_ring_go ? generation[mirror_pointer[7:0]] :
-                                          generation[ENTRY_W'(RING_ENTRIES) + ENTRY_W'(mirror_rewrite_slot)];
+      sent_generation <= mirror_generation;
       sent_epoch <= mirror_epoch;
     end
   end
@@ -355,16 +460,16 @@ module mwd_scoreboard
       if (alloc_west) begin
         alloc_pointer <= next_position(alloc_pointer);
       end
-      if (local_first & ~(|local_rewrite_ready)) begin
+      if (local_first & ~plan_rewrite) begin
         local_pointer <= next_position(local_pointer);
       end
-      if (mirror_ring_go | mirror_skip) begin
+      if ((mirror_go & ~mirror_rewrite) | mirror_skip) begin
         mirror_pointer <= next_position(mirror_pointer);
       end
-      if (bank0_write & ~is_rewrite(bank0_write_entry[7:2])) begin
+      if (ring_write0) begin
         written0_pointer <= next_position(written0_pointer);
       end
-      if (bank1_write & ~is_rewrite(bank1_write_entry[7:2])) begin
+      if (ring_write1) begin
         written1_pointer <= next_position(written1_pointer);
       end
       for (int s = 0; s < RETRY_SLOTS; s++) begin
@@ -374,18 +479,14 @@ module mwd_scoreboard
           written0[s] <= 1'b0;
           written1[s] <= 1'b0;
         end else begin
-          if (local_first & (|local_rewrite_ready) & (local_rewrite_slot == 2'(s))) begin
+          if (local_first & plan_rewrite & (plan_slot == 2'(s))) begin
             local_sent[s] <= 1'b1;
           end
-          if (mirror_go & ~mirror_ring_go & (mirror_rewrite_slot == 2'(s))) begin
+          if (mirror_go & mirror_rewrite & (mirror_slot == 2'(s))) begin
             mirror_sent[s] <= 1'b1;
           end
-          if (bank0_write & (bank0_write_entry == ENTRY_W'(RING_ENTRIES + s))) begin
-            written0[s] <= 1'b1;
-          end
-          if (bank1_write & (bank1_write_entry == ENTRY_W'(RING_ENTRIES + s))) begin
-            written1[s] <= 1'b1;
-          end
+          written0[s] <= written0_next[s];
+          written1[s] <= written1_next[s];
         end
       end
     end
@@ -400,19 +501,25 @@ module mwd_scoreboard
     end
   end
 
-  // commit inputs
+  // Commit inputs. The epoch is compared as an acknowledge is registered, which keeps the
+  // comparison and its fanout off the entry update.
   logic                          commit_valid;
   logic [LP_ID_W-1:0]            commit_id;
-  logic [K-1:0]                  acknowledge_valid;
+  logic [K-1:0]                  acknowledge_enable;
   logic [K-1:0][LINK_ID_W-1:0]   acknowledge_id;
+  logic [3:0]                    offered;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_valid <= 1'b0;
-      acknowledge_valid <= '0;
+      acknowledge_enable <= '0;
+      offered <= '0;
     end else begin
       commit_valid <= lp_cm_valid;
-      acknowledge_valid <= ack_valid;
+      offered <= offered_next(lp_cm_valid, ack_valid);
+      for (int k = 0; k < K; k++) begin
+        acknowledge_enable[k] <= ack_valid[k] & (ack_id[LINK_ID_W*k + 9 +: EPOCH_W] == mirror_epoch);
+      end
     end
   end
 
@@ -421,10 +528,8 @@ module mwd_scoreboard
     acknowledge_id <= ack_id;
   end
 
-  // Commit check: valid entry, copy in the mask, same generation and, for an acknowledge, the
-  // current epoch. Each input is decoded under its generation, so an entry takes only the inputs
-  // that carry its own generation.
-  logic [K-1:0] acknowledge_enable;
+  // Commit check: valid entry, copy in the mask and same generation. Each input is decoded under
+  // its generation, so an entry takes only the inputs that carry its own generation.
   logic [N-1:0] acknowledge_even;
   logic [N-1:0] acknowledge_odd;
   logic [N-1:0] commit_even;
@@ -437,7 +542,6 @@ module mwd_scoreboard
     acknowledge_even = '0;
     acknowledge_odd = '0;
     for (int k = 0; k < K; k++) begin
-      acknowledge_enable[k] = acknowledge_valid[k] & (acknowledge_id[k][12:9] == mirror_epoch);
       acknowledge_odd = acknowledge_odd | decode(acknowledge_id[k][7:0], acknowledge_enable[k] & acknowledge_id[k][8]);
       acknowledge_even = acknowledge_even | decode(acknowledge_id[k][7:0], acknowledge_enable[k] & ~acknowledge_id[k][8]);
     end
@@ -449,41 +553,41 @@ module mwd_scoreboard
   assign acknowledge_set = valid & mask_mirror & ((generation & acknowledge_odd) | (~generation & acknowledge_even));
   assign commit_match = |commit_set;
 
-  // Dropped inputs are those offered less those taken, counted over three cycles. Two
+  // Dropped inputs are those offered less those taken, counted over four cycles. Two
   // acknowledges for one entry in one cycle are taken once, so the second counts as dropped.
-  // The taken entries are registered first, which keeps the adders off the commit logic.
-  logic [3:0]       offered;
-  logic [3:0]       offered_delayed;
+  // The taken entries are registered first and summed in two steps, which keeps the adders off
+  // the commit logic.
+  logic [2:0][3:0]  offered_delayed;
   logic [N-1:0]     taken;
-  logic             taken_commit;
-  logic             taken_commit_delayed;
+  logic [2:0]       taken_commit;
   logic [15:0][2:0] taken_group;
+  logic [3:0][2:0]  taken_quarter;
   logic [3:0]       dropped_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      offered <= '0;
       offered_delayed <= '0;
       taken <= '0;
-      taken_commit <= 1'b0;
-      taken_commit_delayed <= 1'b0;
+      taken_commit <= '0;
       taken_group <= '0;
+      taken_quarter <= '0;
     end else begin
-      offered <= offered_next(commit_valid, acknowledge_valid);
-      offered_delayed <= offered;
+      offered_delayed <= {offered_delayed[1:0], offered};
       taken <= acknowledge_set;
-      taken_commit <= commit_match;
-      taken_commit_delayed <= taken_commit;
+      taken_commit <= {taken_commit[1:0], commit_match};
       for (int g = 0; g < 16; g++) begin
         taken_group[g] <= ones_in_group(taken[16*g +: 16]);
+      end
+      for (int q = 0; q < 4; q++) begin
+        taken_quarter[q] <= taken_group[4*q] + taken_group[4*q + 1] + taken_group[4*q + 2] + taken_group[4*q + 3];
       end
     end
   end
 
   always_comb begin
-    dropped_next = offered_delayed - 4'(taken_commit_delayed);
-    for (int g = 0; g < 16; g++) begin
-      dropped_next = dropped_next - 4'(taken_group[g]);
+    dropped_next = offered_delayed[2] - 4'(taken_commit[2]);
+    for (int q = 0; q < 4; q++) begin
+      dropped_next = dropped_next - 4'(taken_quarter[q]);
     end
   end
 
@@ -496,8 +600,8 @@ module mwd_scoreboard
   end
 
   // Candidate for a direct completion: the first acknowledge in the epoch, else the local commit.
-  // It is checked again against the entry a cycle later, any other entry finished in the same
-  // cycle takes the header way.
+  // It is checked against the entry a cycle later and used a cycle after that. Any other entry
+  // finished in the same cycle takes the header way.
   logic               candidate_valid;
   logic               candidate_mirror;
   logic [ENTRY_W-1:0] candidate_entry;
@@ -527,8 +631,34 @@ module mwd_scoreboard
     end
   end
 
-  // completion register and port register
   logic [N-1:0]       completable;
+  logic               direct_hit;
+  logic [ENTRY_W-1:0] direct_entry;
+  logic [TAG_W-1:0]   direct_tag;
+
+  always_comb begin
+    completable = done & ~handed;
+    for (int e = RING_ENTRIES; e < N; e++) begin
+      completable[e] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      direct_hit <= 1'b0;
+    end else begin
+      direct_hit <= candidate_valid & completable[candidate_entry] &
+                    (generation[candidate_entry] == candidate_generation) &
+                    (~candidate_mirror | mask_mirror[candidate_entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    direct_entry <= candidate_entry;
+    direct_tag <= candidate_tag;
+  end
+
+  // completion register and port register
   logic               slot_valid;
   logic [ENTRY_W-1:0] slot_entry;
   logic [TAG_W-1:0]   slot_tag;
@@ -543,18 +673,10 @@ module mwd_scoreboard
   logic               accepted;
   logic [ENTRY_W-1:0] accepted_entry;
 
-  always_comb begin
-    completable = done & ~handed;
-    for (int e = RING_ENTRIES; e < N; e++) begin
-      completable[e] = 1'b0;
-    end
-  end
-
-  assign direct_load = candidate_valid & completable[candidate_entry] &
-                       (generation[candidate_entry] == candidate_generation) &
-                       (~candidate_mirror | mask_mirror[candidate_entry]) & ~slot_valid & ~header_inflight;
-  assign header_issue = search_found & completable[search_entry] & ~slot_valid & ~direct_load &
-                        ~header_inflight & ~mirror_go & ~local_first & ~bank0_pending;
+  // The direct way checked its entry a cycle ago, and the entry is handed at the edge after its
+  // load. Neither way can load the register in the cycle between, because it is then full.
+  assign direct_load = direct_hit & ~slot_valid & ~header_inflight;
+  assign header_issue = plan_header & ~mirror_go & ~slot_valid & ~direct_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -571,15 +693,9 @@ module mwd_scoreboard
   end
 
   always_ff @(posedge clk) begin
-    if (header_issue) begin
-      header_entry <= search_entry;
-    end
-    if (header_inflight) begin
-      slot_entry <= header_entry;
-      slot_tag <= header_data[55:46];
-    end else if (direct_load) begin
-      slot_entry <= candidate_entry;
-      slot_tag <= candidate_tag;
+    if (~slot_valid) begin
+      slot_entry <= header_inflight ? header_entry : direct_entry;
+      slot_tag <= header_inflight ? header_data[55:46] : direct_tag;
     end
   end
 
@@ -652,7 +768,6 @@ module mwd_scoreboard
     end
   end
 
-  // The pick is two cycles old, so it is checked again against the entry before use.
   always_ff @(posedge clk) begin
     if (rst) begin
       search_found <= 1'b0;
@@ -665,19 +780,43 @@ module mwd_scoreboard
     search_entry <= search_pick;
   end
 
+  // The header read is planned for a cycle in which no local first beat is planned, and gives way
+  // there to the mirror. The pick is stale, so it is checked again against the entry.
+  logic header_next;
+
+  assign header_next = search_found & completable[search_entry] & (~slot_valid | port_load) & ~direct_hit &
+                       ~plan_header & ~header_inflight &
+                       ~(local_room & ~pending_next & local_candidate);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_header <= 1'b0;
+    end else begin
+      plan_header <= header_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_next) begin
+      header_entry <= search_entry;
+    end
+  end
+
   // bank and header reads
-  assign bank0_read = mirror_go | local_first;
-  assign bank0_read_entry = mirror_go ? mirror_entry : local_first_entry;
-  assign bank1_read = mirror_go | local_second;
-  assign bank1_read_entry = mirror_go ? mirror_entry : local_entry;
-  assign header_read = mirror_go | local_first | header_issue;
+  assign bank0_busy = plan_first | plan_header | mirror_ready;
+  assign bank1_busy = plan_second | mirror_ready;
+  assign bank0_read = mirror_go | plan_first;
+  assign bank0_read_entry = mirror_go ? mirror_entry : plan_entry;
+  assign bank1_read = mirror_go | plan_second;
+  assign bank1_read_entry = mirror_go ? mirror_entry : plan_entry;
+  assign header_read = mirror_go | plan_first | plan_header;
   always_comb begin
     if (mirror_go) begin
       header_read_entry = mirror_entry;
-    end else if (local_first) begin
-      header_read_entry = local_first_entry;
+    end else if (plan_first) begin
+      header_read_entry = plan_entry;
     end else begin
-      header_read_entry = search_entry;
+      header_read_entry = header_entry;
     end
   end
 
@@ -702,7 +841,7 @@ module mwd_scoreboard
     end
   end
 
-  assign handed_set = decode(candidate_entry, direct_load) | decode(search_entry, header_issue);
+  assign handed_set = decode(direct_entry, direct_load) | decode(header_entry, header_issue);
   assign poison_set = decode(poison_entry, poison_valid);
 
   always_ff @(posedge clk) begin
@@ -762,5 +901,7 @@ module mwd_scoreboard
   assert property (@(posedge clk) disable iff (rst) ~alloc_west | ~valid[alloc_pointer[7:0]]);
   assert property (@(posedge clk) disable iff (rst) ~(alloc_valid & alloc_rewrite) | ~valid[alloc_target]);
   assert property (@(posedge clk) disable iff (rst) ~(mirror_go & mirror_skip));
+  assert property (@(posedge clk) disable iff (rst) ~(mirror_go & (bank0_write | bank1_write | write_valid)));
+  assert property (@(posedge clk) disable iff (rst) ~(|(handed_set & handed)));
 
 endmodule

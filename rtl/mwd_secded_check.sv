@@ -37,16 +37,9 @@ module mwd_secded_check
   assign single_error = data_error | check_error;
   assign double_error = (syndrome != 8'd0) & ~single_error;
 
-  // An uncorrectable word passes through exactly as received. A data error
-  // keeps the received check bits, which are then right for the corrected data.
-  always_comb begin
-    if (double_error) begin
-      corrected = word;
-    end else if (data_error) begin
-      corrected = {word[71:64], word[63:0] ^ flip};
-    end else begin
-      corrected = {computed, word[63:0]};
-    end
-  end
+  // Every column has odd weight, so an even syndrome never matches one and an uncorrectable
+  // word passes through unchanged without a select on double_error. A data error keeps the
+  // received check bits, which are then right for the corrected data.
+  assign corrected = {check_error ? computed : word[71:64], word[63:0] ^ flip};
 
 endmodule

@@ -175,6 +175,7 @@ module mwd_local_controller
       if (lp_rdat_valid && lp_rdat_ready) begin
         if (!sending_second) begin
           reference.read_return(PATH_LOCAL, int'(sending.index), 0, sending.line);
+          if (!line_good(sending.line)) local_bad_returns++;
           sending_second = 1;
         end else begin
           sending_active = 0;

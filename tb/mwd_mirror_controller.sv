@@ -227,6 +227,9 @@ module mwd_mirror_controller
             reference.fail($sformatf("mirror write frame without a credit (%0d frames, %0d credits)", frames_consumed,
                                      credits_granted));
           reference.mirror_write(id, address, line);
+          if ($test$plusargs("frame_debug"))
+            $display("write frame at %0.1f spacing %0.1f credits left %0d", half0.start, half0.start - last_mirror_time,
+                     credits_granted - frames_consumed);
           last_mirror_time = half0.start;
           if (drop_next_write) begin
             drop_next_write = 0;

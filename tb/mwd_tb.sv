@@ -344,6 +344,11 @@ module mwd_tb;
     end
   end
 
+  always @(posedge core_clk)
+    if (cycle % 200 == 0 && $test$plusargs("progress"))
+      $display("cycle %0d: %0d writes accepted, %0d in flight, %0d completions, %0d reads in flight", cycle,
+               writes_accepted, reference.writes_in_flight(), reference.completions, reference.reads_in_flight());
+
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) cfg_low_edges++;
     else cfg_low_edges = 0;
@@ -394,17 +399,20 @@ module mwd_tb;
 
   // software view of CONTROL, with the reference told when the mode may be changing
   task automatic set_control(bit enable, bit in_sync, logic [1:0] policy);
+    // mirror_in_sync reads back as 0 whenever mirror_enable is 0
     logic [31:0] value = {28'd0, policy, in_sync, enable};
-    bit mode_change = (value[1:0] != control_value[1:0]);
+    logic [31:0] effective = {28'd0, policy, in_sync & enable, enable};
+    bit mode_change = (effective[1:0] != control_value[1:0]);
     reference.policy_known = 0;
     if (mode_change) reference.mode_change_begin();
     if (enable && !control_value[0]) reference.epoch = reference.epoch + 1;
     reg_write(REG_CONTROL, value);
-    control_value = value;
+    control_value = effective;
     wait_cycles(12);
-    if (mode_change) reference.mode_change_end(enable, in_sync, reference.link_up);
+    if (mode_change) reference.mode_change_end(enable, in_sync & enable, reference.link_up);
     reference.policy = int'(policy);
     reference.policy_known = 1;
+    reference.policy_cycle = cycle;
   endtask
 
   task automatic wait_link_up(int timeout = 8000);
@@ -470,7 +478,8 @@ module mwd_tb;
     wait_cycles(6);
   endtask
 
-  // first_access puts a write and a read in the queues, so that they are offered in the first cycle after
+  // With first_access a write and a read are queued, so that both are offered in the first cycle after the
+  // reset.
   task automatic core_reset(int length, bit first_access = 0);
     @(posedge core_clk);
     #(period * 0.3);
@@ -607,6 +616,8 @@ module mwd_tb;
     commit_delay_max = 6;
     ack_delay_min = 1;
     ack_delay_max = 6;
+    if ($value$plusargs("commit_delay=%d", commit_delay_min)) commit_delay_max = commit_delay_min;
+    if ($value$plusargs("ack_delay=%d", ack_delay_min)) ack_delay_max = ack_delay_min;
     queue_writes(3200, 4096);
     while (mirrored_completion_count < 400) wait_cycles(1);
     window_start = cycle;
@@ -615,6 +626,7 @@ module mwd_tb;
     window_end = cycle;
     cycles_per_write = real'(window_end - window_start) / real'(mirrored_completion_count - count_start);
     $display("FIGURE cycles_per_write %0.2f", cycles_per_write);
+    $display("longest write, beat 0 to completion: %0d cycles", reference.longest_write);
     wait_quiet();
     check(reference.mirrored_completions == 3200, "workload: not every write completed mirrored");
     expect_counters(0, 0, 0, 0, 0, 0);
@@ -653,12 +665,10 @@ module mwd_tb;
     int mirror_first;
     bring_up(2'd0);
 
-    // lines to read, written through both copies
     step("lines to read, written through both copies");
     queue_writes(96, 64);
     wait_quiet();
 
-    // each policy, with and without the mirror in sync
     step("each policy, with and without the mirror in sync");
     for (int policy = 0; policy < 4; policy++) begin
       set_control(1, 1, 2'(policy));
@@ -682,7 +692,6 @@ module mwd_tb;
     wait_quiet();
     check(reference.first_requests[PATH_MIRROR] == mirror_first, "a read used the mirror while it was not in sync");
 
-    // reads of lines still in the buffer, old or new but never mixed
     step("reads of lines still in the buffer, old or new but never mixed");
     completion_ready_percent = 50;
     local_write_ready_percent = 70;
@@ -699,7 +708,6 @@ module mwd_tb;
     completion_ready_percent = 100;
     local_write_ready_percent = 100;
 
-    // read after a completed write returns it from either copy
     step("read after a completed write returns it from either copy");
     for (int i = 0; i < 24; i++) begin
       address_t address = pool_address(64, 'h3000);
@@ -714,9 +722,8 @@ module mwd_tb;
   endtask
 
   task automatic test_errors();
-    int corrected = 0;
-    int poisoned = 0;
     address_t address;
+    int recovered_before;
     address_t lines_failing[5];
     int rewrites_before;
     reg_write(REG_IRQ_ENABLE, 32'h7);
@@ -725,7 +732,6 @@ module mwd_tb;
     wait_quiet();
     clear_counters();
 
-    // ingress single-bit errors, corrected and counted
     step("ingress single-bit errors, corrected and counted");
     for (int i = 0; i < 24; i++) begin
       line_t raw = random_line();
@@ -738,7 +744,6 @@ module mwd_tb;
     expect_counters(reference.corrected_words, 0, 0, 0, 0, 0);
     reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after corrected writes");
 
-    // ingress double-bit errors, stored poisoned in both copies
     step("ingress double-bit errors, stored poisoned in both copies");
     for (int i = 0; i < 6; i++) begin
       line_t raw = damaged_line(random_line(), i % 8, 2);
@@ -754,7 +759,6 @@ module mwd_tb;
     wait_cycles(4);
     check(!irq, "irq high after IRQ_STATUS was cleared");
 
-    // reads of the poisoned lines fail on both copies
     step("reads of the poisoned lines fail on both copies");
     for (int i = 0; i < 6; i++) read_queue.push_back(address_t'('h4000 + i));
     wait_quiet();
@@ -763,7 +767,6 @@ module mwd_tb;
     reg_write(REG_IRQ_STATUS, 32'h4);
     clear_counters();
 
-    // a local double-bit error, recovered from the mirror and rewritten
     step("a local double-bit error, recovered from the mirror and rewritten");
     address = pool_address(64);
     corrupt(PATH_LOCAL, address, 5, 3, 40);
@@ -775,7 +778,6 @@ module mwd_tb;
     check(reference.status_count[1] == 1, "local double-bit error not recovered");
     expect_counters(-1, -1, 1, 0, 1, 0);
 
-    // a mirror double-bit error under policy 1
     step("a mirror double-bit error under policy 1");
     set_control(1, 1, 2'd1);
     address = pool_address(64);
@@ -787,7 +789,6 @@ module mwd_tb;
     wait_quiet();
     expect_counters(-1, -1, 2, 0, 2, 0);
 
-    // both copies failing
     step("both copies failing");
     address = pool_address(64);
     corrupt(PATH_MIRROR, address, 0, 1, 2);
@@ -801,7 +802,6 @@ module mwd_tb;
     wait_quiet();
     reg_write(REG_IRQ_STATUS, 32'h4);
 
-    // the partner not usable: no retry, status 2
     step("the partner not usable: no retry, status 2");
     set_control(1, 0, 2'd0);
     address = pool_address(64);
@@ -814,7 +814,6 @@ module mwd_tb;
     set_control(1, 1, 2'd0);
     clear_counters();
 
-    // five failing reads at once, the fifth waits for a retry slot
     step("five failing reads at once, the fifth waits for a retry slot");
     hold_reads = 1;
     for (int i = 0; i < 5; i++) begin
@@ -834,7 +833,6 @@ module mwd_tb;
     wait_quiet();
     clear_counters();
 
-    // a full buffer with a local double-bit error: the rewrite uses its held-back entry
     step("a full buffer with a local double-bit error: the rewrite uses its held-back entry");
     hold_acks = 1;
     queue_writes(270, 64, 'h5000);
@@ -854,7 +852,6 @@ module mwd_tb;
     expect_counters(-1, -1, 1, 0, 1, 0);
     clear_counters();
 
-    // a west write after the retry was issued cancels the rewrite
     step("a west write after the retry was issued cancels the rewrite");
     hold_reads = 1;
     address = address_t'('h1000 + 11);
@@ -871,6 +868,39 @@ module mwd_tb;
     wait_quiet();
     check(local_rewrites_seen == rewrites_before, "rewrite sent although a later write cancelled it");
     expect_counters(-1, -1, 1, 0, 0, 1);
+    read_queue.push_back(address);
+    wait_quiet();
+    clear_counters();
+
+    step("retry_cancel_window: the write lands as the failing line comes back");
+    recovered_before = reference.status_count[1];
+    for (int i = 0; i < 4; i++) begin
+      int bad_before = local_bad_returns;
+      address = address_t'('h1000 + 20 + i);
+      corrupt(PATH_LOCAL, address, i, 30, 31);
+      hold_reads = 1;
+      read_queue.push_back(address);
+      wait_for(local_bad_returns, bad_before + 1, 2000, "failing local line");
+      wait_cycles(i);
+      queue_write(address, random_line());
+      wait_cycles(60);
+      hold_reads = 0;
+      release_held_reads = 1;
+      wait_quiet();
+      read_queue.push_back(address);
+      wait_quiet();
+    end
+    check(reference.status_count[1] == recovered_before + 4, "retry_cancel_window: reads not recovered");
+    expect_counters(-1, -1, 4, 0, -1, -1);
+    begin
+      logic [31:0] rewrites;
+      logic [31:0] cancelled;
+      reg_read(REG_REWRITES, rewrites);
+      reg_read(REG_REWRITES_CANCELLED, cancelled);
+      check(rewrites + cancelled == 4, $sformatf("retry_cancel_window: %0d rewrites and %0d cancelled for 4 retries",
+                                                 rewrites, cancelled));
+      check(rewrites == local_rewrites_seen - rewrites_before, "REWRITES differs from the rewrites seen");
+    end
     check_copies();
   endtask
 
@@ -878,7 +908,6 @@ module mwd_tb;
     bring_up(2'd0);
     reg_write(REG_IRQ_ENABLE, 32'h1);
 
-    // acknowledge-only frames with a single write in flight
     step("acknowledge-only frames with a single write in flight");
     for (int i = 0; i < 30; i++) begin
       queue_write(pool_address(64), random_line());
@@ -886,7 +915,6 @@ module mwd_tb;
     end
     check(reference.status_count[0] == 30, "single writes not all mirrored");
 
-    // a bad CRC
     step("a bad CRC");
     queue_writes(40, 64);
     wait_cycles(60);
@@ -894,7 +922,6 @@ module mwd_tb;
     wait_link_failed(CAUSE_CRC, 9'h001);
     recover_link();
 
-    // group sequence numbers that differ
     step("group sequence numbers that differ");
     queue_writes(40, 64);
     wait_cycles(60);
@@ -902,7 +929,6 @@ module mwd_tb;
     wait_link_failed(CAUSE_SEQUENCE, 9'h002);
     recover_link();
 
-    // a frame type that is not used
     step("a frame type that is not used");
     queue_writes(20, 64);
     wait_cycles(40);
@@ -910,7 +936,6 @@ module mwd_tb;
     wait_link_failed(CAUSE_TYPE, 9'h080);
     recover_link();
 
-    // an uncorrectable acknowledge word
     step("an uncorrectable acknowledge word");
     queue_writes(40, 64);
     wait_cycles(40);
@@ -918,7 +943,6 @@ module mwd_tb;
     wait_link_failed(CAUSE_ACK_WORD, 9'h100);
     recover_link();
 
-    // rx_fwd1 stopped in mid-traffic
     step("rx_fwd1 stopped in mid-traffic");
     queue_writes(120, 64);
     wait_cycles(100);
@@ -928,7 +952,6 @@ module mwd_tb;
     stop_rx_clock[1] = 0;
     recover_link();
 
-    // both rx clocks five times too fast: the only way from the pins to overflow the elastic buffers
     step("both rx clocks five times too fast: the only way from the pins to overflow the elastic buffers");
     flood_frames = 1;
     rx_period_ns[0] = period / 5.0;
@@ -940,7 +963,6 @@ module mwd_tb;
     wait_cycles(20);
     recover_link();
 
-    // a write frame dropped at the mirror, found by the age rule
     step("a write frame dropped at the mirror, found by the age rule");
     reg_write(REG_AGE_PERIOD, 32'd64);
     reg_expect(REG_AGE_PERIOD, 32'd64, "AGE_PERIOD");
@@ -949,7 +971,6 @@ module mwd_tb;
     wait_link_failed(CAUSE_AGE, 9'h040, 1000);
     recover_link();
 
-    // the companion die silent on both groups
     step("the companion die silent on both groups");
     queue_writes(10, 64);
     wait_cycles(30);
@@ -960,7 +981,6 @@ module mwd_tb;
     recover_link();
     reg_write(REG_AGE_PERIOD, 32'd4096);
 
-    // training that never completes
     step("training that never completes");
     set_control(0, 1, 2'd0);
     mirror_mute = 1;
@@ -1013,7 +1033,6 @@ module mwd_tb;
     wait_link_up();
     reference.mode_change_end(1, 1, 1);
 
-    // west read backpressure for 200 cycles with mirror reads and sustained writes
     step("west read backpressure for 200 cycles with mirror reads and sustained writes");
     set_control(1, 1, 2'd1);
     mirror_read_delay_min = 10;
@@ -1027,7 +1046,6 @@ module mwd_tb;
     wait_quiet();
     reg_expect(REG_STATUS, 32'h1, "STATUS after west read backpressure", 32'h7);
 
-    // completions held for more than 1000 cycles with 250 writes committed
     step("completions held for more than 1000 cycles with 250 writes committed");
     begin
       int count_before = reference.completions;
@@ -1041,7 +1059,6 @@ module mwd_tb;
       check(reference.completions == count_before + 250, "held completions lost or duplicated");
     end
 
-    // mirror-lost completions while wr_cpl_ready is low
     step("mirror-lost completions while wr_cpl_ready is low");
     clear_counters();
     begin
@@ -1070,37 +1087,100 @@ module mwd_tb;
   task automatic test_mirror_toggle();
     bring_up(2'd0);
 
-    // DR-6: stalled acknowledges, mirroring off, entries reused, mirroring on, stale acknowledges released
-    step("DR-6: stalled acknowledges, mirroring off, entries reused, mirroring on, stale acknowledges released");
+    step("stale_ack_after_enable (DR-6): acknowledges held across a clear, two reuses and a set");
     clear_counters();
     hold_acks = 1;
-    queue_writes(20, 64);
-    wait_for(mirror_acks_held, 20, 2000, "acknowledges held");
-    wait_cycles(40);
-    set_control(0, 1, 2'd0);
-    wait_quiet();
-    check(reference.status_count[1] == 20, "writes waiting for the mirror did not complete local only");
-    queue_writes(560, 64);
-    wait_quiet();
-    hold_acks = 0;
-    set_control(1, 1, 2'd0);
-    reg_expect(REG_STATUS, {24'd0, reference.epoch, 4'd0}, "STATUS mirror_epoch", 32'hF0);
-    reg_expect(REG_CONTROL, 32'h3, "CONTROL after mirroring on");
-    set_control(1, 0, 2'd0);
+    ack_delay_min = 2;
+    ack_delay_max = 2;
+    begin
+      int first = reference.writes.size();
+      int statuses_before;
+      queue_writes(20, 64);
+      wait_for(mirror_acks_held, 20, 2000, "acknowledges held");
+      wait_cycles(40);
+      set_control(0, 1, 2'd0);
+      wait_quiet();
+      check(reference.status_count[1] == 20, "writes waiting for the mirror did not complete local only");
+      queue_writes(2 * RING_ENTRIES - 20, 64);
+      wait_quiet();
+      set_control(1, 0, 2'd0);
+      reg_expect(REG_STATUS, {24'd0, reference.epoch, 4'd0}, "STATUS mirror_epoch", 32'hF0);
+      statuses_before = reference.status_count[0];
+      queue_writes(20, 64);
+      wait_for(mirror_acks_held, 40, 2000, "new writes waiting in the reused entries");
+      for (int i = 0; i < 20; i++)
+        check(reference.writes[first + i].slot == reference.writes[first + 2 * RING_ENTRIES + i].slot,
+              $sformatf("write %0d did not reuse entry and generation %h", i, reference.writes[first + i].slot));
+      hold_acks = 0;
+      release_held_acks = 1;
+      wait_quiet();
+      reg_expect(REG_COMMITS_DROPPED, 20, "COMMITS_DROPPED after stale acknowledges");
+      check(reference.status_count[0] == statuses_before + 20, "reused entries did not complete mirrored");
+    end
+
+    step("epoch_wrap: an acknowledge held over fifteen enables");
+    clear_counters();
+    hold_acks = 1;
+    begin
+      int first = reference.writes.size();
+      queue_writes(1, 64);
+      wait_for(mirror_acks_held, 1, 2000, "acknowledge held");
+      wait_cycles(20);
+      for (int enables = 0; enables < 15; enables++) begin
+        set_control(0, 0, 2'd0);
+        if (enables == 14) begin
+          queue_writes(2 * RING_ENTRIES - 1, 64);
+          wait_quiet();
+        end
+        set_control(1, 0, 2'd0);
+      end
+      queue_writes(1, 64);
+      wait_for(mirror_acks_held, 2, 2000, "new write in the reused entry");
+      check(reference.writes[first].slot == reference.writes[first + 2 * RING_ENTRIES].slot,
+            "epoch_wrap: the entry was not reused with its generation");
+      hold_acks = 0;
+      release_held_acks = 1;
+      wait_quiet();
+      reg_expect(REG_COMMITS_DROPPED, 1, "COMMITS_DROPPED after an acknowledge fifteen epochs old");
+      check(reference.writes[first + 2 * RING_ENTRIES].mirror_acked, "epoch_wrap: new write not mirrored");
+    end
+    ack_delay_min = 1;
+    ack_delay_max = 10;
     resynchronize();
-    release_held_acks = 1;
-    queue_writes(40, 64);
-    wait_quiet();
-    reg_expect(REG_COMMITS_DROPPED, 20, "COMMITS_DROPPED after stale acknowledges");
     set_control(1, 1, 2'd0);
 
-    // mirroring off keeps mirror_in_sync
-    step("mirroring off keeps mirror_in_sync");
+    step("clear_in_alloc_cycle: mirroring cleared in the cycle a write takes its entry, link failed");
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    queue_writes(10, 64);
+    wait_cycles(30);
+    corrupt_next_crc = 1;
+    wait_link_failed(CAUSE_CRC, 9'h001);
     set_control(0, 1, 2'd0);
-    reg_expect(REG_CONTROL, 32'h2, "CONTROL after mirroring off");
+    wait_quiet(4000, "writes of the failed link");
+    for (int offset = 0; offset < 10; offset++) begin
+      logic [1:0] response;
+      bit aborted;
+      set_control(1, 0, 2'd0);
+      reference.mode_change_begin();
+      fork
+        u_axi.write(REG_CONTROL, 32'h0, 4'hF, response, aborted);
+        begin
+          wait_cycles(offset);
+          queue_writes(2, 64);
+        end
+      join
+      control_value = 0;
+      wait_cycles(12);
+      reference.mode_change_end(0, 0, 0);
+      wait_quiet(4000, "write allocated as mirroring was cleared");
+    end
+    recover_link();
+
+    step("mirroring off clears mirror_in_sync");
+    set_control(0, 1, 2'd0);
+    reg_expect(REG_CONTROL, 32'h0, "CONTROL after mirroring off");
     set_control(1, 1, 2'd0);
 
-    // (a) reads outstanding at the mirror when mirroring goes off
     step("(a) reads outstanding at the mirror when mirroring goes off");
     set_control(1, 1, 2'd1);
     hold_reads = 1;
@@ -1111,7 +1191,6 @@ module mwd_tb;
     set_control(0, 1, 2'd1);
     wait_quiet(4000, "reads reissued to the local copy");
 
-    // a retry whose partner is the mirror ends poisoned
     step("a retry whose partner is the mirror ends poisoned");
     set_control(1, 1, 2'd0);
     begin
@@ -1127,7 +1206,6 @@ module mwd_tb;
       wait_quiet();
     end
 
-    // late returns with the old epoch are dropped
     step("late returns with the old epoch are dropped");
     late_reads_garbled = 1;
     hold_reads = 0;
@@ -1139,7 +1217,6 @@ module mwd_tb;
     wait_quiet();
     late_reads_garbled = 0;
 
-    // random toggling with traffic in flight
     step("random toggling with traffic in flight");
     for (int round = 0; round < 8; round++) begin
       queue_writes(60, 64);
@@ -1237,7 +1314,6 @@ module mwd_tb;
       check(reference.completions > completions_before + 100, "traffic stopped by a cfg reset");
     end
 
-    // (d) a control write during a core reset waits for its end
     step("(d) a control write during a core reset waits for its end");
     queue_writes(60, 64);
     wait_cycles(50);
@@ -1275,7 +1351,6 @@ module mwd_tb;
     logic [31:0] data;
     bring_up(2'd2);
 
-    // random traffic, then each reset alone and both together at their minimum lengths
     step("random traffic, then each reset alone and both together at their minimum lengths");
     for (int round = 0; round < 4; round++) begin
       queue_writes(120, 64);
@@ -1306,7 +1381,6 @@ module mwd_tb;
       wait_quiet();
     end
 
-    // core reset in each cycle of a control write
     step("core reset in each cycle of a control write");
     for (int offset = 0; offset < 12; offset++) begin
       logic [1:0] response;
@@ -1331,7 +1405,6 @@ module mwd_tb;
     reference.epoch = data[7:4];
     wait_link_up();
 
-    // cfg reset in each cycle of a control write
     step("cfg reset in each cycle of a control write");
     set_control(1, 1, 2'd0);
     for (int offset = 0; offset < 10; offset++) begin
@@ -1359,7 +1432,6 @@ module mwd_tb;
       wait_quiet();
     end
 
-    // core reset in each cycle of an elastic-buffer crossing
     step("core reset in each cycle of an elastic-buffer crossing");
     for (int offset = 0; offset < 8; offset++) begin
       queue_writes(30, 64);
@@ -1381,7 +1453,6 @@ module mwd_tb;
   task automatic test_registers();
     logic [31:0] data;
 
-    // reset values
     step("reset values");
     reg_expect(REG_ID, 32'h4D574431, "ID");
     reg_expect(REG_CONTROL, 0, "CONTROL reset value");
@@ -1396,14 +1467,12 @@ module mwd_tb;
     wait_link_up();
     reg_expect(REG_STATUS, 32'h1, "STATUS with the link up", 32'h1F7);
 
-    // read-only and write-only registers
     step("read-only and write-only registers");
     reg_write(REG_ID, 32'h0);
     reg_expect(REG_ID, 32'h4D574431, "ID after a write");
     reg_write(REG_STATUS, 32'hFFFF_FFFF);
     reg_expect(REG_STATUS, 32'h1, "STATUS after a write", 32'hFFFF_FFFF);
 
-    // CONTROL bits and strobes
     step("CONTROL bits and strobes");
     reference.mode_change_begin();
     reg_write(REG_CONTROL, 32'hFFFF_FFF0);
@@ -1423,7 +1492,6 @@ module mwd_tb;
     reference.policy = 0;
     reference.policy_known = 1;
 
-    // IRQ_ENABLE and AGE_PERIOD
     step("IRQ_ENABLE and AGE_PERIOD");
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
@@ -1440,7 +1508,6 @@ module mwd_tb;
     reg_expect(REG_AGE_PERIOD, 32'hABCD, "AGE_PERIOD after a byte 0 write");
     reg_write(REG_AGE_PERIOD, 32'd4096);
 
-    // unused addresses
     step("unused addresses");
     for (int k = 0; k < 5; k++) begin
       logic [11:0] address = (k == 0) ? 12'h03C : (k == 1) ? 12'h040 : (k == 2) ? 12'h100 : (k == 3) ? 12'h800 : 12'hFFC;
@@ -1449,7 +1516,6 @@ module mwd_tb;
     end
     reg_expect(REG_CONTROL, 32'h3, "CONTROL after writes to unused addresses");
 
-    // counters count, clear on any write, and saturate
     step("counters count, clear on any write, and saturate");
     for (int i = 0; i < 3; i++) queue_write(pool_address(64), damaged_line(random_line(), i, 1));
     queue_write(pool_address(64), damaged_line(random_line(), 2, 2));
@@ -1470,7 +1536,6 @@ module mwd_tb;
     reg_write(REG_INGRESS_POISONED, 0);
     reg_expect(REG_INGRESS_POISONED, 0, "INGRESS_POISONED after a write");
 
-    // mismatching commits are dropped and counted, up to saturation
     step("mismatching commits are dropped and counted, up to saturation");
     begin
       int first = reference.writes.size();
@@ -1496,7 +1561,6 @@ module mwd_tb;
       reg_expect(REG_COMMITS_DROPPED, 0, "COMMITS_DROPPED after a write");
     end
 
-    // LINK_FAIL_CAUSE is write-one-to-clear, LINK_CONTROL retrains
     step("LINK_FAIL_CAUSE is write-one-to-clear, LINK_CONTROL retrains");
     reg_write(REG_IRQ_ENABLE, 32'h1);
     queue_writes(10, 64);
@@ -1522,7 +1586,15 @@ module mwd_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = 2_000_000;
+    // about four times the length of each run, so that a hung design costs little
+    case (test_name)
+      "latency": watchdog_ns = 20_000;
+      "errors", "core_reset": watchdog_ns = 40_000;
+      "cfg_reset", "workload", "reads", "link", "mirror_toggle", "resets": watchdog_ns = 80_000;
+      "backpressure": watchdog_ns = 100_000;
+      default: watchdog_ns = 300_000;
+    endcase
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     $display("BENCH FAIL watchdog: test %s still running at %0t", test_name, $time);
     $finish;
@@ -1554,6 +1626,9 @@ module mwd_tb;
     wait_quiet(20000, "final traffic");
     $display("%0d writes, %0d reads, %0d completions, %0d responses, %0d cycles", reference.writes.size(),
              reference.reads.size(), reference.completions, reference.responses, cycle);
+    $display("statuses 0/1/2: %0d/%0d/%0d, local rewrites %0d, mirror rewrites %0d, mirror training starts %0d",
+             reference.status_count[0], reference.status_count[1], reference.status_count[2], local_rewrites_seen,
+             mirror_rewrites_seen, mirror_training_starts);
     if (reference.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", reference.errors);
     $finish;

@@ -48,6 +48,7 @@ package mwd_tb_pkg;
   int local_writes_seen = 0;
   int local_rewrites_seen = 0;
   int local_reads_seen = 0;
+  int local_bad_returns = 0;
   int local_pending = 0;
 
   // mirror controller
