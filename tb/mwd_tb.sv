@@ -1332,8 +1332,9 @@ module mwd_tb;
     write_queue.delete();
     read_queue.delete();
     wait_cycles(40);
-    control_value = 32'h6;
-    reg_expect(REG_CONTROL, 32'h6, "CONTROL written across a core reset");
+    // written as 0x6: mirror_in_sync is dropped because mirror_enable is 0
+    control_value = 32'h4;
+    reg_expect(REG_CONTROL, 32'h4, "CONTROL written across a core reset");
     reference.mode_change_begin();
     reference.mode_change_end(0, 1, 0);
     wait_quiet(6000, "writes after core reset");
