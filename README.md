@@ -10,22 +10,24 @@ macros, built from RTL with OpenROAD-flow-scripts and the project's own hook scr
 
 ![Placed layout](runs/placed.png)
 
-The picture is the placed database of run r02 (bank 0 macros on the north edge, bank 1 on the south edge,
+The picture is the placed database of run r03 (commit ae2c996) (bank 0 macros on the north edge, bank 1 on the south edge,
 the entry header and read scoreboard SRAMs in the centre band, west and east pins at the sides).
 
-**Status: not signed off.** The design is placed at full size but not yet routed, and placed timing
-misses its target. See "What is open" below.
+**Status: not signed off.** The design is placed at full size, with placed timing within its placement
+target, but it has no clock tree and is not routed. The figures below are from commit ae2c996 (runs r01 to
+r03). See "What is open" below.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| cycles per mirrored write, sustained | <= 4.0 | FIGURE_CPW | FIGURE_RUN |
-| local latency, cycles | <= 6 | FIGURE_LL | FIGURE_RUN |
-| mirror latency, cycles | <= 8 | FIGURE_ML | FIGURE_RUN |
-| logic cells (synthesis) | about 50,000 planned | 108,047 | r01, 31875fe |
+| cycles per mirrored write, sustained | <= 4.0 | 4.00 | bench test=workload, ae2c996 |
+| local latency, cycles | <= 6 | 6 | bench test=latency, ae2c996 |
+| mirror latency, cycles | <= 8 | 7 | bench test=latency, ae2c996 |
+| cells in the synthesized netlist | about 50,000 planned | 109,780 | r03, ae2c996 |
 | core outline at 52% | aspect 0.9 to 1.1 | 206.5 x 206.8 um | r02, 31875fe |
-| setup WNS at SS, func, placed (ideal clocks) | >= -50 ps at placement, 0 at sign-off | -423 ps | r02, 31875fe |
+| setup WNS at SS, func, placed (ideal clocks) | >= -50 ps at placement, 0 at sign-off | -24.7 ps (TNS -0.16 ns) | r03, ae2c996 |
+| setup WNS at SS, shift, placed | >= 0 | +1,565 ps | r03, ae2c996 |
 | hold at SS and FF | >= 0 | not yet measured after the tree | |
 | core_clk skew / insertion | <= 80 ps / <= 350 ps | no clock tree yet | |
 | rx_fwd insertion / skew in a group | <= 120 ps / <= 25 ps | no clock tree yet | |
@@ -45,12 +47,18 @@ Closed:
   scan chains; the floorplan check holds the placed design to its targets in CI.
 
 Open:
-- placed timing (r02: -423 ps, target -50 ps); the RTL paths behind it are listed in runs/r02_first_placement.rst;
+- the remaining placed misses (r03): receive capture flops timed against an ideal forwarded clock, which the
+  clock tree insertion is expected to close, and the top bits of two write counters;
+- mutants are not yet part of CI (their run time on this design was not measured);
 - the cell count is about twice the planned 50,000 (the commit scoreboard and read control are well over their
   plans); the receive elastic depth is set to 6, the smallest accepted;
 - clock tree, routing, GDS and the full sign-off run; the per-lane report, the scan shift simulation, the
   four-state reset simulation and the hand-off views (LEF, Liberty, SPEF) are not written yet;
-- bench runs that fail are listed in tb/pending with their reasons.
+- the DDR lane multiplexer puts one inverter delay on some data-lane edges, which the per-lane report must
+  judge against the 11 ps left for lane mismatch; 42 receive-side flops with asynchronous reset stay out of
+  the scan chains.
+
+All 17 bench items pass (no row in tb/pending). RTL freeze is not declared yet.
 
 ## Tools
 
