@@ -27,6 +27,7 @@ package mwd_reference_pkg;
     logic [8:0] slot = '0;
     logic [22:0] link_id = '0;
     longint local_cycle = 0;
+    longint completed_cycle = 0;
   endclass
 
   class read_record;
@@ -54,6 +55,7 @@ package mwd_reference_pkg;
     bit returned = 0;
     bit consumed = 0;
     bit lost = 0;
+    bit doubtful = 0;
     line_t line;
     bit good = 0;
   endclass
@@ -82,6 +84,7 @@ package mwd_reference_pkg;
 
     write_record writes[$];
     int write_by_tag[1024] = '{default: 0};
+    int last_write_by_tag[1024] = '{default: 0};
     line_history lines[address_t];
     int local_next = 0;
     int mirror_last = 0;
@@ -124,6 +127,7 @@ package mwd_reference_pkg;
     function new();
       foreach (write_by_tag[i]) write_by_tag[i] = -1;
       foreach (read_by_tag[i]) read_by_tag[i] = -1;
+      foreach (last_write_by_tag[i]) last_write_by_tag[i] = -1;
       foreach (entry_owner[i]) entry_owner[i] = -1;
       mirror_last = -1;
     endfunction
@@ -165,6 +169,7 @@ package mwd_reference_pkg;
     // Mode changes. Between begin and end every write and read in flight may see either mode.
     function void mode_change_begin();
       mode_changing = 1;
+      foreach (requests[k]) if (requests[k].path == PATH_MIRROR && !requests[k].consumed) requests[k].doubtful = 1;
       foreach (writes[i]) if (!writes[i].completed && !writes[i].lost) writes[i].saw_disabled = 1;
       foreach (open_reads[i]) begin
         reads[open_reads[i]].mirror_trusted = 0;
@@ -195,6 +200,7 @@ package mwd_reference_pkg;
       record.saw_disabled = !mirror_enable || mode_changing;
       if (write_by_tag[tag] >= 0) fail($sformatf("write tag %0d reused before its completion", tag));
       write_by_tag[tag] = record.number;
+      last_write_by_tag[tag] = record.number;
       record.version = line.data.size();
       line.data.push_back(record.stored);
       line.writer.push_back(record.number);
@@ -276,9 +282,16 @@ package mwd_reference_pkg;
         return;
       end
       number = write_by_tag[link_id_tag(id)];
+
+      // A write handed to the transmitter just before mirroring was cleared completes at once with status 1,
+      // so its frame can still leave a few cycles after the completion.
       if (number < 0) begin
-        fail($sformatf("mirror write frame with tag %0d, which has no write in flight", link_id_tag(id)));
-        return;
+        number = last_write_by_tag[link_id_tag(id)];
+        if (number < 0 || !writes[number].completed || !writes[number].saw_disabled ||
+            cycle - writes[number].completed_cycle > 16) begin
+          fail($sformatf("mirror write frame with tag %0d, which has no write in flight", link_id_tag(id)));
+          return;
+        end
       end
       record = writes[number];
       if (number <= mirror_last)
@@ -349,6 +362,7 @@ package mwd_reference_pkg;
         default: fail($sformatf("write tag %0d completed with status 3", tag));
       endcase
       record.completed = 1;
+      record.completed_cycle = cycle;
       open_writes--;
       if (cycle - record.accepted_cycle > longest_write) begin
         longest_write = cycle - record.accepted_cycle;
@@ -438,6 +452,7 @@ package mwd_reference_pkg;
       request.index = index;
       request.request_epoch = request_epoch;
       request.cycle = cycle;
+      request.doubtful = mode_changing && path == PATH_MIRROR;
       foreach (retries[r]) begin
         if (retries[r].address == address && retries[r].failing_path != path && !retries[r].issued) begin
           retries[r].issued = 1;
@@ -467,6 +482,7 @@ package mwd_reference_pkg;
           retry_record retry;
           request.open = 0;
           request.returned = 1;
+          request.doubtful |= mode_changing && path == PATH_MIRROR;
           request.line = line;
           request.good = line_good(line);
           if (!request.good && !request.retry) begin
@@ -489,22 +505,20 @@ package mwd_reference_pkg;
       return 0;
     endfunction
 
-    // the oldest unused return of the line since the read was accepted, on a path (-1 any) and of a kind
-    // Local returns are looked at first, because a mirror return may have been dropped by the block.
+    // The earliest unused return of the line since the read was accepted, on a path (-1 for any) and of a
+    // kind. A mirror return that came back while the mode was changing is taken last, because the block may
+    // have dropped it and read the local copy again.
     function int find_return(read_record record, int path, int good, bit match, line_t line);
-      if (path < 0) begin
-        int found = find_return(record, PATH_LOCAL, good, match, line);
-        if (found >= 0) return found;
-        return find_return(record, PATH_MIRROR, good, match, line);
-      end
-      foreach (requests[k]) begin
-        request_record request = requests[k];
-        if (!request.returned || request.consumed || request.address != record.address) continue;
-        if (request.cycle < record.accepted_cycle) continue;
-        if (path >= 0 && request.path != path) continue;
-        if (good >= 0 && request.good != good[0]) continue;
-        if (match && request.line != line) continue;
-        return k;
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (requests[k]) begin
+          request_record request = requests[k];
+          if (!request.returned || request.consumed || request.address != record.address) continue;
+          if (request.cycle < record.accepted_cycle || request.doubtful != pass[0]) continue;
+          if (path >= 0 && request.path != path) continue;
+          if (good >= 0 && request.good != good[0]) continue;
+          if (match && request.line != line) continue;
+          return k;
+        end
       end
       return -1;
     endfunction

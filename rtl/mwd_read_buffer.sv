@@ -1,7 +1,8 @@
 // Read return buffer: four 576-bit lines, the (72,64) checks on their way in, and the beat
 // multiplexer into the west response and rewrite registers. A mirror line is written whole in
 // one cycle. A local line is written a beat at a time over the same two half buses, which the
-// mirror takes whenever it delivers, because mirror data cannot wait.
+// mirror takes whenever it delivers, because mirror data cannot wait. The check results are
+// registered and come out a cycle after the write.
 module mwd_read_buffer
   import mwd_pkg::*;
 (
@@ -30,7 +31,7 @@ module mwd_read_buffer
   assign bus_low = take_mirror ? mirror_line[BEAT_W-1:0] : local_beat;
   assign bus_high = take_mirror ? mirror_line[LINE_W-1:BEAT_W] : local_beat;
 
-  // word checks, any non-zero syndrome fails
+  // word checks, any non-zero syndrome fails, registered a cycle after the bus
   logic [7:0] single_error;
   logic [7:0] double_error;
   logic [7:0] word_fail;
@@ -50,7 +51,10 @@ module mwd_read_buffer
     );
   end
 
-  assign word_fail = single_error | double_error;
+  always_ff @(posedge clk) begin
+    word_fail <= single_error | double_error;
+  end
+
   assign fail_low = |word_fail[3:0];
   assign fail_high = |word_fail[7:4];
 

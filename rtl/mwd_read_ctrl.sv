@@ -564,6 +564,29 @@ module mwd_read_ctrl
     end
   end
 
+  // The word checks are registered in the buffer, so the fail flags of a slot are written a cycle
+  // after its line, and a line that has just become full waits that cycle before its decision.
+  logic [RETURN_SLOTS-1:0] checked_low;
+  logic [RETURN_SLOTS-1:0] checked_high;
+  logic [RETURN_SLOTS-1:0] checked_arrival;
+  logic                    checked_status;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checked_low <= '0;
+      checked_high <= '0;
+      checked_arrival <= '0;
+    end else begin
+      checked_low <= write_low;
+      checked_high <= write_high;
+      checked_arrival <= arrival_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    checked_status <= mirror_data_status != 2'd0;
+  end
+
   mwd_read_buffer u_buffer (
     .clk           (clk),
     .mirror_line   (mirror_data_line),
@@ -606,7 +629,7 @@ module mwd_read_ctrl
 
   always_comb begin
     for (int k = 0; k < RETURN_SLOTS; k++) begin
-      full_slots[k] = slot_state[k] == SLOT_FULL;
+      full_slots[k] = (slot_state[k] == SLOT_FULL) & ~checked_high[k];
     end
     for (int r = 0; r < RETRY_SLOTS; r++) begin
       retry_free[r] = retry_state[r] == RETRY_FREE;
@@ -1300,7 +1323,7 @@ module mwd_read_ctrl
             end
           end
           SLOT_FULL: begin
-            if (decide_slot == SLOT_W'(k)) begin
+            if (decide_any & (decide_slot == SLOT_W'(k))) begin
               slot_state[k] <= respond ? SLOT_TAG_WAIT : SLOT_FREE;
             end
           end
@@ -1339,21 +1362,19 @@ module mwd_read_ctrl
         slot_index[k] <= head_id;
         slot_kind[k] <= read_kind[head_id];
         slot_mirror[k] <= 1'b0;
-        slot_fail_low[k] <= fail_low;
-        slot_fail_status[k] <= 1'b0;
       end
       // the kind of a mirror read is filled in from stage 1, long before its data can return
       if (stage1_mirror & (stage1_slot == SLOT_W'(k))) begin
         slot_kind[k] <= read_kind[stage1_index];
       end
-      if (arrival_write[k]) begin
+      if (checked_low[k]) begin
         slot_fail_low[k] <= fail_low;
-        slot_fail_high[k] <= fail_high;
-        slot_fail_status[k] <= mirror_data_status != 2'd0;
-      end else if (land_second & (filling_slot == SLOT_W'(k))) begin
+        slot_fail_status[k] <= checked_arrival[k] & checked_status;
+      end
+      if (checked_high[k]) begin
         slot_fail_high[k] <= fail_high;
       end
-      if ((slot_state[k] == SLOT_FULL) & (decide_slot == SLOT_W'(k))) begin
+      if (decide_any & (decide_slot == SLOT_W'(k))) begin
         slot_status[k] <= respond_status;
         slot_recover[k] <= recover;
         slot_retry[k] <= decide_retry;
