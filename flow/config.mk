@@ -51,15 +51,26 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_after.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export MWD_SCAN_CHAINS = 32
 export MWD_SCAN_REPORT = $(REPORTS_DIR)/scan_chains.txt
 
 # clock tree and repair
+# The tree builder takes only the nets that flow/clock_structure.tcl leaves to it. The transmit
+# branch and the receive capture nets are built by hand.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_before.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_after.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L \
+  -clk_nets {core_clk_root cfg_clk_root rx0_domain_clk rx1_domain_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# reports
+# The stock metric reports time every stage again, which takes minutes at this size. The project's
+# own timing and signoff runs read the databases instead.
+export SKIP_REPORT_METRICS = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2

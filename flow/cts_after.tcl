@@ -1,0 +1,99 @@
+# After the tree builder: SRAM clock pins, port budgets against the tree, cfg_clk balance, repair
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc ::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# register tree leaves
+# A leaf is a tree buffer under core_clk_root that drives a flop.
+set leaves {}
+set pending [list [$block findNet core_clk_root]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      if {[lsearch -exact $leaves $net] < 0} {
+        lappend leaves $net
+      }
+    } elseif {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+}
+
+# SRAM clock pins onto the nearest leaf
+foreach pin $::sram_clock_pins {
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach net $leaves {
+    set driver [[::net_driver $net] getInst]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  $pin connect [lindex $best 1]
+  puts [format "cts_after: %s clock on %s, %.1f um from its driver" [[$pin getInst] getName] [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
+}
+
+# constraints with the tree built
+# The port budgets count from the mean clock arrival, so the SDC is read again now.
+set ::clock_tree_built 1
+source $::env(MWD_SDC)
+# Shift paths take hold repair here too, so scan_en is left free in the flow.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# cfg_clk balance
+# cfg_clk has its own small tree, so it arrives early against core_clk. Buffers at its root bring its
+# mean arrival to within one buffer of core_clk's.
+set core_mean [mean_clock_arrival core_clk slow]
+set cfg_mean [mean_clock_arrival cfg_clk slow]
+set root_net [$block findNet cfg_clk_root]
+set added 0
+while {$core_mean - $cfg_mean > 12 && $added < 12} {
+  set driver [[::net_driver $root_net] getInst]
+  lassign [$driver getLocation] dx dy
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] u_cfg_clk_delay_$added]
+  set net [odb::dbNet_create $block cfg_clk_delay_$added]
+  $net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$dx + $added * 2 * $dbu}] $dy
+  $buffer setPlacementStatus PLACED
+  set root_net $net
+  incr added
+  estimate_parasitics -placement
+  set cfg_mean [mean_clock_arrival cfg_clk slow]
+}
+puts [format "cts_after: core_clk mean arrival %.1f ps, cfg_clk %.1f ps after %d delay buffers" $core_mean $cfg_mean $added]
+
+# repair
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_worst_slack -min
