@@ -241,7 +241,9 @@ One write and one read can be in progress at a time. Address bits 1:0 are
 ignored. A byte whose strobe is 0 is not written. While the core domain is in
 reset the port accepts no write (``awready`` and ``wready`` stay low), because
 the control registers that a write reaches are held in reset. Reads are
-answered in that time.
+answered in that time. The port sees a core reset a few edges after
+``core_rst_n`` falls, and a write it accepts in between is answered but may be
+lost (see "Resets").
 
 Mirror link frames
 ------------------
@@ -476,11 +478,35 @@ cfg_rst_n    8 ``cfg_clk`` cycles   clears the AXI4-Lite port, IRQ_ENABLE, AGE_P
                                     ``irq`` register. Traffic and CONTROL are unaffected.
 ============ ====================== ===========================================================
 
-While ``core_rst_n`` is low, and for 4 ``core_clk`` cycles after it rises, the
-west and local ports accept nothing (every ``ready`` output is 0) and present
-nothing (every ``valid`` output is 0), and the mirror lanes are idle. The first
-transfer can be accepted in the fifth cycle after ``core_rst_n`` rises. The
-resets can be asserted in any order and at any time.
+The resets can be asserted in any order and at any time. ``core_rst_n``
+reaches the logic through a four-stage synchronizer, so the ports follow the
+pin a few ``core_clk`` edges late. In the table, edge 1 is the first rising
+``core_clk`` edge after the pin changes, and the AXI4-Lite port transfers at
+``cfg_clk`` edges only.
+
+================ ========================================= =========================================
+Ports            Last transfer after ``core_rst_n`` falls  First transfer after ``core_rst_n`` rises
+================ ========================================= =========================================
+west and local   edge 5, and nothing from edge 6           edge 6
+AXI4-Lite writes edge 6 or 7, the last ``cfg_clk`` edge    edge 8 or 9, the first ``cfg_clk`` edge
+                 up to edge 7                              from edge 8
+================ ========================================= =========================================
+
+Up to edge 5 after the fall the logic runs on, so every ``ready`` and
+``valid`` output of the west and local ports can still be high and transfers
+still take place. What the block takes then is dropped with everything else in
+flight. A completion or read response that it hands over is correct, while a
+write or read that it hands to the local controller must be dropped there (see
+"Integration requirements"). From edge 6 every ``ready`` and ``valid`` output
+is 0 until the reset has ended. The mirror lanes send their last unit
+intervals in the cycle that ends at edge 6, which can cut a frame short, and
+stay idle until training starts again.
+
+An AXI4-Lite write accepted after ``core_rst_n`` falls is answered with OKAY.
+If it goes to a ``core_clk`` register (CONTROL, LINK_CONTROL, LINK_FAIL_CAUSE,
+IRQ_STATUS or a counter) it is lost, because the reset clears that register
+whether the write reached it first or not. IRQ_ENABLE and AGE_PERIOD are
+``cfg_clk`` registers and keep the write. Reads are answered throughout.
 
 Integration requirements
 ------------------------
@@ -492,7 +518,8 @@ On the local memory controller:
 * It must commit each write exactly once, after both beats, returning
   ``lp_wr_id`` unchanged.
 * When ``core_rst_n`` is asserted it must drop every request from the block
-  that is outstanding, and send no commit or read data for it afterwards.
+  that is outstanding or that it takes up to the fifth ``core_clk`` edge after
+  (see "Resets"), and send no commit or read data for it afterwards.
 
 On the mirror controller:
 

@@ -1083,13 +1083,17 @@ cfg reset alone leaves traffic and CONTROL as they are. An asynchronous cfg
 reset of those flops could change the mode mid-cycle, split the allocator's
 view of it, or change it without a register write.
 
-No port accepts a transfer while the logic behind it is in reset. While
-``core_rst_n`` is low and for 4 cycles after it rises, every ``ready`` and
-``valid`` output of the west and local ports is 0 and the mirror lanes are
-idle. The core reset synchronizer in the top level provides this quiet
-period, and each ``ready`` is a register that comes up in the cycle after the
-synchronized reset falls. After a core reset the link retrains
-before any frame is sent.
+No port accepts a transfer while the logic behind it is in reset. The core
+reset synchronizer in the top level has four stages, so the synchronized reset
+rises at the fourth ``core_clk`` edge after ``core_rst_n`` falls and falls at
+the fourth edge after it rises. Every ``ready`` and ``valid`` of the west and
+local ports is a register that this reset clears. They therefore still make
+transfers up to the fifth edge after the fall, which the reset then drops, and
+a ``ready`` first takes a transfer at the sixth edge after the rise. The lane
+registers of the mirror transmitter are cleared at the same edge, and the lane
+cells send what they already hold for one more cycle. The exact edges are in
+*Conebill-MWD interface*, section "Resets". After a core reset the link
+retrains before any frame is sent.
 
 A core reset alone could reuse identifiers that are still outstanding outside
 the block: read index 0 for line A is pending at the local controller, the
@@ -1112,6 +1116,14 @@ The port side reads the core domain's reset state from a ``core_clk`` flop,
 which is safe without a synchronizer because the clocks are 2:1 synchronous
 and balanced. Software can poll ``STATUS[8]``, since reads are answered
 throughout.
+
+That flop follows the synchronized reset one edge later, and ``awready`` and
+``wready`` follow it at the next ``cfg_clk`` edge. So the port still takes a
+write at the last ``cfg_clk`` edge up to the seventh ``core_clk`` edge after
+``core_rst_n`` falls, and answers it with OKAY. A write to a ``core_clk``
+register in this window is lost, as is one made just before the fall, because
+the reset clears the register either way. IRQ_ENABLE and AGE_PERIOD are
+``cfg_clk`` flops and keep it.
 
 Modes and scan
 --------------
@@ -1335,8 +1347,24 @@ Beside the sign-off tool, the project's own scripts cover what the tool does
 not measure. The floorplan and scan check (``scripts/check_floorplan.tcl``)
 runs in CI on the placed design and holds it to the utilization, halos, pin
 sides and layers, macro counts and orientation, chains and routing layers. It
-is seen to fail on a pin order with the east groups swapped. Planned, and not
-written yet: a scan shift simulation through every chain, a short four-state
-simulation in which no control output is unknown after reset, the per-lane
-report of all 176 mirror lanes at SS and FF, and the SLVT share and clock tree
-figures from the routed layout.
+is seen to fail on a pin order with the east groups swapped.
+
+The four-state simulation (``tests/fourstate``, ``make -C tests/fourstate``)
+starts every flop and SRAM word at X under Icarus, holds the inputs idle,
+applies both resets for their minimum lengths and then checks, for 6,000
+cycles that include the training timeout, that every control output (valids,
+readies, last, status, ``irq``, the AXI4-Lite responses, the mirror lanes and
+forwarded clocks, ``scan_out``) is 0 or 1. Icarus cannot read some of the RTL
+(packed array parameters, constant functions over packed arrays, struct
+assignment patterns), so the run uses a word-level Verilog written from the
+RTL by Yosys. Its multiplexers turn an unknown select into X where the RTL's
+``if`` would pick the ``else`` branch, so the check is stricter than an RTL
+simulation, except in ``case`` statements, which keep the RTL's behaviour.
+The same bench measures the reset edges of the ports given in the interface.
+Each check is seen to fail on a bad input from ``tests/cases``: an X forced
+into the AXI4-Lite write address flop, and ``wr_req_ready`` held high to the
+seventh edge of a core reset.
+
+Planned, and not written yet: a scan shift simulation through every chain,
+the per-lane report of all 176 mirror lanes at SS and FF, and the SLVT share
+and clock tree figures from the routed layout.

@@ -128,7 +128,20 @@ module mwd_local_port
   assign lp_wr_data = out_item.data;
   assign lp_wr_addr = out_item.addr;
   assign lp_wr_id = out_item.id;
-  assign lp_wr_last = out_item.last;
+
+  // The last flag has its own reset and loads only with a beat, so lp_wr_last is never X, not even
+  // before the first write.
+  logic out_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_last <= 1'b0;
+    end else if (out_free & ((queue_count != 2'd0) | read_valid)) begin
+      out_last <= (queue_count != 2'd0) ? queue_head.last : arriving.last;
+    end
+  end
+
+  assign lp_wr_last = out_last;
 
   // places held or claimed
   logic [2:0] held;
@@ -140,7 +153,7 @@ module mwd_local_port
   always_ff @(posedge clk) begin
     if (rst) begin
       local_write_count <= '0;
-    end else if (pop & out_item.last & out_item.west) begin
+    end else if (pop & out_last & out_item.west) begin
       local_write_count <= local_write_count + COUNT_W'(1);
     end
   end

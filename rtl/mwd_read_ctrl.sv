@@ -1279,10 +1279,6 @@ module mwd_read_ctrl
     if (start) begin
       response_slot <= start_slot;
       rd_rsp_tag <= slot_tag[start_slot];
-      rd_rsp_status <= slot_status[start_slot];
-      rd_rsp_last <= 1'b0;
-    end else if (load_response) begin
-      rd_rsp_last <= 1'b1;
     end
     if (start & start_rewrite) begin
       rewrite_addr <= retry_addr[start_retry_slot];
@@ -1291,6 +1287,19 @@ module mwd_read_ctrl
       rewrite_last <= 1'b0;
     end else if (load_rewrite) begin
       rewrite_last <= 1'b1;
+    end
+  end
+
+  // Status and last are reset so that they are never X, not even before the first response.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_rsp_status <= READ_STATUS_GOOD;
+      rd_rsp_last <= 1'b0;
+    end else if (start) begin
+      rd_rsp_status <= slot_status[start_slot];
+      rd_rsp_last <= 1'b0;
+    end else if (load_response) begin
+      rd_rsp_last <= 1'b1;
     end
   end
 

@@ -241,12 +241,14 @@ module mwd_scoreboard
   logic [1:0]         mirror_slot;
 
   // The mirror takes both banks and the header when it is ready and mirror_tx is ready. It
-  // overrides a planned local or header read, which is planned again.
+  // overrides a planned local or header read, which is planned again. A mirror disable clears the
+  // masks at this edge and completes the entry local only, so a dispatch planned before it is
+  // dropped here and the write never reaches the link.
   logic mirror_go;
   logic local_first;
   logic local_second;
 
-  assign mirror_go = write_ready & mirror_ready;
+  assign mirror_go = write_ready & mirror_ready & ~mirror_off;
   assign local_first = plan_first & ~mirror_go;
   assign local_second = plan_second & ~mirror_go;
 
@@ -715,11 +717,12 @@ module mwd_scoreboard
     end
   end
 
-  // Poisoned takes precedence over local only.
+  // Poisoned takes precedence over local only. The status is reset so that it is never X, not even
+  // before the first completion.
   always_ff @(posedge clk) begin
-    if (port_load) begin
-      wr_cpl_tag <= slot_tag;
-      port_entry <= slot_entry;
+    if (rst) begin
+      wr_cpl_status <= WRITE_STATUS_MIRRORED;
+    end else if (port_load) begin
       if (poisoned[slot_entry]) begin
         wr_cpl_status <= WRITE_STATUS_POISONED;
       end else if (local_only[slot_entry]) begin
@@ -727,6 +730,13 @@ module mwd_scoreboard
       end else begin
         wr_cpl_status <= WRITE_STATUS_MIRRORED;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      wr_cpl_tag <= slot_tag;
+      port_entry <= slot_entry;
     end
     if (wr_cpl_valid & wr_cpl_ready) begin
       accepted_entry <= port_entry;
