@@ -34,6 +34,9 @@ set_clock_uncertainty -hold 8 [get_clocks {rx_fwd0 rx_fwd1}]
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is low in operation, so every scan flop takes its D input.
 set_case_analysis 0 [get_ports scan_en]
+# The scan flops' Liberty checks on SI carry no condition that this case analysis can turn off, so
+# they are disabled on the scan cells, whose SI is never selected here.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDF*]
 # The timer does not resolve an AO22 mux from its select alone, so the test input of each clock mux
 # is cut where test_mode low deselects it.
 set_disable_timing -from B2 -to Y [get_cells {u_cfg_clock_mux.u_mux u_rx0_clock_mux.u_mux u_rx1_clock_mux.u_mux}]

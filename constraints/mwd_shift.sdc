@@ -14,6 +14,10 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is high in shift, so every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
+# For the same reason the scan cells' checks on D, which shift never selects, are disabled.
+set_disable_timing -from CLK -to D [get_lib_cells */SDF*]
+# Both resets are held inactive while the chains shift.
+set_case_analysis 1 [get_ports {core_rst_n cfg_rst_n}]
 # The timer does not resolve an AO22 mux from its select alone, so the functional input of each
 # clock mux is cut where test_mode high deselects it.
 set_disable_timing -from A2 -to Y [get_cells {u_cfg_clock_mux.u_mux u_rx0_clock_mux.u_mux u_rx1_clock_mux.u_mux}]
