@@ -51,6 +51,7 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_before.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_after.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export MWD_SCAN_CHAINS = 32

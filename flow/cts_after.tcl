@@ -55,8 +55,10 @@ foreach pin $::sram_clock_pins {
 # The port budgets count from the mean clock arrival, so the SDC is read again now.
 set ::clock_tree_built 1
 source $::env(MWD_SDC)
-# Shift paths take hold repair here too, so scan_en is left free in the flow.
+# Shift paths take hold repair here too, so scan_en and the scan inputs' checks are left free in
+# the flow.
 unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from CLK -to SI [get_lib_cells */SDF*]
 estimate_parasitics -placement
 
 # cfg_clk balance

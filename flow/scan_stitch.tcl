@@ -7,20 +7,30 @@ set dbu [$block getDbUnitsPerMicron]
 set chains $::env(MWD_SCAN_CHAINS)
 set band_height [expr {10.0 * $dbu}]
 
-# scan flops in serpentine order
+# scan flops by clock, then in serpentine order
+# In shift the cfg and receive domains take core_clk through their test muxes and arrive at their
+# flops at other times than the core tree does. The chains take the domains one after the other,
+# so that only a few links cross between trees, and the receive capture flops, which have a short
+# tree of their own, come first in their domain.
+set domain_rank {cfg_clk_root 0 u_rx0_capture_clk 1 rx0_domain_clk 2 u_rx1_capture_clk 3 rx1_domain_clk 4 core_clk_root 5}
 set keyed {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])x} $master_name -> edge]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || ![dict exists $domain_rank [$clock_net getName]]} {
+    error "scan: [$inst getName] is clocked from no known clock root"
+  }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set band [expr {int($y / $band_height)}]
   set along [expr {$band % 2 ? -$x : $x}]
-  lappend keyed [list $band $along $inst $edge]
+  lappend keyed [list $band $along $inst $edge [dict get $domain_rank [$clock_net getName]]]
 }
 set ordered [lsort -real -index 1 $keyed]
 set ordered [lsort -integer -index 0 $ordered]
+set ordered [lsort -integer -index 4 $ordered]
 set total [llength $ordered]
 if {$total < $chains} {
   error "only $total scan flops for $chains chains"
