@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
-  check-floorplan-case timing picture early signoff-design ci signoff clean-flow
+  check-floorplan-case timing picture early signoff-design fourstate ci signoff clean-flow
 
 all: finish
 
@@ -82,7 +82,11 @@ early:
 signoff-design:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff_design
 
-ci: signoff-design global-place early check-floorplan check-floorplan-case
+# four-state reset simulation, reset edges and their bad-input cases (Icarus)
+fourstate:
+	$(MAKE) -C tests/fourstate all
+
+ci: signoff-design fourstate global-place early check-floorplan check-floorplan-case
 
 # protocol models, outside CI (rumur)
 model:

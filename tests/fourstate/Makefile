@@ -27,7 +27,7 @@ netlist: $(NETLIST)
 $(NETLIST): $(wildcard $(RTL)/*.sv) $(MACRO_MODELS) netlist.tcl bmux_shiftx.v
 	mkdir -p $(BUILD)
 	cd $(ROOT) && MWD_NETLIST=$@ MWD_RTL=$(RTL) FLOW_HOME=$(FLOW_HOME) \
-	  yosys -m slang -q -l $(BUILD)/netlist.log -c tests/fourstate/netlist.tcl
+	  yosys -q -l $(BUILD)/netlist.log -c tests/fourstate/netlist.tcl
 
 $(BUILD)/fourstate.vvp: $(BENCH) $(NETLIST)
 	$(IVERILOG) $(BENCH) $(NETLIST) $(MACRO_MODELS) $(CELL_MODELS)
