@@ -300,6 +300,7 @@ module mwd_mirror_controller
   typedef struct {
     beat_t data;
     logic [59:0] half = '0;
+    bit idle = 0;
   } lane_frame_t;
 
   lane_frame_t transmit[2][$];
@@ -308,6 +309,10 @@ module mwd_mirror_controller
   function automatic void send_frame(frame_t frame);
     lane_frame_t group0;
     lane_frame_t group1;
+    if (frame.kind == FRAME_TRAINING && skip_training_sequence == int'(tx_sequence)) begin
+      tx_sequence = tx_sequence + 1;
+      skip_training_sequence = -1;
+    end
     frame.sequence_number = tx_sequence;
     tx_sequence = tx_sequence + 1;
     if (next_frame_type != 0) begin
@@ -315,7 +320,7 @@ module mwd_mirror_controller
       next_frame_type = 0;
     end
     frame_halves(frame, group0.half, group1.half);
-    if (corrupt_next_crc) begin
+    if (corrupt_next_crc || (frame.kind == FRAME_TRAINING && corrupt_training_crc)) begin
       group1.half[50] = ~group1.half[50];
       corrupt_next_crc = 0;
     end
@@ -326,6 +331,16 @@ module mwd_mirror_controller
     end
     group0.data = frame.data0;
     group1.data = frame.data1;
+
+    // one group loses its half of a training frame, and its lanes stay idle for the frame
+    if (frame.kind == FRAME_TRAINING && drop_training_half[0] == int'(frame.sequence_number)) begin
+      group0.idle = 1;
+      drop_training_half[0] = -1;
+    end
+    if (frame.kind == FRAME_TRAINING && drop_training_half[1] == int'(frame.sequence_number)) begin
+      group1.idle = 1;
+      drop_training_half[1] = -1;
+    end
     transmit[0].push_back(group0);
     transmit[1].push_back(group1);
   endfunction
@@ -419,9 +434,11 @@ module mwd_mirror_controller
       end
     end
 
-    if (ack_ready() || (credits_owed > 0 && !hold_credits) || flood_frames || corrupt_next_ack_word) begin
+    if (ack_ready() || (credits_owed > 0 && !hold_credits) || surplus_credits > 0 || flood_frames ||
+        corrupt_next_ack_word) begin
       logic [22:0] id;
       int slots = 0;
+      int credits;
       frame.kind = FRAME_ACK;
       // acknowledges land in random header and data-lane positions
       for (int k = 0; k < 7; k++) begin
@@ -436,7 +453,13 @@ module mwd_mirror_controller
         frame.data0[72*3 +: 72] = secded_word(64'd1) ^ 72'h3;
         corrupt_next_ack_word = 0;
       end
-      frame.payload[75:72] = 4'(take_credits());
+      // Surplus credits break the credit rule on purpose, and the block must saturate its count at 15.
+      credits = take_credits();
+      if (surplus_credits > 0 && credits + surplus_credits <= 15) begin
+        credits += surplus_credits;
+        surplus_credits = 0;
+      end
+      frame.payload[75:72] = 4'(credits);
       send_frame(frame);
     end
   endfunction
@@ -446,9 +469,10 @@ module mwd_mirror_controller
   beat_t lane_data[2] = '{default: 0};
   logic [59:0] lane_half[2] = '{default: 0};
   int lane_cycle[2] = '{-1, -1};
+  bit lane_idle[2] = '{default: 0};
 
   function automatic logic [43:0] lanes(int group, bit second);
-    if (lane_cycle[group] < 0) return '0;
+    if (lane_cycle[group] < 0 || lane_idle[group]) return '0;
     return frame_ui(lane_data[group], lane_half[group], 2 * lane_cycle[group] + int'(second));
   endfunction
 
@@ -460,6 +484,7 @@ module mwd_mirror_controller
       lane_frame_t frame = transmit[group].pop_front();
       lane_data[group] = frame.data;
       lane_half[group] = frame.half;
+      lane_idle[group] = frame.idle;
       lane_cycle[group] = 0;
     end else begin
       lane_cycle[group] = -1;

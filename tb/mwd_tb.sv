@@ -717,6 +717,29 @@ module mwd_tb;
       read_queue.push_back(address);
       wait_quiet();
     end
+
+    // The barriers compare 10-bit write counts, so 1,024 writes later a drained barrier holds the current count.
+    step("a read exactly 1024 writes after the last one still waits for the stalled local path");
+    set_control(1, 1, 2'd0);
+    read_queue.push_back(pool_address(64, 'h3000));
+    wait_quiet();
+    begin
+      int accepted_before = writes_accepted;
+      int local_reads_before;
+      address_t address = pool_address(64, 'h3000);
+      queue_writes(1020, 64, 'h3000);
+      wait_quiet();
+      local_write_ready_percent = 0;
+      queue_writes(3, 64, 'h3000);
+      queue_write(address, random_line());
+      wait_for(writes_accepted, accepted_before + 1024, 2000, "writes behind the stalled local port");
+      local_reads_before = local_reads_seen;
+      read_queue.push_back(address);
+      wait_cycles(200);
+      check(local_reads_seen == local_reads_before, "read sent on the local port ahead of the writes before it");
+      local_write_ready_percent = 100;
+      wait_quiet();
+    end
     check_copies();
     expect_counters(0, 0, 0, 0, 0, 0);
   endtask
@@ -832,6 +855,33 @@ module mwd_tb;
     for (int i = 0; i < 5; i++) read_queue.push_back(lines_failing[i]);
     wait_quiet();
     clear_counters();
+
+    step("every read index retried: 64 failing reads at once, most of them parked for a retry slot");
+    begin
+      address_t burst[64];
+      int local_before = local_reads_seen;
+      int recovered = reference.status_count[1];
+      rewrites_before = local_rewrites_seen;
+      local_hold_reads = 1;
+      foreach (burst[i]) begin
+        burst[i] = address_t'('h6000 + i);
+        corrupt(PATH_LOCAL, burst[i], i % 4, 12, 50);
+        read_queue.push_back(burst[i]);
+      end
+      wait_for(local_reads_seen, local_before + 64, 2000, "64 failing reads at the local controller");
+      // clean reads behind them take the indices as they free, so new reads meet retries in the schedule
+      queue_reads(64, 64);
+      local_hold_reads = 0;
+      wait_quiet();
+      check(reference.status_count[1] == recovered + 64,
+            $sformatf("%0d of 64 failing reads recovered", reference.status_count[1] - recovered));
+      check(local_rewrites_seen == rewrites_before + 64,
+            $sformatf("%0d rewrites for 64 recovered reads", local_rewrites_seen - rewrites_before));
+      foreach (burst[i])
+        check(local_line(burst[i]) == local_clean_line(burst[i]), $sformatf("local line %h not rewritten", burst[i]));
+      expect_counters(-1, -1, 64, 0, 64, 0);
+      clear_counters();
+    end
 
     step("a full buffer with a local double-bit error: the rewrite uses its held-back entry");
     hold_acks = 1;
@@ -991,6 +1041,46 @@ module mwd_tb;
     wait_link_failed(CAUSE_TRAINING, 9'h010, 6000);
     mirror_mute = 0;
     recover_link();
+
+    step("training frames with a bad CRC are never counted, so training fails");
+    set_control(0, 1, 2'd0);
+    corrupt_training_crc = 1;
+    mirror_link_reset = 1;
+    reg_write(REG_LINK_CONTROL, 32'h1);
+    wait_link_failed(CAUSE_TRAINING, 9'h010, 6000);
+    corrupt_training_crc = 0;
+    recover_link();
+
+    step("training through a lost half frame on each group and a skipped sequence number");
+    drop_training_half[1] = 2;
+    drop_training_half[0] = 6;
+    skip_training_sequence = 9;
+    mirror_link_reset = 1;
+    reference.mode_change_begin();
+    reg_write(REG_LINK_CONTROL, 32'h1);
+    wait_link_up();
+    reference.mode_change_end(1, 1, 1);
+    check(drop_training_half[0] < 0 && drop_training_half[1] < 0 && skip_training_sequence < 0,
+          "link up before every training disturbance was sent");
+    reg_expect(REG_LINK_FAIL_CAUSE, 0, "LINK_FAIL_CAUSE after a disturbed training");
+    queue_writes(40, 64);
+    wait_quiet();
+
+    step("credits returned beyond 15 saturate the count");
+    surplus_credits = 6;
+    for (int k = 0; k < 200 && surplus_credits != 0; k++) wait_cycles(1);
+    check(surplus_credits == 0, "surplus credits never sent");
+    wait_cycles(40);
+    hold_credits = 1;
+    begin
+      int writes_before = mirror_writes_seen;
+      queue_writes(30, 64);
+      wait_cycles(400);
+      check(mirror_writes_seen - writes_before == 15,
+            $sformatf("%0d write frames sent on 15 credits and 6 surplus", mirror_writes_seen - writes_before));
+    end
+    hold_credits = 0;
+    wait_quiet();
     queue_writes(40, 64);
     wait_quiet();
     check_copies();
@@ -1216,6 +1306,33 @@ module mwd_tb;
     queue_reads(20, 64);
     wait_quiet();
     late_reads_garbled = 0;
+
+    step("mirroring cleared as a failing local read is decided, at each offset");
+    set_control(1, 1, 2'd0);
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [1:0] response;
+      bit aborted;
+      address_t address = address_t'('h8000 + offset);
+      int local_before = local_reads_seen;
+      corrupt(PATH_LOCAL, address, offset % 4, 7, 9);
+      local_hold_reads = 1;
+      read_queue.push_back(address);
+      wait_for(local_reads_seen, local_before + 1, 500, "failing read at the local controller");
+      reference.mode_change_begin();
+      fork
+        u_axi.write(REG_CONTROL, 32'h0, 4'hF, response, aborted);
+        begin
+          wait_cycles(offset);
+          local_hold_reads = 0;
+        end
+      join
+      control_value = 0;
+      wait_cycles(12);
+      reference.mode_change_end(0, 0, 1);
+      wait_quiet(4000, "failing read as mirroring was cleared");
+      set_control(1, 0, 2'd0);
+      set_control(1, 1, 2'd0);
+    end
 
     step("random toggling with traffic in flight");
     for (int round = 0; round < 8; round++) begin
