@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
-  check-floorplan-case timing picture early signoff-design fourstate ci signoff clean-flow
+  check-floorplan-case timing picture early signoff-design coverage fourstate ci signoff clean-flow
 
 all: finish
 
@@ -80,7 +80,10 @@ early:
 	$(SIGNOFF) --early $(PLACED) --out build/signoff_early
 
 signoff-design:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff_design
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff_design
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff_coverage
 
 # four-state reset simulation, reset edges and their bad-input cases (Icarus)
 fourstate:
