@@ -4,8 +4,9 @@ Conebill-MWD design review findings
 Each row is a case that broke the plan as it was first written, worked
 through step by step, with its severity, the fix that the specification
 (*Conebill-MWD specification*) now carries, and the test or run that covers
-it. Rows DR-1 to DR-11 were found before design work, and rows R2-1 to R2-5
-in a second review of the plan. Test names are runs of the testbench
+it. Rows DR-1 to DR-11 were found before design work, rows R2-1 to R2-5
+in a second review of the plan, and rows L-1 onwards in the first runs past
+placement and in the simulations that came with them. Test names are runs of the testbench
 (``test=NAME``), checks of the sign-off tool, or the project's own scripts.
 
 .. list-table::
@@ -167,7 +168,10 @@ in a second review of the plan. Test names are runs of the testbench
      - ``s_axil_awready`` and ``s_axil_wready`` stay low until the core
        reset has ended, and the write then takes effect. Reads are answered
        throughout.
-     - ``test=cfg_reset`` (write during a core reset), ``test=resets``
+     - ``test=cfg_reset`` (write during a core reset), ``test=resets``. A
+       write accepted in the few edges before the core reset reaches the
+       port is still answered and lost; the interface states those edges
+       (``make fourstate``, reset edges).
    * - R2-5
      - The short transmit branch (about 150 ps) against the main tree (about
        300 ps). With the lane flops on the branch, ``core_clk`` skew is
@@ -180,3 +184,53 @@ in a second review of the plan. Test names are runs of the testbench
      - sign-off clock and timing checks at SS and FF on the routed layout
        (skew, flop to ``u_select`` paths); planned: the per-lane report
        (script not written yet)
+   * - L-1
+     - Scan chains stitched by location only cross between the ``core_clk``
+       tree and the receive trees about a thousand times. In shift the
+       receive flops take ``core_clk`` through their test muxes about 180 ps
+       after the core tree at FF, so every link into them misses hold (run
+       r04, 1,018 endpoints, worst -160 ps).
+     - high
+     - The chains take the clock domains one after another, so that only
+       a few links cross between trees (run r05: 96 endpoints before
+       routing).
+     - sign-off timing, shift mode at FF; ``make scan-shift``
+   * - L-2
+     - ``scan_en`` is constant in the functional constraints, so
+       repair_design left its 19,501 loads on one net, and global routing
+       stalled on it (run r04).
+     - high
+     - The flow frees ``scan_en`` before repair_design, which gives it a
+       buffer tree.
+     - sign-off electrical checks; global routing of r05
+   * - L-3
+     - The scan cells' Liberty checks on SI carry no condition that the case
+       analysis on ``scan_en`` reaches, so functional timing judged SI paths
+       that cannot be selected (receive capture SI at -34 ps, SS).
+     - medium
+     - The functional constraints switch off the SI checks of the scan
+       cells, and the shift constraints their D checks, each with its
+       reason.
+     - sign-off timing in both modes
+   * - L-4
+     - A mirror dispatch decided in the cycle before ``mirror_enable`` falls
+       still went out in the cycle that cleared the masks, so a write frame
+       left for an entry that had just completed local only.
+     - high
+     - The dispatch is dropped in the cycle that the disable clears the
+       masks.
+     - ``test=mirror_toggle`` (disable swept over 16 offsets)
+   * - L-5
+     - ``wr_cpl_status``, ``rd_rsp_status``, ``rd_rsp_last`` and
+       ``lp_wr_last`` had no reset and were unknown until their first
+       transfer.
+     - low
+     - They are reset.
+     - ``make fourstate``
+   * - L-6
+     - In shift the transmit pins still switch with the branch clock, about
+       22 ps before the mean ``core_clk`` arrival at FF, against the output
+       budget of 0 to 3 ns (run r04).
+     - low
+     - Open.
+     - sign-off timing, shift mode at FF
