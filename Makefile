@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
-  check-floorplan-case timing picture early signoff-design coverage fourstate ci signoff clean-flow
+  check-floorplan-case timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases ci signoff clean-flow
 
 all: finish
 
@@ -90,6 +90,51 @@ fourstate:
 	$(MAKE) -C tests/fourstate all
 
 ci: signoff-design fourstate global-place early check-floorplan check-floorplan-case
+
+# own reports on the routed database, one corner per session
+ROUTED ?= $(RESULTS)/6_final.odb
+TIMING_SDC ?= constraints/mwd_func.sdc
+SPEF ?= $(RESULTS)/6_final.spef
+PLACEMENT_PARASITICS ?=
+TIMING_ENV = MWD_DB=$(ROUTED) MWD_SDC=$(TIMING_SDC) MWD_SPEF=$(SPEF) \
+  MWD_PLACEMENT_PARASITICS=$(PLACEMENT_PARASITICS) FLOW_HOME=$(FLOW_HOME)
+
+lanes:
+	mkdir -p build/timing handoff
+	rm -f handoff/mwd_lanes.csv
+	status=0; for corner in SS FF; do \
+	  $(TIMING_ENV) MWD_CORNER=$$corner MWD_CSV=handoff/mwd_lanes.csv openroad -no_init -exit -threads 3 \
+	    scripts/lane_report.tcl > build/timing/lanes_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(transmit|receive|lane_report)" build/timing/lanes_$$corner.log; \
+	done; exit $$status
+
+clocks:
+	mkdir -p build/timing
+	status=0; for corner in SS FF; do \
+	  $(TIMING_ENV) MWD_CORNER=$$corner MWD_REPORT=build/timing/clocks_$$corner.txt openroad -no_init -exit -threads 3 \
+	    scripts/clock_report.tcl > build/timing/clocks_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(ok|FAIL|note|clock_report)" build/timing/clocks_$$corner.log; \
+	done; exit $$status
+
+cells:
+	mkdir -p build/timing
+	MWD_DB=$(ROUTED) MWD_REPORT=build/timing/cells.txt openroad -no_init -exit scripts/cell_report.tcl
+
+# The bad inputs move cells, which only placement estimates see, so they run on the clock tree database.
+CASE_DB ?= $(RESULTS)/4_cts.odb
+CASE_ENV = MWD_DB=$(CASE_DB) MWD_SDC=$(TIMING_SDC) MWD_CORNER=SS MWD_PLACEMENT_PARASITICS=1 FLOW_HOME=$(FLOW_HOME)
+timing-cases:
+	mkdir -p build/timing
+	rm -f build/timing/case_lanes.csv
+	! $(CASE_ENV) MWD_CASE=tests/cases/lane_input_buffer_moved.tcl MWD_CSV=build/timing/case_lanes.csv \
+	  openroad -no_init -exit -threads 3 scripts/lane_report.tcl > build/timing/case_lanes.log 2>&1
+	grep -q "^FAIL mrx1_data\[30\] .* outside its window" build/timing/case_lanes.log
+	! $(CASE_ENV) MWD_CASE=tests/cases/clock_capture_buffer_moved.tcl \
+	  openroad -no_init -exit -threads 3 scripts/clock_report.tcl > build/timing/case_clocks.log 2>&1
+	grep -q "^FAIL rx_fwd0, capture flops" build/timing/case_clocks.log
+	! MWD_DB=$(CASE_DB) MWD_CASE=tests/cases/cell_lvt_to_slvt.tcl \
+	  openroad -no_init -exit scripts/cell_report.tcl > build/timing/case_cells.log 2>&1
+	grep -q "^FAIL SLVT" build/timing/case_cells.log
 
 # protocol models, outside CI (rumur)
 model:
