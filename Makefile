@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
-  check-floorplan-case timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases ci signoff clean-flow
+  check-floorplan-case timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case ci signoff clean-flow
 
 all: finish
 
@@ -135,6 +135,15 @@ timing-cases:
 	! MWD_DB=$(CASE_DB) MWD_CASE=tests/cases/cell_lvt_to_slvt.tcl \
 	  openroad -no_init -exit scripts/cell_report.tcl > build/timing/case_cells.log 2>&1
 	grep -q "^FAIL SLVT" build/timing/case_cells.log
+
+# scan shift simulation of a database, the final one unless SCAN_DB names another
+SCAN_DB ?= $(RESULTS)/6_final.odb
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(SCAN_DB) build/scan
+
+# the simulation must reject a chain cut open, an unclocked flop and a wrong chain table
+scan-shift-case: scan-shift
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_case.sh $(SCAN_DB) build/scan
 
 # protocol models, outside CI (rumur)
 model:
