@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
-  check-floorplan-case timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case ci signoff clean-flow
+  check-floorplan-case timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff bumps handoff-case ci signoff clean-flow
 
 all: finish
 
@@ -89,7 +89,7 @@ coverage:
 fourstate:
 	$(MAKE) -C tests/fourstate all
 
-ci: signoff-design fourstate global-place early check-floorplan check-floorplan-case
+ci: signoff-design fourstate global-place early check-floorplan check-floorplan-case handoff-case
 
 # own reports on the routed database, one corner per session
 ROUTED ?= $(RESULTS)/6_final.odb
@@ -144,6 +144,32 @@ scan-shift:
 # the simulation must reject a chain cut open, an unclocked flop and a wrong chain table
 scan-shift-case: scan-shift
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_case.sh $(SCAN_DB) build/scan
+
+# hand-off views and IR feed points, from the final database
+HANDOFF_DB ?= $(RESULTS)/6_final.odb
+handoff:
+	MWD_DB=$(HANDOFF_DB) FLOW_HOME=$(FLOW_HOME) scripts/handoff_views.sh
+
+bumps:
+	MWD_DB=$(HANDOFF_DB) openroad -no_init -exit scripts/bumps.tcl
+
+# the LEF check must reject two misplaced pins, and the feed points a pattern with pads off their straps
+handoff-case:
+	@mkdir -p build/handoff
+	@if MWD_LEF=tests/cases/handoff_lef_pins_misplaced.lef MWD_PIN_ORDER=tests/cases/handoff_lef_pins_misplaced.csv \
+	  MWD_CONFIG=flow/config.mk openroad -no_init -exit scripts/handoff_check_lef.tcl > build/handoff/lef_case.log 2>&1; then \
+	  echo "handoff_check_lef passed two misplaced pins"; exit 1; \
+	else \
+	  grep -q "^handoff_check_lef: .* 2 failed" build/handoff/lef_case.log && \
+	  echo "handoff_check_lef rejects tests/cases/handoff_lef_pins_misplaced.lef"; \
+	fi
+	@if MWD_DB=$(PLACED) MWD_BUMP_SHIFT=0 MWD_BUMPS=build/handoff/bumps_case.toml \
+	  openroad -no_init -exit scripts/bumps.tcl > build/handoff/bumps_case.log 2>&1; then \
+	  echo "bumps.tcl passed pads off their straps"; exit 1; \
+	else \
+	  grep -q "^bumps: 32 pads, [1-9][0-9]* failed" build/handoff/bumps_case.log && \
+	  echo "bumps.tcl rejects the pattern centred on the die"; \
+	fi
 
 # protocol models, outside CI (rumur)
 model:
