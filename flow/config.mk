@@ -74,6 +74,7 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # routing
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_before.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MWD_SYNC_STAGES = 2
