@@ -2,3 +2,5 @@ run,stage,rtl,depth,logic_cells,std_area_um2,core_um,util_pct,wns_ps,tns_ps,hold
 r01,synthesis,rtl of 18:08,8,108047,14981,,,,,,,,r01_first_synthesis.rst
 r02,detailed placement,rtl of 18:30,8,108047,14981,206.5 x 206.8,57.5,-423,-747899,14.7 (ideal clocks),,,r02_first_placement.rst
 r03,detailed placement,ae2c996,6,,,206.5 x 206.8,54,-24.7,-162,12.8 (ideal clocks),,,r03_second_placement.rst
+r04,sign-off (routed),e365361,6,110270,17081,206.5 x 206.8,57.3,-44.8 (func SS; transmit lanes -33.0),-620 (core_clk; transmit lanes -2334),-185 (shift SS; func FF -1.3),0,0,r04_clock_tree.rst
+r05,global route,1c1204a,6,,,206.5 x 206.8,,-5.5 (flow estimate),,-20.1 (flow estimate; transmit lane),0,,r05_scan_by_domain.rst
