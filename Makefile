@@ -175,8 +175,15 @@ handoff-case:
 model:
 	$(MAKE) -C model/murphi model MURPHI_BUILD=$(CURDIR)/build/murphi
 
+# The whole sign-off run, then the own scripts on the same database, with the sign-off run's
+# extracted parasitics (the kit has one set of RC rules for both corners). Every step runs, and
+# the target fails if any of them did.
 signoff: finish
-	$(SIGNOFF) --out build/signoff_full
+	status=0; \
+	$(SIGNOFF) --out build/signoff_full || status=1; \
+	$(MAKE) -k lanes clocks cells SPEF=build/signoff_full/parasitics/SS.spef || status=1; \
+	$(MAKE) -k scan-shift-case || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(WORK)/results/asap7/mwd/$(FLOW_VARIANT) $(WORK)/logs/asap7/mwd/$(FLOW_VARIANT) \
