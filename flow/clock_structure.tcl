@@ -19,6 +19,9 @@ proc ::make_buffer {name master x y input_net} {
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  # Supplies now, because global_connect passes over dont_touch cells later.
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
   return $inst
 }
 

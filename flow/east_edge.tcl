@@ -143,7 +143,7 @@ foreach lane [lsort -integer -index 0 $lanes] {
   $inverter swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
   set pin_net [[$select findITerm Y] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] "[$select getName]_out"]
-  set select_net [odb::dbNet_create $block "[$select getName]_out"]
+  set select_net [odb::dbNet_create $block "[$select getName]_lane"]
   [$select findITerm Y] disconnect
   [$select findITerm Y] connect $select_net
   [$buffer findITerm A] connect $select_net
@@ -166,7 +166,7 @@ foreach bterm [$block getBTerms] {
     if {[::is_port_buffer $inst]} {
       set lane_net [[$inst findITerm Y] getNet]
       set delay [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "[$inst getName]_delay"]
-      set delay_net [odb::dbNet_create $block "[$inst getName]_delay"]
+      set delay_net [odb::dbNet_create $block "[$inst getName]_delay_net"]
       foreach load [$lane_net getITerms] {
         if {[$load getInst] eq $inst} continue
         $load disconnect
