@@ -18,8 +18,11 @@ set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
 # forwarded transmit clocks
-create_generated_clock -name tx_fwd0 -source [get_ports core_clk] -divide_by 1 [get_ports tx_fwd0]
-create_generated_clock -name tx_fwd1 -source [get_ports core_clk] -divide_by 1 [get_ports tx_fwd1]
+# Each forwarded clock is the output of a toggle lane cell on the transmit branch. Written with -edges,
+# each of its edges follows the core_clk edge of the same sense, so the timer traces the lane flop
+# that really makes it and credits the branch that the lanes and their clock share.
+create_generated_clock -name tx_fwd0 -source [get_ports core_clk] -edges {1 2 3} [get_ports tx_fwd0]
+create_generated_clock -name tx_fwd1 -source [get_ports core_clk] -edges {1 2 3} [get_ports tx_fwd1]
 set_clock_uncertainty -setup 8 [get_clocks {tx_fwd0 tx_fwd1}]
 set_clock_uncertainty -hold 8 [get_clocks {tx_fwd0 tx_fwd1}]
 
@@ -97,27 +100,28 @@ foreach group {0 1} {
 }
 
 # DDR select paths
-# A lane edge that the transmit branch launches through the DDR select starts at the core_clk pin.
-# It is checked against the forwarded clock edge that the same branch edge makes, not the next one.
-set_multicycle_path 0 -setup -rise_from [get_ports core_clk] -rise_to [get_clocks tx_fwd0]
-# Hold of that same-edge comparison, rising edges of group 0.
-set_multicycle_path -1 -hold -rise_from [get_ports core_clk] -rise_to [get_clocks tx_fwd0]
-# Same-edge comparison on the falling branch edge, group 0.
-set_multicycle_path 0 -setup -fall_from [get_ports core_clk] -fall_to [get_clocks tx_fwd0]
-# Hold of the same-edge comparison, falling edges of group 0.
-set_multicycle_path -1 -hold -fall_from [get_ports core_clk] -fall_to [get_clocks tx_fwd0]
-# Same-edge comparison on the rising branch edge, group 1.
-set_multicycle_path 0 -setup -rise_from [get_ports core_clk] -rise_to [get_clocks tx_fwd1]
-# Hold of the same-edge comparison, rising edges of group 1.
-set_multicycle_path -1 -hold -rise_from [get_ports core_clk] -rise_to [get_clocks tx_fwd1]
-# Same-edge comparison on the falling branch edge, group 1.
-set_multicycle_path 0 -setup -fall_from [get_ports core_clk] -fall_to [get_clocks tx_fwd1]
-# Hold of the same-edge comparison, falling edges of group 1.
-set_multicycle_path -1 -hold -fall_from [get_ports core_clk] -fall_to [get_clocks tx_fwd1]
+# The rising-edge lane flops launch the first unit interval and the falling-edge ones the second, and
+# each is compared with the forwarded clock edge that the same branch edge makes, not the next one.
+# Same-edge comparison of the first unit interval, group 0.
+set_multicycle_path 0 -setup -rise_from [get_clocks core_clk] -rise_to [get_clocks tx_fwd0]
+# Hold of the same-edge comparison, first unit interval of group 0.
+set_multicycle_path -1 -hold -rise_from [get_clocks core_clk] -rise_to [get_clocks tx_fwd0]
+# Same-edge comparison of the second unit interval, group 0.
+set_multicycle_path 0 -setup -fall_from [get_clocks core_clk] -fall_to [get_clocks tx_fwd0]
+# Hold of the same-edge comparison, second unit interval of group 0.
+set_multicycle_path -1 -hold -fall_from [get_clocks core_clk] -fall_to [get_clocks tx_fwd0]
+# Same-edge comparison of the first unit interval, group 1.
+set_multicycle_path 0 -setup -rise_from [get_clocks core_clk] -rise_to [get_clocks tx_fwd1]
+# Hold of the same-edge comparison, first unit interval of group 1.
+set_multicycle_path -1 -hold -rise_from [get_clocks core_clk] -rise_to [get_clocks tx_fwd1]
+# Same-edge comparison of the second unit interval, group 1.
+set_multicycle_path 0 -setup -fall_from [get_clocks core_clk] -fall_to [get_clocks tx_fwd1]
+# Hold of the same-edge comparison, second unit interval of group 1.
+set_multicycle_path -1 -hold -fall_from [get_clocks core_clk] -fall_to [get_clocks tx_fwd1]
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-  # Before the tree is built the forwarded clocks are ideal while the select paths carry the branch
-  # delay, so the flow leaves them to the timing after clock tree synthesis.
-  set_false_path -from [get_ports core_clk] -to [get_ports {mtx0_* mtx1_*}]
+  # Before the tree is built the forwarded clocks are ideal while the lanes carry their flop and XOR
+  # delays, so the flow leaves the lane pins to the timing after clock tree synthesis.
+  set_false_path -from [get_clocks core_clk] -to [get_ports {mtx0_* mtx1_*}]
 }
 
 # mirror receive lanes

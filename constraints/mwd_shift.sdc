@@ -40,10 +40,3 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [all_inputs -no_clocks]
 set_output_delay {*}[at_mean_arrival core_clk] -max 3000 [all_outputs]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [all_outputs]
-
-# DDR select paths
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-  # Before the tree is built the select paths carry the whole unbuffered clock net as data, so the
-  # flow leaves them to the timing after clock tree synthesis.
-  set_false_path -from [get_ports core_clk] -to [get_ports {mtx0_* mtx1_* tx_fwd0 tx_fwd1}]
-}

@@ -234,3 +234,20 @@ placement and in the simulations that came with them. Test names are runs of the
      - low
      - Open.
      - sign-off timing, shift mode at FF
+   * - L-7
+     - The AO222 lane cell, whose select is the transmit branch clock, put
+       the transmit lanes 25 to 32 ps outside the 35 ps window at SS (run
+       r04: setup -25.6 ps, hold -32.3 ps). The clock is the data in that
+       cell, so the timer credits none of the 250 ps branch, and both the
+       5% derate and the Liberty capacitance ranges of the 90 select inputs
+       on each group net grow with it. Even an exact copy of the clock lane
+       missed the window at SS.
+     - high
+     - A toggle lane cell: a rising-edge and a falling-edge scan flop on the
+       branch and a single XOR at the pin. The forwarded clocks are
+       generated with ``-edges {1 2 3}``, so that the shared branch is
+       credited, and the branch is padded to the mean arrival of the tree,
+       because the lane flops are ``core_clk`` registers.
+     - transmit window after clock tree synthesis of run r06 at SS and FF,
+       on placement parasitics (see *Conebill-MWD specification*,
+       "Transmit window"); planned: the same on the routed layout

@@ -920,61 +920,80 @@ the 88 capture flops of its group (insertion at most 120 ps, skew at most
 Transmit branch and DDR lane cell
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every transmit lane, the forwarded clock included, is the same cell,
-``mwd_ddr_out``: a falling-edge flop that holds the first unit interval of a
-cycle, a rising-edge flop that holds the second, and a hazard-free
-multiplexer (instance ``u_select``) whose select is the transmit branch clock.
-The pin shows the first unit interval while the branch clock is high and the
-second while it is low, so every pin changes at a branch clock edge. The
-forwarded clock lanes have ``first`` = 1 and ``second`` = 0, so the clock
-is the data there. Their two flops have constant inputs and synthesis removes
-them, which leaves ``u_select`` with tied inputs. The clock-to-pin path,
-through the branch and the AO222 cell, is still the same as on every data lane.
-The branch is a separate, hand-placed buffer chain from the ``core_clk`` root
-(``u_tx_branch``, a ``BUFx12f`` cell) to the 90 lane cells of both groups.
+Every transmit lane, the forwarded clock included, is the same toggle cell,
+``mwd_ddr_out``. Two flops on the transmit branch hold the lane state, and the
+pin is their XOR:
 
-The multiplexer is an ``AO222x2`` cell with the terms
-``branch_clk & first``, ``~branch_clk & second`` and the consensus term
-``first & second``, so it cannot glitch when both inputs are equal. The
-inverted select comes from an ``INVx1`` in each cell. A lane whose output
-changes through the inverted term (falling at a rising branch edge, or rising
-at a falling one) switches one inverter delay after the forwarded clock, which
-always switches through the direct term. Those few picoseconds count against
-the 11 ps left for lane mismatch below, and the per-lane report shows them.
+================ ============== =================================== ==========================
+Signal           Clock          Next value                          Cell after the flow
+================ ============== =================================== ==========================
+``second_q``     ``core_clk``   ``second``                          ``SDFH`` as synthesis
+                 rising edge                                        sizes it
+``rise_q``       branch, rising ``first ^ fall_q``                  ``SDFHx4`` SL
+``fall_q``       branch,        ``second_q ^ rise_q``               ``SDFLx4`` SL
+                 falling
+pin              none           ``rise_q ^ fall_q`` (``u_pin``)     ``XOR2x2`` SL, then
+                                                                    ``BUFx4f`` SL
+================ ============== =================================== ==========================
 
-The lane flops are clocked by the main ``core_clk`` tree, and only the
-multiplexer selects are on the short branch. The reason is the 80 ps skew
-limit of ``core_clk``. The main tree reaches the east edge about 300 ps after
-the root, and the branch must be short (about 150 ps, see the window budget
-below). Lane flops on the branch would sit 150 ps early against the flops that
-feed them, which breaks the skew limit and costs a hold fix on every lane. A
-multiplexer select is not a register clock pin, so it does not count in the
-skew, and the flops stay within the tree's own skew.
+After a rising edge the pin is ``first ^ fall_q ^ fall_q = first``, and after
+a falling edge it is ``second_q``. Each branch edge changes one flop only, so
+one input of ``u_pin`` moves at a time and the single XOR cell cannot glitch.
+A flop toggles only where its pin must change. For example, a lane at 0 that
+sends 1, 1 in one cycle and 1, 0 in the next toggles ``rise_q`` at the first
+rising edge, leaves ``fall_q`` alone at the falling edge and ``rise_q`` at the
+next rising edge, and toggles ``fall_q`` at the last falling edge.
 
-The flops feed the multiplexer at a different time than the select switches,
-so we check that each flop output is stable for the whole time it is
-selected. With the root edge at 0 ps, main insertion *M* of about 300 ps,
-branch insertion *B* of about 150 ps and a clock-to-output of about 50 ps,
-for the UI pair of one cycle:
+The pair of a cycle reaches the pins as it did with the previous cell.
+``first`` and ``second`` come from the pair register loaded at edge *k*, and
+the pin shows them in the cycle that starts at edge *k* + 1. Every input of
+the cell is a full-cycle ``core_clk`` path, and the half-cycle paths lie
+inside the cell (``second_q`` to ``fall_q``, and between the two lane flops).
+After clock tree synthesis of run r06 they keep at least 294 ps of setup and
+71 ps of hold slack at SS, and 373 ps and 27 ps at FF.
 
-============================ ================ ================= ==============
-Flop                         Output changes   Selected          Margins
-============================ ================ ================= ==============
-falling edge (first UI)      -500 + M + 50    B to B + 500      300 before,
-                             = -150           = 150 to 650      150 after
-rising edge (second UI)      M + 50           B + 500 to B +    300 before,
-                             = 350            1000 = 650 to     150 after
-                                              1150
-============================ ================ ================= ==============
+The forwarded clock lanes have ``first`` = 1 and ``second`` = 0, so
+``rise_q`` takes ``~fall_q`` and ``fall_q`` takes ``rise_q``, and synthesis
+removes their constant ``second_q``. The clock pin is high after every rising
+edge and low after every falling one, from the first cycle on, through the
+same cells and arcs as a data lane. Only its output buffer differs, a
+``BUFx10``, because the forwarded clock pins carry twice the load of a data
+pin.
 
-The falling-edge flop next changes at 500 + *M* + 50 = 850 ps, 200 ps after
-it is deselected, and the rising-edge flop at 1,350 ps. In general the
-condition is 0 < *M* - *B* < 500 - *t*\ :sub:`cq`, and the margins are
-*M* - *B* after and 500 - (*M* - *B*) - *t*\ :sub:`cq` before. With *M* - *B*
-about 150 ps both margins stay large across the whole 80 ps skew band of the
-main tree (*M* - *B* from 110 to 190 ps). So ``first`` must be valid by the
-falling edge before its cycle and ``second`` by the rising edge that starts
-it, both ordinary ``core_clk`` timing.
+The lane flops have no reset. The pin is right after every edge whatever the
+flops held before, so the silicon needs none, and a reset would do harm. A
+constant held on the flops stops the forwarded clocks for the whole core
+reset, and clearing a lane whose flops both hold 1 passes through a state
+where they differ, which sends one stray unit interval of 1 on entry. A
+four-state simulation, on the other hand, keeps an unknown lane state for
+ever, because X ^ X is X, and any X that reaches ``first`` or ``second``
+before the reset stays in the lane. A four-state simulation must therefore
+give the 180 lane flops a start value once the pair registers are out of
+reset, which stands for any of the start states that the silicon can have.
+The two-state benches and the gate-level runs from random starts cover the
+same point.
+
+The flops are scan flops like every other flop. Synthesis maps them as
+``DFFHQN``/``DFFLQN``, the flow replaces them by ``SDFH``/``SDFL`` and then
+by the x4 size (the Q-output ``DFFHQx4`` has no scan twin). The scan link from
+each lane flop goes through a ``BUFx2`` beside it, so that every ``QN`` net
+that feeds a pin XOR carries the same small load whatever the chain order.
+
+``flow/east_edge.tcl`` fixes the output buffer, ``u_pin``, both lane flops,
+the gates in front of them and ``second_q`` at the pin of their lane. It also
+moves ``u_pin`` from the inverters that synthesis puts after each ``QN`` onto
+the ``QN`` outputs themselves, which leaves the function as it was and takes
+an inverter out of the window.
+
+The branch is a hand-placed chain from the ``core_clk`` pin, separate from the
+tree, with ten ``BUFx12f`` L-VT repeaters along the centre band and one
+``BUFx24`` driver per group beside its 90 lane flops. The lane flops are
+``core_clk`` registers, and they sit on port paths, so they must stay inside
+the 80 ps skew of the tree and near its mean arrival. The branch is padded
+with repeaters for that reason, not to meet the window, which does not depend
+on its length (see below). After clock tree synthesis of run r06 the lane
+flops sit 5.3 ps after the mean register arrival of 312.2 ps at SS, and 5.0 ps
+after 189.3 ps at FF, within 4.2 ps of each other.
 
 Transmit window
 ~~~~~~~~~~~~~~~
@@ -988,18 +1007,67 @@ here, it would leave 35 - 30 - 16 = -11 ps before any mismatch, and no layout
 could pass. The locked limits give the forwarded clocks 8 ps on both sides for
 this reason.
 
-The clock is the data on this path, so it earns no credit for the buffers
-that a lane and its clock share. The 5% derate, early on one and late on the
-other, then costs 0.1 *L* of the window for a clock-to-pin path of *L* ps.
-With *L* at most 160 ps:
+The forwarded clocks are generated clocks on their pins, written with
+``-edges {1 2 3}`` from ``core_clk``. That is the same waveform as
+``-divide_by 1``, but the timer then traces the rising edge of ``tx_fwdN``
+through the rising-edge lane flop, and the falling edge through the falling
+one, and it credits the whole path that a lane and its clock share, from the
+``core_clk`` pin to the group driver (about 44 ps at SS and 26 ps at FF).
+With ``-divide_by 1`` it gives no credit and takes the rising clock edge from
+the falling flop, through the XOR. On the same database of run r06 the worst
+margin at SS is then -61 ps instead of -2.7 ps.
 
-   35 - 8 (uncertainty) - 0.1 x 160 (derate) = 11 ps
+What is left uncredited is the part that each lane owns: the group wire to its
+two flops, the flop, ``u_pin``, the output buffer and the wire to the pin,
+about *D* = 100 ps at SS. Two effects act on it, early on one path and late on
+the other:
 
-is left for the mismatch between a lane and its forwarded clock: the select
-wire to each ``u_select``, the multiplexer itself and the wire to the pin.
-This is why the branch is separate and short, why every lane is the same cell,
-and why the cells sit against their pins in the east strip. The per-lane report
-gives the result for all 176 lanes at SS and FF.
+* the 5% derate, which costs 0.1 *D*,
+* the Liberty capacitance range of every ASAP7 input pin, whose low end is
+  about 75% of the high end. The timer takes the low end on early paths and
+  the high end on late ones.
+
+The earlier budget left the capacitance range out. With the AO222 lane cell
+the clock was the data, so both effects acted on the whole clock-to-pin path
+*L* of about 250 ps. The ranges of the 90 select inputs on each group net alone
+put early and late *L* 17 ps apart at SS and 11 ps apart at FF, on top of the
+derate of 0.1 *L*. Even a lane that is an exact copy of its clock lane then
+missed the window at SS. With the toggle cell both terms act on *D* only, and
+the budget at SS is
+
+   35 - 8 (uncertainty) - 0.1 x 100 (derate) = 17 ps
+
+for the spread of lane against clock lane: the capacitance ranges on *D*,
+the wires and placement of each lane, and the clock lane itself, whose rising
+flop toggles every cycle and so alternates between the two arcs of the flop
+and of the XOR. That last term is real and not only pessimism. It is what
+limits the margin of a perfect copy of the clock lane to a few picoseconds at
+SS. The margin no longer depends on the branch length, because the branch is
+credited, and the branch can be padded freely.
+
+Results after clock tree synthesis (run r06, placement parasitics, clock wires
+on M5, worst lane of each group and edge):
+
+===== ===== ============ =========== ============ ===========
+Group Edge  Setup at SS  Hold at SS  Setup at FF  Hold at FF
+===== ===== ============ =========== ============ ===========
+0     rise  -1.4 ps      -1.9 ps     +11.8 ps     +10.9 ps
+0     fall  -2.7 ps      +0.4 ps     +10.0 ps     +14.3 ps
+1     rise  -0.5 ps      -0.1 ps     +12.5 ps     +11.3 ps
+1     fall  -1.3 ps      +0.7 ps     +10.6 ps     +13.9 ps
+===== ===== ============ =========== ============ ===========
+
+The credit is 43.8 to 44.8 ps at SS and 24.8 to 26.6 ps at FF. A lane that
+is an exact copy of its clock lane would keep 1.0 to 1.3 ps at SS on the
+rising edge and about 6.5 ps on the falling edge, so at SS the clock lane
+itself takes almost all of the 17 ps. The lanes of each group sit from 18 ps
+before to 18 ps after their clock at SS, before the derate. At FF every lane
+has at least 10 ps. The window is therefore met at FF and missed by up to
+2.7 ps at SS on placement parasitics, and it is not closed until the routed
+layout is timed with its extracted parasitics. The layout terms that are
+left are the wire from the group driver to each lane (a lane 7 um further in
+from the edge switches 4.5 ps earlier at SS) and the load on the ``QN`` nets,
+which is why every lane has a row of its own at the edge and a scan buffer.
 
 Receive window
 ~~~~~~~~~~~~~~

@@ -85,14 +85,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Places a cell at the rightmost free spot of the row nearest to y, or of the rows beside it.
-proc ::place_east {inst y} {
-  set width [[$inst getMaster] getWidth]
+# The rightmost free spot for a width in the row nearest to y, or in the rows beside it, as {row_y x}.
+# With edge_weight above 0, a spot away from the east edge costs that many times its distance.
+proc ::free_spot {width y {edge_weight 0} {reach 12}} {
+  set edge [[[ord::get_db_block] getCoreArea] xMax]
   set rows [lsort -integer [dict keys $::row_next]]
   set best ""
   foreach row_y $rows {
     set distance [expr {abs($row_y + $::row_height / 2 - $y)}]
-    if {$distance > 12 * $::row_height} continue
+    if {$distance > $reach * $::row_height} continue
     set x [expr {[dict get $::row_next $row_y] - $width}]
     set moved 1
     while {$moved} {
@@ -106,53 +107,188 @@ proc ::place_east {inst y} {
       }
     }
     set x [expr {[$::row_origin xMin] + (($x - [$::row_origin xMin]) / $::site_width) * $::site_width}]
-    set cost [expr {$distance + 2 * ([dict get $::row_next $row_y] - $x - $width)}]
+    set cost [expr {$distance + 2 * ([dict get $::row_next $row_y] - $x - $width) + $edge_weight * ($edge - $x - $width)}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $row_y $x]
     }
   }
-  lassign $best cost row_y x
-  $inst setOrient [dict get $::row_orient $row_y]
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus FIRM
+  return [lrange $best 1 2]
+}
+
+# Places cells side by side at the free spot for all of them, the first one rightmost.
+proc ::place_east {insts y {edge_weight 0} {reach 12}} {
+  set width 0
+  foreach inst $insts {
+    incr width [[$inst getMaster] getWidth]
+  }
+  lassign [::free_spot $width $y $edge_weight $reach] row_y x
+  set x [expr {$x + $width}]
+  foreach inst $insts {
+    set x [expr {$x - [[$inst getMaster] getWidth]}]
+    $inst setOrient [dict get $::row_orient $row_y]
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+  }
   dict set ::row_next $row_y $x
 }
 
 # transmit lanes
-# Each lane pin is driven by the AO222 of its DDR cell. The select inverter sits beside it.
+# Each lane pin is the XOR of a rising-edge and a falling-edge flop on the transmit branch. Synthesis
+# reads each flop through an inverter after its QN output. The XOR is moved onto both QN outputs,
+# which leaves its function as it was and takes an inverter out of the 35 ps window.
+proc ::master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "east_edge: no master $name"
+  }
+  return $master
+}
+
+# The flop behind a net, through inverters and buffers, as {flop inverted}, or "" for any other cell.
+proc ::lane_flop {net} {
+  set inverted 0
+  while {1} {
+    set driver [::net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return [list $inst $inverted]
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[string match INV* $master_name]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master_name]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc ::connect_supplies {inst} {
+  foreach supply {VDD VSS} {
+    set iterm [$inst findITerm $supply]
+    $iterm connect [[ord::get_db_block] findNet $supply]
+    $iterm setSpecial
+  }
+}
+
+proc ::combinational_driver {iterm} {
+  set driver [::net_driver [$iterm getNet]]
+  if {$driver eq "" || [[[$driver getInst] getMaster] isSequential]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+set ::transmit_flops {0 {} 1 {}}
 set lanes {}
+set unloaded {}
 foreach bterm [$block getBTerms] {
-  if {![regexp {^(mtx[01]_|tx_fwd[01]$)} [$bterm getName]]} continue
+  if {![regexp {^(?:mtx([01])_|tx_fwd([01])$)} [$bterm getName] -> data_group clock_group]} continue
   set driver [::net_driver [$bterm getNet]]
-  if {[::is_port_buffer [$driver getInst]]} {
+  while {[::is_port_buffer [$driver getInst]] || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     ::bypass_buffer [$driver getInst]
     set driver [::net_driver [$bterm getNet]]
   }
-  set select [$driver getInst]
-  if {![string match AO222* [[$select getMaster] getName]]} {
-    error "east_edge: [$bterm getName] is driven by [$select getName], not a DDR select"
+  set gate [$driver getInst]
+  if {![string match XOR2* [[$gate getMaster] getName]]} {
+    error "east_edge: [$bterm getName] is driven by [$gate getName], not a lane XOR"
   }
-  set inverter [[::net_driver [[$select findITerm B1] getNet]] getInst]
-  lappend lanes [list [::port_y $bterm] $select $inverter]
+
+  set flops {}
+  set inverted 0
+  foreach input {A B} {
+    set found [::lane_flop [[$gate findITerm $input] getNet]]
+    if {$found eq "" || ![regexp {^(?:SDF|DFF)([HL])} [[[lindex $found 0] getMaster] getName] -> edge]} {
+      error "east_edge: input $input of [$gate getName] at [$bterm getName] does not come from a lane flop"
+    }
+    dict set flops $edge [lindex $found 0]
+    set inverted [expr {$inverted ^ [lindex $found 1]}]
+    lappend unloaded [::combinational_driver [$gate findITerm $input]]
+  }
+  if {[dict size $flops] != 2} {
+    error "east_edge: [$bterm getName] is not the XOR of a rising-edge and a falling-edge flop"
+  }
+  set rise [dict get $flops H]
+  set fall [dict get $flops L]
+  foreach {input flop} [list A $rise B $fall] {
+    [$gate findITerm $input] disconnect
+    [$gate findITerm $input] connect [[$flop findITerm QN] getNet]
+  }
+  $gate swapMaster [::master [expr {$inverted ? "XNOR2x2_ASAP7_75t_SL" : "XOR2x2_ASAP7_75t_SL"}]]
+  $rise swapMaster [::master SDFHx4_ASAP7_75t_SL]
+  $fall swapMaster [::master SDFLx4_ASAP7_75t_SL]
+
+  # the gates in front of the two flops, and on a data lane the core_clk flop of the second UI
+  set nearby {}
+  foreach flop [list $rise $fall] {
+    set input [::combinational_driver [$flop findITerm D]]
+    if {$input ne ""} {
+      lappend nearby $input
+    }
+  }
+  # The gates in front of the flops load the same QN nets as the pin XOR, so they are kept small.
+  foreach input $nearby {
+    if {[regexp {^(XOR2|XNOR2)x} [[$input getMaster] getName] -> function]} {
+      $input swapMaster [::master ${function}x1_ASAP7_75t_SL]
+    }
+  }
+  set fall_input [::combinational_driver [$fall findITerm D]]
+  if {$data_group ne "" && $fall_input ne ""} {
+    foreach iterm [$fall_input getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set found [::lane_flop [$iterm getNet]]
+      if {$found ne "" && [lindex $found 0] ni [list $rise $fall]} {
+        lappend nearby [lindex $found 0]
+      }
+    }
+  }
+
+  dict lappend ::transmit_flops "$data_group$clock_group" $rise $fall
+  lappend lanes [list [::port_y $bterm] [expr {$clock_group ne ""}] $gate $rise $fall $nearby]
 }
-# The AO222 is weak, and the forwarded clock pins carry twice the load of a data lane. A buffer
-# per lane, the clock lanes included, keeps the pin load out of the select delay.
+
+# The forwarded clock pins carry twice the load of a data lane, so their buffer is larger. Both sizes
+# are trims from timing on placement parasitics.
 foreach lane [lsort -integer -index 0 $lanes] {
-  lassign $lane y select inverter
-  $select swapMaster [[ord::get_db] findMaster AO222x2_ASAP7_75t_SL]
-  $inverter swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
-  set pin_net [[$select findITerm Y] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] "[$select getName]_out"]
-  set select_net [odb::dbNet_create $block "[$select getName]_lane"]
-  [$select findITerm Y] disconnect
-  [$select findITerm Y] connect $select_net
-  [$buffer findITerm A] connect $select_net
+  lassign $lane y clock_lane gate rise fall nearby
+  set pin_net [[$gate findITerm Y] getNet]
+  set buffer_master [expr {$clock_lane ? "BUFx10_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
+  set buffer [odb::dbInst_create $block [::master $buffer_master] "[$gate getName]_out"]
+  set gate_net [odb::dbNet_create $block "[$gate getName]_out"]
+  [$gate findITerm Y] disconnect
+  [$gate findITerm Y] connect $gate_net
+  [$buffer findITerm A] connect $gate_net
   [$buffer findITerm Y] connect $pin_net
-  ::place_east $buffer $y
-  ::place_east $select $y
-  ::place_east $inverter $y
+  # The four cells of the window path go side by side in one row, then the rest beside them. Every
+  # lane takes a row of its own at the edge, up to 20 rows from its pin, because a lane set further
+  # in sits closer to the group driver of the branch and switches earlier than the others (4.5 ps at
+  # SS for 7 um).
+  ::place_east [list $buffer $gate $rise $fall] $y 8 20
+  foreach inst $nearby {
+    ::place_east [list $inst] $y
+  }
+  # The flops stay free, because the scan chains and the branch are connected to them later. The
+  # supplies of the new buffer go on first, because global_connect passes over a cell held fixed.
+  ::connect_supplies $buffer
+  $buffer setDoNotTouch 1
+  $gate setDoNotTouch 1
 }
-puts "east_edge: [llength $lanes] transmit lane cells placed at their pins"
+
+# inverters that fed only the lane XORs
+set removed 0
+foreach inst [lsort -unique $unloaded] {
+  if {$inst eq ""} continue
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "east_edge: [llength $lanes] transmit lane cells placed at their pins, $removed inverters left without loads removed"
 
 # receive capture flops
 set ::capture_flops {}

@@ -12,7 +12,7 @@ set band_height [expr {10.0 * $dbu}]
 # flops at other times than the core tree does. The chains take the domains one after the other,
 # so that only a few links cross between trees, and the receive capture flops, which have a short
 # tree of their own, come first in their domain.
-set domain_rank {cfg_clk_root 0 u_rx0_capture_clk 1 rx0_domain_clk 2 u_rx1_capture_clk 3 rx1_domain_clk 4 core_clk_root 5}
+set domain_rank {cfg_clk_root 0 u_rx0_capture_clk 1 u_rx0_capture_1_clk 1 rx0_domain_clk 2 u_rx1_capture_clk 3 u_rx1_capture_1_clk 3 rx1_domain_clk 4 core_clk_root 5 u_tx_branch_g0_clk 6 u_tx_branch_g1_clk 6}
 set keyed {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -155,6 +155,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
       $output connect $previous
+    }
+    # A transmit lane flop drives its pin XOR from QN. Its link goes through a buffer beside it, so
+    # that every lane carries the same small load whatever the chain order.
+    if {[[[$inst findITerm CLK] getNet] getName] in {u_tx_branch_g0_clk u_tx_branch_g1_clk}} {
+      set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$inst getName]_scan"]
+      set tap_net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$tap findITerm A] connect $previous
+      [$tap findITerm Y] connect $tap_net
+      $tap setLocation {*}[$inst getLocation]
+      $tap setPlacementStatus PLACED
+      set previous $tap_net
     }
   }
   set output_buffer [port_buffer "scan_out_buffer_$chain" "scan_out\[$chain\]"]

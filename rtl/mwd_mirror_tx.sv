@@ -4,7 +4,7 @@
 // requests are packed up to eight a frame and go out only between write frames, which keeps them
 // behind every write handed over before them. The unit interval pair of every lane is prepared a
 // cycle ahead in a register that feeds the lane cell directly. Every lane, the forwarded clocks
-// included, is an mwd_ddr_out cell whose select is the transmit branch clock.
+// included, is an mwd_ddr_out cell whose flops are clocked by the transmit branch.
 module mwd_mirror_tx
   import mwd_pkg::*;
 (
@@ -371,8 +371,8 @@ module mwd_mirror_tx
     end
   end
 
-  // CRC bit 12 goes from the frame register through the CRC straight to its rising-edge lane flop,
-  // a full-cycle path. Every falling-edge lane flop is fed by a register alone.
+  // CRC bit 12 goes from the frame register through the CRC straight to second_q of its lane cell, a
+  // full-cycle path, like every other input of a lane cell.
   assign crc_lane_second = cmd_second[1][7] | (frame_start & crc_now[CRC_LOAD_BIT]);
 
   // lane cells

@@ -329,8 +329,13 @@ module mwd_tb;
         reference.fail($sformatf("valid high %0s core_rst_n (edge %0d): wr_cpl %b rd_rsp %b lp_wr %b lp_rd %b",
                                  core_rst_n ? "after" : "during", core_rst_n ? core_high_edges : core_low_edges,
                                  wr_cpl_valid, rd_rsp_valid, lp_wr_valid, lp_rd_valid));
-      if (mtx0_data != 0 || mtx0_cmd != 0 || mtx1_data != 0 || mtx1_cmd != 0)
-        reference.fail("mirror lanes not idle in core reset");
+      fork
+        begin
+          #(0.1 * period);
+          if (mtx0_data != 0 || mtx0_cmd != 0 || mtx1_data != 0 || mtx1_cmd != 0)
+            reference.fail("mirror lanes not idle in core reset");
+        end
+      join_none
     end
     if (core_reset_seen && !core_rst_n && cfg_rst_n && cfg_low_edges == 0 &&
         ((core_low_edges >= 8 && (s_axil_awready || s_axil_wready)) ||
@@ -492,7 +497,7 @@ module mwd_tb;
       queue_write(pool_address(64), random_line());
       read_queue.push_back(pool_address(64));
     end
-    #(period * 0.5);
+    #(period * 0.5 + 0.01);
     core_rst_n = 1;
     control_value = 0;
     wait_cycles(1);
@@ -500,7 +505,7 @@ module mwd_tb;
 
   task automatic cfg_reset(int cfg_cycles, real offset);
     @(posedge cfg_clk);
-    #(offset);
+    #(offset + 0.01);
     cfg_rst_n = 0;
     #(2.0 * period * cfg_cycles);
     cfg_rst_n = 1;

@@ -9,13 +9,13 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 
 CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CELL_MODELS := $(CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+CELL_MODELS := $(CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 MACRO_MODELS := $(wildcard $(ROOT)/tb/macros/*.sv)
 NETLIST := $(BUILD)/mwd_netlist.v
 BENCH := $(CURDIR)/mwd_fourstate_tb.sv
 X_CASE := $(ROOT)/tests/cases/fourstate_x_aw_held.svh
 EDGE_CASE := $(ROOT)/tests/cases/fourstate_ready_late.svh
-IVERILOG = iverilog -g2012 -s mwd_fourstate_tb -o $@
+IVERILOG = iverilog -g2012 -s mwd_fourstate_tb -s lane_start -o $@ $(CURDIR)/lane_start.sv
 
 .PHONY: all run reset-edges case reset-edges-case netlist clean
 

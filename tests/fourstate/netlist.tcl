@@ -10,7 +10,8 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # cells and macros as black boxes
 yosys read_liberty -lib $lib_dir/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
+  $lib_dir/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz
 
 set macros {fakeram_256x64 fakeram7_256x32 fakeram7_64x28}
 set sources [list $rtl_dir/mwd_pkg.sv]
