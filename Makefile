@@ -1,4 +1,5 @@
 # Conebill-MWD: flow, checks and sign-off
+SHELL := bash
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 CORES ?= 8
@@ -13,7 +14,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
+SIGNOFF = signoff run signoff/mwd.toml -j $(CORES) -D variant=$(FLOW_VARIANT)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
   check-floorplan-case timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff bumps handoff-case ci signoff clean-flow
@@ -33,14 +34,28 @@ global-place:
 place:
 	$(ORFS) place
 
-cts:
-	$(ORFS) cts
+# The tree stage ends with a hold repair of the shift mode in a session of its own, whose database
+# takes the place of the stage's copy.
+cts: $(RESULTS)/4_2_shift_hold.odb
 
-route:
+$(RESULTS)/4_1_cts.odb: FORCE
+	$(ORFS) $@
+
+$(RESULTS)/4_2_shift_hold.odb: $(RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/mwd_shift.sdc
+	set -o pipefail; MWD_INPUT=$< MWD_OUTPUT=$@ MWD_SHIFT_SDC=constraints/mwd_shift.sdc MWD_DONT_USE='$(DONT_USE)' \
+	  MWD_HOLD_MARGIN=15 FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(CORES) \
+	  flow/shift_hold.tcl 2>&1 | tee $(WORK)/logs/asap7/mwd/$(FLOW_VARIANT)/4_2_shift_hold.log
+	test -f $@
+	cp $@ $(RESULTS)/4_cts.odb
+
+route: cts
 	$(ORFS) route
 
-finish:
+finish: cts
 	$(ORFS) finish
+
+.PHONY: FORCE
+FORCE:
 
 # The floorplan writes the pin order into the build. It is committed as flow/pin_order.csv.
 pin-order: $(RESULTS)/2_1_floorplan.odb

@@ -1,7 +1,7 @@
 # Clock structure of mwd ahead of the tree builder
 # core_clk gets a root buffer at its pin, so that the port net keeps only the roots of the main tree
 # and of the transmit branch. The branch is a hand-placed chain of buffers from the pin to one
-# driver per transmit group beside its DDR cells. Each receive clock gets a capture buffer for the
+# driver per transmit group beside its lane flops. Each receive clock gets a capture buffer for the
 # 88 flops at its pins, and a second buffer for the rest of its domain, which the tree builder
 # takes from there. The tree builder is given only the nets named here (CTS_ARGS).
 
@@ -60,20 +60,20 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 set root_x [expr {[$core xMin] + 2 * $dbu}]
 
 # transmit branch loads
-# Every DDR select input (the AO222 and its inverter) of group g is on core_clk after global
-# placement, because the flow removed the branch root buffer of the netlist.
+# The lane flops of both groups are on the core_clk pin after global placement, because the flow
+# removed the branch root buffer of the netlist. flow/east_edge.tcl found them at their pins.
 set branch_loads {0 {} 1 {}}
 set branch_cells {0 {} 1 {}}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^(?:mtx([01])_|tx_fwd([01])$)} [$bterm getName] -> data_group clock_group]} continue
-  set group "$data_group$clock_group"
-  set select [[::net_driver [$bterm getNet]] getInst]
-  if {[string match BUF* [[$select getMaster] getName]]} {
-    set select [[::net_driver [[$select findITerm A] getNet]] getInst]
+dict for {group flops} $::transmit_flops {
+  foreach flop $flops {
+    dict lappend branch_loads $group [$flop findITerm CLK]
+    dict lappend branch_cells $group $flop
   }
-  set inverter [[::net_driver [[$select findITerm B1] getNet]] getInst]
-  dict lappend branch_loads $group [$select findITerm A1] [$inverter findITerm A]
-  dict lappend branch_cells $group $select
+}
+foreach group {0 1} {
+  if {[llength [dict get $branch_cells $group]] != 90} {
+    error "clock_structure: transmit group $group has [llength [dict get $branch_cells $group]] lane flops, not 90"
+  }
 }
 
 # core_clk root
@@ -97,20 +97,22 @@ foreach iterm [$port_net getITerms] {
 }
 
 # transmit branch trunk
-# Repeaters about 90 um apart carry the branch along the centre band to the east strip.
-set step [expr {90 * $dbu}]
+# The lane flops are core_clk registers, so the branch is padded to about the mean arrival of the
+# main tree, which keeps them inside its skew. Ten L-VT repeaters spread evenly along the centre band
+# give that delay (317.5 ps against a register mean of 312.2 ps at SS after the tree of run r06).
+set trunk_length 10
 set split_x [expr {[$core xMax] - 18 * $dbu}]
+set spacing [expr {($split_x - $root_x) / double($trunk_length - 1)}]
 set previous_net $port_net
-set index 0
-for {set x $root_x} {$x < $split_x} {set x [expr {$x + $step}]} {
-  lassign [::clear_of_macros $x $port_y] bx by
-  set repeater [::make_buffer u_tx_branch_$index BUFx16f_ASAP7_75t_SL $bx $by $previous_net]
+for {set index 0} {$index < $trunk_length} {incr index} {
+  lassign [::clear_of_macros [expr {$root_x + $index * $spacing}] $port_y] bx by
+  set repeater [::make_buffer u_tx_branch_$index BUFx12f_ASAP7_75t_L $bx $by $previous_net]
   set previous_net [::output_net $repeater]
-  incr index
 }
 set trunk_net $previous_net
 
 # group drivers
+set step [expr {90 * $dbu}]
 foreach group {0 1} {
   lassign [::centre [dict get $branch_cells $group]] cell_x cell_y
   set net $trunk_net
@@ -128,16 +130,14 @@ foreach group {0 1} {
     $iterm connect $group_net
   }
 }
-# The group nets stay free, because the tree builder's inverter pass reconnects the select inverters.
 foreach inst [$block getInsts] {
   if {[string match u_tx_branch* [$inst getName]]} {
+    ::connect_supplies $inst
     $inst setDoNotTouch 1
-    if {![regexp {_g[01]$} [$inst getName]]} {
-      [::output_net $inst] setDoNotTouch 1
-    }
+    [::output_net $inst] setDoNotTouch 1
   }
 }
-puts "clock_structure: transmit branch of $index trunk repeaters and two group drivers"
+puts "clock_structure: transmit branch of $trunk_length trunk repeaters and two group drivers for [llength [dict get $branch_loads 0]] and [llength [dict get $branch_loads 1]] lane flops"
 
 # receive clocks
 foreach group {0 1} {
@@ -155,24 +155,78 @@ foreach group {0 1} {
   if {[llength $capture_pins] != 88} {
     error "clock_structure: rx_fwd$group reaches [llength $capture_pins] capture flops, not 88"
   }
-  lassign [::centre [lmap iterm $capture_pins {$iterm getInst}]] cell_x cell_y
   $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
-  set capture [::make_buffer u_rx${group}_capture BUFx24_ASAP7_75t_SL [expr {$cell_x - 6 * $dbu}] $cell_y $domain_net]
+  # The 88 capture flops stand in a column about 100 um long beside their pins. One driver for the
+  # whole column reached them in 107 to 125 ps at SS in run r04 (at most 120 allowed), so each half of
+  # the column, taken in y order, gets a driver of its own at its centre.
+  set ordered [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
+  }}} $capture_pins]
+  set halves [list [lrange $ordered 0 43] [lrange $ordered 44 end]]
+  set capture_drivers {}
+  foreach half {0 1} {
+    lassign [::centre [lmap iterm [lindex $halves $half] {$iterm getInst}]] cell_x cell_y
+    set name [expr {$half == 0 ? "u_rx${group}_capture" : "u_rx${group}_capture_1"}]
+    lappend capture_drivers [::make_buffer $name BUFx24_ASAP7_75t_SL [expr {$cell_x - 6 * $dbu}] $cell_y $domain_net]
+  }
   set rest [::make_buffer u_rx${group}_domain BUFx12f_ASAP7_75t_L [$mux_box xMin] [$mux_box yMin] $domain_net]
   [::output_net $rest] rename rx${group}_domain_clk
   foreach iterm [$domain_net getITerms] {
     set inst [$iterm getInst]
-    if {$inst in [list $mux $capture $rest]} continue
+    if {$inst in [concat [list $mux $rest] $capture_drivers]} continue
     $iterm disconnect
-    if {[lsearch -exact $capture_pins $iterm] >= 0} {
-      $iterm connect [::output_net $capture]
+    set half [expr {[lsearch -exact [lindex $halves 0] $iterm] >= 0 ? 0 : [lsearch -exact [lindex $halves 1] $iterm] >= 0 ? 1 : -1}]
+    if {$half >= 0} {
+      $iterm connect [::output_net [lindex $capture_drivers $half]]
     } else {
       $iterm connect [::output_net $rest]
     }
   }
-  $capture setDoNotTouch 1
-  [::output_net $capture] setDoNotTouch 1
+  foreach capture $capture_drivers {
+    ::connect_supplies $capture
+    $capture setDoNotTouch 1
+    [::output_net $capture] setDoNotTouch 1
+  }
 }
+
+# test_mode
+# test_mode selects the three test clock muxes, which stand far apart (cfg_clk on the west edge,
+# the receive clocks on the east). The port net is under case analysis in the functional SDC, so
+# the flow's port buffering passes it over; in run r04 the unbuffered net reached the receive muxes
+# at 407 ps of slew at SS (320 allowed). A buffer at the pin feeds one buffer beside each mux.
+set test_port [$block findBTerm test_mode]
+set test_net [$test_port getNet]
+set test_box [[lindex [$test_port getBPins] 0] getBBox]
+set test_loads {}
+foreach iterm [$test_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend test_loads $iterm
+  }
+}
+lassign [::clear_of_macros [expr {max([$test_box xMin], [$core xMin] + 2 * $dbu)}] [$test_box yMin]] tx ty
+set tx [expr {min($tx, [$core xMax] - 4 * $dbu)}]
+set ty [expr {min(max($ty, [$core yMin] + 2 * $dbu), [$core yMax] - 4 * $dbu)}]
+set test_buffer [::make_buffer u_test_mode_port BUFx4f_ASAP7_75t_R $tx $ty $test_net]
+[::output_net $test_buffer] setSigType SIGNAL
+[::output_net $test_buffer] rename test_mode_buffered
+set muxes {}
+foreach iterm $test_loads {
+  if {![regexp {^(u_[a-z0-9]+_clock_mux)\.} [[$iterm getInst] getName] -> mux]} {
+    error "clock_structure: test_mode reaches [[$iterm getInst] getName], not a test clock mux"
+  }
+  dict lappend muxes $mux $iterm
+}
+dict for {mux iterms} $muxes {
+  set mux_box [[$block findInst $mux.u_mux] getBBox]
+  set local [::make_buffer u_test_mode_$mux BUFx2_ASAP7_75t_R [$mux_box xMin] [$mux_box yMax] [::output_net $test_buffer]]
+  [::output_net $local] setSigType SIGNAL
+  [::output_net $local] rename test_mode_$mux
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect [::output_net $local]
+  }
+}
+puts "clock_structure: test_mode buffered at its pin and at [dict size $muxes] test clock muxes"
 
 # cfg_clk root net, named for the tree builder
 [::output_net [$block findInst u_cfg_clock_mux.u_mux]] rename cfg_clk_root

@@ -66,7 +66,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_A
   -clk_nets {core_clk_root cfg_clk_root rx0_domain_clk rx1_domain_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15
 
 # reports
 # The stock metric reports time every stage again, which takes minutes at this size. The project's

@@ -35,7 +35,12 @@ while {[llength $pending] > 0} {
   }
 }
 
-# SRAM clock pins onto the nearest leaf
+# SRAM clock pins
+# Each SRAM clock pin gets a buffer of its own, a copy of the nearest leaf's driver on the same
+# parent net, placed beside the pin. The pin then sees the arrival of a leaf without adding its
+# load and wire to one: hung on a leaf in run r04, the SRAM pins came 33 ps after the flops (365 ps
+# insertion, 350 allowed) and that leaf broke the clock slew limit at TT.
+set added_sram_buffers 0
 foreach pin $::sram_clock_pins {
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -44,11 +49,35 @@ foreach pin $::sram_clock_pins {
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
+      set best [list $distance $driver]
     }
   }
-  $pin connect [lindex $best 1]
-  puts [format "cts_after: %s clock on %s, %.1f um from its driver" [[$pin getInst] getName] [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
+  set leaf_driver [lindex $best 1]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set macro [$pin getInst]
+  set macro_box [$macro getBBox]
+  set master [$leaf_driver getMaster]
+  # beside the macro edge that holds the pin
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set bx [expr {[$macro_box xMin] - 3 * $dbu - [$master getWidth]}]
+  } else {
+    set bx [expr {[$macro_box xMax] + 3 * $dbu}]
+  }
+  set name "u_sram_clk_$added_sram_buffers"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  incr added_sram_buffers
+  puts [format "cts_after: %s clock by %s (%s) from %s, %.1f um from %s" [$macro getName] $name [$master getName] \
+          [$parent getName] [expr {[lindex $best 0] / double($dbu)}] [$leaf_driver getName]]
 }
 
 # constraints with the tree built

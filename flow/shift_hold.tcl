@@ -1,0 +1,51 @@
+# Shift-mode hold repair of the clock tree database
+# The flow times the functional SDC only. Scan links that cross between clock trees are false or
+# bounded there, but in shift every domain takes core_clk through its test mux, so those links need
+# hold buffers of their own. This session reads the shift SDC alone, at both corners.
+
+foreach variable {FLOW_HOME MWD_INPUT MWD_OUTPUT MWD_SHIFT_SDC MWD_DONT_USE MWD_HOLD_MARGIN} {
+  if {![info exists ::env($variable)]} {
+    puts "shift_hold: $variable is not set"
+    exit 1
+  }
+}
+
+# libraries at both corners
+set platform $::env(FLOW_HOME)/platforms/asap7
+define_corners slow fast
+foreach {corner name} {slow SS fast FF} {
+  foreach vt {L R SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${name}_nldm_*.lib.gz] 0]
+    }
+    read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${name}_nldm_*.lib] 0]
+  }
+  foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+read_db $::env(MWD_INPUT)
+set ::clock_tree_built 1
+source $::env(MWD_SHIFT_SDC)
+
+# parasitics as the clock tree stage estimates them
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_dont_use $::env(MWD_DONT_USE)
+
+puts "shift_hold: before repair"
+report_worst_slack -min
+report_tns -min
+
+repair_timing -hold -hold_margin $::env(MWD_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+puts "shift_hold: after repair"
+report_worst_slack -min
+report_worst_slack -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators
+write_db $::env(MWD_OUTPUT)
