@@ -43,7 +43,7 @@ $(RESULTS)/4_1_cts.odb: FORCE
 
 $(RESULTS)/4_2_shift_hold.odb: $(RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/mwd_shift.sdc
 	set -o pipefail; MWD_INPUT=$< MWD_OUTPUT=$@ MWD_SHIFT_SDC=constraints/mwd_shift.sdc MWD_DONT_USE='$(DONT_USE)' \
-	  MWD_HOLD_MARGIN=15 FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(CORES) \
+	  MWD_HOLD_MARGIN=8 FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit -threads $(CORES) \
 	  flow/shift_hold.tcl 2>&1 | tee $(WORK)/logs/asap7/mwd/$(FLOW_VARIANT)/4_2_shift_hold.log
 	test -f $@
 	cp $@ $(RESULTS)/4_cts.odb

@@ -178,12 +178,14 @@ placement and in the simulations that came with them. Test names are runs of the
        about 150 ps against its limit of 80 ps, and every lane needs a hold
        fix.
      - high
-     - Lane flops stay on the main tree, and only the multiplexer selects
-       are on the branch. Each flop output is stable for the whole time it
-       is selected, with about 300 ps before and 150 ps after.
-     - sign-off clock and timing checks at SS and FF on the routed layout
-       (skew, flop to ``u_select`` paths); planned: the per-lane report
-       (script not written yet)
+     - The branch is padded to the mean arrival of the main tree (ten
+       repeaters along the centre band), so the lane flops on it stay inside
+       the ``core_clk`` skew (317.5 ps against a register mean of 312.2 ps at
+       SS in run r06). With the toggle lane cell (L-7) the flops that make
+       the pin edges are on the branch, and ``second_q`` stays on the main
+       tree.
+     - sign-off clock and timing checks at SS and FF on the routed layout;
+       ``make lanes`` (``handoff/mwd_lanes.csv``); ``make clocks``
    * - L-1
      - Scan chains stitched by location only cross between the ``core_clk``
        tree and the receive trees about a thousand times. In shift the

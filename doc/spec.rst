@@ -221,11 +221,11 @@ right after a dispatch. Frames go one every 4 cycles back to back.
 The frame register and a 2-bit phase count feed the lane cells
 (`Transmit branch and DDR lane cell`_) one cycle, two unit intervals, at a
 time. The header CRC is computed in the frame's first cycle from the header
-register, which works because of the lane mapping. CRC bit 12 leaves in unit
-interval 1 and goes straight to its rising-edge lane flop, a full-cycle path.
-CRC bits 0 to 4 leave in the first unit interval of the last cycle, and come
-from a register so that the half-cycle paths to the falling-edge flops stay
-short. The other CRC bits go straight to second unit intervals.
+register, which works because of the lane mapping. CRC bit 12 leaves in the
+second unit interval of the first cycle and goes straight from the CRC to
+``second_q`` of its lane cell. CRC bits 0 to 4 leave in the first unit
+interval of the last cycle and come from a register. Every one of these is a
+full-cycle path into the lane cell, like any other lane input.
 
 Read requests are taken into a buffer of eight (``mirror_read_ready`` is a
 register) and packed, one to eight, into a read frame. A request accepted in

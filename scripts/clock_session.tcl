@@ -45,7 +45,7 @@ if {[info exists ::env(MWD_SPEF)] && $::env(MWD_SPEF) ne ""} {
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib.gz]] 0]
   }
   read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_*.lib] 0]
 }
