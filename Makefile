@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES) -D variant=$(FLOW_VARIANT)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
-  check-floorplan-case timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff bumps handoff-case ci signoff clean-flow
+  check-floorplan-case eco timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff bumps handoff-case ci signoff clean-flow
 
 all: finish
 
@@ -56,6 +56,23 @@ finish: cts
 
 .PHONY: FORCE
 FORCE:
+
+# ECO round on the routed database with the sign-off extraction, written as the fill stage of the
+# variant ECO_VARIANT, which then gets its final report and GDS from the flow.
+ECO_VARIANT ?= $(FLOW_VARIANT)_eco
+ECO_SPEF ?= build/signoff_full/parasitics/SS.spef
+ECO_RESULTS := $(WORK)/results/asap7/mwd/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+eco:
+	test -f $(RESULTS)/6_final.odb && test -f $(ECO_SPEF)
+	mkdir -p $(ECO_RESULTS) $(WORK)/logs/asap7/mwd/$(ECO_VARIANT) $(WORK)/reports/asap7/mwd/$(ECO_VARIANT)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	$(ECO_ORFS) FLOW_VARIANT=$(FLOW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  MWD_ECO_SPEF=$(abspath $(ECO_SPEF)) MWD_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # The floorplan writes the pin order into the build. It is committed as flow/pin_order.csv.
 pin-order: $(RESULTS)/2_1_floorplan.odb
