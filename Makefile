@@ -14,7 +14,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-SIGNOFF = signoff run signoff/mwd.toml -j $(CORES) -D variant=$(FLOW_VARIANT)
+SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
   check-floorplan-case eco timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff bumps handoff-case ci signoff clean-flow
@@ -57,15 +57,15 @@ finish: cts
 .PHONY: FORCE
 FORCE:
 
-# ECO round on the routed database with the sign-off extraction, written as the fill stage of the
-# variant ECO_VARIANT, which then gets its final report and GDS from the flow.
+# ECO round on the routed database with its extraction, written as the fill stage of the variant
+# ECO_VARIANT, which then gets its final report and GDS from the flow.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
-ECO_SPEF ?= build/signoff_full/parasitics/SS.spef
+ECO_SPEF ?= $(RESULTS)/6_final.spef
 ECO_RESULTS := $(WORK)/results/asap7/mwd/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-eco:
+eco: finish
 	test -f $(RESULTS)/6_final.odb && test -f $(ECO_SPEF)
 	mkdir -p $(ECO_RESULTS) $(WORK)/logs/asap7/mwd/$(ECO_VARIANT) $(WORK)/reports/asap7/mwd/$(ECO_VARIANT)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
@@ -73,6 +73,7 @@ eco:
 	  MWD_ECO_SPEF=$(abspath $(ECO_SPEF)) MWD_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	MWD_DB=$(ECO_RESULTS)/6_final.odb openroad -python -no_init -exit scripts/grid_collisions.py
 
 # The floorplan writes the pin order into the build. It is committed as flow/pin_order.csv.
 pin-order: $(RESULTS)/2_1_floorplan.odb
@@ -207,14 +208,14 @@ handoff-case:
 model:
 	$(MAKE) -C model/murphi model MURPHI_BUILD=$(CURDIR)/build/murphi
 
-# The whole sign-off run, then the own scripts on the same database, with the sign-off run's
-# extracted parasitics (the kit has one set of RC rules for both corners). Every step runs, and
-# the target fails if any of them did.
-signoff: finish
+# The whole sign-off run on the database after the ECO round, then the own scripts on it, with the
+# sign-off run's extracted parasitics (the kit has one set of RC rules for both corners). Every step
+# runs, and the target fails if any of them did.
+signoff: eco
 	status=0; \
-	$(SIGNOFF) --out build/signoff_full || status=1; \
-	$(MAKE) -k lanes clocks cells SPEF=build/signoff_full/parasitics/SS.spef || status=1; \
-	$(MAKE) -k scan-shift-case || status=1; \
+	$(SIGNOFF) -D variant=$(ECO_VARIANT) --out build/signoff_full || status=1; \
+	$(MAKE) -k lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO_VARIANT) \
+	  SPEF=build/signoff_full/parasitics/SS.spef || status=1; \
 	exit $$status
 
 clean-flow:

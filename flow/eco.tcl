@@ -11,9 +11,53 @@ foreach variable {MWD_ECO_SPEF MWD_ECO_OUTPUT} {
   }
 }
 
+# supply grid
+# The grid is built again from flow/pdn.tcl, so that a change of the top straps reaches a routed
+# database. Below M7 nothing may change. The M7 straps can grow to meet a new M8 strap, which
+# scripts/grid_collisions.py checks against the signal wires after routing.
+proc ::supply_shapes {} {
+  set shapes {}
+  foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set layer [[$via getTopLayer] getName]
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
+        if {$layer in {M7 M8 M9}} continue
+        lappend shapes [list $name $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set block [ord::get_db_block]
+set kept_shapes [::supply_shapes]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+source $::env(PDN_TCL)
+pdngen
+if {[::supply_shapes] ne $kept_shapes} {
+  error "eco: flow/pdn.tcl changes the grid below M7, which needs a new route"
+}
+puts "eco: supply grid rebuilt, M1 to M6 unchanged"
+
 # state before the repair
 remove_fillers
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]

@@ -15,12 +15,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # top grid
-# M9 is thin, so the bump current spreads mostly in the straps under each pad. At 21.6 um a 16 um
-# pad met one strap of its net and run r04 dropped 5.1% on VDD; M8 and M9 now run at half that
-# pitch. M7 carries signals and stays at the wider pitch.
+# M9 is thin, so the bump current spreads mostly in the straps under each pad. With M8 and M9 at
+# 21.6 um a 16 um pad met one strap of its net and run r04 dropped 5.1% on VDD; at 10.8 um the same
+# layout dropped 2.8%, and at 5.4 um 2.2%. M7 carries signals and keeps the wider pitch.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0
 
 # vias
 add_pdn_connect -grid core -layers {M1 M2}
