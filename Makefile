@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
-  check-floorplan-case eco timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff bumps handoff-case ci signoff clean-flow
+  check-floorplan-case eco bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff bumps handoff-case ci signoff clean-flow
 
 all: finish
 
@@ -113,7 +113,7 @@ early:
 	$(SIGNOFF) --early $(PLACED) --out build/signoff_early
 
 signoff-design:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff_design
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff_design
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff_coverage
@@ -168,6 +168,28 @@ timing-cases:
 	! MWD_DB=$(CASE_DB) MWD_CASE=tests/cases/cell_lvt_to_slvt.tcl \
 	  openroad -no_init -exit scripts/cell_report.tcl > build/timing/case_cells.log 2>&1
 	grep -q "^FAIL SLVT" build/timing/case_cells.log
+	rm -f build/timing/case_lanes_tx.csv build/timing/case_lanes_cell.csv
+	! $(CASE_ENV) MWD_CORNER=FF MWD_CASE=tests/cases/lane_pin_xor_moved.tcl MWD_CSV=build/timing/case_lanes_tx.csv \
+	  openroad -no_init -exit -threads 3 scripts/lane_report.tcl > build/timing/case_lanes_tx.log 2>&1
+	grep -q "^FAIL mtx0_data\[12\] .* outside its window at FF" build/timing/case_lanes_tx.log
+	! $(CASE_ENV) MWD_CORNER=FF MWD_CASE=tests/cases/lane_pin_xor_one_edge.tcl MWD_CSV=build/timing/case_lanes_cell.csv \
+	  openroad -no_init -exit -threads 3 scripts/lane_report.tcl > build/timing/case_lanes_cell.log 2>&1
+	grep -q "^FAIL mtx0_data\[3\] ends in an XOR that is not fed by a rising and a falling lane flop" build/timing/case_lanes_cell.log
+
+# the bench must reject a lane 1 ps late, a forwarded clock whose edges swap the unit intervals, and
+# (random-start run) a lane cell whose pin depends on the start state of its flops
+bench-cases:
+	$(SIGNOFF) --only bench --out build/bench_cases
+	build/bench_cases/bench/obj/bench +test=latency +lane_fault=late +period_ns=1 > build/bench_cases/late.log 2>&1
+	grep -q "^BENCH ERROR .*: transmit lanes mtx0_data\[5\] changed at .*, 0.001 ns after the tx_fwd0 edge" build/bench_cases/late.log
+	build/bench_cases/bench/obj/bench +test=latency +lane_fault=swap +period_ns=1 > build/bench_cases/swap.log 2>&1
+	grep -q "^BENCH ERROR .*: second UI of group 0 follows a rising tx_fwd0 edge" build/bench_cases/swap.log
+	rm -rf build/bench_start_case && mkdir -p build/bench_start_case/tree/flow
+	cp -r design.json signoff rtl tb model constraints build/bench_start_case/tree/
+	cp flow/config.mk build/bench_start_case/tree/flow/
+	patch -s -d build/bench_start_case/tree -p1 < tests/cases/lane_cell_start_state.patch
+	! (cd build/bench_start_case/tree && signoff run signoff/mwd.toml -j $(CORES) --only bench --out ../out) > build/bench_start_case/bench.log 2>&1
+	grep -q "fail run/test=latency,verilator+rand+reset+2" build/bench_start_case/bench.log
 
 # scan shift simulation of a database, the final one unless SCAN_DB names another
 SCAN_DB ?= $(RESULTS)/6_final.odb

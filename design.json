@@ -94,7 +94,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=latency +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

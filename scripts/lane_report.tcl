@@ -90,17 +90,72 @@ proc same_edge {paths lane clock edge} {
   return $found
 }
 
+# The toggle cell ends in an XOR of its two lane flops, one clocked at each edge of the branch, and
+# the credit that STA gives for the shared branch holds only if every lane and its forwarded clock
+# are built that way. The walk to the flops passes inverters, which east_edge.tcl may not have
+# taken out yet. The AO222 cell of runs r04 and r05 has no lane flop at the pin and is taken as it is.
+foreach edge {rise fall} {
+  set branch_flops($edge) {}
+  foreach inst [all_registers -edge_triggered -${edge}_clock core_clk -cells] {
+    dict set branch_flops($edge) [get_full_name $inst] 1
+  }
+}
+proc lane_flop {pin} {
+  set inst [driver_cell $pin]
+  while {$inst ne "" && [$inst liberty_cell] ne "NULL" && [[$inst liberty_cell] is_inverter]} {
+    set inst [driver_cell [signal_pin $inst 1]]
+  }
+  return $inst
+}
+proc lane_cell_kind {port} {
+  set cell [lane_cell [get_ports $port]]
+  if {$cell eq ""} {
+    return ""
+  }
+  if {[string match AO222* [get_name [$cell liberty_cell]]]} {
+    return AO222
+  }
+  set edges {}
+  foreach input {A B} {
+    set flop [lane_flop [$cell find_pin $input]]
+    if {$flop eq ""} {
+      return "unclocked"
+    }
+    foreach edge {rise fall} {
+      if {[dict exists $::branch_flops($edge) [get_full_name $flop]]} {
+        lappend edges $edge
+      }
+    }
+  }
+  return [expr {[lsort $edges] eq {fall rise} ? "toggle" : "unclocked"}]
+}
+proc lane_cell_fail {port kind} {
+  if {$kind eq ""} {
+    fail "$port is not driven by a DDR lane cell"
+  } elseif {$kind eq "unclocked"} {
+    fail "$port ends in an XOR that is not fed by a rising and a falling lane flop of core_clk"
+  }
+}
+
 set forwarded {}
 foreach group {0 1} {
   set clock tx_fwd$group
+  set clock_kind [lane_cell_kind $clock]
+  lane_cell_fail $clock $clock_kind
+  set same 0
   foreach lane [group_lanes mtx $group] {
-    if {[lane_cell [get_ports $lane]] eq ""} {
-      fail "$lane is not driven by a DDR lane cell"
+    set kind [lane_cell_kind $lane]
+    if {$kind ne $clock_kind || $kind ni {toggle AO222}} {
+      lane_cell_fail $lane $kind
+      if {$kind in {toggle AO222}} {
+        fail "$lane has the $kind lane cell, $clock another"
+      }
       foreach edge {rise fall} {
         row $lane transmit $group $edge "" "" ""
       }
       continue
     }
+    incr same
     foreach edge {rise fall} {
       set late [same_edge [dict get $window $edge max] $lane $clock $edge]
       set early [same_edge [dict get $window $edge min] $lane $clock $edge]
@@ -114,6 +169,7 @@ foreach group {0 1} {
       dict lappend forwarded $group,$edge [dict get $late latency] [dict get $early latency]
     }
   }
+  puts "group $group: $clock and $same lanes with the $clock_kind lane cell"
 }
 
 # receive

@@ -125,20 +125,117 @@ module mwd_mirror_controller
     forever begin
       @(posedge core_clk);
       #(0.25 * period_ns);
-      check_forwarded_clock(1);
-      sample(0, 0);
-      sample(1, 0);
+      take_unit_interval(0);
       #(0.5 * period_ns);
-      check_forwarded_clock(0);
-      sample(0, 1);
-      sample(1, 1);
+      take_unit_interval(1);
     end
   end
 
+  task automatic take_unit_interval(bit second);
+    check_forwarded_clock(!second);
+    for (int group = 0; group < 2; group++) begin
+      check_lane_edges(group, second);
+      sample(group, second);
+    end
+    sign_lanes();
+  endtask
+
+  // The clock lanes have no reset and are right after every edge whatever their flops held before, so
+  // they are checked from the first cycle on, in a core reset too.
   function automatic void check_forwarded_clock(logic level);
-    if (core_rst_n && cycle > 40 && (tx_fwd0 != level || tx_fwd1 != level))
+    if (tx_fwd0 != level || tx_fwd1 != level)
       reference.fail($sformatf("forwarded clocks %b%b in the %0s UI of a cycle", tx_fwd1, tx_fwd0,
                                level ? "first" : "second"));
+  endfunction
+
+  // FNV-1a over every lane sample taken while core_rst_n is high, so that runs from different start states
+  // can be compared
+  function automatic void sign_lanes();
+    logic [95:0] value = {6'd0, tx_fwd1, tx_fwd0, mtx1_cmd, mtx1_data, mtx0_cmd, mtx0_data};
+    if (!core_rst_n) return;
+    for (int k = 0; k < 96; k += 8) lane_signature = (lane_signature ^ 64'(value[k +: 8])) * 64'h100_0000_01B3;
+  endfunction
+
+  // Transmit lane edges
+  // The timer compares every lane edge with the forwarded clock edge that the same branch edge makes
+  // (multicycle 0 for setup and -1 for hold, rise to rise and fall to fall). A lane may therefore change
+  // only in the time step of an edge of its group's tx_fwd. The rising edge must come in the step of the
+  // rising core_clk edge that starts the cycle and the falling edge in that of the falling one, so the
+  // first UI that sample() takes is what the lanes took at the rising edge and the second UI what they
+  // took at the falling edge.
+  realtime core_edge_time[2] = '{default: -1.0};
+  realtime forward_edge_time[2] = '{default: -1.0};
+  logic forward_level[2] = '{default: 0};
+  logic [43:0] lane_value[2] = '{default: 0};
+  logic [43:0] lane_stray[2] = '{default: 0};
+  realtime stray_time[2] = '{default: 0.0};
+
+  always @(posedge core_clk) core_edge_time[1] = $realtime;
+  always @(negedge core_clk) core_edge_time[0] = $realtime;
+  always @(posedge tx_fwd0) forward_edge(0, 1);
+  always @(negedge tx_fwd0) forward_edge(0, 0);
+  always @(posedge tx_fwd1) forward_edge(1, 1);
+  always @(negedge tx_fwd1) forward_edge(1, 0);
+  always @(mtx0_cmd or mtx0_data) lane_change(0, {mtx0_cmd, mtx0_data});
+  always @(mtx1_cmd or mtx1_data) lane_change(1, {mtx1_cmd, mtx1_data});
+
+  function automatic string lane_names(int group, logic [43:0] lanes);
+    string names = "";
+    int count = 0;
+    for (int l = 0; l < 44; l++) begin
+      if (!lanes[l]) continue;
+      count++;
+      if (count > 3) continue;
+      if (names != "") names = {names, ", "};
+      if (l < 36) names = {names, $sformatf("mtx%0d_data[%0d]", group, l)};
+      else names = {names, $sformatf("mtx%0d_cmd[%0d]", group, l - 36)};
+    end
+    if (count > 3) names = {names, $sformatf(" and %0d more", count - 3)};
+    return names;
+  endfunction
+
+  function automatic void stray_fail(int group);
+    reference.fail($sformatf("transmit lanes %s changed at %0.3f ns, %0.3f ns after the tx_fwd%0d edge",
+                             lane_names(group, lane_stray[group]), stray_time[group],
+                             stray_time[group] - forward_edge_time[group], group));
+    lane_stray[group] = '0;
+  endfunction
+
+  // A change in the step of an edge may come before or after the edge itself, so it is judged at the edge
+  // or, at the latest, when the next UI is sampled. From a random start a pin may already hold the value
+  // that the first edge gives it, so nothing is judged before the first falling core_clk edge.
+  function automatic void lane_change(int group, logic [43:0] value);
+    logic [43:0] moved = value ^ lane_value[group];
+    lane_value[group] = value;
+    if (moved == 0 || forward_edge_time[group] < 0.0) return;
+    if ($realtime == forward_edge_time[group]) begin
+      lane_changes_checked++;
+      return;
+    end
+    if (lane_stray[group] == 0) stray_time[group] = $realtime;
+    lane_stray[group] |= moved;
+  endfunction
+
+  function automatic void forward_edge(int group, logic level);
+    if (core_edge_time[0] < 0.0) return;
+    if (lane_stray[group] != 0 && stray_time[group] != $realtime) stray_fail(group);
+    if (lane_stray[group] != 0) lane_changes_checked++;
+    lane_stray[group] = '0;
+    forward_edge_time[group] = $realtime;
+    forward_level[group] = level;
+    lane_edges_checked++;
+  endfunction
+
+  function automatic void check_lane_edges(int group, bit second);
+    realtime cycle_edge = core_edge_time[int'(!second)];
+    string expected;
+    if (forward_edge_time[group] < 0.0) return;
+    if (lane_stray[group] != 0) stray_fail(group);
+    if (forward_level[group] != second && forward_edge_time[group] == cycle_edge) return;
+    expected = $sformatf("not a %0s edge at %0.3f ns", second ? "falling" : "rising", cycle_edge);
+    reference.fail($sformatf("%0s UI of group %0d follows a %0s tx_fwd%0d edge at %0.3f ns, %s",
+                             second ? "second" : "first", group, forward_level[group] ? "rising" : "falling", group,
+                             forward_edge_time[group], expected));
   endfunction
 
   function automatic void restart_link();

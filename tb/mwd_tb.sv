@@ -258,12 +258,36 @@ module mwd_tb;
     .lp_rdat_last  (lp_rdat_last)
   );
 
+  // Package between the transmit pins and the companion die, a plain wire except in the bad-input runs
+  // of the lane edge check: +lane_fault=late delays mtx0_data[5] by 1 ps, and +lane_fault=swap inverts
+  // tx_fwd0, whose edges then swap the two unit intervals of every cycle.
+  string lane_fault = "";
+  bit lane_late = 0;
+  bit lane_swap = 0;
+  logic late_data = 0;
+  logic [35:0] far_data0;
+  logic far_forward0;
+
+  initial begin
+    void'($value$plusargs("lane_fault=%s", lane_fault));
+    lane_late = (lane_fault == "late");
+    lane_swap = (lane_fault == "swap");
+    if (lane_fault != "" && !lane_late && !lane_swap) begin
+      $display("BENCH FAIL no lane fault named %s", lane_fault);
+      $finish;
+    end
+  end
+
+  always @(mtx0_data[5]) late_data <= #0.001 mtx0_data[5];
+  assign far_data0 = {mtx0_data[35:6], lane_late ? late_data : mtx0_data[5], mtx0_data[4:0]};
+  assign far_forward0 = tx_fwd0 ^ lane_swap;
+
   mwd_mirror_controller u_mirror (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
-    .mtx0_data  (mtx0_data),
+    .mtx0_data  (far_data0),
     .mtx0_cmd   (mtx0_cmd),
-    .tx_fwd0    (tx_fwd0),
+    .tx_fwd0    (far_forward0),
     .mtx1_data  (mtx1_data),
     .mtx1_cmd   (mtx1_cmd),
     .tx_fwd1    (tx_fwd1),
@@ -472,12 +496,16 @@ module mwd_tb;
     end
   endtask
 
+  // A bench process that wakes from a delay in the time step of a core_clk edge can make Verilator lose that
+  // edge in the design, so no delay of the bench ends on an edge. Released on the falling edge, power_on
+  // cost the lane cells their falling edge, and the forwarded clocks stayed high into the second UI.
   task automatic power_on();
     core_rst_n = 0;
     cfg_rst_n = 0;
     control_value = 0;
     wait_cycles(24);
-    #(period / 2);
+    $asserton;
+    #(period / 2 + 0.01);
     cfg_rst_n = 1;
     core_rst_n = 1;
     wait_cycles(6);
@@ -591,6 +619,44 @@ module mwd_tb;
     check(irq == 1'b1, "irq low with a link failure enabled");
   endtask
 
+  // mirroring back on: out of sync, the software copy, then in sync
+  task automatic resume_mirroring(logic [1:0] policy);
+    set_control(1, 0, policy);
+    resynchronize();
+    set_control(1, 1, policy);
+  endtask
+
+  // link retrained from LINK_CONTROL with mirroring left on
+  task automatic retrain_link();
+    mirror_link_reset = 1;
+    reg_write(REG_LINK_CONTROL, 32'h1);
+    reference.mode_change_begin();
+    wait_link_up();
+    reference.mode_change_end(1, 1, 1);
+  endtask
+
+  // traffic, one fault sent by the mirror controller, and the link failure that it must cause
+  task automatic link_fault(string fault, int writes, int settle, int cause, logic [8:0] allowed);
+    queue_writes(writes, 64);
+    wait_cycles(settle);
+    case (fault)
+      "crc": corrupt_next_crc = 1;
+      "pairing": corrupt_next_pairing = 1;
+      "type": next_frame_type = 6;
+      "ack_word": corrupt_next_ack_word = 1;
+      default: reference.fail($sformatf("no link fault named %s", fault));
+    endcase
+    wait_link_failed(cause, allowed);
+  endtask
+
+  // closing traffic of a run, and both copies compared
+  task automatic closing_traffic(int writes, int reads);
+    queue_writes(writes, 64);
+    queue_reads(reads, 64);
+    wait_quiet();
+    check_copies();
+  endtask
+
   task automatic recover_link(logic [1:0] policy = 2'd0);
     logic [31:0] causes;
     set_control(0, control_value[1], control_value[3:2]);
@@ -604,9 +670,7 @@ module mwd_tb;
     reg_write(REG_LINK_CONTROL, 32'h1);
     wait_link_up();
     reg_expect(REG_STATUS, 32'h1, "STATUS after retraining", 32'h7);
-    set_control(1, 0, policy);
-    resynchronize();
-    set_control(1, 1, policy);
+    resume_mirroring(policy);
   endtask
 
   // Runs
@@ -749,6 +813,21 @@ module mwd_tb;
     expect_counters(0, 0, 0, 0, 0, 0);
   endtask
 
+  // A line with a double-bit error in one copy is read, recovered from the other and rewritten, then read
+  // again.
+  task automatic read_rewritten(int path, int word, int first_bit, int second_bit);
+    address_t address = pool_address(64);
+    corrupt(path, address, word, first_bit, second_bit);
+    read_queue.push_back(address);
+    wait_quiet();
+    if (path == PATH_LOCAL)
+      check(local_line(address) == local_clean_line(address), "local copy not rewritten after a recovered read");
+    else
+      check(mirror_line(address) == mirror_clean_line(address), "mirror copy not rewritten after a recovered read");
+    read_queue.push_back(address);
+    wait_quiet();
+  endtask
+
   task automatic test_errors();
     address_t address;
     int recovered_before;
@@ -796,25 +875,13 @@ module mwd_tb;
     clear_counters();
 
     step("a local double-bit error, recovered from the mirror and rewritten");
-    address = pool_address(64);
-    corrupt(PATH_LOCAL, address, 5, 3, 40);
-    read_queue.push_back(address);
-    wait_quiet();
-    check(local_line(address) == local_clean_line(address), "local copy not rewritten after a recovered read");
-    read_queue.push_back(address);
-    wait_quiet();
+    read_rewritten(PATH_LOCAL, 5, 3, 40);
     check(reference.status_count[1] == 1, "local double-bit error not recovered");
     expect_counters(-1, -1, 1, 0, 1, 0);
 
     step("a mirror double-bit error under policy 1");
     set_control(1, 1, 2'd1);
-    address = pool_address(64);
-    corrupt(PATH_MIRROR, address, 2, 7, 8);
-    read_queue.push_back(address);
-    wait_quiet();
-    check(mirror_line(address) == mirror_clean_line(address), "mirror copy not rewritten after a recovered read");
-    read_queue.push_back(address);
-    wait_quiet();
+    read_rewritten(PATH_MIRROR, 2, 7, 8);
     expect_counters(-1, -1, 2, 0, 2, 0);
 
     step("both copies failing");
@@ -971,31 +1038,19 @@ module mwd_tb;
     check(reference.status_count[0] == 30, "single writes not all mirrored");
 
     step("a bad CRC");
-    queue_writes(40, 64);
-    wait_cycles(60);
-    corrupt_next_crc = 1;
-    wait_link_failed(CAUSE_CRC, 9'h001);
+    link_fault("crc", 40, 60, CAUSE_CRC, 9'h001);
     recover_link();
 
     step("group sequence numbers that differ");
-    queue_writes(40, 64);
-    wait_cycles(60);
-    corrupt_next_pairing = 1;
-    wait_link_failed(CAUSE_SEQUENCE, 9'h002);
+    link_fault("pairing", 40, 60, CAUSE_SEQUENCE, 9'h002);
     recover_link();
 
     step("a frame type that is not used");
-    queue_writes(20, 64);
-    wait_cycles(40);
-    next_frame_type = 6;
-    wait_link_failed(CAUSE_TYPE, 9'h080);
+    link_fault("type", 20, 40, CAUSE_TYPE, 9'h080);
     recover_link();
 
     step("an uncorrectable acknowledge word");
-    queue_writes(40, 64);
-    wait_cycles(40);
-    corrupt_next_ack_word = 1;
-    wait_link_failed(CAUSE_ACK_WORD, 9'h100);
+    link_fault("ack_word", 40, 40, CAUSE_ACK_WORD, 9'h100);
     recover_link();
 
     step("rx_fwd1 stopped in mid-traffic");
@@ -1086,26 +1141,26 @@ module mwd_tb;
     end
     hold_credits = 0;
     wait_quiet();
-    queue_writes(40, 64);
-    wait_quiet();
-    check_copies();
+    closing_traffic(40, 0);
+  endtask
+
+  // random backpressure on every ready and gaps between requests, or none, with the credits that the mirror
+  // grants at training
+  task automatic backpressure(bit on);
+    completion_ready_percent = on ? 60 : 100;
+    response_ready_percent = on ? 50 : 100;
+    local_write_ready_percent = on ? 60 : 100;
+    local_read_ready_percent = on ? 50 : 100;
+    write_gap_percent = on ? 20 : 0;
+    beat_gap_percent = on ? 20 : 0;
+    read_gap_percent = on ? 30 : 0;
+    initial_credits = on ? 3 : 15;
+    retrain_link();
   endtask
 
   task automatic test_backpressure();
     bring_up(2'd2);
-    completion_ready_percent = 60;
-    response_ready_percent = 50;
-    local_write_ready_percent = 60;
-    local_read_ready_percent = 50;
-    write_gap_percent = 20;
-    beat_gap_percent = 20;
-    read_gap_percent = 30;
-    initial_credits = 3;
-    mirror_link_reset = 1;
-    reg_write(REG_LINK_CONTROL, 32'h1);
-    reference.mode_change_begin();
-    wait_link_up();
-    reference.mode_change_end(1, 1, 1);
+    backpressure(1);
     for (int round = 0; round < 6; round++) begin
       hold_credits = (round % 2 == 1);
       queue_writes(150, 128);
@@ -1114,19 +1169,7 @@ module mwd_tb;
       hold_credits = 0;
       wait_quiet(30000);
     end
-    completion_ready_percent = 100;
-    response_ready_percent = 100;
-    local_write_ready_percent = 100;
-    local_read_ready_percent = 100;
-    write_gap_percent = 0;
-    beat_gap_percent = 0;
-    read_gap_percent = 0;
-    initial_credits = 15;
-    mirror_link_reset = 1;
-    reg_write(REG_LINK_CONTROL, 32'h1);
-    reference.mode_change_begin();
-    wait_link_up();
-    reference.mode_change_end(1, 1, 1);
+    backpressure(0);
 
     step("west read backpressure for 200 cycles with mirror reads and sustained writes");
     set_control(1, 1, 2'd1);
@@ -1177,6 +1220,26 @@ module mwd_tb;
       set_control(1, 1, 2'd1);
     end
     check_copies();
+  endtask
+
+  // CONTROL cleared by a write, and offset cycles into it two writes queued (new_writes) or the held local
+  // reads released
+  task automatic clear_control_across(int offset, bit new_writes, bit link_up, string what);
+    logic [1:0] response;
+    bit aborted;
+    reference.mode_change_begin();
+    fork
+      u_axi.write(REG_CONTROL, 32'h0, 4'hF, response, aborted);
+      begin
+        wait_cycles(offset);
+        if (new_writes) queue_writes(2, 64);
+        else local_hold_reads = 0;
+      end
+    join
+    control_value = 0;
+    wait_cycles(12);
+    reference.mode_change_end(0, 0, link_up);
+    wait_quiet(4000, what);
   endtask
 
   task automatic test_mirror_toggle();
@@ -1246,28 +1309,12 @@ module mwd_tb;
 
     step("clear_in_alloc_cycle: mirroring cleared in the cycle a write takes its entry, link failed");
     reg_write(REG_IRQ_ENABLE, 32'h1);
-    queue_writes(10, 64);
-    wait_cycles(30);
-    corrupt_next_crc = 1;
-    wait_link_failed(CAUSE_CRC, 9'h001);
+    link_fault("crc", 10, 30, CAUSE_CRC, 9'h001);
     set_control(0, 1, 2'd0);
     wait_quiet(4000, "writes of the failed link");
     for (int offset = 0; offset < 10; offset++) begin
-      logic [1:0] response;
-      bit aborted;
       set_control(1, 0, 2'd0);
-      reference.mode_change_begin();
-      fork
-        u_axi.write(REG_CONTROL, 32'h0, 4'hF, response, aborted);
-        begin
-          wait_cycles(offset);
-          queue_writes(2, 64);
-        end
-      join
-      control_value = 0;
-      wait_cycles(12);
-      reference.mode_change_end(0, 0, 0);
-      wait_quiet(4000, "write allocated as mirroring was cleared");
+      clear_control_across(offset, 1, 0, "write allocated as mirroring was cleared");
     end
     recover_link();
 
@@ -1304,9 +1351,7 @@ module mwd_tb;
     step("late returns with the old epoch are dropped");
     late_reads_garbled = 1;
     hold_reads = 0;
-    set_control(1, 0, 2'd1);
-    resynchronize();
-    set_control(1, 1, 2'd1);
+    resume_mirroring(2'd1);
     release_held_reads = 1;
     queue_reads(20, 64);
     wait_quiet();
@@ -1315,26 +1360,13 @@ module mwd_tb;
     step("mirroring cleared as a failing local read is decided, at each offset");
     set_control(1, 1, 2'd0);
     for (int offset = 0; offset < 16; offset++) begin
-      logic [1:0] response;
-      bit aborted;
       address_t address = address_t'('h8000 + offset);
       int local_before = local_reads_seen;
       corrupt(PATH_LOCAL, address, offset % 4, 7, 9);
       local_hold_reads = 1;
       read_queue.push_back(address);
       wait_for(local_reads_seen, local_before + 1, 500, "failing read at the local controller");
-      reference.mode_change_begin();
-      fork
-        u_axi.write(REG_CONTROL, 32'h0, 4'hF, response, aborted);
-        begin
-          wait_cycles(offset);
-          local_hold_reads = 0;
-        end
-      join
-      control_value = 0;
-      wait_cycles(12);
-      reference.mode_change_end(0, 0, 1);
-      wait_quiet(4000, "failing read as mirroring was cleared");
+      clear_control_across(offset, 0, 1, "failing read as mirroring was cleared");
       set_control(1, 0, 2'd0);
       set_control(1, 1, 2'd0);
     end
@@ -1346,11 +1378,7 @@ module mwd_tb;
       wait_cycles(random.range(20, 150));
       set_control(round % 2, round % 2 == 0, 2'(round % 4));
       wait_quiet();
-      if (round % 2 == 1) begin
-        set_control(1, 0, 2'(round % 4));
-        resynchronize();
-        set_control(1, 1, 2'(round % 4));
-      end
+      if (round % 2 == 1) resume_mirroring(2'(round % 4));
     end
     check_copies();
   endtask
@@ -1361,9 +1389,7 @@ module mwd_tb;
     reference.mode_change_begin();
     reference.mode_change_end(0, 0, 0);
     wait_link_up();
-    set_control(1, 0, policy);
-    resynchronize();
-    set_control(1, 1, policy);
+    resume_mirroring(policy);
   endtask
 
   task automatic first_transfer_after_reset(int length);
@@ -1403,10 +1429,7 @@ module mwd_tb;
       commit_delay_max = 8;
       wait_quiet(6000, "first transfers after core reset");
       reset_recovery(2'(round + 1));
-      queue_writes(150, 64);
-      queue_reads(100, 64);
-      wait_quiet();
-      check_copies();
+      closing_traffic(150, 100);
     end
   endtask
 
@@ -1461,13 +1484,8 @@ module mwd_tb;
     reference.mode_change_end(0, 1, 0);
     wait_quiet(6000, "writes after core reset");
     wait_link_up();
-    set_control(1, 0, 2'd3);
-    resynchronize();
-    set_control(1, 1, 2'd3);
-    queue_writes(100, 64);
-    queue_reads(60, 64);
-    wait_quiet();
-    check_copies();
+    resume_mirroring(2'd3);
+    closing_traffic(100, 60);
   endtask
 
   task automatic test_resets();
@@ -1567,10 +1585,7 @@ module mwd_tb;
       wait_quiet(6000, "traffic after reset");
       reset_recovery(2'd0);
     end
-    queue_writes(100, 64);
-    queue_reads(60, 64);
-    wait_quiet();
-    check_copies();
+    closing_traffic(100, 60);
   endtask
 
   task automatic test_registers();
@@ -1686,9 +1701,7 @@ module mwd_tb;
 
     step("LINK_FAIL_CAUSE is write-one-to-clear, LINK_CONTROL retrains");
     reg_write(REG_IRQ_ENABLE, 32'h1);
-    queue_writes(10, 64);
-    corrupt_next_crc = 1;
-    wait_link_failed(CAUSE_CRC, 9'h001);
+    link_fault("crc", 10, 0, CAUSE_CRC, 9'h001);
     reg_write(REG_LINK_FAIL_CAUSE, 32'h0);
     reg_expect(REG_LINK_FAIL_CAUSE, 32'h1, "LINK_FAIL_CAUSE after writing 0");
     recover_link();
@@ -1723,12 +1736,15 @@ module mwd_tb;
     $finish;
   end
 
+  // The design's assertions hold only once the reset has acted, which matters in runs from a random start
+  // (+verilator+rand+reset+2).
   initial begin
+    $assertoff;
     reference = new();
     random = new(longint'(seed) * 7919 + 1);
     core_rst_n = 0;
     cfg_rst_n = 0;
-    #(period);
+    #(period + 0.01);
     random = new(longint'(seed) * 7919 + 1);
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period);
     power_on();
@@ -1752,6 +1768,8 @@ module mwd_tb;
     $display("statuses 0/1/2: %0d/%0d/%0d, local rewrites %0d, mirror rewrites %0d, mirror training starts %0d",
              reference.status_count[0], reference.status_count[1], reference.status_count[2], local_rewrites_seen,
              mirror_rewrites_seen, mirror_training_starts);
+    $display("transmit lanes: %0d forwarded clock edges and %0d lane changes checked, signature %h",
+             lane_edges_checked, lane_changes_checked, lane_signature);
     if (reference.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", reference.errors);
     $finish;

@@ -92,6 +92,11 @@ package mwd_tb_pkg;
   bit mirror_received_any = 0;
   int mirror_training_starts = 0;
 
+  // transmit lane edges, and the signature of the lane samples out of core reset
+  int lane_edges_checked = 0;
+  int lane_changes_checked = 0;
+  logic [63:0] lane_signature = 64'hCBF2_9CE4_8422_2325;
+
   function automatic line_t local_line(address_t address);
     if (!local_stored.exists(address)) return initial_line(address);
     return local_stored[address];
