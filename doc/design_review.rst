@@ -234,7 +234,9 @@ placement and in the simulations that came with them. Test names are runs of the
        22 ps before the mean ``core_clk`` arrival at FF, against the output
        budget of 0 to 3 ns (run r04).
      - low
-     - Open.
+     - The toggle lane cell (L-7) puts a flop and the pin XOR between the
+       branch and each pin, which gives the pins 46 ps of hold in shift
+       (run r06).
      - sign-off timing, shift mode at FF
    * - L-7
      - The AO222 lane cell, whose select is the transmit branch clock, put
@@ -253,3 +255,73 @@ placement and in the simulations that came with them. Test names are runs of the
      - transmit window after clock tree synthesis of run r06 at SS and FF,
        on placement parasitics (see *Conebill-MWD specification*,
        "Transmit window"); planned: the same on the routed layout
+   * - L-8
+     - In shift every receive domain takes ``core_clk`` through its test mux
+       and arrives about 160 ps after the core tree at SS. The chain heads
+       in those domains (from ``scan_in``) and the links between domains
+       missed hold by up to 134 ps, and repair_timing stalled on them: it
+       went on adding buffers elsewhere with the worst endpoint unchanged
+       (run r06, -79 ps after 3,000 buffers).
+     - high
+     - The tree stage ends with a session of its own that reads the shift
+       constraints at both corners and puts one buffer per round at the pin
+       of every endpoint under 8 ps (``flow/shift_hold.tcl``; 42 buffers on
+       r07, -134 ps to +8.2 ps before routing).
+     - sign-off timing, shift mode at SS and FF
+   * - L-9
+     - Hung on the nearest leaf, the SRAM clock pins came 33 ps after the
+       flops (365 ps insertion against 350), and that leaf's extra load and
+       wire broke the clock slew limit at TT (90.7 ps against 60, run r04).
+     - medium
+     - Each SRAM clock pin gets a buffer of its own beside the pin, a copy of
+       the nearest leaf driver on that leaf's parent net (run r07: SRAM pins
+       309 to 332 ps, ``core_clk`` 345 ps insertion and 62 ps skew at SS on
+       the flow's extraction).
+     - ``make clocks``; sign-off clock checks
+   * - L-10
+     - One capture driver for the 88 flops of a receive group, which stand
+       in a column about 100 um long, reached them in 107 to 125 ps at SS
+       (run r04, 120 allowed).
+     - medium
+     - Each half of the column has a driver of its own (run r07: 102 to
+       113 ps and 91 to 101 ps at SS).
+     - ``make clocks``
+   * - L-11
+     - ``test_mode`` is under case analysis in the functional constraints,
+       so the flow's port buffering passed it over, and the unbuffered net
+       reached the receive test clock muxes at 407 ps of slew (run r04, 320
+       allowed).
+     - medium
+     - A buffer at the pin drives one buffer beside each test clock mux.
+     - sign-off electrical checks
+   * - L-12
+     - M9 is thin, so the bump current spreads mostly in the straps under
+       each pad. With M8 and M9 at 21.6 um a 16 um pad met one strap of its
+       net, and static IR reached 5.1% on VDD (run r04, 2.5% allowed).
+     - high
+     - M8 and M9 run at 5.4 um (1.6 um straps, 1.1 um apart), which gave
+       2.2% on both rails on r04's layout. M5 to M7 are unchanged, so the
+       ECO stage can rebuild the grid of a routed database.
+     - sign-off IR check with the feed points of ``make bumps``
+   * - L-13
+     - With both corners loaded, the latency of a forwarded clock mixes
+       them (slow lanes against a fast clock), and the ECO session saw
+       200 ps of false misses on the transmit lanes, on which repair_timing
+       crashed (run r07).
+     - medium
+     - The ECO stage leaves the transmit ports out of its repair. The lanes
+       are judged one corner at a time by ``make lanes`` and sign-off.
+     - ``make eco``; ``make lanes``
+   * - L-14
+     - Even with the toggle cell the transmit window is about 0.5 ps short
+       at SS for a lane that matches its clock exactly, because the 5%
+       derate and the capacitance ranges act on the lane flop, pin XOR and
+       output buffer that the lanes do not share with the clock. Group 1's
+       lanes also come 3 to 10 ps after ``tx_fwd1`` (run r07 on the flow's
+       extraction: -11.1 ps at SS, +0.7 ps at FF).
+     - high
+     - Open. Swapping the clock lane's output buffer moves group 1 by only
+       2 ps. The next placement is to put the clock lane in the middle of
+       its group's lanes.
+     - ``make lanes`` (``handoff/mwd_lanes.csv``); sign-off timing of the
+       transmit ports

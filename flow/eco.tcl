@@ -3,11 +3,20 @@
 # whose cells were added, resized or moved are routed again. Run by `make eco`, which writes the
 # result as the fill stage of a new flow variant.
 
+# design and the functional constraints as sign-off reads them
+# The flow's own SDC leaves scan_en free and the SI checks on, for shift hold repair; here the
+# repair sees the functional mode only.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-foreach variable {MWD_ECO_SPEF MWD_ECO_OUTPUT} {
-  if {![info exists ::env($variable)] || ![file exists [file dirname $::env($variable)]]} {
-    error "eco: $variable is not set or its folder is missing"
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+source $::env(MWD_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+foreach variable {MWD_ECO_SPEF MWD_ECO_OUTPUT MWD_ECO_SETUP_MARGIN MWD_ECO_HOLD_MARGIN} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    error "eco: $variable is not set"
   }
 }
 
@@ -64,23 +73,28 @@ foreach inst [$block getInsts] {
 }
 
 # parasitics
-# The kit has one set of extraction rules, so the one SPEF serves both corners. It is read after
-# the placement estimate, which stays the source for the nets that the repair makes or changes.
-global_route -start_incremental
-estimate_parasitics -placement
+# The kit has one set of extraction rules, so the one SPEF serves both corners. Incremental global
+# routing then gives the nets that the repair makes or changes their estimates and guides.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(MWD_ECO_SPEF)
 }
+global_route -start_incremental
 set_propagated_clock [all_clocks]
+# The forwarded clocks come from lane flops of core_clk, and with both corners loaded their latency
+# mixes the corners (slow lanes against a fast clock, 200 ps of false misses on r07). The lane cells
+# are fixed, and the lanes are judged one corner at a time by make lanes and sign-off.
+set_false_path -to [get_ports {mtx0_* mtx1_* tx_fwd0 tx_fwd1}]
 puts "eco: before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
 
 # repair
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(MWD_ECO_SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(MWD_ECO_HOLD_MARGIN)
 
 # legalize the new and resized cells only
 set changed {}
@@ -123,10 +137,11 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [llength $changed] cells added or resized, [dict size $nets] nets to route again"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
-puts "eco: after repair, before routing"
-estimate_parasitics -global_routing
+# The changed nets have estimates only, so the slack after the repair is judged on the routed
+# database (make signoff), not here.
+puts "eco: after repair, extraction for unchanged nets"
 report_worst_slack -max
 report_worst_slack -min
 
@@ -142,4 +157,3 @@ if {[info exists ::env(MWD_ECO_SKIP_ROUTE)] && $::env(MWD_ECO_SKIP_ROUTE) eq "1"
 }
 global_connect
 write_db $::env(MWD_ECO_OUTPUT)
-write_sdc -no_timestamp [file rootname $::env(MWD_ECO_OUTPUT)].sdc
