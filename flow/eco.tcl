@@ -156,4 +156,15 @@ if {[info exists ::env(MWD_ECO_SKIP_ROUTE)] && $::env(MWD_ECO_SKIP_ROUTE) eq "1"
   filler_placement $::env(FILL_CELLS)
 }
 global_connect
+
+# net names
+# A net that has the name of an instance cannot be written as Verilog (run r07's lane scan links).
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed after the instance of the same name"
 write_db $::env(MWD_ECO_OUTPUT)

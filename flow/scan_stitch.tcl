@@ -160,7 +160,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     # that every lane carries the same small load whatever the chain order.
     if {[[[$inst findITerm CLK] getNet] getName] in {u_tx_branch_g0_clk u_tx_branch_g1_clk}} {
       set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$inst getName]_scan"]
-      set tap_net [odb::dbNet_create $block "[$inst getName]_scan"]
+      set tap_net [odb::dbNet_create $block "[$inst getName]_scan_net"]
       [$tap findITerm A] connect $previous
       [$tap findITerm Y] connect $tap_net
       $tap setLocation {*}[$inst getLocation]
