@@ -220,12 +220,13 @@ handoff-case:
 	  grep -q "^handoff_check_lef: .* 2 failed" build/handoff/lef_case.log && \
 	  echo "handoff_check_lef rejects tests/cases/handoff_lef_pins_misplaced.lef"; \
 	fi
-	@if MWD_DB=$(PLACED) MWD_BUMP_SHIFT=0 MWD_BUMPS=build/handoff/bumps_case.toml \
+	@if MWD_DB=$(PLACED) MWD_BUMP_SHIFT=120 MWD_BUMPS=build/handoff/bumps_case.toml \
 	  openroad -no_init -exit scripts/bumps.tcl > build/handoff/bumps_case.log 2>&1; then \
-	  echo "bumps.tcl passed pads off their straps"; exit 1; \
+	  echo "bumps.tcl passed pads off the die"; exit 1; \
 	else \
 	  grep -q "^bumps: 32 pads, [1-9][0-9]* failed" build/handoff/bumps_case.log && \
-	  echo "bumps.tcl rejects the pattern centred on the die"; \
+	  grep -q "^FAIL .* leaves the die" build/handoff/bumps_case.log && \
+	  echo "bumps.tcl rejects a pattern that leaves the die"; \
 	fi
 
 # protocol models, outside CI (rumur)

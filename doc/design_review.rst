@@ -265,7 +265,7 @@ placement and in the simulations that came with them. Test names are runs of the
      - high
      - The tree stage ends with a session of its own that reads the shift
        constraints at both corners and puts one buffer per round at the pin
-       of every endpoint under 8 ps (``flow/shift_hold.tcl``; 42 buffers on
+       of every endpoint under 8 ps (``flow/shift_hold.tcl``; 43 buffers on
        r07, -134 ps to +8.2 ps before routing).
      - sign-off timing, shift mode at SS and FF
    * - L-9
