@@ -254,7 +254,8 @@ placement and in the simulations that came with them. Test names are runs of the
        because the lane flops are ``core_clk`` registers.
      - transmit window after clock tree synthesis of run r06 at SS and FF,
        on placement parasitics (see *Conebill-MWD specification*,
-       "Transmit window"); planned: the same on the routed layout
+       "Transmit window"); ``make lanes`` and sign-off on the routed run
+       r07 (within the window at FF; SS in row L-14)
    * - L-8
      - In shift every receive domain takes ``core_clk`` through its test mux
        and arrives about 160 ps after the core tree at SS. The chain heads
@@ -275,8 +276,8 @@ placement and in the simulations that came with them. Test names are runs of the
      - medium
      - Each SRAM clock pin gets a buffer of its own beside the pin, a copy of
        the nearest leaf driver on that leaf's parent net (run r07: SRAM pins
-       309 to 332 ps, ``core_clk`` 345 ps insertion and 62 ps skew at SS on
-       the flow's extraction).
+       308 to 332 ps, ``core_clk`` 345 ps insertion and 62 ps skew at SS, and
+       the clock slew at TT no longer at that leaf).
      - ``make clocks``; sign-off clock checks
    * - L-10
      - One capture driver for the 88 flops of a receive group, which stand
@@ -300,8 +301,9 @@ placement and in the simulations that came with them. Test names are runs of the
        net, and static IR reached 5.1% on VDD (run r04, 2.5% allowed).
      - high
      - M8 and M9 run at 5.4 um (1.6 um straps, 1.1 um apart), which gave
-       2.2% on both rails on r04's layout. M5 to M7 are unchanged, so the
-       ECO stage can rebuild the grid of a routed database.
+       2.2% on both rails on r04's layout and 2.20% (VDD) and 2.18% (VSS) on
+       r07. M5 to M7 are unchanged, so the ECO stage can rebuild the grid of
+       a routed database.
      - sign-off IR check with the feed points of ``make bumps``
    * - L-13
      - With both corners loaded, the latency of a forwarded clock mixes
@@ -317,11 +319,11 @@ placement and in the simulations that came with them. Test names are runs of the
        at SS for a lane that matches its clock exactly, because the 5%
        derate and the capacitance ranges act on the lane flop, pin XOR and
        output buffer that the lanes do not share with the clock. Group 1's
-       lanes also come 3 to 10 ps after ``tx_fwd1`` (run r07 on the flow's
-       extraction: -11.1 ps at SS, +0.7 ps at FF).
+       lanes also come 3 to 10 ps after ``tx_fwd1`` (run r07 after its ECO
+       round: -11.1 ps at SS, +0.7 ps at FF).
      - high
      - Open. Swapping the clock lane's output buffer moves group 1 by only
-       2 ps. The next placement is to put the clock lane in the middle of
-       its group's lanes.
+       2 ps. Where the clock lane stands in its group is the next thing to
+       try.
      - ``make lanes`` (``handoff/mwd_lanes.csv``); sign-off timing of the
        transmit ports
