@@ -127,5 +127,6 @@ scan-shift-case FLOW_VARIANT=r07_eco SPEF=build/signoff_full/parasitics/SS.spef`
 
 What is left: the transmit window at SS (review row L-14), the clock slew at TT on the transmit
 branch group nets, where one BUFx24 drives 90 lane flops, and the slew of 47 signal pins, which
-the ECO round did not repair because it ran repair_timing only. The hand-off views were not
-written for this database.
+the ECO round did not repair because it ran repair_timing only. The hand-off views were written
+from this database afterwards (``make handoff FLOW_VARIANT=r07_eco``: 0 steps failed, 0 views
+missing).

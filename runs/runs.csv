@@ -5,4 +5,4 @@ r03,detailed placement,ae2c996,6,,,206.5 x 206.8,54,-24.7,-162,12.8 (ideal clock
 r04,sign-off (routed),e365361,6,110270,17081,206.5 x 206.8,57.3,-44.8 (func SS; transmit lanes -33.0),-620 (core_clk; transmit lanes -2334),-185 (shift SS; func FF -1.3),0,0,r04_clock_tree.rst
 r05,global route,1c1204a,6,,,206.5 x 206.8,,-5.5 (flow estimate),,-20.1 (flow estimate; transmit lane),0,,r05_scan_by_domain.rst
 r06,clock tree,caff517,6,,,206.5 x 206.8,,-74.8 (flow estimate),,8.1 (flow estimate),,,r06_toggle_lane_cell.rst
-r07,sign-off (routed; ECO round r07_eco),caff517,6,110309,17079,206.5 x 206.8,57.3,-11.1 (transmit lanes SS; core paths +6.4),-410 (transmit lanes SS),-5.7 (transmit lanes SS; core +3.6 FF; shift +1.1 FF),0,0,r07_first_full_pass.rst
+r07,sign-off (routed; ECO round r07_eco),caff517,6,110296,17079,206.5 x 206.8,57.3,-11.1 (transmit lanes SS; core paths +6.4),-410 (transmit lanes SS),-5.7 (transmit lanes SS; core +3.6 FF; shift +1.1 FF),0,0,r07_first_full_pass.rst

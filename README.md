@@ -29,7 +29,7 @@ net renaming of the following commit applied to its fill-stage database) rebuilt
 | cycles per mirrored write, sustained | <= 4.0 | 4.00 | bench test=workload, r07 |
 | local latency, cycles | <= 6 | 6 | bench test=latency, r07 |
 | mirror latency, cycles | <= 8 | 7 | bench test=latency, r07 |
-| cells in the synthesized netlist | about 50,000 planned, 150,000 at most | 110,309 | r07 |
+| cells in the synthesized netlist | about 50,000 planned, 150,000 at most | 110,296 | r07 |
 | core outline | 52% at freeze | 206.5 x 206.8 um (routed utilization 57.3%); 52% of the frozen netlist (14,388 um2 of cells, 7,198 um2 of SRAM) gives a 203.7 x 203.9 um core | r07 |
 | setup, func, routed | >= 0 | +6.4 ps at SS on core paths; transmit lanes -11.1 ps at SS, -2.8 ps at TT | r07_eco |
 | hold, func, routed | >= 0 | +3.6 ps at FF on core paths; transmit lanes -5.7 ps at SS | r07_eco |
@@ -65,7 +65,9 @@ Closed:
   extraction, incremental routing of the changed nets only, a check of signal shapes against the grid;
 - the own checks: floorplan check, per-lane report, clock report, SLVT and utilization, scan shift
   simulation, four-state simulation, hand-off views and bump feed points, grid collisions, each seen to
-  fail on a bad input.
+  fail on a bad input. The hand-off views (GDS, LEF, netlist, SPEF and Liberty per corner, SDC per mode)
+  were written from r07_eco by `make handoff FLOW_VARIANT=r07_eco` with no step failed; they stay in build/,
+  and the per-lane file is committed as handoff/mwd_lanes.csv.
 
 Open (signoff/pending holds each sign-off miss with its figure):
 - the transmit window at SS: with the toggle lane cell a lane that matches its clock exactly is still
@@ -75,8 +77,7 @@ Open (signoff/pending holds each sign-off miss with its figure):
   timing only, and a repair_design pass belongs in the next one;
 - clock pin slew at TT on the transmit branch group nets (71.2 ps against 60): each group has one driver
   for its 90 lane flops;
-- the hand-off views were last written for r04; `make handoff` has not been run on r07_eco;
-- the cell count is about twice the plan (110,309 against about 50,000), and two mutants survive that no
+- the cell count is about twice the plan (110,296 against about 50,000), and two mutants survive that no
   test can reach (an equivalent syndrome compare, a flop that reloads during any reset of legal length).
 
 ## Tools
