@@ -11,13 +11,15 @@ REPORTS := $(WORK)/reports/asap7/mwd/$(FLOW_VARIANT)
 # list goes on the command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's Makefile reads files that an earlier recipe writes on the side, so it runs one recipe at a
+# time even under make -j.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
-  check-floorplan-case eco bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff bumps handoff-case ci signoff clean-flow
+  check-floorplan-case eco bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff handoff-pin-order bumps handoff-case ci signoff clean-flow
 
 all: finish
 
@@ -80,6 +82,7 @@ eco: finish
 # The floorplan writes the pin order into the build. It is committed as flow/pin_order.csv.
 pin-order: $(RESULTS)/2_1_floorplan.odb
 	cp $(WORK)/objects/asap7/mwd/$(FLOW_VARIANT)/pin_order.csv flow/pin_order.csv
+	python3 tests/cases/pin_order_groups_swapped.py flow/pin_order.csv tests/cases/pin_order_groups_swapped.csv
 
 $(RESULTS)/2_1_floorplan.odb:
 	$(ORFS) $@
@@ -124,7 +127,43 @@ coverage:
 fourstate:
 	$(MAKE) -C tests/fourstate all
 
-ci: signoff-design fourstate global-place early check-floorplan check-floorplan-case handoff-case
+# CI parts, side by side
+# .ci/run starts at most four recipes at once (make -j 4), and every part has its own thread count
+# below, so CI never takes more than 15 threads (6 + 6 + 2 + 1).
+CI_PARTS := signoff-design fourstate bench-cases global-place early check-floorplan check-floorplan-case handoff-case
+CI_TARGETS := $(addprefix ci-,$(CI_PARTS))
+.PHONY: $(CI_TARGETS) ci-summary
+PART_CORES = 1
+
+ci: $(CI_TARGETS)
+
+ci-early ci-check-floorplan ci-check-floorplan-case ci-handoff-case: ci-global-place
+
+ci-signoff-design ci-global-place ci-early: PART_CORES = 6
+ci-bench-cases: PART_CORES = 2
+
+$(CI_TARGETS): ci-%:
+	@mkdir -p build/ci
+	@start=$$(date +%s); echo "ci: $* started at $$(date +%T)"; \
+	$(MAKE) --no-print-directory $* CORES=$(PART_CORES); status=$$?; \
+	echo "$$status $$start $$(date +%s)" > build/ci/$*; \
+	echo "ci: $* ended at $$(date +%T) with status $$status"; exit $$status
+
+# result and time of every part, from the start of the first
+ci-summary:
+	@first=$$(cut -d' ' -f2 build/ci/* 2>/dev/null | sort -n | head -1); \
+	passed=0; failed=""; missing=""; \
+	for part in $(CI_PARTS); do \
+	  if [ ! -f build/ci/$$part ]; then \
+	    printf 'ci: %-22s not run\n' $$part; missing="$$missing $$part"; continue; \
+	  fi; \
+	  read status start end < build/ci/$$part; \
+	  if [ "$$status" -eq 0 ]; then result=passed; passed=$$((passed + 1)); else result=FAILED; failed="$$failed $$part"; fi; \
+	  printf 'ci: %-22s %-7s %5d s to %5d s, %5d s\n' $$part $$result $$((start - first)) $$((end - first)) $$((end - start)); \
+	done; \
+	[ -z "$$failed" ] || echo "ci: failed:$$failed"; \
+	[ -z "$$missing" ] || echo "ci: not run:$$missing"; \
+	echo "ci: $$passed passed, $$(echo $$failed $$missing | wc -w) failed"
 
 # own reports on the routed database, one corner per session
 ROUTED ?= $(RESULTS)/6_final.odb
@@ -207,18 +246,33 @@ HANDOFF_DB ?= $(RESULTS)/6_final.odb
 handoff:
 	MWD_DB=$(HANDOFF_DB) FLOW_HOME=$(FLOW_HOME) scripts/handoff_views.sh
 
+# pin order of the final database, committed as handoff/mwd_pin_order.csv
+handoff-pin-order:
+	mkdir -p handoff
+	MWD_DB=$(HANDOFF_DB) MWD_PIN_ORDER_OUT=handoff/mwd_pin_order.csv openroad -no_init -exit scripts/pin_order.tcl
+
 bumps:
 	MWD_DB=$(HANDOFF_DB) openroad -no_init -exit scripts/bumps.tcl
 
-# the LEF check must reject two misplaced pins, and the feed points a pattern with pads off their straps
+# The LEF check must reject two misplaced pins and a hand-off pin order with two pins swapped, and
+# the feed points a pattern that leaves the die. The LEF cases are cut from run r07 and carry its
+# die, so they are checked against that die and not the current outline.
 handoff-case:
 	@mkdir -p build/handoff
 	@if MWD_LEF=tests/cases/handoff_lef_pins_misplaced.lef MWD_PIN_ORDER=tests/cases/handoff_lef_pins_misplaced.csv \
-	  MWD_CONFIG=flow/config.mk openroad -no_init -exit scripts/handoff_check_lef.tcl > build/handoff/lef_case.log 2>&1; then \
+	  MWD_CONFIG=tests/cases/handoff_lef_die.mk openroad -no_init -exit scripts/handoff_check_lef.tcl > build/handoff/lef_case.log 2>&1; then \
 	  echo "handoff_check_lef passed two misplaced pins"; exit 1; \
 	else \
 	  grep -q "^handoff_check_lef: .* 2 failed" build/handoff/lef_case.log && \
 	  echo "handoff_check_lef rejects tests/cases/handoff_lef_pins_misplaced.lef"; \
+	fi
+	@if MWD_LEF=tests/cases/handoff_pin_order_swapped.lef MWD_PIN_ORDER=tests/cases/handoff_pin_order_swapped.csv \
+	  MWD_CONFIG=tests/cases/handoff_lef_die.mk openroad -no_init -exit scripts/handoff_check_lef.tcl > build/handoff/pin_order_case.log 2>&1; then \
+	  echo "handoff_check_lef passed two swapped pins"; exit 1; \
+	else \
+	  grep -q "^FAIL tx_fwd0 is at 166.812 on the east edge, the pin order says 166.620" build/handoff/pin_order_case.log && \
+	  grep -q "^handoff_check_lef: .* 2 failed" build/handoff/pin_order_case.log && \
+	  echo "handoff_check_lef rejects tests/cases/handoff_pin_order_swapped.csv"; \
 	fi
 	@if MWD_DB=$(PLACED) MWD_BUMP_SHIFT=120 MWD_BUMPS=build/handoff/bumps_case.toml \
 	  openroad -no_init -exit scripts/bumps.tcl > build/handoff/bumps_case.log 2>&1; then \
@@ -236,9 +290,10 @@ model:
 # The whole sign-off run on the database after the ECO round, then the own scripts on it, with the
 # sign-off run's extracted parasitics (the kit has one set of RC rules for both corners). Every step
 # runs, and the target fails if any of them did.
+# RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: eco
 	status=0; \
-	$(SIGNOFF) -D variant=$(ECO_VARIANT) --out build/signoff_full || status=1; \
+	$(SIGNOFF) $(if $(RECORD),--record) -D variant=$(ECO_VARIANT) --out build/signoff_full || status=1; \
 	$(MAKE) -k lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO_VARIANT) \
 	  SPEF=build/signoff_full/parasitics/SS.spef || status=1; \
 	exit $$status

@@ -56,7 +56,8 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
-set_load 5 [get_ports {mtx0_* mtx1_*}]
+# The mirror lanes and the forwarded clocks leave through the same PHY driver type.
+set_load 5 [get_ports {mtx0_* mtx1_* tx_fwd0 tx_fwd1}]
 
 # fabric, west edge
 set west_inputs [get_ports -filter "direction == input" {wr_req_* wr_cpl_* rd_req_* rd_rsp_*}]

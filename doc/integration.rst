@@ -2,14 +2,14 @@ Conebill-MWD integration notes
 ==============================
 
 Conebill-MWD is one hard block, ``mwd``, in ASAP7 at 1.0 GHz. Its core is
-about 207 um square at the first full-size synthesis (the plan had 176 um),
-and the outline is fixed at RTL freeze. The chipset carries four instances, one for each mirrored channel
-pair. Each instance sits between the home agent's fabric on its west edge,
-its own local memory controller and its own set of mirror PHY lanes on its
-east edge, and the control interconnect on its south edge. The four are the
-same views and share nothing but the clocks, the resets and the control bus.
-What is seen at the pins is in *Conebill-MWD interface*, and the design
-behind it in *Conebill-MWD specification*.
+204.984 x 202.5 um in a die of 210.168 x 207.9 um, fixed at RTL freeze
+(*Conebill-MWD specification*, section "Floorplan"). The chipset carries four
+instances, one for each mirrored channel pair. Each instance sits between the
+home agent's fabric on its west edge, a local memory controller and a set of
+mirror PHY lanes on its east edge, and the control interconnect on
+its south edge. The four are the same views and share nothing but the clocks,
+the resets and the control bus. What is seen at the pins is in *Conebill-MWD
+interface*, and the design behind it in *Conebill-MWD specification*.
 
 Instances
 ---------
@@ -18,172 +18,362 @@ Every instance has its own AXI4-Lite slave port with a 12-bit address, so the
 control interconnect decodes a 4 KB window for each, and its own ``irq``.
 The ``ID`` register reads the same in all four. Each instance has its own
 mirror link to its partner on the companion die, two lane groups in each
-direction, and the four links are independent: one may fail, retrain or run
+direction, and the four links are independent. One may fail, retrain or run
 with mirroring off while the others carry traffic.
 
 The views assume the fabric on the west and the controller and PHY on the
 east. An instance may be flipped about its horizontal axis (MX), which puts
 mirror group 0 in the lower half of the east edge. The PHY wiring must then
-follow, since the groups are not interchangeable (group 0 carries beat 0 and
+follow, because the groups are not interchangeable (group 0 carries beat 0 and
 the first header half).
 
 Pins
 ----
 
-============ ======= ========================================================= ====== ======
-Edge         Pins    Interfaces, in order along the edge                       Layer  Second
-============ ======= ========================================================= ====== ======
-west         724     write request and completion, read request and response,  M4     M6
-                     ``core_clk`` at the middle, ``core_rst_n``
-east         907     mirror group 0 (``mtx0_*``, ``tx_fwd0``, ``mrx0_*``,      M4     M6
-                     ``rx_fwd0``) in the upper half, local port (``lp_*``) in
-                     the middle, mirror group 1 in the lower half
-south        175     AXI4-Lite, ``irq``, ``cfg_clk`` and ``cfg_rst_n`` west of  M5     M7
-                     the bank 1 macro row, scan ports and ``test_mode`` east
-============ ======= ========================================================= ====== ======
+Every signal pin is on the west, east or south edge, and the north edge has
+none.
 
-The exact order and position of every pin is in the pin order file, which the
-floorplan script writes and which is committed beside it. It lists each pin
-with its edge, layer and position, and is the file to use for the fabric,
-controller and PHY floorplans. It changes only with the floorplan script.
+======= ===== ============================================================ ====== ======
+Edge    Pins  Interfaces, from the south-west corner along the edge        Layer  Second
+======= ===== ============================================================ ====== ======
+west    724   ``core_rst_n``, fabric read, ``core_clk`` at the middle,      M4     M6
+              fabric write
+east    907   mirror receive group 1, mirror transmit group 1, local        M4     M6
+              memory controller in the middle, mirror transmit group 0,
+              mirror receive group 0
+south   175   ``cfg_rst_n`` and the configuration port with ``cfg_clk`` in  M5     M7
+              its middle, west of the bank 1 row, then scan and test east
+              of it
+======= ===== ============================================================ ====== ======
+
+The second layers are held in reserve and carry no pins. Each transmit group
+sits next to the local port and its receive group outside it, and each
+forwarded clock is in the middle of its own lanes.
+
+Pin order file
+~~~~~~~~~~~~~~
+
+The position of each pin is in the hand-off pin order,
+``handoff/mwd_pin_order.csv``, which is the file to use for the fabric,
+controller and PHY floorplans. It is written from the final routed database by
+``make handoff-pin-order`` and committed, and ``make handoff`` writes the same
+file into the hand-off folder and holds the LEF to it. Its first line names the
+database it came from, the second is the header, and then there is one line per
+signal pin, ordered by edge (west, east, south) and then by position.
+
+============= =============================================================
+Column        Content
+============= =============================================================
+pin           port name, with the bit in brackets (``mtx0_data[21]``)
+interface     one of the interfaces in the table below
+direction     ``in`` or ``out``, as seen from the block
+edge          ``west``, ``east`` or ``south``
+layer         metal layer of the pin shape
+position_um   centre of the pin along its edge, in um from the block's
+              lower left corner (the LEF origin): y on the west and east
+              edges, x on the south edge
+width_um      size of the pin shape along the edge
+depth_um      size of the pin shape into the block
+============= =============================================================
+
+=========================== ===== ======== ==================================================
+Interface                   Pins  Edge     Ports
+=========================== ===== ======== ==================================================
+fabric write                361   west     ``wr_req_*``, ``wr_cpl_*``
+fabric read                 361   west     ``rd_req_*``, ``rd_rsp_*``
+local memory controller     727   east     ``lp_*``
+mirror transmit group 0     45    east     ``mtx0_data``, ``mtx0_cmd``, ``tx_fwd0``
+mirror transmit group 1     45    east     ``mtx1_data``, ``mtx1_cmd``, ``tx_fwd1``
+mirror receive group 0      45    east     ``mrx0_data``, ``mrx0_cmd``, ``rx_fwd0``
+mirror receive group 1      45    east     ``mrx1_data``, ``mrx1_cmd``, ``rx_fwd1``
+configuration               107   south    ``s_axil_*``, ``irq``
+clocks                      2     west,    ``core_clk`` (west), ``cfg_clk`` (south)
+                                  south
+resets                      2     west,    ``core_rst_n`` (west), ``cfg_rst_n`` (south)
+                                  south
+scan and test               66    south    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+=========================== ===== ======== ==================================================
+
+The forwarded clocks are listed with the lanes of their group, because the PHY
+owner wires them together. The script that writes the file fails on a pin that
+matches no interface or more than one. A port added later therefore cannot
+appear with a blank interface. For example, the lines for the group 0 forwarded clock
+and its neighbour read, in run r07_eco::
+
+   mtx0_data[21],mirror transmit group 0,out,east,M4,166.620,0.024,0.240
+   tx_fwd0,mirror transmit group 0,out,east,M4,166.812,0.024,0.240
+
+The positions change with the outline, and no floorplan should copy them from
+here or from an earlier run. The floorplan script keeps a separate order
+(``flow/pin_order.csv``, pin, edge, layer and position), which is the plan, and
+the hand-off check holds the LEF to both files.
 
 Clocks
 ------
 
 ================ ============ ===============================================================
-Clock            Frequency    Relation
+Clock            Frequency    Source and relation
 ================ ============ ===============================================================
-``core_clk``     1.0 GHz      from the chipset tree, west pin
+``core_clk``     1.0 GHz      chipset tree, west pin
 ``cfg_clk``      500 MHz      same source, 2:1 synchronous with ``core_clk``, rising edges
-                              aligned, south pin
-``tx_fwd0/1``    1.0 GHz      generated inside from ``core_clk``, forwarded with each
-                              transmit group
+                              aligned at the pins, south pin
+``tx_fwd0/1``    1.0 GHz      generated inside from ``core_clk`` and sent with each transmit
+                              group, edge aligned with its lanes
 ``rx_fwd0/1``    1.0 GHz      from the companion die, unknown phase, asynchronous to
                               ``core_clk`` and to each other, and may drift
 ================ ============ ===============================================================
 
 ``core_clk`` and ``cfg_clk`` are timed as one synchronous pair with no
 synchronizer between them, and the block balances its ``cfg_clk`` tree to the
-mean arrival of ``core_clk``. The chip must deliver the two with their rising
-edges aligned at the pins: any skew between the pins comes out of the paths
-between the two domains. ``rx_fwd0`` and ``rx_fwd1`` need no relation to
-anything, since they reach the core only through the elastic buffers. In scan
-shift (``test_mode`` = 1) every clock inside is ``core_clk`` at 100 MHz, and
+mean arrival of ``core_clk``. The chip must therefore deliver the two with
+their rising edges aligned at the block pins, because any skew between the
+pins comes out of the paths between the two domains. Inside the block the
+``core_clk`` insertion is at most 350 ps and its skew at most 80 ps, SRAM
+clock pins included.
+
+The forwarded clocks leave through the same lane cell as the data lanes: two
+lane flops on a branch from ``core_clk`` and an XOR gate that drives the pin
+directly, with no output buffer. Each lane, the forwarded clocks included, has
+a separate clock buffer between its two flops. The clock lane sends 1 in the
+first unit interval of each cycle and 0 in the second. ``tx_fwdN`` is
+therefore high while the first unit interval is on the lanes and low during
+the second.
+Because a forwarded clock and its lanes go through the same cells, their
+relation at the pins does not depend on the ``core_clk`` insertion.
+
+``rx_fwd0`` and ``rx_fwd1`` need no relation to anything, because they reach
+the core only through the elastic buffers. A stopped ``rx_fwd`` clock is
+reported as a link failure (cause silence). In scan shift
+(``test_mode`` = 1) every clock inside is ``core_clk`` at 100 MHz, and
 ``cfg_clk``, ``rx_fwd0`` and ``rx_fwd1`` are not used.
-
-Electrical assumptions
-----------------------
-
-The PHY drivers and receivers of the mirror link are outside the block. The
-block's own mirror lanes are ordinary ASAP7 cells that drive the PHY inputs at
-its boundary, and the block was timed with these loads and drivers:
-
-======================================= ===========================================
-Pins                                    Assumption
-======================================= ===========================================
-mirror transmit lanes and ``tx_fwd0/1`` 5 fF load (the PHY input beside the pin)
-every other output                      10 fF load
-every input, clocks included            driven by a ``BUFx4_ASAP7_75t_R``
-======================================= ===========================================
-
-The transmit lanes change within 35 ps of their forwarded clock at the block
-pins, and the receive lanes must be valid from 110 ps before to 110 ps after
-each ``rx_fwd`` edge at the block pins. Whatever the PHY and the wiring to it
-add is the PHY owner's. The fabric ports have 450 ps outside the block, the
-local port 400 ps and the AXI4-Lite port 1.0 ns of its 2.0 ns period, counted
-from the mean clock arrival at the block's port registers. A heavier load or
-a weaker driver than in the table must be timed again with the block's
-Liberty view.
-
-Requirements on the controllers
--------------------------------
-
-The block relies on rules that both controllers must keep: read after write
-to one line, one commit or acknowledge for each write with the identifier
-returned unchanged, dropping or discarding everything outstanding on a core
-reset, training after every link reset, and returning only credits for frames
-consumed. They are listed in *Conebill-MWD interface*, section "Integration
-requirements", and the link bring-up and credit rules in its section "Link
-bring-up, credits and failure".
-
-Two consequences for the mirror controller's design follow from the
-specification. Credits bound the frames in flight to 15, so to keep one write
-every 4 cycles a credit must come back within about 60 core cycles of its
-frame leaving the block, counting both link crossings. And the link is marked
-failed when a mirror write or read sees two age sweeps without an answer
-(``AGE_PERIOD``, 4,096 cycles at reset), so the controller's worst answer time
-must stay well inside one age period.
 
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous to the block,
-which synchronizes them. Their minimum lengths are 16 ``core_clk`` cycles and
-8 ``cfg_clk`` cycles, with the clocks running. They can be asserted in any
-order and at any time, and what each does alone is in *Conebill-MWD
-interface*, section "Resets". The chip must route the same ``core_rst_n`` to
-the block and to its local memory controller, because the controller must
-drop the block's outstanding requests when it is asserted. The mirror link
-retrains after every core reset, so the companion die needs no reset of its
-own from this side.
+Both resets are active low and asynchronous to the block, which synchronizes
+each into its own domain. They can be asserted in any order and at any time.
+
+============== ======================= ============================================================
+Reset          Minimum length          Alone, it
+============== ======================= ============================================================
+``core_rst_n`` 16 ``core_clk`` cycles  clears the write buffer, scoreboard, read control, mirror
+               with the clocks running link and the ``core_clk`` registers (CONTROL among them),
+                                       drops every request in flight and retrains the link.
+                                       Completions and read responses in flight are lost.
+``cfg_rst_n``  8 ``cfg_clk`` cycles    clears the AXI4-Lite port, IRQ_ENABLE, AGE_PERIOD and the
+               with the clocks running ``irq`` register. Traffic and CONTROL are not affected.
+============== ======================= ============================================================
+
+``core_rst_n`` reaches the logic through a four-stage synchronizer. The west
+and local ports can still transfer up to the fifth ``core_clk`` edge after the
+pin falls, and they take their first transfer at the sixth edge after it
+rises. The ``rx_fwd`` domains are reset asynchronously by ``core_rst_n``, so
+their clocks need not run during the reset. The exact edges are in
+*Conebill-MWD interface*, section "Resets".
+
+The chip must route the same ``core_rst_n`` to the block and to its local
+memory controller, because the controller must drop the block's outstanding
+requests when it is asserted. The mirror link retrains after every core reset,
+so the companion die needs no reset from this side.
 
 A bring-up sequence for each instance:
 
 #. Hold both resets for their minimum lengths with ``core_clk`` and
    ``cfg_clk`` running.
-#. Release them. The west and local ports accept nothing for 4 cycles
-   after ``core_rst_n`` rises, and AXI4-Lite writes wait until the core reset
-   has ended.
-#. Wait for ``STATUS.link_up`` (training takes at most 4,096 cycles, else
-   ``LINK_FAIL_CAUSE.training`` is set).
+#. Release them. The west and local ports take nothing before the sixth
+   ``core_clk`` edge after ``core_rst_n`` rises, and AXI4-Lite writes wait
+   until the core reset has ended.
+#. Wait for ``STATUS.link_up``. Training takes at most 4,096 cycles, else
+   ``LINK_FAIL_CAUSE.training`` is set.
 #. Set ``CONTROL.mirror_enable``, copy the memory to the mirror, then set
    ``CONTROL.mirror_in_sync`` so that reads may use the mirror.
 
+Port budgets
+------------
+
+The synchronous ports split each period between the block and its neighbour.
+The budgets below are what the neighbour may use outside the block, for its
+register, its wire and the wire to the pin. They are counted from the mean
+clock arrival at the block's port registers, not from its clock pin. The
+chip's tree must therefore be balanced to the block's clock sinks.
+
+===================== ======= ========== =================== ======================================
+Ports                 Edge    Clock      Outside the block   Inside the block
+===================== ======= ========== =================== ======================================
+fabric write and read west    core_clk   450 ps of 1,000 ps  port registers beside their pins in
+                                                             the west strip
+local memory          east    core_clk   400 ps of 1,000 ps  port registers at the middle of the
+controller                                                   east edge
+configuration         south   cfg_clk    1.0 ns of 2.0 ns    the other half of the period
+===================== ======= ========== =================== ======================================
+
+The block keeps the rest of each period, less 30 ps of uncertainty, for its
+input buffer, wire and first register, or for its last register and output
+wire. The Liberty views time every port arc from the clock pin at SS and FF,
+so they are the figures to use at chip level. The mirror lanes have windows
+instead of budgets (next section).
+
+The block was timed with these loads and drivers at its pins:
+
+======================================= ===========================================
+Pins                                    Assumption
+======================================= ===========================================
+mirror transmit lanes and ``tx_fwd0/1`` 5 fF, the PHY input beside the pin
+every other output                      10 fF
+every input, clocks included            driven by a ``BUFx4_ASAP7_75t_R``
+======================================= ===========================================
+
+The forwarded clock pins carry the same 5 fF as their lanes, because both go to
+the same PHY driver type. The transmit lanes are driven by their XOR gate with
+no buffer after it, and a heavier load there shifts the lane edges directly. A
+heavier load or a weaker driver than in the table must be timed again with the
+block's Liberty views.
+
+Mirror link windows
+-------------------
+
+Both windows are at the block pins. What the PHY and the wiring to it add is
+the PHY owner's.
+
+Transmit
+~~~~~~~~
+
+Each lane of a group changes within 35 ps of its group's forwarded clock, at
+both edges. For example, if ``tx_fwd0`` rises at time *t* at its pin, each
+``mtx0_data`` and ``mtx0_cmd`` pin switches between *t* - 35 ps and
+*t* + 35 ps, and the same holds at the falling edge. The first unit interval of
+a cycle is on the lanes while ``tx_fwdN`` is high and the second while it is
+low. The check compares lane and clock at the same edge, with 8 ps of
+uncertainty on each side. The per-lane report (``handoff/mwd_lanes.csv``) gives
+the margin of each lane at SS and FF.
+
+Receive
+~~~~~~~
+
+Each lane of a group must be valid from 110 ps before to 110 ps after each
+edge of its ``rx_fwdN`` at the block pins (centre aligned). The unit interval
+sampled at a rising edge is the first of a cycle, and the one at the following
+falling edge the second. The block captures each lane in flops placed at its
+pin, on a short separate tree (at most 120 ps insertion and 25 ps skew), so
+the PHY needs to know nothing about the block's clocks.
+
+Requirements on the controllers
+-------------------------------
+
+The block relies on rules that both controllers must keep. They are given in
+full in *Conebill-MWD interface*, sections "Integration requirements" and "Link
+bring-up, credits and failure".
+
+The local memory controller must:
+
+* return a read accepted after the last beat of a write to the same line with
+  that write's data, or a later write's,
+* commit each write exactly once, after both beats, returning ``lp_wr_id``
+  unchanged,
+* when ``core_rst_n`` is asserted, drop every request from the block that is
+  outstanding or that it takes up to the fifth ``core_clk`` edge after, and
+  send no commit or read data for it afterwards.
+
+The mirror controller must:
+
+* process frames in order, and return a read sent after a write to the same
+  line with that write's data, or a later write's,
+* acknowledge each write exactly once with the link identifier unchanged, and
+  echo each read's epoch and index with its data,
+* train after every link reset, and after a core reset of the block discard
+  everything it received before the new training,
+* return credits only for frames it has consumed, with an initial grant of at
+  most 15,
+* answer every write and read frame within one age period (``AGE_PERIOD``,
+  4,096 core cycles at its reset value).
+
+Two consequences follow for the mirror controller's design. Credits bound the
+frames in flight to 15, so to keep one write every 4 cycles a credit must come
+back within about 60 core cycles of its frame leaving the block, counting both
+link crossings. And the link is marked failed when a mirror write or read sees
+two age sweeps without an answer, so the controller's worst answer time must
+stay well inside one age period.
+
+Power plan
+----------
+
+The block's grid runs from M9 down to the standard cell rails: rails on M1 and
+M2 at the 0.54 um row pitch, straps on M5 and M6 every 5.4 um, and the top grid
+on M8 and M9 every 21.6 um. M7 carries only short risers under the M9 straps.
+The macros' supply pins are M4 stripes across their width, tied down from the
+M5 straps that cross them. The LEF's supply pins are the M9 straps, and each
+layer up to M9 is one obstruction over the block. The chip reaches the
+supplies from above M9 and routes no signal across the block.
+
+The block is fed from bump sites directly over it on M9. Its static IR drop is
+computed with feed points at those sites, which the hand-off folder holds
+(``bumps.toml``), and the figures below hold for those sites only.
+
+================================ ===== ============ ==========
+Power at full rate, plan         Count Each         Total
+================================ ===== ============ ==========
+``fakeram_256x64``               9     2.0 mW       18.0 mW
+``fakeram7_256x32``              2     1.2 mW       2.4 mW
+``fakeram7_64x28``               2     0.5 mW       1.0 mW
+standard cells (planned size)                       about 29 mW
+block                                               about 50 mW
+================================ ===== ============ ==========
+
+The plan was made for 50,000 cells, and the frozen netlist has about twice
+that. The workload run on the routed layout of run r07_eco gave 114.8 mW at
+TT, 59.4 mW of it in the SRAMs, well above the plan, and the chip's power
+budget should start from the measured figures. Both are estimates (see below).
+
+The block's static IR drop, counted from its M9 feed points, is held to 2.5% of
+the supply on each rail, which is 17.5 mV at the typical 0.7 V. Run r07_eco
+used 2.20% on VDD and 2.18% on VSS. The drops of the levels add. The block's
+2.5% starts at the bumps above it, so the chip's own budget for static drop
+must leave 2.5% for the block, and whatever it gives the package, the bumps and
+any chip-level grid is counted on top. A chip that places the block away from
+its bumps, or feeds it through a chip-level grid, must count that grid's drop
+in its own share.
+
 Hand-off views
 --------------
+
+``make handoff FLOW_VARIANT=<run>`` writes all views from the final database
+of a run into ``build/handoff`` with a manifest, and fails if any step does.
+The pin order and the per-lane report are also committed in ``handoff/``.
 
 ==================================== ==========================================
 View                                 Use
 ==================================== ==========================================
 GDS                                  the layout, for the chip's assembly
-LEF                                  abstract with pins, obstructions and the
-                                     M8 and M9 supply pins
-Liberty, one per corner (SS, TT, FF) timing of the block at its pins
+LEF                                  abstract with the signal pins, the M9
+                                     supply pins and one obstruction over the
+                                     block up to M9
+Liberty, SS and FF                   timing of the block at its pins
 netlist (Verilog)                    the final netlist, for chip-level
                                      simulation and equivalence
-SPEF                                 extracted parasitics of the routed block
-SDC                                  the block's constraints by mode (``func``,
-                                     ``shift``)
-pin order file                       pin positions for the neighbouring
-                                     floorplans
+SPEF, SS and FF                      extracted parasitics of the routed block
+SDC, ``func`` and ``shift``          the block's constraints by mode
+pin order                            pin positions and interfaces for the
+                                     neighbouring floorplans
 per-lane report                      transmit skew and receive margins of all
                                      176 mirror lanes at SS and FF
+bump feed points                     the M9 feed points of the IR analysis
 ==================================== ==========================================
 
-The top Makefile runs the flow to the routed layout and GDS (``make
-finish``) from a clean checkout with the installed tools, and writes the pin
-order (``make pin-order``). It does not yet have a target that writes the LEF,
-the Liberty views, the netlist, the SPEF and the SDCs into one hand-off
-folder. That target is planned, and until it exists the views come from the
-flow's result folder under ``build/flow``. The SDCs are the committed
-``constraints/mwd_func.sdc`` and ``constraints/mwd_shift.sdc``, and the pin
-order is the committed ``flow/pin_order.csv``.
+Limits of the views
+-------------------
 
-Power and IR drop
------------------
+The SRAM macros have typical Liberty views only. Every macro instance is
+derated by 10% at both corners, and any figure that rests on them is an
+estimate: the timing of paths through the macros, the ``core_clk`` insertion
+and skew with the SRAM clock pins, the SRAM power and with it the block's power
+and IR drop.
 
-The block's supplies are fed from bumps over the block on M9, and its own
-grid runs from M9 down to the M1 and M2 rails. The plan puts the block at
-about 50 mW at full rate, of which the 13 macros are 21.4 mW. That is an
-estimate for the planned 50,000 cells, and the first synthesis has about
-twice as many, so the figure will rise until the workload run on the final
-netlist gives the real one. Its static IR drop, counted
-from the M9 feed points, is held to 2.5% of the supply on each rail, which is
-17.5 mV at the typical 0.7 V.
+Nothing beyond the block pins was modelled. The PHY, the package and the chip
+wiring enter only through the loads and drivers above and the windows at the
+pins, and the IR figure covers the block's grid from its feed points down.
+There is no Liberty view at TT.
 
-The drops of the levels add. The block's 2.5% starts at the bumps above it,
-so the chip's own budget for static drop must leave 2.5% for the block, and
-whatever it gives the package, the bumps and any chip-level grid above the
-block is counted on top. A chip that places the block away from its bumps, or
-feeds it through a chip-level grid, must count that grid's drop in its own
-share.
+At run r07_eco the block was not signed off. The transmit window was met at FF
+and missed at SS, and some signal and clock pin slews were over their limits.
+The status of the final run, with each open item and its figure, is in the
+project overview (*Conebill-MWD*, section "What is closed and what is open").

@@ -932,8 +932,7 @@ Signal           Clock          Next value                          Cell after t
 ``rise_q``       branch, rising ``first ^ fall_q``                  ``SDFHx4`` SL
 ``fall_q``       branch,        ``second_q ^ rise_q``               ``SDFLx4`` SL
                  falling
-pin              none           ``rise_q ^ fall_q`` (``u_pin``)     ``XOR2x2`` SL, then
-                                                                    ``BUFx4f`` SL
+pin              none           ``rise_q ^ fall_q`` (``u_pin``)     ``XOR2x2`` SL at the pin
 ================ ============== =================================== ==========================
 
 After a rising edge the pin is ``first ^ fall_q ^ fall_q = first``, and after
@@ -956,9 +955,9 @@ The forwarded clock lanes have ``first`` = 1 and ``second`` = 0, so
 ``rise_q`` takes ``~fall_q`` and ``fall_q`` takes ``rise_q``, and synthesis
 removes their constant ``second_q``. The clock pin is high after every rising
 edge and low after every falling one, from the first cycle on, through the
-same cells and arcs as a data lane. Only its output buffer differs, a
-``BUFx10``, because the forwarded clock pins carry twice the load of a data
-pin.
+same cells and arcs as a data lane. Its pin carries the same 5 fF as a data
+pin, because both go to the same PHY driver type, so nothing in the cell
+differs.
 
 The lane flops have no reset. The pin is right after every edge whatever the
 flops held before, so the silicon needs none, and a reset would do harm. A
@@ -979,21 +978,27 @@ by the x4 size (the Q-output ``DFFHQx4`` has no scan twin). The scan link from
 each lane flop goes through a ``BUFx2`` beside it, so that every ``QN`` net
 that feeds a pin XOR carries the same small load whatever the chain order.
 
-``flow/east_edge.tcl`` fixes the output buffer, ``u_pin``, both lane flops,
-the gates in front of them and ``second_q`` at the pin of their lane. It also
+``flow/east_edge.tcl`` places every lane as the same row of four cells at
+its pin: ``u_pin``, the rising flop, a ``BUFx2`` SL clock buffer of the lane's
+own, and the falling flop. It fixes ``u_pin`` and the clock buffer there and
+puts the gates in front of the flops and ``second_q`` beside them. It also
 moves ``u_pin`` from the inverters that synthesis puts after each ``QN`` onto
 the ``QN`` outputs themselves, which leaves the function as it was and takes
-an inverter out of the window.
+an inverter out of the window. ``u_pin`` drives the pin directly, with the
+rising flop on its B input. Of the pin gates, buffers and inverters that we
+timed behind an ``SDFHx4``/``SDFLx4`` pair at SS and FF, this pair spread its
+four arcs (either flop output edge, either pin edge) the least for its delay.
+An output buffer after it only added unshared delay.
 
 The branch is a hand-placed chain from the ``core_clk`` pin, separate from the
 tree, with ten ``BUFx12f`` L-VT repeaters along the centre band and one
-``BUFx24`` driver per group beside its 90 lane flops. The lane flops are
-``core_clk`` registers, and they sit on port paths, so they must stay inside
-the 80 ps skew of the tree and near its mean arrival. The branch is padded
-with repeaters for that reason, not to meet the window, which does not depend
-on its length (see below). After clock tree synthesis of run r06 the lane
-flops sit 5.3 ps after the mean register arrival of 312.2 ps at SS, and 5.0 ps
-after 189.3 ps at FF, within 4.2 ps of each other.
+``BUFx16f`` SL driver per group beside its lanes. The group driver reaches
+the 45 lane clock buffers of its group, and each of those drives the two flops
+of its lane over the same short wire. The lane flops are ``core_clk``
+registers, and they sit on port paths, so they must stay inside the 80 ps skew
+of the tree and near its mean arrival. The branch is padded with repeaters for
+that reason, not to meet the window, which does not depend on its length (see
+below).
 
 Transmit window
 ~~~~~~~~~~~~~~~
@@ -1227,18 +1232,30 @@ Outline
 
 The outline is set by a starting utilization of 52% with an aspect ratio
 between 0.9 and 1.1, and it is fixed at RTL freeze from the cell area of the
-synthesis. The plan had about 9,000 um2 of standard cells beside the 7,198 um2
-of macros:
+frozen netlist. The plan had about 9,000 um2 of standard cells beside the
+7,198 um2 of macros, a core of 176.5 um square. The flow kept the core of the
+first full-size synthesis (14,981 um2 of cells, 206.5 x 206.8 um) until the
+RTL froze. The frozen netlist has 14,388 um2 of cells, which makes
 
-   (9,000 + 7,198) / 0.52 = 31,150 um2, a square of 176.5 um.
+   (14,388 + 7,198) / 0.52 = 41,512 um2 of core.
 
-The first full-size synthesis gave 14,981 um2 of cells instead, which makes
+The rows start 2.7 um above the die edge, and the top edge of the core lies on
+the M4 track pitch of 0.144 um, so that the north bank row sits flush with it.
+750 rows (202.5 um) meet both, and 3,796 sites of 0.054 um (204.984 um) give
+the area at an aspect of 0.988:
 
-   (14,981 + 7,198) / 0.52 = 42,652 um2, a core of 206.5 x 206.8 um.
+================ =========================== ===================
+Box              Corners (um)                Size
+================ =========================== ===================
+core             (2.592, 2.7) to             204.984 x 202.5 um,
+                 (207.576, 205.2)            41,509 um2
+die              (0, 0) to (210.168, 207.9)  43,694 um2
+================ =========================== ===================
 
-The layout below keeps its absolute positions (the bank rows from about
-x = 30 um, the strips along the edges) in either case, and the larger core
-widens the centre band and the east strip.
+The die adds the end-cap margins around the rows. The layout below keeps its
+absolute positions (the bank rows from about x = 30 um, the strips along the
+edges), and every script that places or checks something reads the core and
+die from the database.
 
 Macro rows and strips
 ~~~~~~~~~~~~~~~~~~~~~

@@ -62,17 +62,20 @@ set root_x [expr {[$core xMin] + 2 * $dbu}]
 # transmit branch loads
 # The lane flops of both groups are on the core_clk pin after global placement, because the flow
 # removed the branch root buffer of the netlist. flow/east_edge.tcl found them at their pins.
-set branch_loads {0 {} 1 {}}
+set branch_loads {}
 set branch_cells {0 {} 1 {}}
 dict for {group flops} $::transmit_flops {
   foreach flop $flops {
-    dict lappend branch_loads $group [$flop findITerm CLK]
+    set edge [expr {[string match SDFL* [[$flop getMaster] getName]] ? "fall" : "rise"}]
+    dict lappend branch_loads $group$edge [$flop findITerm CLK]
     dict lappend branch_cells $group $flop
   }
 }
 foreach group {0 1} {
-  if {[llength [dict get $branch_cells $group]] != 90} {
-    error "clock_structure: transmit group $group has [llength [dict get $branch_cells $group]] lane flops, not 90"
+  foreach edge {rise fall} {
+    if {![dict exists $branch_loads $group$edge] || [llength [dict get $branch_loads $group$edge]] != 45} {
+      error "clock_structure: transmit group $group has no 45 lane flops on the $edge edge"
+    }
   }
 }
 
@@ -91,7 +94,7 @@ foreach iterm [$port_net getITerms] {
     $iterm connect [::output_net $test_root]
     continue
   }
-  if {[lsearch -exact [concat [dict get $branch_loads 0] [dict get $branch_loads 1]] $iterm] >= 0} continue
+  if {[lsearch -exact [concat {*}[dict values $branch_loads]] $iterm] >= 0} continue
   $iterm disconnect
   $iterm connect $core_net
 }
@@ -123,11 +126,18 @@ foreach group {0 1} {
     set repeater [::make_buffer u_tx_branch_g${group}_$hop BUFx16f_ASAP7_75t_SL $split_x $y $net]
     set net [::output_net $repeater]
   }
-  set driver [::make_buffer u_tx_branch_g${group} BUFx24_ASAP7_75t_SL [expr {$cell_x - 4 * $dbu}] $cell_y $net]
-  set group_net [::output_net $driver]
-  foreach iterm [dict get $branch_loads $group] {
-    $iterm disconnect
-    $iterm connect $group_net
+  # Each group has one driver for its 45 rising-edge lane flops and one for its 45 falling-edge
+  # ones, side by side on the same net. A lane is only ever compared with its forwarded clock at
+  # the same edge, so both flops of that comparison hang on one driver and the timer credits the
+  # whole branch down to its output. Each driver also sees half the load of the whole group.
+  set x [expr {$cell_x - 4 * $dbu}]
+  foreach edge {rise fall} name [list u_tx_branch_g${group} u_tx_branch_g${group}_fall] {
+    set driver [::make_buffer $name BUFx24_ASAP7_75t_SL $x $cell_y $net]
+    set group_net [::output_net $driver]
+    foreach iterm [dict get $branch_loads $group$edge] {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
   }
 }
 foreach inst [$block getInsts] {
@@ -137,7 +147,7 @@ foreach inst [$block getInsts] {
     [::output_net $inst] setDoNotTouch 1
   }
 }
-puts "clock_structure: transmit branch of $trunk_length trunk repeaters and two group drivers for [llength [dict get $branch_loads 0]] and [llength [dict get $branch_loads 1]] lane flops"
+puts "clock_structure: transmit branch of $trunk_length trunk repeaters and two drivers in each group for [llength [concat {*}[dict values $branch_loads]]] lane flops"
 
 # receive clocks
 foreach group {0 1} {

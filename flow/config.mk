@@ -35,11 +35,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 900
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
-# The core is the first full synthesis at 52% (14,981 um2 of cells and 7,198 um2 of SRAM), square on
-# the site grid, with its top edge on the M4 track grid so that the north SRAM row can sit flush.
-export MWD_OUTLINE_CELL_AREA = 14981
-export DIE_AREA = 0 0 211.680 212.220
-export CORE_AREA = 2.592 2.700 209.088 209.520
+# The outline is fixed at RTL freeze: the frozen netlist (14,388 um2 of cells and 7,198 um2 of SRAM)
+# at 52% starting utilization needs 41,512 um2 of core. The rows start 2.7 um up and the top edge
+# lies on the M4 track grid (0.144 um), so that the north SRAM row sits flush: 750 rows (202.5 um)
+# meet both, and 3,796 sites (204.984 um) give the area, at an aspect of 0.988. The die adds the
+# end-cap margins of 2.592 um and 2.7 um: 210.168 x 207.9 um, 43,694 um2. The derivation is in the
+# specification (Floorplan).
+export MWD_OUTLINE_CELL_AREA = 14388
+export DIE_AREA = 0 0 210.168 207.900
+export CORE_AREA = 2.592 2.700 207.576 205.200
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export MWD_PIN_ORDER = $(OBJECTS_DIR)/pin_order.csv
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
@@ -66,6 +70,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_A
   -clk_nets {core_clk_root cfg_clk_root rx0_domain_clk rx1_domain_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# repair_design aims below the slew and capacitance limits, so that routed wires, which are longer
+# than the placement estimates, stay within them (47 pins over 320 ps at SS in run r07).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 export SETUP_SLACK_MARGIN = 15
 
 # reports

@@ -120,7 +120,10 @@ while {$core_mean - $cfg_mean > 12 && $added < 12} {
 puts [format "cts_after: core_clk mean arrival %.1f ps, cfg_clk %.1f ps after %d delay buffers" $core_mean $cfg_mean $added]
 
 # repair
+# Design rules first, since the tree and the SRAM clock buffers move cells and lengthen nets.
 detailed_placement
+estimate_parasitics -placement
+repair_design_helper
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -4,8 +4,8 @@ set_wire_rc -clock -layer M5
 
 # transmit group nets
 # The inverter pass of the tree builder reconnects the select inverters on these nets.
-foreach group {0 1} {
-  [[ord::get_db_block] findNet u_tx_branch_g${group}_clk] setDoNotTouch 0
+foreach net {u_tx_branch_g0_clk u_tx_branch_g0_fall_clk u_tx_branch_g1_clk u_tx_branch_g1_fall_clk} {
+  [[ord::get_db_block] findNet $net] setDoNotTouch 0
 }
 
 # SRAM clock pins

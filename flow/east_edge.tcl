@@ -183,6 +183,7 @@ proc ::combinational_driver {iterm} {
 }
 
 set ::transmit_flops {0 {} 1 {}}
+set ::transmit_lane_cells {}
 set lanes {}
 set unloaded {}
 foreach bterm [$block getBTerms] {
@@ -213,7 +214,9 @@ foreach bterm [$block getBTerms] {
   }
   set rise [dict get $flops H]
   set fall [dict get $flops L]
-  foreach {input flop} [list A $rise B $fall] {
+  # The gate drives the pin itself, with the rise flop on input B: of the lane cells tried on the
+  # slow corner's views, this one left the most window at both edges (trials of run r08).
+  foreach {input flop} [list A $fall B $rise] {
     [$gate findITerm $input] disconnect
     [$gate findITerm $input] connect [[$flop findITerm QN] getNet]
   }
@@ -247,33 +250,25 @@ foreach bterm [$block getBTerms] {
   }
 
   dict lappend ::transmit_flops "$data_group$clock_group" $rise $fall
+  lappend ::transmit_lane_cells $rise $fall
+  foreach inst $nearby {
+    if {![[$inst getMaster] isSequential]} {
+      lappend ::transmit_lane_cells $inst
+    }
+  }
   lappend lanes [list [::port_y $bterm] [expr {$clock_group ne ""}] $gate $rise $fall $nearby]
 }
 
-# The forwarded clock pins carry twice the load of a data lane, so their buffer is larger. Both sizes
-# are trims from timing on placement parasitics.
+# Each lane, the forwarded clocks' included, is the same row of cells at its pin: the pin gate, the
+# rise flop and the fall flop. Every lane takes a row of its own at the edge, up to 20 rows from its
+# pin.
 foreach lane [lsort -integer -index 0 $lanes] {
   lassign $lane y clock_lane gate rise fall nearby
-  set pin_net [[$gate findITerm Y] getNet]
-  set buffer_master [expr {$clock_lane ? "BUFx10_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
-  set buffer [odb::dbInst_create $block [::master $buffer_master] "[$gate getName]_out"]
-  set gate_net [odb::dbNet_create $block "[$gate getName]_out"]
-  [$gate findITerm Y] disconnect
-  [$gate findITerm Y] connect $gate_net
-  [$buffer findITerm A] connect $gate_net
-  [$buffer findITerm Y] connect $pin_net
-  # The four cells of the window path go side by side in one row, then the rest beside them. Every
-  # lane takes a row of its own at the edge, up to 20 rows from its pin, because a lane set further
-  # in sits closer to the group driver of the branch and switches earlier than the others (4.5 ps at
-  # SS for 7 um).
-  ::place_east [list $buffer $gate $rise $fall] $y 8 20
+  ::place_east [list $gate $rise $fall] $y 8 20
   foreach inst $nearby {
     ::place_east [list $inst] $y
   }
-  # The flops stay free, because the scan chains and the branch are connected to them later. The
-  # supplies of the new buffer go on first, because global_connect passes over a cell held fixed.
-  ::connect_supplies $buffer
-  $buffer setDoNotTouch 1
+  # The flops stay free, because the scan chains and the branch are connected to them later.
   $gate setDoNotTouch 1
 }
 

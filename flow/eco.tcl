@@ -93,6 +93,9 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
 # repair
+# Design rules on the extraction first (signal slew and capacitance, with the flow's margins), then
+# timing.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(MWD_ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(MWD_ECO_HOLD_MARGIN)
 

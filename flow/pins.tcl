@@ -106,18 +106,22 @@ set local [ordered_ports {{lp_wr_valid lp_wr_ready lp_wr_last lp_wr_id*} {lp_wr_
 set local_end [lay_out_around east M4 $local $middle_y $dense_pitch]
 set local_start [expr {$middle_y - ([llength $local] - 1) * $dense_pitch / 2.0}]
 set gap 4.0
+# Each transmit lane takes a row of its own at its pin, so the transmit pins follow the rows
+# (0.27 um) as closely as the M4 tracks allow. At 0.192 um the lanes drifted up to 3.4 um from
+# their pins across a group, and the pin wires then differed from lane to lane.
+set lane_pitch 0.288
 foreach group {0 1} {
   set transmit [centred [ordered_ports [list "mtx${group}_data*" "mtx${group}_cmd*" "tx_fwd$group"]] tx_fwd$group]
   set receive [centred [ordered_ports [list "mrx${group}_data*" "mrx${group}_cmd*" "rx_fwd$group"]] rx_fwd$group]
-  set span [expr {([llength $transmit] + [llength $receive]) * $wide_pitch + $gap}]
+  set span [expr {[llength $transmit] * $lane_pitch + [llength $receive] * $wide_pitch + $gap}]
   if {$group == 0} {
     set start [expr {$local_end + $gap}]
-    set next [lay_out east M4 $transmit $start $wide_pitch]
+    set next [lay_out east M4 $transmit $start $lane_pitch]
     lay_out east M4 $receive [expr {$next + $gap}] $wide_pitch
   } else {
     set start [expr {$local_start - $gap - $span}]
     set next [lay_out east M4 $receive $start $wide_pitch]
-    lay_out east M4 $transmit [expr {$next + $gap}] $wide_pitch
+    lay_out east M4 $transmit [expr {$next + $gap}] $lane_pitch
   }
 }
 

@@ -12,13 +12,17 @@ set band_height [expr {10.0 * $dbu}]
 # flops at other times than the core tree does. The chains take the domains one after the other,
 # so that only a few links cross between trees, and the receive capture flops, which have a short
 # tree of their own, come first in their domain.
-set domain_rank {cfg_clk_root 0 u_rx0_capture_clk 1 u_rx0_capture_1_clk 1 rx0_domain_clk 2 u_rx1_capture_clk 3 u_rx1_capture_1_clk 3 rx1_domain_clk 4 core_clk_root 5 u_tx_branch_g0_clk 6 u_tx_branch_g1_clk 6}
+set domain_rank {cfg_clk_root 0 u_rx0_capture_clk 1 u_rx0_capture_1_clk 1 rx0_domain_clk 2 u_rx1_capture_clk 3 u_rx1_capture_1_clk 3 rx1_domain_clk 4 core_clk_root 5 u_tx_branch_g0_clk 6 u_tx_branch_g0_fall_clk 6 u_tx_branch_g1_clk 6 u_tx_branch_g1_fall_clk 6}
 set keyed {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])x} $master_name -> edge]} continue
   set clock_net [[$inst findITerm CLK] getNet]
-  if {$clock_net eq "NULL" || ![dict exists $domain_rank [$clock_net getName]]} {
+  if {$clock_net eq "NULL"} {
+    error "scan: [$inst getName] has no clock"
+  }
+  set clock_name [$clock_net getName]
+  if {![dict exists $domain_rank $clock_name]} {
     error "scan: [$inst getName] is clocked from no known clock root"
   }
   set box [$inst getBBox]
@@ -26,7 +30,7 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set band [expr {int($y / $band_height)}]
   set along [expr {$band % 2 ? -$x : $x}]
-  lappend keyed [list $band $along $inst $edge [dict get $domain_rank [$clock_net getName]]]
+  lappend keyed [list $band $along $inst $edge [dict get $domain_rank $clock_name]]
 }
 set ordered [lsort -real -index 1 $keyed]
 set ordered [lsort -integer -index 0 $ordered]
@@ -158,7 +162,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     # A transmit lane flop drives its pin XOR from QN. Its link goes through a buffer beside it, so
     # that every lane carries the same small load whatever the chain order.
-    if {[[[$inst findITerm CLK] getNet] getName] in {u_tx_branch_g0_clk u_tx_branch_g1_clk}} {
+    if {[string match u_tx_branch_g* [[[$inst findITerm CLK] getNet] getName]]} {
       set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$inst getName]_scan"]
       set tap_net [odb::dbNet_create $block "[$inst getName]_scan_net"]
       [$tap findITerm A] connect $previous

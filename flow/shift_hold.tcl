@@ -64,8 +64,13 @@ for {set round 1} {$round <= 16} {incr round} {
       lappend skipped [get_full_name $pin]
       continue
     }
+    # A held transmit lane flop keeps its cell, and only its scan input moves to the new buffer.
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name shift_hold_${round}_$count \
       -net_name shift_hold_net_${round}_$count
+    $inst setDoNotTouch $held
     incr count
   }
   incr inserted $count

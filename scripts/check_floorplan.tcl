@@ -88,7 +88,7 @@ set synthesis_area [setting MWD_OUTLINE_CELL_AREA]
 if {[string is double -strict $synthesis_area]} {
   set planned [expr {($synthesis_area + $macro_area) / 0.52}]
   expect {abs($core_area / $planned - 1.0) <= 0.02} \
-    [format "core %.0f um2 is the first synthesis (%.0f um2 of cells and %.0f of macros) at 52%%, %.0f um2" \
+    [format "core %.0f um2 is the frozen netlist (%.0f um2 of cells and %.0f of macros) at 52%%, %.0f um2" \
        $core_area $synthesis_area $macro_area $planned]
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]

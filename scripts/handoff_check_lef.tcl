@@ -1,4 +1,4 @@
-# Holds the abstract LEF of mwd to the committed pin order and the die
+# Holds the abstract LEF of mwd to a pin order (the floorplan's or the hand-off's) and the die
 # openroad -no_init -exit scripts/handoff_check_lef.tcl, with MWD_LEF, MWD_PIN_ORDER and MWD_CONFIG set
 
 set failures 0
@@ -48,18 +48,60 @@ if {[$master getType] ne "BLOCK"} {
 }
 
 # pin order
+# The columns are found by name, so the floorplan's file (pin, edge, layer, position_um) and the
+# hand-off file (with interface, direction, width_um and depth_um as well) are read alike.
 set order {}
+set columns {}
 set listing [open $::env(MWD_PIN_ORDER)]
 while {[gets $listing line] >= 0} {
-  if {[string match #* $line] || [string match pin,* $line] || $line eq ""} continue
+  if {[string match #* $line] || $line eq ""} continue
   set fields [split $line ,]
-  if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+  if {![llength $columns]} {
+    set columns $fields
+    foreach column {pin edge layer position_um} {
+      if {$column ni $columns} {
+        fail "the pin order has no column $column in its header: $line"
+        exit 1
+      }
+    }
+    continue
+  }
+  if {[llength $fields] != [llength $columns]} {
     fail "pin order line not understood: $line"
     continue
   }
-  dict set order [lindex $fields 0] [lrange $fields 1 3]
+  set row {}
+  foreach column $columns value $fields {
+    dict set row $column $value
+  }
+  set understood 1
+  foreach column {position_um width_um depth_um} {
+    if {[dict exists $row $column] && ![string is double -strict [dict get $row $column]]} {
+      set understood 0
+    }
+  }
+  if {[dict exists $row interface] && [dict get $row interface] eq ""} {
+    set understood 0
+  }
+  if {[dict exists $row direction] && [dict get $row direction] ni {in out inout}} {
+    set understood 0
+  }
+  if {!$understood} {
+    fail "pin order line not understood: $line"
+    continue
+  }
+  set name [dict get $row pin]
+  if {[dict exists $order $name]} {
+    fail "$name is listed twice in the pin order"
+    continue
+  }
+  dict set order $name $row
 }
 close $listing
+if {![llength $columns]} {
+  fail "the pin order has no header line"
+  exit 1
+}
 
 # signal pins
 set width [um [$master getWidth]]
@@ -76,8 +118,11 @@ foreach mterm [$master getMTerms] {
     fail "$name is a pin of the LEF but not in the pin order"
     continue
   }
-  lassign [dict get $order $name] edge layer position
+  set row [dict get $order $name]
   dict unset order $name
+  set edge [dict get $row edge]
+  set layer [dict get $row layer]
+  set position [dict get $row position_um]
   set boxes {}
   foreach mpin [$mterm getMPins] {
     lappend boxes {*}[$mpin getGeometry]
@@ -99,13 +144,34 @@ foreach mterm [$master getMTerms] {
     north {set on_edge [expr {$y2 >= $height - 0.0005}]; set found [expr {($x1 + $x2) / 2}]}
     default {set on_edge 0; set found -1}
   }
+  if {$edge in {west east}} {
+    set size [list width_um wide [expr {$y2 - $y1}] depth_um deep [expr {$x2 - $x1}]]
+  } else {
+    set size [list width_um wide [expr {$x2 - $x1}] depth_um deep [expr {$y2 - $y1}]]
+  }
+  switch [$mterm getIoType] {
+    INPUT {set direction in}
+    OUTPUT {set direction out}
+    INOUT {set direction inout}
+    default {set direction [$mterm getIoType]}
+  }
+  set before $::failures
   if {$found_layer ne $layer} {
     fail "$name is on $found_layer, the pin order says $layer"
   } elseif {!$on_edge} {
     fail "$name at ($x1 $y1 $x2 $y2) does not touch the $edge edge"
   } elseif {abs($found - $position) > 0.002} {
     fail [format "%s is at %.3f on the %s edge, the pin order says %s" $name $found $edge $position]
-  } else {
+  }
+  foreach {column word value} $size {
+    if {[dict exists $row $column] && abs($value - [dict get $row $column]) > 0.002} {
+      fail [format "%s is %.3f um %s, the pin order says %s" $name $value $word [dict get $row $column]]
+    }
+  }
+  if {[dict exists $row direction] && [dict get $row direction] ne $direction} {
+    fail "$name has the direction $direction, the pin order says [dict get $row direction]"
+  }
+  if {$::failures == $before} {
     incr checked
   }
 }

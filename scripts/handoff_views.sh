@@ -32,11 +32,15 @@ step() {
 }
 tool="openroad -no_init -exit"
 
-# copies, abstract and netlist
+# layout, pin order, abstract and netlist
+# The LEF is held to the pin order of the same database and to the floorplan's, which catches a pin
+# that the flow moved after the floorplan.
 step gds cp "$gds" "$MWD_HANDOFF/mwd.gds"
-step pin_order cp flow/pin_order.csv "$MWD_HANDOFF/mwd_pin_order.csv"
+step pin_order env MWD_PIN_ORDER_OUT="$MWD_HANDOFF/mwd_pin_order.csv" $tool scripts/pin_order.tcl
 step lef $tool scripts/handoff_lef.tcl
-step lef_check env MWD_LEF="$MWD_HANDOFF/mwd.lef" MWD_PIN_ORDER=flow/pin_order.csv MWD_CONFIG=flow/config.mk \
+step lef_check env MWD_LEF="$MWD_HANDOFF/mwd.lef" MWD_PIN_ORDER="$MWD_HANDOFF/mwd_pin_order.csv" \
+  MWD_CONFIG=flow/config.mk $tool scripts/handoff_check_lef.tcl
+step lef_floorplan env MWD_LEF="$MWD_HANDOFF/mwd.lef" MWD_PIN_ORDER=flow/pin_order.csv MWD_CONFIG=flow/config.mk \
   $tool scripts/handoff_check_lef.tcl
 step netlist $tool scripts/handoff_netlist.tcl
 

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 cells; twice that as the ceiling
+# planned 50,000 cells, and twice that as the ceiling (the first synthesis came to about 110,000)
 cells = 100000
 
 [limits]
@@ -52,6 +52,13 @@ modes = ["func"]
 output_ns = [0.035, -0.035]
 against = "pin"
 both_edges = true
+load_ff = 5.0
+
+# The forwarded clocks leave through the same PHY driver type as their lanes, so their pins carry the
+# lanes' load.
+[[timing.port]]
+name = ["tx_fwd0", "tx_fwd1"]
+modes = ["func"]
 load_ff = 5.0
 
 # mirror receive: data valid 110 ps either side of each forwarded clock edge at the pins
@@ -111,3 +118,9 @@ max = 6
 [[goal]]
 figure = "bench_mirror_latency"
 max = 8
+
+# outline at RTL freeze: 52% starting utilization of the frozen netlist (14,388 um2 of cells and
+# 7,198 um2 of SRAM) gives a core of about 203.7 x 203.9 um and a die of about 208.9 x 209.3 um
+[[goal]]
+figure = "die_area_um2"
+max = 43750

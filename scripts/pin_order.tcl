@@ -1,0 +1,181 @@
+# Pin order of a routed mwd database, for the fabric, controller and PHY floorplans
+# openroad -no_init -exit scripts/pin_order.tcl, with MWD_DB and MWD_PIN_ORDER_OUT set
+
+set failures 0
+proc fail {message} {
+  incr ::failures
+  puts "FAIL $message"
+}
+proc stop {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# inputs
+foreach variable {MWD_DB MWD_PIN_ORDER_OUT} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    stop "$variable is not set"
+  }
+}
+set database $::env(MWD_DB)
+set output $::env(MWD_PIN_ORDER_OUT)
+if {![file isfile $database] || [file size $database] == 0} {
+  stop "$database is missing or empty"
+}
+if {[catch {read_db $database} message]} {
+  stop "$database cannot be read: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  stop "$database holds no block"
+}
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+set die [$block getDieArea]
+set die_left [um [$die xMin]]
+set die_bottom [um [$die yMin]]
+set die_right [um [$die xMax]]
+set die_top [um [$die yMax]]
+
+# Interfaces by port name. The forwarded clocks go with the lanes of their group, because the PHY
+# owner wires them together.
+set interfaces {
+  {fabric write}               {wr_req_* wr_cpl_*}
+  {fabric read}                {rd_req_* rd_rsp_*}
+  {local memory controller}    {lp_*}
+  {mirror transmit group 0}    {mtx0_* tx_fwd0}
+  {mirror transmit group 1}    {mtx1_* tx_fwd1}
+  {mirror receive group 0}     {mrx0_* rx_fwd0}
+  {mirror receive group 1}     {mrx1_* rx_fwd1}
+  {configuration}              {s_axil_* irq}
+  {clocks}                     {core_clk cfg_clk}
+  {resets}                     {core_rst_n cfg_rst_n}
+  {scan and test}              {test_mode scan_en scan_in* scan_out*}
+}
+proc interface_of {name} {
+  set found {}
+  dict for {interface patterns} $::interfaces {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $interface
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# one row per signal pin
+set edge_rank {west 0 east 1 south 2 north 3}
+set tolerance 0.0005
+set rows {}
+set counts {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+
+  set found [interface_of $name]
+  if {[llength $found] != 1} {
+    fail "$name belongs to [expr {[llength $found] ? [join $found { and }] : {no interface}}]"
+    continue
+  }
+  set interface [lindex $found 0]
+
+  switch [$bterm getIoType] {
+    INPUT {set direction in}
+    OUTPUT {set direction out}
+    INOUT {set direction inout}
+    default {
+      fail "$name has the direction [$bterm getIoType]"
+      continue
+    }
+  }
+
+  set boxes {}
+  set placed 1
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] in {NONE UNPLACED}} {
+      set placed 0
+    }
+    lappend boxes {*}[$bpin getBoxes]
+  }
+  if {!$placed} {
+    fail "$name is not placed"
+    continue
+  }
+  if {[llength $boxes] != 1} {
+    fail "$name has [llength $boxes] shapes"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set layer [[$box getTechLayer] getName]
+  set x1 [um [$box xMin]]
+  set y1 [um [$box yMin]]
+  set x2 [um [$box xMax]]
+  set y2 [um [$box yMax]]
+
+  set edges {}
+  if {$x1 <= $die_left + $tolerance} {lappend edges west}
+  if {$x2 >= $die_right - $tolerance} {lappend edges east}
+  if {$y1 <= $die_bottom + $tolerance} {lappend edges south}
+  if {$y2 >= $die_top - $tolerance} {lappend edges north}
+  if {[llength $edges] != 1} {
+    fail [format "%s at (%.3f %.3f %.3f %.3f) touches %s" $name $x1 $y1 $x2 $y2 \
+            [expr {[llength $edges] ? "the [join $edges { and }] edges" : "no edge"}]]
+    continue
+  }
+  set edge [lindex $edges 0]
+  if {$edge in {west east}} {
+    set position [expr {($y1 + $y2) / 2}]
+    set width [expr {$y2 - $y1}]
+    set depth [expr {$x2 - $x1}]
+  } else {
+    set position [expr {($x1 + $x2) / 2}]
+    set width [expr {$x2 - $x1}]
+    set depth [expr {$y2 - $y1}]
+  }
+
+  lappend rows [list [dict get $edge_rank $edge] $position $name $interface $direction $edge $layer $width $depth]
+  dict incr counts $interface
+}
+if {![llength $rows]} {
+  fail "$database has no signal pins"
+}
+
+# Two pins at one place would make the order ambiguous.
+set sorted [lsort -real -index 1 [lsort -dictionary -index 2 $rows]]
+set sorted [lsort -integer -index 0 $sorted]
+set previous {}
+foreach row $sorted {
+  set place [list [lindex $row 0] [format %.3f [lindex $row 1]]]
+  if {$place eq [lindex $previous 0]} {
+    fail "[lindex $row 2] and [lindex $previous 1] are both at [lindex $place 1] on the [lindex $row 5] edge"
+  }
+  set previous [list $place [lindex $row 2]]
+}
+
+if {$failures} {
+  puts "pin_order: [llength $rows] pins in order, $failures failed, $output not written"
+  exit 1
+}
+
+# write
+set temporary $output.partial
+if {[catch {open $temporary w} file]} {
+  stop "$output cannot be written: $file"
+}
+puts $file "# generated by scripts/pin_order.tcl from $database"
+puts $file "pin,interface,direction,edge,layer,position_um,width_um,depth_um"
+foreach row $sorted {
+  lassign $row rank position name interface direction edge layer width depth
+  puts $file [format "%s,%s,%s,%s,%s,%.3f,%.3f,%.3f" $name $interface $direction $edge $layer $position $width $depth]
+}
+close $file
+file rename -force $temporary $output
+
+dict for {interface count} $counts {
+  puts [format "%6d  %s" $count $interface]
+}
+puts "pin_order: [llength $sorted] pins of [dict size $counts] interfaces written to $output"
