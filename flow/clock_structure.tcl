@@ -166,6 +166,14 @@ foreach group {0 1} {
     error "clock_structure: rx_fwd$group reaches [llength $capture_pins] capture flops, not 88"
   }
   $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+  # The mux goes beside its pin, inland of the capture column. Left to global placement it landed
+  # 17 um from the pin on trial r08, and the capture insertion rose from 104 to 123 ps at SS
+  # (120 allowed).
+  set port_box [[$block findBTerm rx_fwd$group] getBBox]
+  lassign [::centre [lmap iterm $capture_pins {$iterm getInst}]] capture_x capture_y
+  $mux setLocation [expr {int($capture_x - 6 * $dbu)}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  $mux setPlacementStatus PLACED
+  set mux_box [$mux getBBox]
   # The 88 capture flops stand in a column about 100 um long beside their pins. One driver for the
   # whole column reached them in 107 to 125 ps at SS in run r04 (at most 120 allowed), so each half of
   # the column, taken in y order, gets a driver of its own at its centre.
