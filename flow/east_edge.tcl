@@ -184,6 +184,7 @@ proc ::combinational_driver {iterm} {
 
 set ::transmit_flops {0 {} 1 {}}
 set ::transmit_lane_cells {}
+set ::transmit_lanes {}
 set lanes {}
 set unloaded {}
 foreach bterm [$block getBTerms] {
@@ -257,6 +258,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   lappend lanes [list [::port_y $bterm] [expr {$clock_group ne ""}] $gate $rise $fall $nearby]
+  lappend ::transmit_lanes [list [expr {$clock_group ne ""}] $gate $rise $fall]
 }
 
 # Each lane, the forwarded clocks' included, is the same row of cells at its pin: the pin gate, the
