@@ -6,7 +6,9 @@ through step by step, with its severity, the fix that the specification
 (*Conebill-MWD specification*) now carries, and the test or run that covers
 it. Rows DR-1 to DR-11 were found before design work, rows R2-1 to R2-5
 in a second review of the plan, and rows L-1 onwards in the first runs past
-placement and in the simulations that came with them. Test names are runs of the testbench
+placement and in the simulations that came with them. Rows T-1 to T-12 come
+from a review of the transmit lane structure and the outline at freeze, made
+from the requirements and the specification alone. Test names are runs of the testbench
 (``test=NAME``), checks of the sign-off tool, or the project's own scripts.
 
 .. list-table::
@@ -327,3 +329,137 @@ placement and in the simulations that came with them. Test names are runs of the
        try.
      - ``make lanes`` (``handoff/mwd_lanes.csv``); sign-off timing of the
        transmit ports
+   * - L-15
+     - The flow kept the core of the first synthesis (206.5 x 206.8 um) after
+       the RTL froze, although 52% of the frozen netlist needs only 41,512
+       um2 of core.
+     - medium
+     - The outline is fixed at freeze (core 204.984 x 202.5 um, die 43,694 um2),
+       derived in the specification. Macro rows, pins, grid, bump feed points
+       and the floorplan check read it from the database.
+     - ``make check-floorplan`` (core area against the frozen netlist); sign-off
+       goal ``die_area_um2``; run r09
+   * - L-16
+     - The forwarded clock pins were timed with the default 10 fF output load,
+       while they go to the same PHY driver type as the lanes, which carry
+       5 fF. The clock lane had a larger output buffer for it.
+     - medium
+     - The functional constraints load ``tx_fwd0`` and ``tx_fwd1`` with 5 fF, and
+       the clock lanes are built exactly as the data lanes.
+     - sign-off sdc and timing checks; ``make lanes``; run r09
+   * - L-17
+     - The database signed off as r07_eco came from one-off sessions (a net
+       renaming applied by hand to the fill-stage database, the final report
+       and GDS made again), so no command rebuilds it.
+     - high
+     - The renaming lives in the ECO stage, and the database judged is the one
+       that ``make signoff`` builds from an empty build folder at a committed
+       state, with no step by hand.
+     - ``make signoff`` (run r09)
+   * - L-18
+     - Signal slew was left to the ECO round: 47 pins over 320 ps at SS in
+       r07_eco, on weak scan-flop outputs driving long nets and on long scan
+       links.
+     - medium
+     - repair_design runs with 20% slew and 10% capacitance margins after
+       global placement, after the clock tree and in the ECO round.
+     - sign-off electrical checks (run r09)
+   * - L-19
+     - One ``BUFx24`` drove the 90 lane flops of each transmit group, which gave
+       71.2 ps of clock pin slew at TT (60 allowed).
+     - medium
+     - Two ``BUFx24`` per group, one for each edge's 45 flops, on the same
+       branch net.
+     - sign-off clock checks; ``make clocks`` (run r09)
+   * - L-20
+     - CI took 27 minutes with its parts one after the other, and the bench's
+       bad-input cases (``make bench-cases``) were not in it.
+     - low
+     - The CI parts run side by side with pinned thread counts, and
+       ``bench-cases`` is one of them (13 minutes measured on a clean
+       checkout).
+     - ``.ci/run``
+   * - T-1
+     - The window budget still described a lane with an output buffer, and
+       its only evidence was the table of run r06.
+     - high
+     - The budget is derived again for the lane as built, with the structures
+       compared on one database, and each figure names its run.
+     - specification, Transmit window; ``make lanes`` on r09
+   * - T-2
+     - Lanes further along the group net from the driver switch later than
+       the clock lane (about 1.7 ps for 6 um on M3 in a stand-alone model).
+     - medium
+     - Each group's drivers stand at the centroid of its lanes, 4 um inland.
+       A trim of the clock lane and a group net on M5 were not done.
+     - ``make lanes`` (skew column); open
+   * - T-3
+     - Transmit pins 0.192 um apart against lane rows 0.27 um apart put the
+       end lanes up to 3.4 um from their pins, with unequal pin wires.
+     - medium
+     - Transmit pins stand 0.288 um apart, so every lane row lies within about
+       0.4 um of its pin.
+     - ``make check-floorplan``; ``make lanes``; run r09
+   * - T-4
+     - The clock lane's flops carry other loads than a data lane's (synthesis
+       removes its constant input), and repair could resize one lane's flop
+       or gate.
+     - medium
+     - The lane flops, the gates in front of them and ``u_pin`` are held after
+       scan stitching. Each clock lane gets the data lanes' two ``XOR2x1``
+       next-state gates with a tied input, so every ``QN`` net drives the same
+       cells.
+     - ``make lanes``; sign-off equivalence; run r09
+   * - T-5
+     - With no output buffer, a load difference between a data pin and its
+       clock pin moves the lane directly (about 1.7 ps per fF at SS).
+     - medium
+     - The integration notes give the pin load and ask for matched loads and
+       routes within a group.
+     - integration notes; not timed at the ends of a tolerance
+   * - T-6
+     - Scan shift passes between the branch, the main tree and the receive
+       trees, and a rise flop stitched ahead of its lane's fall flop would lose
+       a bit.
+     - medium
+     - Falling-edge flops lead every chain, and the shift-mode hold stage
+       repairs the links at both corners.
+     - ``make scan-shift``; sign-off timing in ``shift``
+   * - T-7
+     - A slow (not stuck) lane driver or flop moves only its own lane, and no
+       test in the plan measures per-lane delay.
+     - low
+     - Left to the link training at speed on the companion die.
+     - not covered
+   * - T-8
+     - Extra delay in the lane clock path moves the lane flops away from the
+       tree's mean arrival.
+     - low
+     - The per-lane clock buffer was dropped, and the clock report gives the
+       lane flops against the tree.
+     - ``make clocks``
+   * - T-9
+     - The clock slew limit of the locked limits is given at TT only, while
+       the tree is built for SS.
+     - low
+     - No change. The sign-off clock check judges it as the limits give it.
+     - sign-off clock checks
+   * - T-10
+     - With rows from 2.7 um, the south bank row's pins cannot sit on M4 tracks
+       when it is flush with the core edge.
+     - low
+     - No change. The router reaches the pins off track, as in run r07.
+     - sign-off routing and DRC
+   * - T-11
+     - 52% is the utilization of the netlist before scan replacement, and the
+       placed design is higher.
+     - low
+     - The specification says so, and the floorplan check holds the placed
+       utilization to 50% to 70%.
+     - ``make check-floorplan``
+   * - T-12
+     - Small errors in the window text (the credit read as a delay, an
+       unexplained 16 ps, the falling flop called the first UI).
+     - low
+     - Corrected in the specification.
+     - specification

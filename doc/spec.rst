@@ -103,11 +103,14 @@ Edge       Action
 7          first unit interval of the write frame on the mirror pins
 ========== =====================================================================
 
-So beat 0 reaches the local port 5 cycles after it was accepted (the limit is
-6) and the mirror pins 7 cycles after (the limit is 8). A frame can start on
-any core cycle, so the same holds whatever the phase of the write against
-earlier frames. Each path keeps one spare cycle for a register that placement
-may need.
+Beat 0 is on ``lp_wr`` in cycle 5 and on the mirror pins in cycle 7. The
+bench counts from the edge that accepts beat 0 to the edge that transfers it
+on ``lp_wr``, which gives 6 (the limit is 6), and to the first unit interval
+of its frame on the mirror pins, which gives 7 (the limit is 8), at every
+arrival phase. A frame can start on any core cycle, so the same holds
+whatever the phase of the write against earlier frames. The mirror path keeps
+one spare cycle for a register that placement may need, and the local path
+none.
 
 The local controller receives ``lp_wr_id = {0x05, generation, 17}`` with both
 beats and later returns it on ``lp_cm``. The mirror controller receives the
@@ -978,27 +981,42 @@ by the x4 size (the Q-output ``DFFHQx4`` has no scan twin). The scan link from
 each lane flop goes through a ``BUFx2`` beside it, so that every ``QN`` net
 that feeds a pin XOR carries the same small load whatever the chain order.
 
-``flow/east_edge.tcl`` places every lane as the same row of four cells at
-its pin: ``u_pin``, the rising flop, a ``BUFx2`` SL clock buffer of the lane's
-own, and the falling flop. It fixes ``u_pin`` and the clock buffer there and
-puts the gates in front of the flops and ``second_q`` beside them. It also
-moves ``u_pin`` from the inverters that synthesis puts after each ``QN`` onto
-the ``QN`` outputs themselves, which leaves the function as it was and takes
-an inverter out of the window. ``u_pin`` drives the pin directly, with the
-rising flop on its B input. Of the pin gates, buffers and inverters that we
-timed behind an ``SDFHx4``/``SDFLx4`` pair at SS and FF, this pair spread its
-four arcs (either flop output edge, either pin edge) the least for its delay.
-An output buffer after it only added unshared delay.
+``flow/east_edge.tcl`` places every lane as the same row of three cells at
+its pin: ``u_pin``, the rising flop and the falling flop. It fixes ``u_pin``
+there and puts the gates in front of the flops and ``second_q`` beside them.
+It also moves ``u_pin`` from the inverters that synthesis puts after each
+``QN`` onto the ``QN`` outputs themselves, which leaves the function as it was
+and takes an inverter out of the window. ``u_pin`` drives the pin directly,
+with the rising flop on its B input. An output buffer after it only added
+delay that the lane does not share with its clock. The transmit pins stand
+0.288 um apart (every sixth M4 track), close to the 0.27 um row pitch, so
+that every lane row lies within about 0.4 um of its pin and the pin wires
+match.
 
 The branch is a hand-placed chain from the ``core_clk`` pin, separate from the
-tree, with ten ``BUFx12f`` L-VT repeaters along the centre band and one
-``BUFx16f`` SL driver per group beside its lanes. The group driver reaches
-the 45 lane clock buffers of its group, and each of those drives the two flops
-of its lane over the same short wire. The lane flops are ``core_clk``
-registers, and they sit on port paths, so they must stay inside the 80 ps skew
-of the tree and near its mean arrival. The branch is padded with repeaters for
-that reason, not to meet the window, which does not depend on its length (see
-below).
+tree, with ten ``BUFx12f`` L-VT repeaters along the centre band. At the end of
+it each group has two ``BUFx24`` SL drivers side by side beside its lanes, one
+for the 45 rising-edge lane flops and one for the 45 falling-edge ones. A lane
+is only compared with its forwarded clock at the same edge, so both flops of
+each comparison hang on the same driver, and the timer credits the whole
+branch down to that driver's output. A separate buffer per lane, tried in run
+r08, added about 18 ps that no lane shares with its clock, and a single driver
+for all 90 flops of a group (run r07) gave 71 ps of clock slew at TT. The lane
+flops are ``core_clk`` registers, and they sit on port paths, so they must
+stay inside the 80 ps skew of the tree and near its mean arrival. The branch
+is padded with repeaters for that reason, not to meet the window, which does
+not depend on its length (see below). The lane flops, the gates in front of
+them and ``u_pin`` are held (dont_touch) after scan stitching, so that no
+repair step changes one lane alone.
+
+Synthesis reduces the forwarded clock lane's next-state logic to a wire and
+an inverter, because its inputs are constant. Its ``QN`` nets then carry less
+than a data lane's, where each ``QN`` also drives the ``XOR2x1`` in front of
+the other flop, and on trial r08 the clock lane switched about 2 ps early at
+SS against lanes laid out alike. ``flow/lane_loads.tcl`` gives each clock lane
+the data lanes' two gates instead, with their free input tied (``XOR2x1`` with
+0 passes ``QN`` to the rising flop, with 1 inverts it for the falling flop), so
+that every ``QN`` net of the 90 lanes drives the same cells.
 
 Transmit window
 ~~~~~~~~~~~~~~~
@@ -1008,8 +1026,8 @@ clock on both edges. The check compares data and forwarded clock at the same
 edge (multicycle 0 for setup, -1 for hold, against the pin), so the jitter of
 the source is common to both, and each side takes the same-edge uncertainty of
 8 ps. The 30 ps setup uncertainty belongs to paths to the next edge. Charged
-here, it would leave 35 - 30 - 16 = -11 ps before any mismatch, and no layout
-could pass. The locked limits give the forwarded clocks 8 ps on both sides for
+here, it would leave 35 - 30 - 9 (derate, see below) = -4 ps before any
+mismatch, and no layout could pass. The locked limits give the forwarded clocks 8 ps on both sides for
 this reason.
 
 The forwarded clocks are generated clocks on their pins, written with
@@ -1017,14 +1035,15 @@ The forwarded clocks are generated clocks on their pins, written with
 ``-divide_by 1``, but the timer then traces the rising edge of ``tx_fwdN``
 through the rising-edge lane flop, and the falling edge through the falling
 one, and it credits the whole path that a lane and its clock share, from the
-``core_clk`` pin to the group driver (about 44 ps at SS and 26 ps at FF).
+``core_clk`` pin to the group driver (a credit of about 44 ps at SS and 26 ps
+at FF, the late less the early arrival at the driver's output).
 With ``-divide_by 1`` it gives no credit and takes the rising clock edge from
 the falling flop, through the XOR. On the same database of run r06 the worst
 margin at SS is then -61 ps instead of -2.7 ps.
 
-What is left uncredited is the part that each lane owns: the group wire to its
-two flops, the flop, ``u_pin``, the output buffer and the wire to the pin,
-about *D* = 100 ps at SS. Two effects act on it, early on one path and late on
+What is left uncredited is the part that each lane owns: the wire from its
+edge's group driver to the flop, the flop, ``u_pin`` and the wire to the pin,
+about *D* = 90 ps at SS. Two effects act on it, early on one path and late on
 the other:
 
 * the 5% derate, which costs 0.1 *D*,
@@ -1032,47 +1051,45 @@ the other:
   about 75% of the high end. The timer takes the low end on early paths and
   the high end on late ones.
 
-The earlier budget left the capacitance range out. With the AO222 lane cell
-the clock was the data, so both effects acted on the whole clock-to-pin path
-*L* of about 250 ps. The ranges of the 90 select inputs on each group net alone
-put early and late *L* 17 ps apart at SS and 11 ps apart at FF, on top of the
-derate of 0.1 *L*. Even a lane that is an exact copy of its clock lane then
-missed the window at SS. With the toggle cell both terms act on *D* only, and
-the budget at SS is
+The budget at SS for everything else is
 
-   35 - 8 (uncertainty) - 0.1 x 100 (derate) = 17 ps
+   35 - 8 (uncertainty) - 0.1 x 90 (derate) = 18 ps
 
-for the spread of lane against clock lane: the capacitance ranges on *D*,
-the wires and placement of each lane, and the clock lane itself, whose rising
-flop toggles every cycle and so alternates between the two arcs of the flop
-and of the XOR. That last term is real and not only pessimism. It is what
-limits the margin of a perfect copy of the clock lane to a few picoseconds at
-SS. The margin no longer depends on the branch length, because the branch is
-credited, and the branch can be padded freely.
+and it must hold the capacitance ranges on *D*, the wires and placement of
+each lane, and the arcs of the cells. The last term is the largest. A data
+lane can take any of the four arcs of its cell at an edge (the flop's ``QN``
+rising or falling, the pin rising or falling), while the clock lane's pin
+always rises at the rising edge and falls at the falling one, and its flops
+alternate between the two ``QN`` directions. At 5 fF the ``XOR2x2`` output
+rises about 8 ps slower than it falls, and the ``SDFLx4`` ``QN`` falls about
+10 ps slower than it rises, so a data lane that rises at a falling edge
+arrives after its clock even where the two are laid out alike.
 
-Results after clock tree synthesis (run r06, placement parasitics, clock wires
-on M5, worst lane of each group and edge):
+We judge each structure by the smallest sum of setup and hold margin over
+the lanes, because that sum does not depend on where the clock lane stands
+within its group, and then by the spread of the lanes against their clock.
+On the clock tree database of trial r08 (placement parasitics, SS) the
+structures gave:
 
-===== ===== ============ =========== ============ ===========
-Group Edge  Setup at SS  Hold at SS  Setup at FF  Hold at FF
-===== ===== ============ =========== ============ ===========
-0     rise  -1.4 ps      -1.9 ps     +11.8 ps     +10.9 ps
-0     fall  -2.7 ps      +0.4 ps     +10.0 ps     +14.3 ps
-1     rise  -0.5 ps      -0.1 ps     +12.5 ps     +11.3 ps
-1     fall  -1.3 ps      +0.7 ps     +10.6 ps     +13.9 ps
-===== ===== ============ =========== ============ ===========
+=============================================== ========= ======= =======
+Structure                                       Smallest  Worst   Worst
+                                                sum       setup   hold
+=============================================== ========= ======= =======
+one ``BUFx24`` per group, ``XOR2x2`` and        1.4 ps    -5.1 ps +0.9 ps
+``BUFx4f`` at the pin (run r07)
+a ``BUFx2`` clock buffer per lane, ``XOR2x2``   -1.7 ps   -7.4 ps -3.1 ps
+alone (trial r08)
+one driver per group, ``XOR2x2`` alone          2.3 ps    -4.9 ps -2.4 ps
+one ``BUFx24`` per group and edge, ``XOR2x2``   6.1 ps    -2.7 ps -0.4 ps
+alone
+=============================================== ========= ======= =======
 
-The credit is 43.8 to 44.8 ps at SS and 24.8 to 26.6 ps at FF. A lane that
-is an exact copy of its clock lane would keep 1.0 to 1.3 ps at SS on the
-rising edge and about 6.5 ps on the falling edge, so at SS the clock lane
-itself takes almost all of the 17 ps. The lanes of each group sit from 18 ps
-before to 18 ps after their clock at SS, before the derate. At FF every lane
-has at least 10 ps. The window is therefore met at FF and missed by up to
-2.7 ps at SS on placement parasitics, and it is not closed until the routed
-layout is timed with its extracted parasitics. The layout terms that are
-left are the wire from the group driver to each lane (a lane 7 um further in
-from the edge switches 4.5 ps earlier at SS) and the load on the ``QN`` nets,
-which is why every lane has a row of its own at the edge and a scan buffer.
+The last row is the structure above. Its lanes still spread over about 5 ps
+against their clock within a group and edge, from their position along the
+group net, their pin wire and the loads on their ``QN`` nets, and the falling
+edge leans towards setup. At FF every lane keeps at least 8 ps on placement
+parasitics. The routed figures are in the run records, and the per-lane
+report (``handoff/mwd_lanes.csv``) gives every lane at SS and FF.
 
 Receive window
 ~~~~~~~~~~~~~~
@@ -1209,11 +1226,12 @@ The two modes are ``func`` and ``shift`` (scan shift at 100 MHz). In shift,
 are glitch free for a static select.
 
 There are 32 chains (``scan_in[31:0]``, ``scan_out[31:0]``, ``scan_en``) of
-about 470 flops each, about 15,000 flops in all, balanced by flop count. The
-flow replaces flops with scan flops after the floorplan and stitches the
-chains by location after global placement. Falling-edge flops (the first UI
-flop of each of the 90 transmit lane cells, and the falling-edge capture flops
-of the receive lanes) are placed at the head of their chain. Behind a rising
+612 or 613 flops each, 19,600 flops in all, balanced by flop count. The flow
+replaces flops with scan flops after the floorplan and stitches the chains by
+location after global placement. Falling-edge flops (the ``fall_q`` flop of
+each of the 90 transmit lane cells, which holds the second unit interval, and
+the falling-edge capture flops of the receive lanes) are placed at the head of
+their chain. Behind a rising
 edge flop a falling-edge flop would take its new value in the same cycle and
 the chain would lose a bit. At the head, each falling-edge flop hands its bit
 to the first rising-edge flop half a cycle later, which is safe. No chain ends
@@ -1252,7 +1270,10 @@ core             (2.592, 2.7) to             204.984 x 202.5 um,
 die              (0, 0) to (210.168, 207.9)  43,694 um2
 ================ =========================== ===================
 
-The die adds the end-cap margins around the rows. The layout below keeps its
+The die adds the end-cap margins around the rows. The 52% holds for the
+netlist before scan replacement. The scan flops are wider, so the placed
+design starts at about 55%, and the floorplan check holds placed utilization
+between 50% and 70%. The layout below keeps its
 absolute positions (the bank rows from about x = 30 um, the strips along the
 edges), and every script that places or checks something reads the core and
 die from the database.
