@@ -405,10 +405,10 @@ from the requirements and the specification alone. Test names are runs of the te
        removes its constant input), and repair could resize one lane's flop
        or gate.
      - medium
-     - The lane flops, the gates in front of them and ``u_pin`` are held after
-       scan stitching. Each clock lane gets the data lanes' two ``XOR2x1``
-       next-state gates with a tied input, so every ``QN`` net drives the same
-       cells.
+     - Each clock lane gets the data lanes' two ``XOR2x1`` next-state gates
+       with a tied input, so every ``QN`` net drives the same cells. Only
+       ``u_pin`` is held, because a held flop or gate stopped repair_design
+       (RSZ-3006); a lane that a repair changes shows in the per-lane report.
      - ``make lanes``; sign-off equivalence; run r09
    * - T-5
      - With no output buffer, a load difference between a data pin and its

@@ -1005,9 +1005,10 @@ for all 90 flops of a group (run r07) gave 71 ps of clock slew at TT. The lane
 flops are ``core_clk`` registers, and they sit on port paths, so they must
 stay inside the 80 ps skew of the tree and near its mean arrival. The branch
 is padded with repeaters for that reason, not to meet the window, which does
-not depend on its length (see below). The lane flops, the gates in front of
-them and ``u_pin`` are held (dont_touch) after scan stitching, so that no
-repair step changes one lane alone.
+not depend on its length (see below). ``u_pin`` is held (dont_touch). Holding the
+lane flops and the gates in front of them as well stopped repair_design
+(RSZ-3006, a held cell among the loads of a net it buffered), so they are left
+to the flow, and the per-lane report shows any lane that a repair changed.
 
 Synthesis reduces the forwarded clock lane's next-state logic to a wire and
 an inverter, because its inputs are constant. Its ``QN`` nets then carry less
