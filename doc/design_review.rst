@@ -324,9 +324,12 @@ from the requirements and the specification alone. Test names are runs of the te
        lanes also come 3 to 10 ps after ``tx_fwd1`` (run r07 after its ECO
        round: -11.1 ps at SS, +0.7 ps at FF).
      - high
-     - Open. Swapping the clock lane's output buffer moves group 1 by only
-       2 ps. Where the clock lane stands in its group is the next thing to
-       try.
+     - The pin XOR drives the pin alone, each group has one branch driver
+       per edge, the transmit pins follow the lane rows, and the clock
+       lanes carry the data lanes' loads (runs r08 and r09). On r09's routed
+       database with the flow's extraction every lane is within the window:
+       worst +0.7 ps setup and +3.4 ps hold at SS, +12.5 ps at FF. The
+       sign-off run on r09 has not been made yet.
      - ``make lanes`` (``handoff/mwd_lanes.csv``); sign-off timing of the
        transmit ports
    * - L-15
@@ -463,3 +466,17 @@ from the requirements and the specification alone. Test names are runs of the te
      - low
      - Corrected in the specification.
      - specification
+   * - L-21
+     - The ECO round's detailed routing stopped with DRT-1231 on a pin beside
+       a new buffer, on a net the round had not touched (run r09,
+       ``u_ingress.main_beat[296]/SE``).
+     - high
+     - The ECO stage routes again the nets of every cell in the same row and
+       within a micron of a changed one.
+     - ``make eco`` on r09
+   * - L-22
+     - Holding the transmit lane flops and their next-state gates stopped
+       repair_design (RSZ-3006): it cannot buffer a net with a held load.
+     - medium
+     - Only the pin gate is held.
+     - run r09 (resize stage)

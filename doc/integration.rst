@@ -98,10 +98,10 @@ The forwarded clocks are listed with the lanes of their group, because the PHY
 owner wires them together. The script that writes the file fails on a pin that
 matches no interface or more than one. A port added later therefore cannot
 appear with a blank interface. For example, the lines for the group 0 forwarded clock
-and its neighbour read, in run r07_eco::
+and its neighbour read, in run r09::
 
-   mtx0_data[21],mirror transmit group 0,out,east,M4,166.620,0.024,0.240
-   tx_fwd0,mirror transmit group 0,out,east,M4,166.812,0.024,0.240
+   mtx0_data[21],mirror transmit group 0,out,east,M4,166.476,0.024,0.240
+   tx_fwd0,mirror transmit group 0,out,east,M4,166.764,0.024,0.240
 
 The positions change with the outline, and no floorplan should copy them from
 here or from an earlier run. The floorplan script keeps a separate order
@@ -373,7 +373,10 @@ wiring enter only through the loads and drivers above and the windows at the
 pins, and the IR figure covers the block's grid from its feed points down.
 There is no Liberty view at TT.
 
-At run r07_eco the block was not signed off. The transmit window was met at FF
-and missed at SS, and some signal and clock pin slews were over their limits.
+The block is not signed off yet. On the routed database of run r09, with the
+flow's extraction, every transmit lane is within its window at SS and FF and
+the clock targets are met. The sign-off run on it has not been made, and the
+power and IR figures above are still those of run r07_eco, on the earlier
+outline.
 The status of the final run, with each open item and its figure, is in the
 project overview (*Conebill-MWD*, section "What is closed and what is open").
