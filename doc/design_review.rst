@@ -471,8 +471,10 @@ from the requirements and the specification alone. Test names are runs of the te
        a new buffer, on a net the round had not touched (run r09,
        ``u_ingress.main_beat[296]/SE``).
      - high
-     - The ECO stage routes again the nets of every cell in the same row and
-       within a micron of a changed one.
+     - Open. Rerouting the nets of every cell in the same row and within a
+       micron of a changed one did not help (the same pin failed again), so
+       the pin itself loses its access points. Keeping the ECO's new cells
+       one site clear of their neighbours is the next attempt.
      - ``make eco`` on r09
    * - L-22
      - Holding the transmit lane flops and their next-state gates stopped

@@ -128,39 +128,6 @@ foreach inst $changed {
     }
   }
 }
-# A new cell can take the access points of a neighbour's pins, and the router then stops with
-# DRT-1231 on a net that was not touched (r09: u_ingress.main_beat[296]/SE beside an ECO buffer).
-# The nets of every cell in the same row and within a micron of a changed one are routed again
-# as well.
-set reach [expr {1 * [$block getDbUnitsPerMicron]}]
-set areas {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend areas [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
-}
-set neighbours 0
-foreach other [$block getInsts] {
-  if {[[$other getMaster] isBlock]} continue
-  set box [$other getBBox]
-  set x1 [$box xMin]
-  set y1 [$box yMin]
-  set x2 [$box xMax]
-  set y2 [$box yMax]
-  foreach area $areas {
-    lassign $area ax1 ay1 ax2 ay2
-    if {$x1 < $ax2 && $ax1 < $x2 && $y1 < $ay2 && $ay1 < $y2} {
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
-          dict set nets [$net getName] $net
-          incr neighbours
-        }
-      }
-      break
-    }
-  }
-}
-puts "eco: $neighbours nets of neighbouring cells routed again"
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} {
     puts "eco: $name was removed"

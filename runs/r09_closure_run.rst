@@ -114,11 +114,20 @@ The first ECO round stopped in detailed routing, ten minutes in::
     [ERROR DRT-1231] Pin u_ingress.main_beat\[296\]$_DFFE_PP_/SE does not have access point
     Error: eco.tcl, 160 DRT-1231
 
-That pin belongs to a cell the round did not change. A buffer placed beside it took its access
-points, and the router does not revisit a net whose wires are kept. The ECO stage now destroys the
-wires of every cell in the same row and within a micron of a changed cell as well (625 more nets on
-r09). The sign-off run was not reached, so `make signoff` stopped there and the sign-off figures of
-r09 do not exist yet.
+That pin belongs to a cell the round did not change. Its net did change, because the round's
+repair_design put 40 buffers on 31 nets for slew, among them branches of ``scan_en``. We tried
+once more from the routed database (``make -o finish eco``, flow of commit c1c99f0) with the wires
+of every cell in the same row and within a micron of a changed one destroyed as well (625 more
+nets). Detailed routing stopped again, on the same pin, 20% into its first pass::
+
+    [ERROR DRT-1231] Pin u_ingress.main_beat\[296\]$_DFFE_PP_/SE does not have access point
+    Error: eco.tcl, 193 DRT-1231
+
+So the pin has no access point of its own once the new cells are placed, whatever is routed
+around it, and that change was taken out again. The next attempt is to keep the ECO cells one site
+clear of their neighbours (placement padding during the ECO's legalization) and to find which
+new cell abuts the flop. The sign-off run was not reached, so the sign-off figures of r09 do not
+exist yet.
 
 Not run on r09: the sign-off run, the scan shift simulation, IR, power, and the hand-off views
 other than the pin order.

@@ -20,9 +20,9 @@ made on it (signoff/pending).
 
 Run r09 is `make signoff CORES=8 RECORD=1` from an empty build folder at commit 1e9dead. Synthesis to a
 routed database went through with no step by hand, but its ECO round stopped in detailed routing
-(DRT-1231 on a pin beside a new buffer), so the sign-off run did not start. The ECO stage now reroutes
-the nets of the neighbouring cells too (commit c1c99f0); the next `make signoff` from an empty build
-folder is the run to sign off. The outline is fixed at freeze: a core of 204.984 x 202.5 um in a die of
+(DRT-1231: a scan-enable pin of an unchanged flop without an access point once the ECO's new buffers
+were placed), and a second try that rerouted the neighbouring cells' nets stopped on the same pin, so the
+sign-off run did not start. The outline is fixed at freeze: a core of 204.984 x 202.5 um in a die of
 210.168 x 207.9 um (43,694 um2, 43,750 allowed). **RTL freeze** is declared at commit caff517 (the toggle
 lane cell); no RTL change was made since. Figures below name their run. r09's come from the project's
 scripts on its routed database (variant base) with the flow's extraction, before the ECO round; the
@@ -86,8 +86,9 @@ Closed:
   grid collisions, each seen to fail on a bad input.
 
 Open (signoff/pending):
-- the sign-off run on r09: its ECO round stopped with DRT-1231, and the ECO stage was changed after it;
-  `make signoff` from an empty build folder has to be run again, and its failures are the next work;
+- the ECO round on r09, which stops with DRT-1231 (run record r09), and then the sign-off run: `make
+  signoff` from an empty build folder has to be run again once the ECO stage routes, and its failures are
+  the next work;
 - the core setup paths that the ECO round repairs (-35.1 ps before it on r09's flow extraction);
 - the hand-off views and the pin order file are still those of r07_eco (build/, and handoff/ holds the
   per-lane report of r09); release 1.0 waits for a signed-off database;
