@@ -60,7 +60,9 @@ finish: cts
 FORCE:
 
 # ECO round on the routed database with its extraction, written as the fill stage of the variant
-# ECO_VARIANT, which then gets its final report and GDS from the flow.
+# ECO_VARIANT, which then gets its final report and GDS from the flow. The repair (flow/eco.tcl) and
+# the detailed routing (flow/eco_route.tcl, up to four sessions by scripts/eco_route.sh) are
+# sessions of their own.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_SPEF ?= $(RESULTS)/6_final.spef
 ECO_RESULTS := $(WORK)/results/asap7/mwd/$(ECO_VARIANT)
@@ -72,8 +74,11 @@ eco: finish
 	mkdir -p $(ECO_RESULTS) $(WORK)/logs/asap7/mwd/$(ECO_VARIANT) $(WORK)/reports/asap7/mwd/$(ECO_VARIANT)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	$(ECO_ORFS) FLOW_VARIANT=$(FLOW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  MWD_ECO_SPEF=$(abspath $(ECO_SPEF)) MWD_ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	  MWD_ECO_SPEF=$(abspath $(ECO_SPEF)) MWD_ECO_OUTPUT=$(ECO_RESULTS)/6_0_eco_repaired.odb \
 	  MWD_ECO_SETUP_MARGIN=5 MWD_ECO_HOLD_MARGIN=3
+	scripts/eco_route.sh $(ECO_RESULTS)/6_0_eco_repaired.odb $(ECO_RESULTS)/6_1_fill.odb \
+	  $(WORK)/logs/asap7/mwd/$(ECO_VARIANT) 4 \
+	  $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -1,7 +1,8 @@
-# ECO round on the routed database
+# ECO round on the routed database, first session: repair and global routing
 # Timing is read with the sign-off extraction at both corners, repaired in place, and only the nets
-# whose cells were added, resized or moved are routed again. Run by `make eco`, which writes the
-# result as the fill stage of a new flow variant.
+# whose cells were added, resized or moved lose their wires and get new guides. Run by `make eco`;
+# scripts/eco_route.sh then routes them and writes the result as the fill stage of a new flow
+# variant.
 
 # design and the functional constraints as sign-off reads them
 # The flow's own SDC leaves scan_en free and the SI checks on, for shift hold repair; here the
@@ -148,16 +149,8 @@ puts "eco: after repair, extraction for unchanged nets"
 report_worst_slack -max
 report_worst_slack -min
 
-# detailed routing and fill
-if {[info exists ::env(MWD_ECO_SKIP_ROUTE)] && $::env(MWD_ECO_SKIP_ROUTE) eq "1"} {
-  puts "eco: detailed routing skipped (MWD_ECO_SKIP_ROUTE=1); the database is not routed"
-} else {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-  }
-  filler_placement $::env(FILL_CELLS)
-}
+# Detailed routing and fill are the next session's (flow/eco_route.tcl, run by scripts/eco_route.sh),
+# which can run them again when a pin loses its access point.
 global_connect
 
 # net names
