@@ -467,15 +467,18 @@ from the requirements and the specification alone. Test names are runs of the te
      - Corrected in the specification.
      - specification
    * - L-21
-     - The ECO round's detailed routing stopped with DRT-1231 on a pin beside
-       a new buffer, on a net the round had not touched (run r09,
+     - The ECO round's detailed routing stopped with DRT-1231 on a pin of an
+       unchanged flop, on a net the round had not touched (run r09,
        ``u_ingress.main_beat[296]/SE``).
      - high
-     - Open. Rerouting the nets of every cell in the same row and within a
-       micron of a changed one did not help (the same pin failed again), so
-       the pin itself loses its access points. Keeping the ECO's new cells
-       one site clear of their neighbours is the next attempt.
-     - ``make eco`` on r09
+     - Closed. The pin's net (``net20711``, driven by ``load_slew20720``)
+       has no changed cell on it, and no changed cell lies within 10 um, so
+       padding the new cells could not help; rerouting the neighbouring
+       cells' nets had not helped either (r09). The ECO's detailed routing is now a session of its
+       own, tried again by ``scripts/eco_route.sh`` with the wires taken off
+       the net of every pin that DRT-1231 names (then off all nets of its
+       cell). On r09 the second try routed with no violation in 31 minutes.
+     - ``make -o finish eco`` on r09 (commit 97de66c), run r10
    * - L-22
      - Holding the transmit lane flops and their next-state gates stopped
        repair_design (RSZ-3006): it cannot buffer a net with a held load.

@@ -129,5 +129,10 @@ clear of their neighbours (placement padding during the ECO's legalization) and 
 new cell abuts the flop. The sign-off run was not reached, so the sign-off figures of r09 do not
 exist yet.
 
+Correction (run r10): the pin's net is ``net20711``, driven by ``load_slew20720``, and neither it
+nor its driver's input net has a changed cell, and no changed cell lies within 10 um of the flop; so
+the ECO did not change that net, and padding the new cells would not have helped. Routing again
+with that net's wires taken off did (run record r10).
+
 Not run on r09: the sign-off run, the scan shift simulation, IR, power, and the hand-off views
 other than the pin order.
