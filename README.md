@@ -117,7 +117,7 @@ each part with its time. Other targets:
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database saved after each, under build/flow (`cts` ends with the shift-mode hold repair) |
-| `make eco` | one ECO round on the routed database, written as the variant FLOW_VARIANT_eco |
+| `make eco` | one ECO round on the routed database (repair, then detailed routing in sessions of its own, tried again with the nets of any pin that DRT-1231 names), written as the variant FLOW_VARIANT_eco |
 | `make signoff` | the flow to GDS, the ECO round, the whole sign-off run on its result and the own scripts (`RECORD=1` writes runs/signoff.csv) |
 | `make timing` | placed timing at SS in both modes |
 | `make lanes`, `clocks`, `cells` | per-lane report, clock insertion and skew, SLVT share and utilization of a routed database |
