@@ -485,3 +485,31 @@ from the requirements and the specification alone. Test names are runs of the te
      - medium
      - Only the pin gate is held.
      - run r09 (resize stage)
+   * - L-23
+     - The transmit and forwarded clock pins are driven by the lane's XOR2x2
+       alone, with no output buffer (from run r09), while the architecture's
+       lane has one and sign-off asks for a buffer or pad at every switching
+       port: 90 ports fail port_buffers.
+     - high
+     - Open (signoff/pending). Next: one identical output buffer in every
+       lane, the clock lanes included, and the window derived again with it.
+     - sign-off of run r10
+   * - L-24
+     - The ECO round repairs on the flow's extraction and judges the nets it
+       changes on estimates: r10's round ended at +5.4 ps, and the sign-off
+       extraction of the routed result gave -41.3 ps at SS on 14 read
+       response paths through buffers that the round itself had added.
+     - high
+     - Open (signoff/pending). A second round on the sign-off extraction was
+       tried on r10's result (run record r10); setup margin on the read
+       response paths in the flow's own repair is the other half.
+     - sign-off of run r10
+   * - L-25
+     - The flow's stage metrics of r10 equal r09's up to global routing, but
+       detailed routing did not repeat (32,310 violations after the first pass
+       against 32,599), so two runs of the same commit give different
+       databases from there on.
+     - medium
+     - Recorded. Each figure names its run; a run is repeated as a whole,
+       never joined to another run's stages.
+     - runs r09 and r10

@@ -98,7 +98,7 @@ The forwarded clocks are listed with the lanes of their group, because the PHY
 owner wires them together. The script that writes the file fails on a pin that
 matches no interface or more than one. A port added later therefore cannot
 appear with a blank interface. For example, the lines for the group 0 forwarded clock
-and its neighbour read, in run r09::
+and its neighbour read, in run r10::
 
    mtx0_data[21],mirror transmit group 0,out,east,M4,166.476,0.024,0.240
    tx_fwd0,mirror transmit group 0,out,east,M4,166.764,0.024,0.240
@@ -320,13 +320,14 @@ block                                               about 50 mW
 ================================ ===== ============ ==========
 
 The plan was made for 50,000 cells, and the frozen netlist has about twice
-that. The workload run on the routed layout of run r07_eco gave 114.8 mW at
+that. The workload run on the routed layout of run r10 gave 114.7 mW at
 TT, 59.4 mW of it in the SRAMs, well above the plan, and the chip's power
 budget should start from the measured figures. Both are estimates (see below).
 
 The block's static IR drop, counted from its M9 feed points, is held to 2.5% of
-the supply on each rail, which is 17.5 mV at the typical 0.7 V. Run r07_eco
-used 2.20% on VDD and 2.18% on VSS. The drops of the levels add. The block's
+the supply on each rail, which is 17.5 mV at the typical 0.7 V. Run r10
+used 2.15% on VDD (15.1 mV, at the read control SRAMs in the centre) and 2.12%
+on VSS. The drops of the levels add. The block's
 2.5% starts at the bumps above it, so the chip's own budget for static drop
 must leave 2.5% for the block, and whatever it gives the package, the bumps and
 any chip-level grid is counted on top. A chip that places the block away from
@@ -373,10 +374,13 @@ wiring enter only through the loads and drivers above and the windows at the
 pins, and the IR figure covers the block's grid from its feed points down.
 There is no Liberty view at TT.
 
-The block is not signed off yet. On the routed database of run r09, with the
-flow's extraction, every transmit lane is within its window at SS and FF and
-the clock targets are met. The sign-off run on it has not been made, and the
-power and IR figures above are still those of run r07_eco, on the earlier
-outline.
+The block is not signed off yet. Run r10 (commit 97de66c, the hand-off views
+of this section) failed sign-off on two items: the transmit and forwarded clock
+pins are driven by the lane's XOR with no output buffer, and 14 core setup
+paths in the read response buffer miss by up to 41.3 ps at SS (they hold at TT
+and FF). Every transmit lane is within its window at SS and FF there, the
+clock, slew, IR and hold targets are met, and the figures above are that run's.
+An output buffer in every lane will change the transmit timing at the pins
+that this section gives.
 The status of the final run, with each open item and its figure, is in the
 project overview (*Conebill-MWD*, section "What is closed and what is open").

@@ -8,3 +8,4 @@ r06,clock tree,caff517,6,,,206.5 x 206.8,,-74.8 (flow estimate),,8.1 (flow estim
 r07,sign-off (routed; ECO round r07_eco),caff517,6,110296,17079,206.5 x 206.8,57.3,-11.1 (transmit lanes SS; core paths +6.4),-410 (transmit lanes SS),-5.7 (transmit lanes SS; core +3.6 FF; shift +1.1 FF),0,0,r07_first_full_pass.rst
 r08,clock tree (trial),caff517,6,,,204.984 x 202.5,,-14.1 (flow estimate),,9.2 (flow estimate),,,r08_transmit_trials.rst
 r09,detailed route (ECO round stopped; no sign-off run),caff517,6,,17126,204.984 x 202.5,59.1,-35.1 (flow extraction before ECO; transmit lanes +0.7),,-0.7 (flow extraction before ECO; transmit lanes +3.4),0,0,r09_closure_run.rst
+r10,sign-off (SIGNOFF FAIL: port_buffers; setup func SS),caff517,6,110296,17133,204.984 x 202.5,59.1,-41.3 (sign-off SS; TT +8.7; FF +12.6; transmit lanes +0.9),-223.8,+1.3 (shift FF; func FF +3.9),0,0,r10_reproducible_run.rst

@@ -10,23 +10,28 @@ macros, built from RTL with OpenROAD-flow-scripts and the project's own hook scr
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of run r09 (bank 0 macros on the north edge, bank 1
+The picture is the routed database of run r10 after its ECO round (bank 0 macros on the north edge, bank 1
 on the south edge, the entry header and read scoreboard SRAMs in the centre band, west and east pins at the
 sides).
 
-**Status: not signed off.** Run r09 reached a routed, DRC-clean database on the freeze outline, on
-which every project script passes with the flow's extraction, but the whole sign-off run has not been
-made on it (signoff/pending).
+**Status: not signed off.** Run r10 is `make signoff CORES=8 RECORD=1` on a clean checkout of commit
+97de66c with an empty build folder, with no step by hand: flow to GDS, the ECO round, the whole sign-off
+run and the own scripts. Its verdict is SIGNOFF FAIL with two items failed, both in signoff/pending:
 
-Run r09 is `make signoff CORES=8 RECORD=1` from an empty build folder at commit 1e9dead. Synthesis to a
-routed database went through with no step by hand, but its ECO round stopped in detailed routing
-(DRT-1231: a scan-enable pin of an unchanged flop without an access point once the ECO's new buffers
-were placed), and a second try that rerouted the neighbouring cells' nets stopped on the same pin, so the
-sign-off run did not start. The outline is fixed at freeze: a core of 204.984 x 202.5 um in a die of
-210.168 x 207.9 um (43,694 um2, 43,750 allowed). **RTL freeze** is declared at commit caff517 (the toggle
-lane cell); no RTL change was made since. Figures below name their run. r09's come from the project's
-scripts on its routed database (variant base) with the flow's extraction, before the ECO round; the
-sign-off figures are still those of r07_eco, on the earlier outline.
+- `electrical:port_buffers`: the 88 transmit lanes and both forwarded clocks are driven at the pin by the
+  lane's XOR with no output buffer (a lane design miss: the architecture's lane has one);
+- `slack:setup/func/SS`: -41.3 ps at 14 read response paths (TT +8.7 ps, FF +12.6 ps), left by an ECO
+  round that judged the nets it changed on estimates.
+
+Every other check passed on r10 or had nothing to judge (on the clean checkout the lock check had no
+master copy of the limits to compare with; `signoff lock` in the working tree passes), among them both
+hold modes, clock slew and skew, signal slew, IR, DRC and LVS as sign-off runs them, and the own scripts
+(all 176 transmit lanes within the window at SS and FF, clocks, SLVT, utilization, scan shift of all 32
+chains). The outline is fixed at freeze: a core
+of 204.984 x 202.5 um in a die of 210.168 x 207.9 um (43,694 um2, 43,750 allowed). **RTL freeze** is
+declared at commit caff517 (the toggle lane cell); no RTL change was made since. Figures below come from
+r10's sign-off run and own scripts (runs/r10_reproducible_run.rst, runs/signoff.csv) unless a row names
+another run. Release 1.0 is not declared.
 
 ## Targets and measured results
 
@@ -35,25 +40,28 @@ sign-off figures are still those of r07_eco, on the earlier outline.
 | cycles per mirrored write, sustained | <= 4.0 | 4.00 | bench test=workload, HEAD RTL |
 | local latency, cycles | <= 6 | 6 | bench test=latency, HEAD RTL |
 | mirror latency, cycles | <= 8 | 7 | bench test=latency, HEAD RTL |
-| cells in the synthesized netlist | about 50,000 planned | 110,296; sign-off's size check passed | r07 sign-off |
-| die area at freeze | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r09 |
-| routed utilization | 50 to 70% | 59.1% | r09, make cells |
-| mirror transmit window, 88 lanes | +-35 ps at SS and FF | within at both: worst setup +0.7 / hold +3.4 ps at SS, +12.5 / +14.6 ps at FF | r09, flow extraction, handoff/mwd_lanes.csv |
-| mirror receive setup and hold, 88 lanes | >= 0 | +57.2 / +14.5 ps at SS, +73.5 / +47.8 ps at FF | r09, flow extraction |
-| core_clk insertion / skew, SRAM pins included | <= 350 / 80 ps | 337.6 / 45.9 ps at SS, 217.8 / 45.1 ps at FF | r09, flow extraction |
-| rx_fwd capture insertion / skew | <= 120 / 25 ps | 108.8 / 9.7 ps (rx_fwd0), 99.1 / 7.7 ps (rx_fwd1) at SS | r09, flow extraction |
-| transmit lane flops against the tree | inside the 80 ps skew | 313.2 to 330.0 ps at SS (tree 291.7 to 337.6 ps) | r09, flow extraction |
-| setup and hold, func, core paths | >= 0 | flow extraction before the ECO round: -35.1 ps setup (14 endpoints), -0.7 ps hold; r07_eco sign-off: +6.4 / +3.6 ps | r09, r07_eco |
-| clock pin slew at TT | <= 60 ps | not judged on r09 (71.2 ps on r07_eco with one driver for 90 flops) | r07_eco |
-| signal slew | <= 320 ps | not judged on r09 (the ECO round found 31 nets to repair) | r09 |
-| SLVT share of cells | <= 32% | 7.3% | r09, make cells |
-| static IR drop per rail | <= 2.5% | not judged on r09 (VDD 2.20%, VSS 2.18% on r07_eco) | r07_eco |
-| power, workload at TT | estimate | 114.8 mW (SRAMs 59.4 mW) | r07_eco |
-| scan shift through 32 chains | every chain | pass on r07_eco; not run on r09 | r07_eco |
+| cells in the synthesized netlist | about 50,000 planned | 110,296; sign-off's size check passed | r10 |
+| die area at freeze | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r10 |
+| routed utilization | 50 to 70% | 59.1% | r10, make cells |
+| mirror transmit window, 88 lanes | +-35 ps at SS and FF | within at both: worst setup +0.9 / hold +3.7 ps at SS, +12.6 / +14.5 ps at FF | r10, handoff/mwd_lanes.csv |
+| mirror receive setup and hold, 88 lanes | >= 0 | +56.6 / +13.2 ps at SS, +73.1 / +46.7 ps at FF | r10, handoff/mwd_lanes.csv |
+| core_clk insertion / skew, SRAM pins included | <= 350 / 80 ps | 335.6 / 43.2 ps at SS, 215.5 / 41.9 ps at FF | r10, make clocks |
+| rx_fwd capture insertion / skew | <= 120 / 25 ps | 108.4 / 9.7 ps (rx_fwd0), 99.9 / 8.3 ps (rx_fwd1) at SS | r10, make clocks |
+| transmit lane flops against the tree | inside the 80 ps skew | 314.5 to 330.3 ps at SS (tree 292.4 to 335.6 ps) | r10, make clocks |
+| setup, func | >= 0 | **-41.3 ps at SS** (14 endpoints, -223.8 ps in all; signoff/pending), +8.7 ps at TT, +12.6 ps at FF | r10 sign-off |
+| hold, func and shift | >= 0 | +3.9 ps (func, FF), +1.3 ps (shift, FF) | r10 sign-off |
+| clock pin slew at TT | <= 60 ps | 33.0 ps, 0 of 19,644 pins over, both modes | r10 sign-off |
+| port registers against the mean arrival | <= 50 ps (func), 500 ps (shift) | 19.8 ps (func, SS), 147.2 ps (shift, SS) | r10 sign-off |
+| signal slew / capacitance | Liberty and SDC limits | 0 pins over in both modes and all corners; worst slew 256.5 ps of 320 | r10 sign-off |
+| a buffer at every switching port | every port | **90 transmit and forwarded clock ports driven by the lane XOR** (signoff/pending) | r10 sign-off |
+| SLVT share of cells | <= 32% | 7.3% | r10, make cells |
+| static IR drop per rail | <= 2.5% | VDD 2.15%, VSS 2.12% | r10 sign-off |
+| power, workload at TT | estimate | 114.7 mW (SRAMs 59.4 mW) | r10 sign-off |
+| scan shift through 32 chains | every chain | pass, 19,600 flops | r10, make scan-shift |
 | four-state reset simulation | no unknown control output | pass | make fourstate in CI |
 | coverage, lines / branches | >= 90% | 100% / 99.86% | CI, HEAD RTL |
 | mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | CI, HEAD RTL |
-| DRC, LVS | clean | detailed routing clean on r09; sign-off DRC and LVS pass on r07_eco | r09, r07_eco |
+| DRC, LVS | clean | sign-off DRC (deck on 93 of 462 windows) and LVS pass; detailed routing 0 violations | r10 sign-off |
 
 ## Throughput and latency
 
@@ -74,27 +82,33 @@ of its frame on the mirror pins). The same run is repeated from a random start (
 
 Closed:
 - the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst, rows DR-1 to L-20 and T-1 to T-12) and the integration notes (doc/integration.rst);
+  (doc/design_review.rst, rows DR-1 to L-25 and T-1 to T-12) and the integration notes (doc/integration.rst);
 - the RTL, frozen at caff517, and the self-checking testbench with its reference model; coverage,
   mutants and the bench's bad-input cases run in CI (about 15 minutes on a clean checkout);
-- the flow to a routed database on the freeze outline, with the transmit lanes built as the pin XOR
-  alone, one branch driver per group and edge, transmit pins at the row pitch and clock lanes with the
-  data lanes' loads (runs r08 and r09): on r09 every transmit lane is within its window at SS and FF,
-  and the clock targets are met, with the flow's extraction;
+- one reproducible `make signoff` from an empty build folder to a routed, DRC- and LVS-clean database
+  on the freeze outline (run r10), with the ECO round's detailed routing retried on DRT-1231 (review
+  L-21);
+- on r10: every transmit lane within its window at SS and FF, the receive window, the clock targets
+  (insertion, skew, port registers, clock slew at TT), signal slew and capacitance, hold in both
+  modes, IR on both rails, SLVT, utilization, scan shift of every chain;
+- the hand-off views from r10 (`make handoff FLOW_VARIANT=base_eco`, all written), with the per-lane
+  report and the pin order of r10 committed in handoff/;
 - the own checks: floorplan check, per-lane report, clock report, SLVT and utilization, scan shift
   simulation, four-state simulation, hand-off views, pin order and its LEF check, bump feed points,
   grid collisions, each seen to fail on a bad input.
 
 Open (signoff/pending):
-- the ECO round on r09, which stops with DRT-1231 (run record r09), and then the sign-off run: `make
-  signoff` from an empty build folder has to be run again once the ECO stage routes, and its failures are
-  the next work;
-- the core setup paths that the ECO round repairs (-35.1 ps before it on r09's flow extraction);
-- the hand-off views and the pin order file are still those of r07_eco (build/, and handoff/ holds the
-  per-lane report of r09); release 1.0 waits for a signed-off database;
+- the transmit and forwarded clock pins have no output buffer (review L-23): the lane needs one,
+  the same in every lane and the clock lanes, and the transmit window derived again with it;
+- core setup at SS, -41.3 ps on 14 read response paths (review L-24): the ECO round repairs on
+  estimates for the nets it changes; a second round on the sign-off extraction and setup margin on
+  those paths in the flow's repair are the next steps;
+- so release 1.0 is not declared, and the hand-off views are those of a database that is not signed
+  off;
 - the cell count is about twice the plan (110,296 against about 50,000), and two mutants survive
   that no test can reach (an equivalent syndrome compare, a flop that reloads during any reset of legal
-  length).
+  length);
+- the sign-off DRC ran its deck on 93 of the die's 462 windows, as sign-off reports.
 
 ## Tools
 
