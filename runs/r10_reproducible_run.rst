@@ -182,3 +182,24 @@ bump feed points. handoff/mwd_lanes.csv and handoff/mwd_pin_order.csv are this r
 
 What is left: the two failures above, each in signoff/pending with its cause and next step.
 Release 1.0 is not declared.
+
+Output buffer, first look
+-------------------------
+
+A scratch session on r10's final database put a ``BUFx4f_ASAP7_75t_SL`` between each of the 90
+lane XORs (made ``x1``) and its pin, left the legalizer to place the buffers with every other cell
+held, and ran ``scripts/lane_report.tcl`` at SS with placement parasitics on that database and on
+the unchanged one:
+
+====================== ====================================== ======================================
+SS, placement RC       r10 unchanged                          buffer added by hand
+====================== ====================================== ======================================
+worst setup / hold     -0.2 / +3.5 ps                         -7.9 / -13.6 ps
+rows out of target     1 of 352                               161 of 352
+====================== ====================================== ======================================
+
+The legalizer moved the buffers up to 14.1 um from their gates (the lane rows are full), so each
+lane got a different pin wire. The buffer has to be part of the lane row that the flow places,
+with the same position in every lane and in the clock lanes; this look only shows that adding it
+afterwards does not work. (With placement parasitics the unchanged database is 1.1 ps worse than
+with the extraction, as at r09.)
