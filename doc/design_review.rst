@@ -477,7 +477,9 @@ from the requirements and the specification alone. Test names are runs of the te
        cells' nets had not helped either (r09). The ECO's detailed routing is now a session of its
        own, tried again by ``scripts/eco_route.sh`` with the wires taken off
        the net of every pin that DRT-1231 names (then off all nets of its
-       cell). On r09 the second try routed with no violation in 31 minutes.
+       cell). On r09 the second try routed with no violation in 31 minutes;
+       r10's round routed at its first try, and a second round on r10 needed
+       the retry again, for another scan-enable pin (run record r10).
      - ``make -o finish eco`` on r09 (commit 97de66c), run r10
    * - L-22
      - Holding the transmit lane flops and their next-state gates stopped
@@ -500,9 +502,11 @@ from the requirements and the specification alone. Test names are runs of the te
        extraction of the routed result gave -41.3 ps at SS on 14 read
        response paths through buffers that the round itself had added.
      - high
-     - Open (signoff/pending). A second round on the sign-off extraction was
-       tried on r10's result (run record r10); setup margin on the read
-       response paths in the flow's own repair is the other half.
+     - Open (signoff/pending). A second round on the sign-off extraction,
+       tried on r10's result, met it in its estimate (+5.0 ps) with 26
+       threshold voltage swaps, which change no wire; its routing was not
+       finished (run record r10). Next: no rerouting for swapped cells, and
+       setup margin on these paths in the flow's own repair.
      - sign-off of run r10
    * - L-25
      - The flow's stage metrics of r10 equal r09's up to global routing, but

@@ -203,3 +203,31 @@ lane got a different pin wire. The buffer has to be part of the lane row that th
 with the same position in every lane and in the clock lanes; this look only shows that adding it
 afterwards does not work. (With placement parasitics the unchanged database is 1.1 ps worse than
 with the extraction, as at r09.)
+
+Second ECO round, trial
+-----------------------
+
+On r10's result, a second round read sign-off's SS extraction (``make -o finish eco
+FLOW_VARIANT=base_eco ECO_VARIANT=base_eco2 ECO_SPEF=build/signoff_full/parasitics/SS.spef
+CORES=7``, by hand, so outside the reproducible run)::
+
+    eco: before repair
+    worst slack max -41.33
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0094] Found 24 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 26 instances: 0 up, 0 up match, 0 down, 26 VT
+    [INFO RSZ-0033] No hold violations found.
+    eco: 27 cells added or resized, 58 nets to route again
+    worst slack max 5.00
+
+With sign-off's extraction the round saw the same -41.3 ps, and it closed it with 26 threshold
+voltage swaps and one slew buffer, which change no wire. Its routing's first try stopped in the
+second pass with DRT-1231 on another scan-enable pin of an unchanged flop
+(``u_read_ctrl.u_buffer.line_high[43]/SE``, net ``net20670``), and ``scripts/eco_route.sh`` started
+the second try with that net unrouted. The trial was stopped at the end of the session while that
+try was still routing, so its slack was not measured.
+
+Two things follow for the next run. A swap to another threshold voltage keeps the cell's outline
+and pins, so the ECO round need not reroute the nets of such cells, and then needs no detailed
+routing at all when only swaps are made. And the round should read an extraction of the kind that
+sign-off uses, or be run twice, so that the nets it changes are judged routed.

@@ -101,8 +101,10 @@ Open (signoff/pending):
 - the transmit and forwarded clock pins have no output buffer (review L-23): the lane needs one,
   the same in every lane and the clock lanes, and the transmit window derived again with it;
 - core setup at SS, -41.3 ps on 14 read response paths (review L-24): the ECO round repairs on
-  estimates for the nets it changes; a second round on the sign-off extraction and setup margin on
-  those paths in the flow's repair are the next steps;
+  estimates for the nets it changes. A second round on the sign-off extraction, tried by hand on r10,
+  met it in its estimate with 26 threshold voltage swaps that change no wire, but its routing was not
+  finished; the next steps are no rerouting for such swaps, the second round inside `make signoff`,
+  and setup margin on those paths in the flow's repair;
 - so release 1.0 is not declared, and the hand-off views are those of a database that is not signed
   off;
 - the cell count is about twice the plan (110,296 against about 50,000), and two mutants survive
