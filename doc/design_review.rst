@@ -504,9 +504,10 @@ from the requirements and the specification alone. Test names are runs of the te
      - high
      - Open (signoff/pending). A second round on the sign-off extraction,
        tried on r10's result, met it in its estimate (+5.0 ps) with 26
-       threshold voltage swaps, which change no wire; its routing was not
-       finished (run record r10). Next: no rerouting for swapped cells, and
-       setup margin on these paths in the flow's own repair.
+       threshold voltage swaps, which change no wire, and routed, sign-off's
+       slack check passed on it (setup +0.9 ps, hold +1.3 ps; run record
+       r10, by hand). Next: the second round inside ``make signoff``, no
+       rerouting for swapped cells, and setup margin in the flow's repair.
      - sign-off of run r10
    * - L-25
      - The flow's stage metrics of r10 equal r09's up to global routing, but

@@ -224,8 +224,16 @@ With sign-off's extraction the round saw the same -41.3 ps, and it closed it wit
 voltage swaps and one slew buffer, which change no wire. Its routing's first try stopped in the
 second pass with DRT-1231 on another scan-enable pin of an unchanged flop
 (``u_read_ctrl.u_buffer.line_high[43]/SE``, net ``net20670``), and ``scripts/eco_route.sh`` started
-the second try with that net unrouted. The trial was stopped at the end of the session while that
-try was still routing, so its slack was not measured.
+the second try with that net unrouted, which routed with no violation. Sign-off's slack check alone
+on that database (``signoff run signoff/mwd.toml -j 14 --only slack -D variant=base_eco2``, its own
+extraction)::
+
+    PASS  slack        48 of 48 items passed, 372 s
+    figures: period_ns=1 setup_slack_ns=0.000866 hold_slack_ns=0.001336
+    SIGNOFF PARTIAL mwd (not signed off): 1 passed; not run: ...
+
+So the second round closes setup (+0.9 ps) and hold (+1.3 ps) in both modes at every corner. The
+other checks were not run on it, and it was made by hand, so it is not a sign-off.
 
 Two things follow for the next run. A swap to another threshold voltage keeps the cell's outline
 and pins, so the ECO round need not reroute the nets of such cells, and then needs no detailed
