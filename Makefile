@@ -19,7 +19,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
-  check-floorplan-case eco bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff handoff-pin-order bumps handoff-case ci signoff clean-flow
+  check-floorplan-case eco eco-vt bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff handoff-pin-order bumps handoff-case ci signoff clean-flow
 
 all: finish
 
@@ -83,6 +83,27 @@ eco: finish
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	MWD_DB=$(ECO_RESULTS)/6_final.odb openroad -python -no_init -exit scripts/grid_collisions.py
+
+# Second ECO round: threshold voltage swaps alone on the routed result of the first, read with its
+# final extraction (the flow's final report extracts with the same rules and settings as sign-off,
+# and the two SPEF files of run r10 differed only in their date). No wire changes, so the database is
+# written as the fill stage of ECO_VT_VARIANT, which gets its final report and GDS from the flow.
+ECO_VT_VARIANT ?= $(ECO_VARIANT)_vt
+ECO_VT_RESULTS := $(WORK)/results/asap7/mwd/$(ECO_VT_VARIANT)
+
+eco-vt: eco
+	test -f $(ECO_RESULTS)/6_final.odb && test -f $(ECO_RESULTS)/6_final.spef
+	mkdir -p $(ECO_VT_RESULTS) $(WORK)/logs/asap7/mwd/$(ECO_VT_VARIANT) $(WORK)/reports/asap7/mwd/$(ECO_VT_VARIANT)
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.sdc $(ECO_VT_RESULTS)/
+	rm -f $(ECO_VT_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
+	  MWD_ECO_INPUT=$(ECO_RESULTS)/6_final.odb MWD_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  MWD_ECO_OUTPUT=$(ECO_VT_RESULTS)/6_1_fill.odb MWD_ECO_SETUP_MARGIN=5
+	test -f $(ECO_VT_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_VT_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_VT_RESULTS)/6_final.sdc
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VT_VARIANT) do-6_report do-gds
+	MWD_DB=$(ECO_VT_RESULTS)/6_final.odb openroad -python -no_init -exit scripts/grid_collisions.py
 
 # The floorplan writes the pin order into the build. It is committed as flow/pin_order.csv.
 pin-order: $(RESULTS)/2_1_floorplan.odb
@@ -292,14 +313,14 @@ handoff-case:
 model:
 	$(MAKE) -C model/murphi model MURPHI_BUILD=$(CURDIR)/build/murphi
 
-# The whole sign-off run on the database after the ECO round, then the own scripts on it, with the
+# The whole sign-off run on the database after both ECO rounds, then the own scripts on it, with the
 # sign-off run's extracted parasitics (the kit has one set of RC rules for both corners). Every step
 # runs, and the target fails if any of them did.
 # RECORD=1 writes the run's figures to runs/signoff.csv.
-signoff: eco
+signoff: eco-vt
 	status=0; \
-	$(SIGNOFF) $(if $(RECORD),--record) -D variant=$(ECO_VARIANT) --out build/signoff_full || status=1; \
-	$(MAKE) -k lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO_VARIANT) \
+	$(SIGNOFF) $(if $(RECORD),--record) -D variant=$(ECO_VT_VARIANT) --out build/signoff_full || status=1; \
+	$(MAKE) -k lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO_VT_VARIANT) \
 	  SPEF=build/signoff_full/parasitics/SS.spef || status=1; \
 	exit $$status
 

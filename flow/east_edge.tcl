@@ -1,7 +1,7 @@
 # East edge cells of mwd, after global placement
 # The transmit lane cells and the receive capture flops are fixed beside their pins, so that every
 # lane has the same short wire. The port buffers that the flow put on those lanes are taken out
-# again, because a buffer per lane only adds delay and mismatch to the 35 ps window.
+# again, and every lane gets the same output buffer in its row instead.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -182,6 +182,7 @@ proc ::combinational_driver {iterm} {
   return [$driver getInst]
 }
 
+set ::lane_buffer_master BUFx6f_ASAP7_75t_SL
 set ::transmit_flops {0 {} 1 {}}
 set ::transmit_lane_cells {}
 set ::transmit_lanes {}
@@ -222,6 +223,17 @@ foreach bterm [$block getBTerms] {
     [$gate findITerm $input] connect [[$flop findITerm QN] getNet]
   }
   $gate swapMaster [::master [expr {$inverted ? "XNOR2x2_ASAP7_75t_SL" : "XOR2x2_ASAP7_75t_SL"}]]
+  # The output buffer: the same cell in every lane, the clock lanes included, between the gate and
+  # the pin. With it the gate drives about 1.2 fF instead of the pin's 5 fF, which keeps the spread
+  # of its four arcs (about 12 ps at SS either way) and shortens it by about 11 ps, so the lane gains
+  # about 8 ps of path that it does not share with its clock (BUFx6f at SS: 18 ps rising, 19 falling).
+  set buffer [odb::dbInst_create $block [::master $::lane_buffer_master] "[$gate getName]_out"]
+  set inner [odb::dbNet_create $block "[$gate getName]_y"]
+  [$gate findITerm Y] disconnect
+  [$gate findITerm Y] connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect [$bterm getNet]
+  ::connect_supplies $buffer
   $rise swapMaster [::master SDFHx4_ASAP7_75t_SL]
   $fall swapMaster [::master SDFLx4_ASAP7_75t_SL]
 
@@ -257,21 +269,22 @@ foreach bterm [$block getBTerms] {
       lappend ::transmit_lane_cells $inst
     }
   }
-  lappend lanes [list [::port_y $bterm] [expr {$clock_group ne ""}] $gate $rise $fall $nearby]
+  lappend lanes [list [::port_y $bterm] [expr {$clock_group ne ""}] $buffer $gate $rise $fall $nearby]
   lappend ::transmit_lanes [list [expr {$clock_group ne ""}] $gate $rise $fall]
 }
 
-# Each lane, the forwarded clocks' included, is the same row of cells at its pin: the pin gate, the
-# rise flop and the fall flop. Every lane takes a row of its own at the edge, up to 20 rows from its
-# pin.
+# Each lane, the forwarded clocks' included, is the same row of cells at its pin: the output buffer,
+# the pin gate, the rise flop and the fall flop. Every lane takes a row of its own at the edge, up to
+# 20 rows from its pin.
 foreach lane [lsort -integer -index 0 $lanes] {
-  lassign $lane y clock_lane gate rise fall nearby
-  ::place_east [list $gate $rise $fall] $y 8 20
+  lassign $lane y clock_lane buffer gate rise fall nearby
+  ::place_east [list $buffer $gate $rise $fall] $y 8 20
   foreach inst $nearby {
     ::place_east [list $inst] $y
   }
   # The flops stay free, because the scan chains and the branch are connected to them later.
   $gate setDoNotTouch 1
+  $buffer setDoNotTouch 1
 }
 
 # inverters that fed only the lane XORs
