@@ -19,7 +19,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
 .PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
-  check-floorplan-case eco eco-vt bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff handoff-pin-order bumps handoff-case ci signoff clean-flow
+  check-floorplan-case eco eco-vt eco-vt-case bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff handoff-pin-order bumps handoff-case ci signoff clean-flow
 
 all: finish
 
@@ -104,6 +104,21 @@ eco-vt: eco
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_VT_RESULTS)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VT_VARIANT) do-6_report do-gds
 	MWD_DB=$(ECO_VT_RESULTS)/6_final.odb openroad -python -no_init -exit scripts/grid_collisions.py
+
+# the swap check of the second round must reject a resized and a moved cell (run on a routed
+# database, outside CI)
+eco-vt-case:
+	mkdir -p build/eco_vt_case
+	rm -f build/eco_vt_case/case.odb
+	-$(ECO_ORFS) FLOW_VARIANT=$(ECO_VT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_case \
+	  MWD_ECO_INPUT=$(ECO_RESULTS)/6_final.odb MWD_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  MWD_ECO_OUTPUT=$(CURDIR)/build/eco_vt_case/case.odb MWD_ECO_SETUP_MARGIN=5 \
+	  MWD_CASE=$(CURDIR)/tests/cases/eco_vt_resized.tcl > build/eco_vt_case/eco_vt_case.log 2>&1
+	test ! -f build/eco_vt_case/case.odb
+	grep -q "^eco_vt: .* changed from BUFx2_ASAP7_75t_.* to BUFx4f_ASAP7_75t_SL" build/eco_vt_case/eco_vt_case.log
+	grep -q "^eco_vt: .* was moved" build/eco_vt_case/eco_vt_case.log
+	grep -q "eco_vt: 2 changes other than threshold voltage swaps" build/eco_vt_case/eco_vt_case.log
+	@echo "eco_vt rejects tests/cases/eco_vt_resized.tcl"
 
 # The floorplan writes the pin order into the build. It is committed as flow/pin_order.csv.
 pin-order: $(RESULTS)/2_1_floorplan.odb

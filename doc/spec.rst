@@ -981,14 +981,17 @@ by the x4 size (the Q-output ``DFFHQx4`` has no scan twin). The scan link from
 each lane flop goes through a ``BUFx2`` beside it, so that every ``QN`` net
 that feeds a pin XOR carries the same small load whatever the chain order.
 
-``flow/east_edge.tcl`` places every lane as the same row of three cells at
-its pin: ``u_pin``, the rising flop and the falling flop. It fixes ``u_pin``
-there and puts the gates in front of the flops and ``second_q`` beside them.
-It also moves ``u_pin`` from the inverters that synthesis puts after each
-``QN`` onto the ``QN`` outputs themselves, which leaves the function as it was
-and takes an inverter out of the window. ``u_pin`` drives the pin directly,
-with the rising flop on its B input. An output buffer after it only added
-delay that the lane does not share with its clock. The transmit pins stand
+``flow/east_edge.tcl`` places every lane as the same row of four cells at
+its pin: the output buffer ``u_pin_out``, ``u_pin``, the rising flop and the
+falling flop. It fixes ``u_pin`` and the buffer there and puts the gates in
+front of the flops and ``second_q`` beside them. It also moves ``u_pin`` from
+the inverters that synthesis puts after each ``QN`` onto the ``QN`` outputs
+themselves, which leaves the function as it was and takes an inverter out of
+the window. ``u_pin`` takes the rising flop on its B input and drives only the
+buffer, a ``BUFx6f`` SL, the same cell in all 90 lanes, the two clock lanes
+included. The buffer is the lane's port buffer, which sign-off asks for at
+every switching port; runs r09 and r10 left it out to shorten the lane, and
+failed that check on 90 ports. The transmit pins stand
 0.288 um apart (every sixth M4 track), close to the 0.27 um row pitch, so
 that every lane row lies within about 0.4 um of its pin and the pin wires
 match.
@@ -1043,9 +1046,13 @@ the falling flop, through the XOR. On the same database of run r06 the worst
 margin at SS is then -61 ps instead of -2.7 ps.
 
 What is left uncredited is the part that each lane owns: the wire from its
-edge's group driver to the flop, the flop, ``u_pin`` and the wire to the pin,
-about *D* = 90 ps at SS. Two effects act on it, early on one path and late on
-the other:
+edge's group driver to the flop, the flop, ``u_pin``, the output buffer and
+the wire to the pin, about *D* = 100 ps at SS (on the clock tree database of
+trial r11-cts, 115 ps late on ``mtx0_data[14]`` at the falling edge and 91 ps
+early on ``tx_fwd0``; without the buffer, on r10's clock tree database, 107
+and 81 ps). The buffer adds about 17 ps to each lane, and ``u_pin`` gets
+about 8 ps faster, because it drives 1.2 fF instead of the pin's 5 fF. Two
+effects act on *D*, early on one path and late on the other:
 
 * the 5% derate, which costs 0.1 *D*,
 * the Liberty capacitance range of every ASAP7 input pin, whose low end is
@@ -1054,17 +1061,19 @@ the other:
 
 The budget at SS for everything else is
 
-   35 - 8 (uncertainty) - 0.1 x 90 (derate) = 18 ps
+   35 - 8 (uncertainty) - 0.1 x 100 (derate) = 17 ps
 
 and it must hold the capacitance ranges on *D*, the wires and placement of
 each lane, and the arcs of the cells. The last term is the largest. A data
 lane can take any of the four arcs of its cell at an edge (the flop's ``QN``
 rising or falling, the pin rising or falling), while the clock lane's pin
 always rises at the rising edge and falls at the falling one, and its flops
-alternate between the two ``QN`` directions. At 5 fF the ``XOR2x2`` output
-rises about 8 ps slower than it falls, and the ``SDFLx4`` ``QN`` falls about
-10 ps slower than it rises, so a data lane that rises at a falling edge
-arrives after its clock even where the two are laid out alike.
+alternate between the two ``QN`` directions. The four arcs of the
+``XOR2x2`` SL spread over about 12 ps at SS whether it drives the pin or the
+buffer (the output buffer's rise and fall differ by about 1 ps), and the
+``SDFLx4`` ``QN`` falls about 10 ps slower than it rises, so a data lane that
+rises at a falling edge arrives after its clock even where the two are laid
+out alike.
 
 We judge each structure by the smallest sum of setup and hold margin over
 the lanes, because that sum does not depend on where the clock lane stands
@@ -1085,7 +1094,25 @@ one ``BUFx24`` per group and edge, ``XOR2x2``   6.1 ps    -2.7 ps -0.4 ps
 alone
 =============================================== ========= ======= =======
 
-The last row is the structure above. Its lanes still spread over about 5 ps
+The last row is the branch of the structure above, without the output
+buffer. The buffer's cost was measured on the clock tree databases of the
+same flow with and without it (placement parasitics, SS; the smallest sum
+of each group and edge):
+
+=============================================== ========= ======= =======
+Lane at the pin                                 Smallest  Worst   Worst
+                                                sum       setup   hold
+=============================================== ========= ======= =======
+``XOR2x2`` alone (run r10's clock tree          8.9 ps    -0.1 ps +3.5 ps
+database)
+``XOR2x2`` and ``BUFx6f`` (trial r11-cts, the   5.1 ps    +0.8 ps +0.4 ps
+structure above)
+=============================================== ========= ======= =======
+
+The buffer costs about 4 ps of every lane's sum: it adds its own derate and
+capacitance range twice, once on the data lane and once on the clock lane.
+On that database the worst lane meets the window with less than a
+picosecond to spare. The lanes still spread over about 5 ps
 against their clock within a group and edge, from their position along the
 group net, their pin wire and the loads on their ``QN`` nets, and the falling
 edge leans towards setup. At FF every lane keeps at least 8 ps on placement

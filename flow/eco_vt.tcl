@@ -79,6 +79,12 @@ while {1} {
   if {$swapped == 0 || $rounds >= 200} break
 }
 
+# bad input for the check below (make eco-vt-case): a script that changes the database here
+if {[info exists ::env(MWD_CASE)] && $::env(MWD_CASE) ne ""} {
+  puts "eco_vt: case $::env(MWD_CASE)"
+  source $::env(MWD_CASE)
+}
+
 # Every change must be a swap of a cell to its twin of another threshold voltage: same size, same
 # place, same pin shapes. Anything else would need new wires, and this round routes nothing.
 proc ::pin_shapes {master} {
