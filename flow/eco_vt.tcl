@@ -42,9 +42,10 @@ report_checks -path_delay max -group_path_count 5 -format end
 # segmentation fault on run r10's database, and its other moves change cell sizes. The swaps are
 # therefore made here: the worst path is taken, each cell on it that has a faster twin of the same
 # size goes to the fastest threshold voltage, and the timing is read again, until the worst setup
-# slack meets the margin or the worst path has no cell left to swap. Flops keep their cell: a faster
-# flop also launches its scan link sooner, and on a trial on run r10's database one swapped flop
-# broke hold in the shift mode at FF (-1.5 ps), which this session does not time.
+# slack meets the margin or the worst path has no cell left to swap. Flops and the clock network keep
+# their cells: a faster flop launches its scan link sooner, and a faster clock buffer moves the
+# arrival at every flop below it. On a trial on run r10's database, swaps of both broke hold in the
+# shift mode at FF (-1.5 ps), which this session does not time.
 proc ::faster_twin {inst} {
   set master [$inst getMaster]
   if {[$inst isDoNotTouch] || [$master isSequential] || ![regexp {^(.*)_(L|R)$} [$master getName] -> base vt]} {
@@ -66,6 +67,8 @@ while {1} {
   if {$slack >= $margin} break
   set swapped 0
   foreach pin [[$end path] pins] {
+    # The path runs from the clock source: cells of the clock network keep their cell.
+    if {[sta::is_clock $pin]} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || $inst eq ""} continue
     set twin [::faster_twin $inst]
