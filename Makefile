@@ -257,6 +257,10 @@ timing-cases:
 	! $(CASE_ENV) MWD_CORNER=FF MWD_CASE=tests/cases/lane_pin_xor_one_edge.tcl MWD_CSV=build/timing/case_lanes_cell.csv \
 	  openroad -no_init -exit -threads 3 scripts/lane_report.tcl > build/timing/case_lanes_cell.log 2>&1
 	grep -q "^FAIL mtx0_data\[3\] ends in an XOR that is not fed by a rising and a falling lane flop" build/timing/case_lanes_cell.log
+	rm -f build/timing/case_lanes_buffer.csv
+	! $(CASE_ENV) MWD_CORNER=FF MWD_CASE=tests/cases/lane_output_buffer_resized.tcl MWD_CSV=build/timing/case_lanes_buffer.csv \
+	  openroad -no_init -exit -threads 3 scripts/lane_report.tcl > build/timing/case_lanes_buffer.log 2>&1
+	grep -q "^FAIL mtx1_cmd\[2\] has the output buffer BUFx4f_ASAP7_75t_SL, 89 other lanes BUFx6f_ASAP7_75t_SL" build/timing/case_lanes_buffer.log
 
 # the bench must reject a lane 1 ps late, a forwarded clock whose edges swap the unit intervals, and
 # (random-start run) a lane cell whose pin depends on the start state of its flops

@@ -8,7 +8,8 @@ it. Rows DR-1 to DR-11 were found before design work, rows R2-1 to R2-5
 in a second review of the plan, and rows L-1 onwards in the first runs past
 placement and in the simulations that came with them. Rows T-1 to T-12 come
 from a review of the transmit lane structure and the outline at freeze, made
-from the requirements and the specification alone. Test names are runs of the testbench
+from the requirements and the specification alone, and rows L-29 and L-30
+from a review of the lane's output buffer made the same way. Test names are runs of the testbench
 (``test=NAME``), checks of the sign-off tool, or the project's own scripts.
 
 .. list-table::
@@ -518,3 +519,58 @@ from the requirements and the specification alone. Test names are runs of the te
      - Recorded. Each figure names its run; a run is repeated as a whole,
        never joined to another run's stages.
      - runs r09 and r10
+   * - L-26
+     - The second ECO round swapped cells of the worst setup paths to SLVT,
+       and the paths it read began at the clock source: on a trial on r10's
+       database it swapped clock buffers and launch flops too, which moved
+       clock arrivals by up to 9 ps and broke hold in the shift mode at FF
+       (-1.5 ps, ``u_scoreboard.candidate_entry[2]`` to the scan input of
+       ``taken[86]``), a mode that the round does not time.
+     - high
+     - Closed. Flops and every cell on the clock network keep their cells;
+       with data cells only, 8 swaps took r10's setup at SS from -41.3 to
+       +5.0 ps, and sign-off's slack check on the result passed (hold shift
+       FF +1.3 ps, as before the round).
+     - ``signoff run --only slack`` on the trial (run record r11)
+   * - L-27
+     - The cell report's bad input (every LVT cell made SLVT) stopped with
+       ODB-0368 on the transmit branch, which has been held since commit
+       e365361, so ``make timing-cases`` failed without testing the report;
+       it had not been run since.
+     - medium
+     - Closed. The bad input skips held cells, and ``make timing-cases``
+       passed on the clock tree database of trial r11-cts (all five bad
+       inputs rejected).
+     - ``make timing-cases``
+   * - L-28
+     - The resizer's own threshold voltage move alone (``repair_timing
+       -sequence vt_swap``) ended in a segmentation fault on r10's routed
+       database, and its other moves change cell sizes and so need new
+       wires.
+     - low
+     - The second ECO round makes its swaps itself, and a check of its own
+       rejects any change other than a swap to a twin of the same size, place
+       and pin shapes (``make eco-vt-case``: a resized and a moved cell, both
+       rejected on r10's database).
+     - ``make eco-vt-case``
+   * - L-29
+     - The per-lane report finds the lane cell past any buffers, so it would
+       pass a lane whose output buffer is missing, doubled or of another
+       cell, as long as its timing holds.
+     - low
+     - Closed. The report now fails a transmit pin that is not driven by one
+       buffer with the lane's XOR directly behind it, and any lane whose
+       buffer differs from the other lanes' (``make timing-cases``: one
+       buffer made a ``BUFx4f``, rejected on the clock tree database of
+       trial r11-cts).
+     - ``make timing-cases``
+   * - L-30
+     - After the output buffer went in, the specification and the lane script
+       kept figures of the lane without it (the -4 ps of the uncertainty
+       example, the falling edge leaning towards setup, the gate's gain and
+       the buffer's delays), said that r09 failed port_buffers, and named
+       only ``u_pin`` as held.
+     - low
+     - Corrected from the paths of trial r11-cts (the buffer at SS: 18.5 ps
+       rising, 16.5 ps falling; ``u_pin`` about 8 ps faster).
+     - specification

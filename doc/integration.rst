@@ -132,9 +132,10 @@ pins comes out of the paths between the two domains. Inside the block the
 clock pins included.
 
 The forwarded clocks leave through the same lane cell as the data lanes: two
-lane flops on a branch from ``core_clk`` and an XOR gate that drives the pin
-directly, with no output buffer. Each lane, the forwarded clocks included, has
-a separate clock buffer between its two flops. The clock lane sends 1 in the
+lane flops on a branch from ``core_clk``, an XOR gate and an output buffer
+(``BUFx6f``, SLVT) that drives the pin. Every lane, the forwarded clocks
+included, has the same cells in the same row beside its pin, and the flops of
+each group and edge hang on one driver of the branch. The clock lane sends 1 in the
 first unit interval of each cycle and 0 in the second. ``tx_fwdN`` is
 therefore high while the first unit interval is on the lanes and low during
 the second.
@@ -224,10 +225,10 @@ every input, clocks included            driven by a ``BUFx4_ASAP7_75t_R``
 ======================================= ===========================================
 
 The forwarded clock pins carry the same 5 fF as their lanes, because both go to
-the same PHY driver type. The transmit lanes are driven by their XOR gate with
-no buffer after it, and a heavier load there shifts the lane edges directly. A
-heavier load or a weaker driver than in the table must be timed again with the
-block's Liberty views.
+the same PHY driver type. Each transmit pin is driven by its lane's output
+buffer, and a heavier load there shifts the lane edges directly. A heavier load
+or a weaker driver than in the table must be timed again with the block's
+Liberty views.
 
 Mirror link windows
 -------------------

@@ -990,8 +990,8 @@ themselves, which leaves the function as it was and takes an inverter out of
 the window. ``u_pin`` takes the rising flop on its B input and drives only the
 buffer, a ``BUFx6f`` SL, the same cell in all 90 lanes, the two clock lanes
 included. The buffer is the lane's port buffer, which sign-off asks for at
-every switching port; runs r09 and r10 left it out to shorten the lane, and
-failed that check on 90 ports. The transmit pins stand
+every switching port. Runs r09 and r10 left it out to shorten the lane, and
+r10's sign-off failed that check on 90 ports. The transmit pins stand
 0.288 um apart (every sixth M4 track), close to the 0.27 um row pitch, so
 that every lane row lies within about 0.4 um of its pin and the pin wires
 match.
@@ -1008,7 +1008,7 @@ for all 90 flops of a group (run r07) gave 71 ps of clock slew at TT. The lane
 flops are ``core_clk`` registers, and they sit on port paths, so they must
 stay inside the 80 ps skew of the tree and near its mean arrival. The branch
 is padded with repeaters for that reason, not to meet the window, which does
-not depend on its length (see below). ``u_pin`` is held (dont_touch). Holding the
+not depend on its length (see below). ``u_pin`` and the output buffer are held (dont_touch). Holding the
 lane flops and the gates in front of them as well stopped repair_design
 (RSZ-3006, a held cell among the loads of a net it buffered), so they are left
 to the flow, and the per-lane report shows any lane that a repair changed.
@@ -1030,7 +1030,7 @@ clock on both edges. The check compares data and forwarded clock at the same
 edge (multicycle 0 for setup, -1 for hold, against the pin), so the jitter of
 the source is common to both, and each side takes the same-edge uncertainty of
 8 ps. The 30 ps setup uncertainty belongs to paths to the next edge. Charged
-here, it would leave 35 - 30 - 9 (derate, see below) = -4 ps before any
+here, it would leave 35 - 30 - 10 (derate, see below) = -5 ps before any
 mismatch, and no layout could pass. The locked limits give the forwarded clocks 8 ps on both sides for
 this reason.
 
@@ -1114,9 +1114,10 @@ capacitance range twice, once on the data lane and once on the clock lane.
 On that database the worst lane meets the window with less than a
 picosecond to spare. The lanes still spread over about 5 ps
 against their clock within a group and edge, from their position along the
-group net, their pin wire and the loads on their ``QN`` nets, and the falling
-edge leans towards setup. At FF every lane keeps at least 8 ps on placement
-parasitics. The routed figures are in the run records, and the per-lane
+group net, their pin wire and the loads on their ``QN`` nets. With the
+buffer, the worst setup and the worst hold margin are both at group 0's
+rising edge on placement parasitics. At FF every lane keeps at least 12 ps
+there. The routed figures are in the run records, and the per-lane
 report (``handoff/mwd_lanes.csv``) gives every lane at SS and FF.
 
 Receive window

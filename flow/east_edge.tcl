@@ -216,8 +216,8 @@ foreach bterm [$block getBTerms] {
   }
   set rise [dict get $flops H]
   set fall [dict get $flops L]
-  # The gate drives the pin itself, with the rise flop on input B: of the lane cells tried on the
-  # slow corner's views, this one left the most window at both edges (trials of run r08).
+  # The rise flop goes on input B: of the lane cells tried on the slow corner's views, this one left
+  # the most window at both edges (trials of run r08).
   foreach {input flop} [list A $fall B $rise] {
     [$gate findITerm $input] disconnect
     [$gate findITerm $input] connect [[$flop findITerm QN] getNet]
@@ -225,8 +225,9 @@ foreach bterm [$block getBTerms] {
   $gate swapMaster [::master [expr {$inverted ? "XNOR2x2_ASAP7_75t_SL" : "XOR2x2_ASAP7_75t_SL"}]]
   # The output buffer: the same cell in every lane, the clock lanes included, between the gate and
   # the pin. With it the gate drives about 1.2 fF instead of the pin's 5 fF, which keeps the spread
-  # of its four arcs (about 12 ps at SS either way) and shortens it by about 11 ps, so the lane gains
-  # about 8 ps of path that it does not share with its clock (BUFx6f at SS: 18 ps rising, 19 falling).
+  # of its four arcs (about 12 ps at SS either way) and makes it about 8 ps faster, so the lane gains
+  # about 9 ps of path that it does not share with its clock (BUFx6f at SS: 18.5 ps rising, 16.5
+  # falling).
   set buffer [odb::dbInst_create $block [::master $::lane_buffer_master] "[$gate getName]_out"]
   set inner [odb::dbNet_create $block "[$gate getName]_y"]
   [$gate findITerm Y] disconnect

@@ -172,6 +172,51 @@ foreach group {0 1} {
   puts "group $group: $clock and $same lanes with the $clock_kind lane cell"
 }
 
+# output buffers
+# Every transmit pin, the forwarded clocks' included, is driven by one output buffer, the same cell in
+# all 90 lanes, with the lane's XOR directly behind it.
+proc direct_driver {pin} {
+  set drivers {}
+  foreach other [other_pins $pin] {
+    if {[$other is_driver]} {
+      lappend drivers $other
+    }
+  }
+  if {[llength $drivers] != 1 || [[lindex $drivers 0] is_top_level_port]} {
+    return ""
+  }
+  return [[lindex $drivers 0] instance]
+}
+set buffer_cells {}
+foreach group {0 1} {
+  foreach lane [concat [group_lanes mtx $group] tx_fwd$group] {
+    set buffer [direct_driver [sta::get_port_pin [get_ports $lane]]]
+    if {$buffer eq "" || ![is_buffer $buffer]} {
+      fail "$lane has no output buffer at its pin"
+      continue
+    }
+    set behind [direct_driver [signal_pin $buffer 1]]
+    if {$behind eq "" || ![regexp {^X(N)?OR2} [get_name [$behind liberty_cell]]]} {
+      fail "$lane has a cell other than its XOR behind its output buffer"
+    }
+    dict lappend buffer_cells [get_name [$buffer liberty_cell]] $lane
+  }
+}
+set common ""
+dict for {cell lanes} $buffer_cells {
+  if {$common eq "" || [llength $lanes] > [llength [dict get $buffer_cells $common]]} {
+    set common $cell
+  }
+}
+dict for {cell lanes} $buffer_cells {
+  if {$cell ne $common} {
+    foreach lane $lanes {
+      fail "$lane has the output buffer $cell, [llength [dict get $buffer_cells $common]] other lanes $common"
+    }
+  }
+}
+puts "output buffers: [join [lmap {cell lanes} $buffer_cells {string cat "[llength $lanes] $cell"}] {, }]"
+
 # receive
 foreach group {0 1} {
   set clock rx_fwd$group
