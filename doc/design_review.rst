@@ -494,22 +494,25 @@ from a review of the lane's output buffer made the same way. Test names are runs
        lane has one and sign-off asks for a buffer or pad at every switching
        port: 90 ports fail port_buffers.
      - high
-     - Open (signoff/pending). Next: one identical output buffer in every
-       lane, the clock lanes included, and the window derived again with it.
-     - sign-off of run r10
+     - Closed. Every lane, the two clock lanes included, has the same
+       ``BUFx6f`` SL between its XOR and its pin, in the lane's row, and the
+       window budget was derived again with it. Run r11 passed port_buffers;
+       the buffer's cost to the window is row L-31.
+     - sign-off of runs r10 and r11
    * - L-24
      - The ECO round repairs on the flow's extraction and judges the nets it
        changes on estimates: r10's round ended at +5.4 ps, and the sign-off
        extraction of the routed result gave -41.3 ps at SS on 14 read
        response paths through buffers that the round itself had added.
      - high
-     - Open (signoff/pending). A second round on the sign-off extraction,
-       tried on r10's result, met it in its estimate (+5.0 ps) with 26
-       threshold voltage swaps, which change no wire, and routed, sign-off's
-       slack check passed on it (setup +0.9 ps, hold +1.3 ps; run record
-       r10, by hand). Next: the second round inside ``make signoff``, no
-       rerouting for swapped cells, and setup margin in the flow's repair.
-     - sign-off of run r10
+     - Closed. ``make signoff`` runs a second round (``make eco-vt``) on
+       the routed result of the first with that result's own extraction,
+       which equals sign-off's. It swaps data cells of the worst paths to
+       SLVT alone, so no wire changes (rows L-26, L-28). On r10's result
+       it met setup with 8 swaps (+5.0 ps at sign-off); in run r11 the first
+       round already left +5.9 ps, the second made no swap, and sign-off
+       gave +4.7 ps at SS.
+     - sign-off of runs r10 and r11
    * - L-25
      - The flow's stage metrics of r10 equal r09's up to global routing, but
        detailed routing did not repeat (32,310 violations after the first pass
@@ -574,3 +577,18 @@ from a review of the lane's output buffer made the same way. Test names are runs
      - Corrected from the paths of trial r11-cts (the buffer at SS: 18.5 ps
        rising, 16.5 ps falling; ``u_pin`` about 8 ps faster).
      - specification
+   * - L-31
+     - With the output buffer, each transmit lane's setup and hold margins add
+       up to only 4 to 6 ps at SS on the routed database, so the spread of
+       the lanes' ``QN`` loads decides the window. The scan link buffer of
+       each lane flop is left to the legalizer, which in run r11 moved it 3
+       to 19 um from its flop; the rising ``QN`` nets of group 0 carried 4.4
+       to 7.0 fF, and ``mtx0_cmd[1]`` and ``mtx0_data[30]`` missed setup by
+       0.9 and 0.7 ps at SS.
+     - high
+     - Open (signoff/pending). Fixing the links in the nearest free sites
+       (trial r11-tap) left them 8 um away at the median and put 8 rows out
+       at the clock tree, so it was not kept. Next: the two link buffers in
+       the lane's own row, held at their size, so that every ``QN`` net has
+       the same short wire.
+     - run r11, trial r11-tap

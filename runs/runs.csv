@@ -9,3 +9,6 @@ r07,sign-off (routed; ECO round r07_eco),caff517,6,110296,17079,206.5 x 206.8,57
 r08,clock tree (trial),caff517,6,,,204.984 x 202.5,,-14.1 (flow estimate),,9.2 (flow estimate),,,r08_transmit_trials.rst
 r09,detailed route (ECO round stopped; no sign-off run),caff517,6,,17126,204.984 x 202.5,59.1,-35.1 (flow extraction before ECO; transmit lanes +0.7),,-0.7 (flow extraction before ECO; transmit lanes +3.4),0,0,r09_closure_run.rst
 r10,sign-off (SIGNOFF FAIL: port_buffers; setup func SS),caff517,6,110296,17133,204.984 x 202.5,59.1,-41.3 (sign-off SS; TT +8.7; FF +12.6; transmit lanes +0.9),-223.8,+1.3 (shift FF; func FF +3.9),0,0,r10_reproducible_run.rst
+r11-cts,clock tree (trial; lane output buffer),caff517,6,,,204.984 x 202.5,,+0.8 (transmit lanes SS; placement parasitics),,+0.4 (transmit lanes SS; placement parasitics),,,r11_release_run.rst
+r11-tap,clock tree (trial; scan link buffers in free sites; not kept),caff517,6,,,204.984 x 202.5,,+0.9 (transmit lanes SS; placement parasitics),,-0.3 (transmit lanes SS; placement parasitics),,,r11_release_run.rst
+r11,sign-off (SIGNOFF FAIL: output_setup func SS; two stale pending rows),caff517,6,110296,17127,204.984 x 202.5,59.1,-0.9 (transmit lanes SS; core +4.7),-1.6 (transmit lanes),+0.25 (transmit lanes SS; core func FF +3.3; shift FF +3.3),0,0,r11_release_run.rst
