@@ -582,9 +582,10 @@ from a review of the lane's output buffer made the same way. Test names are runs
        up to only 4 to 6 ps at SS on the routed database, so the spread of
        the lanes' ``QN`` loads decides the window. The scan link buffer of
        each lane flop is left to the legalizer, which in run r11 moved it 3
-       to 19 um from its flop; the rising ``QN`` nets of group 0 carried 4.4
-       to 7.0 fF, and ``mtx0_cmd[1]`` and ``mtx0_data[30]`` missed setup by
-       0.9 and 0.7 ps at SS.
+       to 19 um from its flop; the ``QN`` wire capacitance follows that
+       distance (correlation 0.87 over the 180 lane flops), and
+       ``mtx0_cmd[1]`` and ``mtx0_data[30]``, with the heaviest nets,
+       missed setup by 0.9 and 0.7 ps at SS.
      - high
      - Open (signoff/pending). Fixing the links in the nearest free sites
        (trial r11-tap) left them 8 um away at the median and put 8 rows out

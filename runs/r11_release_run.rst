@@ -132,8 +132,13 @@ at the least on placement parasitics), so about 1 ps of the sum went in routing.
 0's rising edge sort by the load on their rising flop's ``QN`` net: 4.4 fF gave +4.0 ps of setup
 margin, 6.9 fF -0.9 ps. The three heaviest nets are those of ``mtx0_data[30]``, ``mtx0_cmd[1]``
 and ``mtx0_data[33]``. The scan link buffers of the first two lie 19 and 15 um from their flops,
-where the legalizer put them (3 to 19 um over all 180 lane flops, 8 um at the median). At FF every lane kept at
-least 11.3 ps.
+where the legalizer put them (3 to 19 um over all 180 lane flops, 8 um at the median). Over all 180
+lane flops of the final database, the wire capacitance of the ``QN`` net in sign-off's SPEF (1.4 to
+4.0 fF) follows the distance to the flop's scan link buffer with a correlation of 0.87. The six
+heaviest nets include the worst lane of three of the four group edges (``mtx0_cmd[1]``,
+``mtx0_data[10]`` falling, ``mtx1_data[26]``) and ``mtx0_data[30]``, and the three lightest (3 to
+4 um links) belong to lanes with 4.0 to 4.3 ps of setup margin. At FF every lane kept at least
+11.3 ps.
 
 Sign-off
 --------
