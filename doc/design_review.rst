@@ -589,7 +589,11 @@ from a review of the lane's output buffer made the same way. Test names are runs
      - high
      - Open (signoff/pending). Fixing the links in the nearest free sites
        (trial r11-tap) left them 8 um away at the median and put 8 rows out
-       at the clock tree, so it was not kept. Next: the two link buffers in
-       the lane's own row, held at their size, so that every ``QN`` net has
-       the same short wire.
-     - run r11, trial r11-tap
+       at the clock tree, so it was not kept. The flow now makes both link
+       buffers of a lane in its own row, each beside its flop, held at
+       ``BUFx2`` (commit after r11). On the clock tree database of trial
+       r11-link every link is 0.27 um from its flop, the lanes' sums are 6.2
+       to 7.6 ps at SS and all 176 transmit rows are within the window
+       (worst setup +0.3 ps, hold +1.9 ps). It has not been routed and
+       signed off yet.
+     - run r11, trials r11-tap and r11-link

@@ -980,15 +980,17 @@ The flops are scan flops like every other flop. Synthesis maps them as
 by the x4 size (the Q-output ``DFFHQx4`` has no scan twin). The scan link from
 each lane flop goes through a ``BUFx2`` beside it, so that every ``QN`` net
 that feeds a pin XOR carries the same small load whatever the chain order.
-The flow puts each of these buffers on its flop's spot and leaves it to the
-legalizer, which in run r11 moved them 3 to 19 um away (8 um at the median).
-In r11 the rising flops' ``QN`` nets of group 0 carried 4.4 to 7.0 fF, and
-the lanes' setup margins at SS fell as the load rose (+4.0 ps at 4.4 fF, -0.9
-ps at 6.9 fF). The three
-heaviest, ``mtx0_data[30]`` (a 19 um link), ``mtx0_cmd[1]`` (15 um) and
-``mtx0_data[33]``, had the three smallest margins, and the first two missed the
-window by up to 0.9 ps.
-These buffers belong in the lane's own row, held at their size.
+``flow/east_edge.tcl`` makes these two buffers itself and places them in the
+lane's row, each beside its flop, held at ``BUFx2``; the scan stitching only
+connects their outputs. Up to run r11 the stitching made them on the flop's
+own spot and left them to the legalizer, which moved them 3 to 19 um away (8
+um at the median). In r11 the rising flops' ``QN`` nets of group 0 then
+carried 4.4 to 7.0 fF, the lanes' setup margins at SS fell as the load rose
+(+4.0 ps at 4.4 fF, -0.9 ps at 6.9 fF), and ``mtx0_cmd[1]`` and
+``mtx0_data[30]``, with the heaviest nets, missed the window by up to 0.9 ps.
+With the buffers in the row (trial r11-link) every lane's setup and hold
+margins add up to 6.2 to 7.6 ps at SS on the clock tree database, against 5.1
+to 6.6 ps without.
 
 ``flow/east_edge.tcl`` places every lane as the same row of four cells at
 its pin: the output buffer ``u_pin_out``, ``u_pin``, the rising flop and the

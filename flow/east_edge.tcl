@@ -235,6 +235,18 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm A] connect $inner
   [$buffer findITerm Y] connect [$bterm getNet]
   ::connect_supplies $buffer
+
+  # scan link buffers
+  # Each lane flop's scan link leaves through a BUFx2 in the lane's row, made here so that it sits
+  # beside its flop; flow/scan_stitch.tcl connects its output. Left to the legalizer, these buffers
+  # ended 3 to 19 um from their flops in run r11, and the QN loads of the lanes spread with them.
+  set links {}
+  foreach flop [list $rise $fall] {
+    set link [odb::dbInst_create $block [::master BUFx2_ASAP7_75t_R] "[$flop getName]_scan"]
+    [$link findITerm A] connect [[$flop findITerm QN] getNet]
+    ::connect_supplies $link
+    lappend links $link
+  }
   $rise swapMaster [::master SDFHx4_ASAP7_75t_SL]
   $fall swapMaster [::master SDFLx4_ASAP7_75t_SL]
 
@@ -270,22 +282,25 @@ foreach bterm [$block getBTerms] {
       lappend ::transmit_lane_cells $inst
     }
   }
-  lappend lanes [list [::port_y $bterm] [expr {$clock_group ne ""}] $buffer $gate $rise $fall $nearby]
+  lappend lanes [list [::port_y $bterm] [expr {$clock_group ne ""}] $buffer $gate $rise $fall $links $nearby]
   lappend ::transmit_lanes [list [expr {$clock_group ne ""}] $gate $rise $fall]
 }
 
 # Each lane, the forwarded clocks' included, is the same row of cells at its pin: the output buffer,
-# the pin gate, the rise flop and the fall flop. Every lane takes a row of its own at the edge, up to
+# the pin gate, the rise flop and its scan link buffer, the fall flop and its scan link buffer. Every lane takes a row of its own at the edge, up to
 # 20 rows from its pin.
 foreach lane [lsort -integer -index 0 $lanes] {
-  lassign $lane y clock_lane buffer gate rise fall nearby
-  ::place_east [list $buffer $gate $rise $fall] $y 8 20
+  lassign $lane y clock_lane buffer gate rise fall links nearby
+  lassign $links rise_link fall_link
+  ::place_east [list $buffer $gate $rise $rise_link $fall $fall_link] $y 8 20
   foreach inst $nearby {
     ::place_east [list $inst] $y
   }
   # The flops stay free, because the scan chains and the branch are connected to them later.
   $gate setDoNotTouch 1
   $buffer setDoNotTouch 1
+  $rise_link setDoNotTouch 1
+  $fall_link setDoNotTouch 1
 }
 
 # inverters that fed only the lane XORs

@@ -114,6 +114,7 @@ puts $report "chain,flops,falling_edge,first,last"
 set base [expr {$total / $chains}]
 set extra [expr {$total % $chains}]
 set next 0
+set linked 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
   set run [lrange $ordered $next [expr {$next + $length - 1}]]
@@ -160,16 +161,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set previous [odb::dbNet_create $block "scan_chain_${chain}_[$inst getId]"]
       $output connect $previous
     }
-    # A transmit lane flop drives its pin XOR from QN. Its link goes through a buffer beside it, so
-    # that every lane carries the same small load whatever the chain order.
+    # A transmit lane flop drives its pin XOR from QN. Its link goes through the buffer that
+    # flow/east_edge.tcl placed beside it, so that every lane carries the same small load whatever
+    # the chain order.
     if {[string match u_tx_branch_g* [[[$inst findITerm CLK] getNet] getName]]} {
-      set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[$inst getName]_scan"]
+      set tap [$block findInst "[$inst getName]_scan"]
+      if {$tap eq "NULL" || [[$tap findITerm A] getNet] ne $previous} {
+        error "scan: lane flop [$inst getName] has no scan link buffer on its QN net"
+      }
       set tap_net [odb::dbNet_create $block "[$inst getName]_scan_net"]
-      [$tap findITerm A] connect $previous
+      $tap setDoNotTouch 0
       [$tap findITerm Y] connect $tap_net
-      $tap setLocation {*}[$inst getLocation]
-      $tap setPlacementStatus PLACED
+      $tap setDoNotTouch 1
       set previous $tap_net
+      incr linked
     }
   }
   set output_buffer [port_buffer "scan_out_buffer_$chain" "scan_out\[$chain\]"]
@@ -180,6 +185,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $report
 
+if {$linked != 2 * [llength $::transmit_lanes]} {
+  error "scan: $linked lane flops linked through their buffers, not [expr {2 * [llength $::transmit_lanes]}]"
+}
 puts "scan: $total flops stitched into $chains chains of $base or [expr {$base + 1}]"
 
 # supplies of the port buffers and of the buffers added at global placement

@@ -69,6 +69,25 @@ flops at the median (r11: 8 um, longest 14 um against 19 um), and 8 transmit row
 window at SS on placement parasitics (worst hold -0.3 ps at group 0's falling edge), so the change
 was not kept (review L-31).
 
+**Trial r11-link**, made after the run had ended, puts the two scan link buffers of every lane in
+the lane's own row instead: ``flow/east_edge.tcl`` makes them, places them beside their flops in the
+order output buffer, XOR, rising flop, its link, falling flop, its link, and holds them at
+``BUFx2``, and ``flow/scan_stitch.tcl`` only connects their outputs. On its clock tree database
+every link is 0.27 um from its flop, and on placement parasitics:
+
+============================== ============================ ============================
+Transmit lanes, SS             trial r11-cts                trial r11-link
+============================== ============================ ============================
+setup + hold sum, per lane     5.1 to 6.6 ps                6.2 to 7.6 ps
+worst setup / hold, group 0    +0.8 / +0.4 ps               +0.3 / +1.9 ps
+worst setup / hold, group 1    +2.2 / +1.7 ps               +1.3 / +2.7 ps
+rows out of the window         0 of 176                     0 of 176
+FF, worst setup / hold         +12.7 / +12.5 ps             +11.9 / +13.7 ps
+============================== ============================ ============================
+
+The change is in the flow from the commit after r11's record on. It has not been routed or signed
+off: the next ``make signoff`` judges it.
+
 The run
 -------
 

@@ -106,8 +106,10 @@ Open (signoff/pending):
 - the transmit window at SS (review L-31): with the output buffer each lane's setup and hold margins
   add up to only 4 to 6.6 ps, and two lanes of group 0 miss setup by 0.9 and 0.7 ps. Their lane flops
   carry the heaviest `QN` loads, with scan link buffers that the legalizer put 15 and 19 um away. A
-  placement of those buffers in the nearest free sites (trial r11-tap) did not bring them closer; the
-  next step is to put them in the lane's own row, held at their size;
+  placement of those buffers in the nearest free sites (trial r11-tap) did not bring them closer. The
+  flow at HEAD puts them in the lane's own row beside their flops (trial r11-link: every lane's sum 6.2
+  to 7.6 ps and all 176 rows within the window at the clock tree, on placement parasitics); it has not
+  been routed or signed off, and r11's figures come from the flow without it;
 - so release 1.0 is not declared, and the hand-off views are those of a database that is not signed
   off;
 - the cell count is about twice the plan (110,296 against about 50,000), and two mutants survive
