@@ -992,9 +992,10 @@ With the buffers in the row (trial r11-link) every lane's setup and hold
 margins add up to 6.2 to 7.6 ps at SS on the clock tree database, against 5.1
 to 6.6 ps without.
 
-``flow/east_edge.tcl`` places every lane as the same row of four cells at
-its pin: the output buffer ``u_pin_out``, ``u_pin``, the rising flop and the
-falling flop. It fixes ``u_pin`` and the buffer there and puts the gates in
+``flow/east_edge.tcl`` places every lane as the same row of six cells at
+its pin: the output buffer ``u_pin_out``, ``u_pin``, the rising flop, its scan
+link buffer, the falling flop and its scan link buffer. It fixes ``u_pin`` and
+the buffers there and puts the gates in
 front of the flops and ``second_q`` beside them. It also moves ``u_pin`` from
 the inverters that synthesis puts after each ``QN`` onto the ``QN`` outputs
 themselves, which leaves the function as it was and takes an inverter out of
