@@ -992,11 +992,24 @@ With the buffers in the row (trial r11-link) every lane's setup and hold
 margins add up to 6.2 to 7.6 ps at SS on the clock tree database, against 5.1
 to 6.6 ps without.
 
-``flow/east_edge.tcl`` places every lane as the same row of six cells at
+Each ``QN`` net has a fourth load, the ``XOR2x1`` in front of the other flop
+of the lane. Up to run r12 these gates were placed one by one in the nearest
+free spot beside the lane rows (a clock lane's by the legalizer), 0.9 to 9.3
+um from their flops (3.5 um at the median). In r12 the ``QN`` nets then
+spanned 2.5 to 11.0 um (5.3 um at the median), and the three late lanes at SS
+(``mtx0_data[2]`` at both edges, ``mtx1_cmd[6]`` falling, up to 0.7 ps
+late) were those whose nets spanned the most, 7.4 to 11.0 um; every other
+lane met the window. Both gates now stand in the lane's row as well, between
+the rising flop's link buffer and the falling flop, so every rising ``QN`` net
+spans 2.7 um and every falling one 5.55 um in all 90 lanes (trial r12-gates,
+clock tree database).
+
+``flow/east_edge.tcl`` places every lane as the same row of eight cells at
 its pin: the output buffer ``u_pin_out``, ``u_pin``, the rising flop, its scan
-link buffer, the falling flop and its scan link buffer. It fixes ``u_pin`` and
-the buffers there and puts the gates in
-front of the flops and ``second_q`` beside them. It also moves ``u_pin`` from
+link buffer, the gates in front of the falling and of the rising flop, the
+falling flop and its scan link buffer. It fixes them there (a clock lane's two
+gates, made later by ``flow/lane_loads.tcl``, go into spots kept for them) and
+puts ``second_q`` beside the row. It also moves ``u_pin`` from
 the inverters that synthesis puts after each ``QN`` onto the ``QN`` outputs
 themselves, which leaves the function as it was and takes an inverter out of
 the window. ``u_pin`` takes the rising flop on its B input and drives only the

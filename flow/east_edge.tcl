@@ -115,15 +115,25 @@ proc ::free_spot {width y {edge_weight 0} {reach 12}} {
   return [lrange $best 1 2]
 }
 
-# Places cells side by side at the free spot for all of them, the first one rightmost.
+# Places cells side by side at the free spot for all of them, the first one rightmost. An item
+# {spot NAME MASTER} keeps a spot of that master's width, recorded in ::spots as {x y orient}.
 proc ::place_east {insts y {edge_weight 0} {reach 12}} {
   set width 0
   foreach inst $insts {
-    incr width [[$inst getMaster] getWidth]
+    if {[lindex $inst 0] eq "spot"} {
+      incr width [[lindex $inst 2] getWidth]
+    } else {
+      incr width [[$inst getMaster] getWidth]
+    }
   }
   lassign [::free_spot $width $y $edge_weight $reach] row_y x
   set x [expr {$x + $width}]
   foreach inst $insts {
+    if {[lindex $inst 0] eq "spot"} {
+      set x [expr {$x - [[lindex $inst 2] getWidth]}]
+      dict set ::spots [lindex $inst 1] [list $x $row_y [dict get $::row_orient $row_y]]
+      continue
+    }
     set x [expr {$x - [[$inst getMaster] getWidth]}]
     $inst setOrient [dict get $::row_orient $row_y]
     $inst setLocation $x $row_y
@@ -131,6 +141,7 @@ proc ::place_east {insts y {edge_weight 0} {reach 12}} {
   }
   dict set ::row_next $row_y $x
 }
+set ::spots {}
 
 # transmit lanes
 # Each lane pin is the XOR of a rising-edge and a falling-edge flop on the transmit branch. Synthesis
@@ -264,6 +275,30 @@ foreach bterm [$block getBTerms] {
       $input swapMaster [::master ${function}x1_ASAP7_75t_SL]
     }
   }
+  # On a data lane each of these gates also reads the other flop's QN, and goes into the lane's row
+  # (below). A clock lane gets its two gates from flow/lane_loads.tcl, in spots kept for them in its
+  # row.
+  set row_gates {}
+  if {$data_group ne ""} {
+    foreach {flop other} [list $rise $fall $fall $rise] {
+      set input [::combinational_driver [$flop findITerm D]]
+      set reads_other 0
+      if {$input ne ""} {
+        foreach iterm [$input getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] eq [[$other findITerm QN] getNet]} {
+            set reads_other 1
+          }
+        }
+      }
+      if {!$reads_other || ![regexp {^(XOR2|XNOR2)x1_} [[$input getMaster] getName]]} {
+        error "east_edge: [$bterm getName] has no XOR2x1 or XNOR2x1 in front of [$flop getName] on the other flop's QN"
+      }
+      lappend row_gates $input
+    }
+    foreach input $row_gates {
+      set nearby [lsearch -all -inline -not -exact $nearby $input]
+    }
+  }
   set fall_input [::combinational_driver [$fall findITerm D]]
   if {$data_group ne "" && $fall_input ne ""} {
     foreach iterm [$fall_input getITerms] {
@@ -282,17 +317,30 @@ foreach bterm [$block getBTerms] {
       lappend ::transmit_lane_cells $inst
     }
   }
-  lappend lanes [list [::port_y $bterm] [expr {$clock_group ne ""}] $buffer $gate $rise $fall $links $nearby]
+  foreach inst $row_gates {
+    lappend ::transmit_lane_cells $inst
+  }
+  lappend lanes [list [::port_y $bterm] [expr {$clock_group ne ""}] $buffer $gate $rise $fall $links $nearby $row_gates]
   lappend ::transmit_lanes [list [expr {$clock_group ne ""}] $gate $rise $fall]
 }
 
-# Each lane, the forwarded clocks' included, is the same row of cells at its pin: the output buffer,
-# the pin gate, the rise flop and its scan link buffer, the fall flop and its scan link buffer. Every lane takes a row of its own at the edge, up to
-# 20 rows from its pin.
+# Each lane, the forwarded clocks' included, is the same row of eight cells at its pin: the output
+# buffer, the pin gate, the rise flop and its scan link buffer, the gates in front of the fall flop and
+# of the rise flop, the fall flop and its scan link buffer. So both QN nets of every lane reach the
+# same cells at the same distances. Up to run r12 these gates were placed one by one in the nearest
+# free spot (a clock lane's by the legalizer), 0.9 to 9.3 um from their flops, and the lanes whose QN
+# nets spanned the most (7.4 to 11 um, against 5.3 um at the median) were the late ones.
+# Every lane takes a row of its own at the edge, up to 20 rows from its pin. A clock lane's two gates
+# are made later (flow/lane_loads.tcl), in spots kept for them in ::spots.
+set gate_master [::master XOR2x1_ASAP7_75t_SL]
 foreach lane [lsort -integer -index 0 $lanes] {
-  lassign $lane y clock_lane buffer gate rise fall links nearby
+  lassign $lane y clock_lane buffer gate rise fall links nearby row_gates
   lassign $links rise_link fall_link
-  ::place_east [list $buffer $gate $rise $rise_link $fall $fall_link] $y 8 20
+  if {$clock_lane} {
+    set row_gates [list [list spot "[$gate getName]_rise_d" $gate_master] [list spot "[$gate getName]_fall_d" $gate_master]]
+  }
+  lassign $row_gates rise_input fall_input
+  ::place_east [list $buffer $gate $rise $rise_link $fall_input $rise_input $fall $fall_link] $y 8 20
   foreach inst $nearby {
     ::place_east [list $inst] $y
   }

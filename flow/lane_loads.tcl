@@ -81,9 +81,14 @@ foreach lane $::transmit_lanes {
         odb::dbNet_destroy $old_net
       }
     }
-    lassign [$flop getLocation] x y
+    # the spot that flow/east_edge.tcl kept for it in the lane's row
+    if {![dict exists $::spots ${base}_${suffix}]} {
+      error "lane_loads: no spot kept for ${base}_${suffix} in its lane row"
+    }
+    lassign [dict get $::spots ${base}_${suffix}] x y orient
+    $new setOrient $orient
     $new setLocation $x $y
-    $new setPlacementStatus PLACED
+    $new setPlacementStatus FIRM
     $tie setLocation $x $y
     $tie setPlacementStatus PLACED
     lappend ::transmit_lane_cells $new
