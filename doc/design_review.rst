@@ -587,13 +587,33 @@ from a review of the lane's output buffer made the same way. Test names are runs
        ``mtx0_cmd[1]`` and ``mtx0_data[30]``, with the heaviest nets,
        missed setup by 0.9 and 0.7 ps at SS.
      - high
-     - Open (signoff/pending). Fixing the links in the nearest free sites
-       (trial r11-tap) left them 8 um away at the median and put 8 rows out
-       at the clock tree, so it was not kept. The flow now makes both link
-       buffers of a lane in its own row, each beside its flop, held at
-       ``BUFx2`` (commit after r11). On the clock tree database of trial
-       r11-link every link is 0.27 um from its flop, the lanes' sums are 6.2
-       to 7.6 ps at SS and all 176 transmit rows are within the window
-       (worst setup +0.3 ps, hold +1.9 ps). It has not been routed and
-       signed off yet.
-     - run r11, trials r11-tap and r11-link
+     - Closed for the links; the window stays open under row L-32. Fixing
+       the links in the nearest free sites (trial r11-tap) left them 8 um
+       away at the median and put 8 rows out at the clock tree, so it was
+       not kept. The flow makes both link buffers of a lane in its own row,
+       each beside its flop, held at ``BUFx2`` (from commit 76a10c7). In
+       run r12, made with it from a clean checkout, every link lies beside
+       its flop and the worst transmit row at SS went from -0.9 to -0.7 ps,
+       but three rows still miss, for the cause of row L-32.
+     - run r11, trials r11-tap and r11-link, run r12
+   * - L-32
+     - Each lane flop's ``QN`` net also drives the ``XOR2x1`` in front of
+       the lane's other flop. The east-edge script placed these gates one by
+       one in the nearest free spot beside the lane rows (a clock lane's two
+       were left to the legalizer), 0.9 to 9.3 um from their flops, so the
+       ``QN`` nets spanned 2.5 to 11.0 um (5.3 um at the median). In run r12
+       the three rows late at SS are those of the lanes with the longest
+       nets: ``mtx0_data[2]`` at both edges (-0.7 ps; spans 10.4 and 11.0
+       um) and ``mtx1_cmd[6]`` falling (-0.15 ps; 7.4 and 8.2 um). The lane
+       next in order, ``mtx0_data[1]`` (7.6 and 8.1 um), kept +0.6 ps.
+     - high
+     - Open (signoff/pending). The flow places both gates in the lane's row
+       between the rising flop's link buffer and the falling flop, and a
+       clock lane's two in spots kept for them (commit 66b7af1); holding
+       them stopped repair_design (RSZ-3006), so they are fixed in place but
+       not held. On the clock tree database of trial r12-gates every rising
+       ``QN`` net spans 2.7 um and every falling one 5.55 um in all 90
+       lanes, and the worst transmit setup at SS is +1.6 to +2.1 ps per group
+       edge (r12's clock tree: +0.3 to +1.6 ps), hold +3.1 to +3.5 ps. It
+       has not been routed in detail or signed off.
+     - run r12, trial r12-gates

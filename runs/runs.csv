@@ -13,3 +13,5 @@ r11-cts,clock tree (trial; lane output buffer),caff517,6,,,204.984 x 202.5,,+0.8
 r11-tap,clock tree (trial; scan link buffers in free sites; not kept),caff517,6,,,204.984 x 202.5,,+0.9 (transmit lanes SS; placement parasitics),,-0.3 (transmit lanes SS; placement parasitics),,,r11_release_run.rst
 r11,sign-off (SIGNOFF FAIL: output_setup func SS; two stale pending rows),caff517,6,110296,17127,204.984 x 202.5,59.1,-0.9 (transmit lanes SS; core +4.7),-1.6 (transmit lanes),+0.25 (transmit lanes SS; core func FF +3.3; shift FF +3.3),0,0,r11_release_run.rst
 r11-link,clock tree (trial; scan link buffers in the lane row; kept),caff517,6,,,204.984 x 202.5,,+0.3 (transmit lanes SS; placement parasitics),,+1.9 (transmit lanes SS; placement parasitics),,,r11_release_run.rst
+r12,sign-off (SIGNOFF FAIL: output_setup func SS),caff517,6,110296,17153,204.984 x 202.5,59.1,-0.73 (transmit lanes SS; core +5.3),-0.88 (transmit lanes),+1.4 (transmit lanes SS; core func FF +3.2; shift FF +3.2),0,0,r12_lane_gates.rst
+r12-gates,global route (trial; gates in front of the lane flops in the lane row; kept),caff517,6,,,204.984 x 202.5,,+1.6 (transmit lanes SS; clock tree; placement parasitics),,+3.1 (transmit lanes SS; clock tree; placement parasitics),0,,r12_lane_gates.rst

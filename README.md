@@ -10,61 +10,60 @@ macros, built from RTL with OpenROAD-flow-scripts and the project's own hook scr
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of run r11 after its ECO rounds (bank 0 macros on the north edge, bank 1
+The picture is the routed database of run r12 after its ECO rounds (bank 0 macros on the north edge, bank 1
 on the south edge, the entry header and read scoreboard SRAMs in the centre band, west and east pins at the
 sides).
 
-**Status: not signed off.** Run r11 is `make signoff CORES=8 RECORD=1` on a clean checkout with an empty
-build folder, with no step by hand: flow to GDS, both ECO rounds, the whole sign-off run and the own
-scripts. It started at commit 02b04a7, and the checkout was moved forward twice while it ran, to fixes
-found by trials beside it, each time before the stage that reads the changed files; every file a stage
-read has its content of commit 0f2f541, apart from comment lines (runs/r11_release_run.rst). Its
-verdict is SIGNOFF FAIL:
+**Status: not signed off.** Run r12 is `make signoff CORES=8 RECORD=1` on a clean checkout of commit
+38da0bf with an empty build folder, with no step by hand and the checkout left as it was: flow to GDS,
+both ECO rounds, the whole sign-off run and the own scripts (runs/r12_lane_gates.rst). Its verdict is
+SIGNOFF FAIL on one item, `slack:output_setup/func/SS`: three transmit rows miss the window at SS,
+`mtx0_data[2]` at both edges by 0.73 ps and `mtx1_cmd[6]` at its falling edge by 0.15 ps; the other 173
+transmit rows at SS and all 176 at FF are within it. This is the one miss of the design, in
+signoff/pending. Every other check passed on r12 or had nothing to judge (on the clean checkout the
+lock check had no master copy of the limits to compare with; `signoff lock` in the working tree
+passes), among them both hold modes, clock slew and skew, signal slew, port buffers, IR, DRC and LVS
+as sign-off runs them, and the own scripts (clocks, SLVT, utilization, scan shift of all 32 chains).
 
-- `slack:output_setup/func/SS`: two transmit lanes of group 0 miss the window at the rising edge by 0.9
-  and 0.7 ps (mtx0_cmd[1], mtx0_data[30]); the other 174 transmit rows at SS and all 176 at FF are within
-  it. This is the one miss of the design, in signoff/pending.
-- `electrical:pending/port_buffers` and `slack:pending/setup/func/SS`: the run's pending list still held
-  the rows of r10's two misses, and sign-off fails a pending row under which nothing fails. Both checks
-  passed (a buffer at every port; core setup +4.7 ps at SS), and the rows are removed.
+The late lanes are those whose `QN` nets spanned most, because the gates in front of the lane flops,
+which load those nets too, were placed apart from the lane rows (review L-32). The flow from commit
+66b7af1 on places them in the lane row; on the clock tree database of trial r12-gates every lane has
+the same `QN` spans and the worst transmit row at SS keeps +1.6 ps on placement parasitics. That flow
+has not been routed and signed off: the figures below are r12's, from the flow of 38da0bf.
 
-Every other check passed on r11 or had nothing to judge (on the clean checkout the lock check had no
-master copy of the limits to compare with; `signoff lock` in the working tree passes), among them both
-hold modes, clock slew and skew, signal slew, IR, DRC and LVS as sign-off runs them, and the own scripts
-(clocks, SLVT, utilization, scan shift of all 32 chains). The outline is fixed at freeze: a core of
-204.984 x 202.5 um in a die of 210.168 x 207.9 um (43,694 um2, 43,750 allowed). **RTL freeze** is
-declared at commit caff517 (the toggle lane cell); no RTL change was made since. Figures below come from
-r11's sign-off run and own scripts (runs/r11_release_run.rst, runs/signoff.csv) unless a row names
-another run. Release 1.0 is not declared.
+The outline is fixed at freeze: a core of 204.984 x 202.5 um in a die of 210.168 x 207.9 um (43,694
+um2, 43,750 allowed). **RTL freeze** is declared at commit caff517 (the toggle lane cell); no RTL change
+was made since. Figures below come from r12's sign-off run and own scripts (runs/r12_lane_gates.rst,
+runs/signoff.csv) unless a row names another run. Release 1.0 is not declared.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per mirrored write, sustained | <= 4.0 | 4.00 | bench test=workload, HEAD RTL |
-| local latency, cycles | <= 6 | 6 | bench test=latency, HEAD RTL |
-| mirror latency, cycles | <= 8 | 7 | bench test=latency, HEAD RTL |
-| cells in the synthesized netlist | about 50,000 planned | 110,296; sign-off's size check passed | r11 |
-| die area at freeze | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r11 |
-| routed utilization | 50 to 70% | 59.1% | r11, make cells |
-| mirror transmit window, 88 lanes | +-35 ps at SS and FF | **2 of 176 rows out at SS**: worst setup -0.9 ps (mtx0_cmd[1], rising edge), worst hold +0.3 ps; within at FF, +11.3 / +13.2 ps | r11, handoff/mwd_lanes.csv |
-| mirror receive setup and hold, 88 lanes | >= 0 | +57.1 / +21.5 ps at SS, +75.1 / +50.9 ps at FF | r11, handoff/mwd_lanes.csv |
-| core_clk insertion / skew, SRAM pins included | <= 350 / 80 ps | 335.9 / 43.5 ps at SS | r11, make clocks |
-| rx_fwd capture insertion / skew | <= 120 / 25 ps | 114.6 / 11.2 ps (rx_fwd0), 94.2 / 7.3 ps (rx_fwd1) at SS | r11, make clocks |
-| setup, func | >= 0 | core +4.7 ps at SS, +68.6 ps at TT, +75.1 ps at FF; transmit lanes **-0.9 ps at SS** (signoff/pending), +7.3 ps at TT, +11.3 ps at FF | r11 sign-off |
-| hold, func and shift | >= 0 | +3.3 ps (func, FF), +3.3 ps (shift, FF); transmit lanes +0.25 ps at SS | r11 sign-off |
-| clock pin slew at TT | <= 60 ps | 34.7 ps, 0 of 19,644 pins over, both modes | r11 sign-off |
-| port registers against the mean arrival | <= 50 ps (func), 500 ps (shift) | 17.5 ps (func, SS), 147.1 ps (shift, SS) | r11 sign-off |
-| signal slew / capacitance | Liberty and SDC limits | 0 pins over in both modes and all corners; worst slew 263.7 ps of 320 | r11 sign-off |
-| a buffer at every switching port | every port | every port; the transmit lanes' output buffers are the same BUFx6f in all 90 lanes | r11 sign-off, make lanes |
-| SLVT share of cells | <= 32% | 7.4% | r11, make cells |
-| static IR drop per rail | <= 2.5% | VDD 2.15%, VSS 2.12% | r11 sign-off |
-| power, workload at TT | estimate | 114.7 mW (SRAMs 59.4 mW) | r11 sign-off |
-| scan shift through 32 chains | every chain | pass, 19,600 flops | r11, make scan-shift |
+| cycles per mirrored write, sustained | <= 4.0 | 4.00 | r12 sign-off, bench test=workload (RTL of caff517) |
+| local latency, cycles | <= 6 | 6 | r12 sign-off, bench test=latency |
+| mirror latency, cycles | <= 8 | 7 | r12 sign-off, bench test=latency |
+| cells in the synthesized netlist | about 50,000 planned | 110,296; sign-off's size check passed | r12 |
+| die area at freeze | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r12 |
+| routed utilization | 50 to 70% | 59.1% | r12, make cells |
+| mirror transmit window, 88 lanes | +-35 ps at SS and FF | **3 of 176 rows out at SS**: worst setup -0.7 ps (mtx0_data[2], both edges; mtx1_cmd[6] falling -0.1 ps), worst hold +1.4 ps; within at FF, +11.0 / +13.3 ps | r12, handoff/mwd_lanes.csv |
+| mirror receive setup and hold, 88 lanes | >= 0 | +59.1 / +15.6 ps at SS, +74.5 / +48.0 ps at FF | r12, handoff/mwd_lanes.csv |
+| core_clk insertion / skew, SRAM pins included | <= 350 / 80 ps | 339.8 / 44.6 ps at SS | r12, make clocks |
+| rx_fwd capture insertion / skew | <= 120 / 25 ps | 112.8 / 10.8 ps (rx_fwd0), 97.9 / 8.3 ps (rx_fwd1) at SS | r12, make clocks |
+| setup, func | >= 0 | +5.3 ps at SS, +67.9 ps at TT, +74.5 ps at FF; transmit lanes **-0.73 ps at SS** (signoff/pending), +7.0 ps at TT, +11.0 ps at FF | r12 sign-off |
+| hold, func and shift | >= 0 | +3.2 ps (func, FF), +3.2 ps (shift, FF); transmit lanes +1.4 ps at SS | r12 sign-off |
+| clock pin slew at TT | <= 60 ps | 34.5 ps, 0 of 19,644 pins over, both modes | r12 sign-off |
+| port registers against the mean arrival | <= 50 ps (func), 500 ps (shift) | 17.7 ps (func, SS), 133.8 ps (shift, SS) | r12 sign-off |
+| signal slew / capacitance | Liberty and SDC limits | 0 pins over in both modes and all corners; worst slew 255.6 ps of 320 | r12 sign-off |
+| a buffer at every switching port | every port | every port; the transmit lanes' output buffers are the same BUFx6f in all 90 lanes | r12 sign-off, make lanes |
+| SLVT share of cells | <= 32% | 7.4% | r12, make cells |
+| static IR drop per rail | <= 2.5% | VDD 2.15%, VSS 2.12% | r12 sign-off |
+| power, workload at TT | estimate | 114.8 mW (SRAMs 59.4 mW) | r12 sign-off |
+| scan shift through 32 chains | every chain | pass, 19,600 flops | r12, make scan-shift |
 | four-state reset simulation | no unknown control output | pass | make fourstate in CI |
-| coverage, lines / branches | >= 90% | 100% / 99.86% | CI, HEAD RTL |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | CI, HEAD RTL |
-| DRC, LVS | clean | sign-off DRC (deck on 93 of 462 windows) and LVS pass; detailed routing 0 violations | r11 sign-off |
+| coverage, lines / branches | >= 90% | 100% / 99.86% | r12 sign-off and CI |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | r12 sign-off and CI |
+| DRC, LVS | clean | sign-off DRC (deck on 93 of 462 windows) and LVS pass; detailed routing 0 violations | r12 sign-off |
 
 ## Throughput and latency
 
@@ -85,36 +84,41 @@ of its frame on the mirror pins). The same run is repeated from a random start (
 
 Closed:
 - the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst, rows DR-1 to L-31 and T-1 to T-12) and the integration notes (doc/integration.rst);
+  (doc/design_review.rst, rows DR-1 to L-32 and T-1 to T-12) and the integration notes (doc/integration.rst);
 - the RTL, frozen at caff517, and the self-checking testbench with its reference model; coverage,
-  mutants and the bench's bad-input cases run in CI (about 15 minutes on a clean checkout);
-- one reproducible `make signoff` from an empty build folder to a routed, DRC- and LVS-clean database
-  on the freeze outline (run r11), with the first ECO round's detailed routing retried on DRT-1231
-  (review L-21) and a second round of threshold voltage swaps that changes no wire (review L-24);
+  mutants and the bench's bad-input cases run in CI (about 16 minutes on a clean checkout);
+- one reproducible `make signoff` from an empty build folder, on a checkout left untouched, to a routed,
+  DRC- and LVS-clean database on the freeze outline (run r12), with the first ECO round's detailed
+  routing retried on DRT-1231 (review L-21) and a second round of threshold voltage swaps that changes
+  no wire (review L-24; 29 swaps took setup at SS from -19.7 to +5.3 ps in r12);
 - an output buffer at every transmit pin, the same cell in every lane and both clock lanes, checked by
-  the per-lane report (reviews L-23, L-29);
-- on r11: core setup and hold in both modes at SS, TT and FF, the receive window, the clock targets
-  (insertion, skew, port registers, clock slew at TT), signal slew and capacitance, port buffers, IR on
-  both rails, SLVT, utilization, scan shift of every chain, and the transmit window at FF;
-- the hand-off views from r11 (`make handoff FLOW_VARIANT=base_eco_vt`), with the per-lane report
-  and the pin order of r11 committed in handoff/;
+  the per-lane report (reviews L-23, L-29), and the scan link buffers beside their flops (review L-31);
+- on r12: setup and hold in both modes at SS, TT and FF apart from the transmit window at SS, the
+  receive window, the clock targets (insertion, skew, port registers, clock slew at TT), signal slew
+  and capacitance, port buffers, IR on both rails, SLVT, utilization, scan shift of every chain, and
+  the transmit window at FF;
+- the hand-off views from r12 (`make handoff FLOW_VARIANT=base_eco_vt`), with the per-lane report
+  and the pin order of r12 committed in handoff/;
 - the own checks: floorplan check, per-lane report, clock report, SLVT and utilization, scan shift
   simulation, four-state simulation, hand-off views, pin order and its LEF check, bump feed points,
   grid collisions and the swap round's own check, each seen to fail on a bad input.
 
 Open (signoff/pending):
-- the transmit window at SS (review L-31): with the output buffer each lane's setup and hold margins
-  add up to only 4 to 6.6 ps, and two lanes of group 0 miss setup by 0.9 and 0.7 ps. Their lane flops
-  carry the heaviest `QN` loads, with scan link buffers that the legalizer put 15 and 19 um away. A
-  placement of those buffers in the nearest free sites (trial r11-tap) did not bring them closer. The
-  flow at HEAD puts them in the lane's own row beside their flops (trial r11-link: every lane's sum 6.2
-  to 7.6 ps and all 176 rows within the window at the clock tree, on placement parasitics); it has not
-  been routed or signed off, and r11's figures come from the flow without it;
+- the transmit window at SS (review L-32): three rows of r12 miss it by up to 0.73 ps. With the output
+  buffer each lane's setup and hold margins add up to only about 5 to 7 ps at SS, so the spread of the
+  lanes' `QN` loads decides the window. After the scan link buffers (r11's cause) went into the lane
+  rows, the late lanes are those whose `QN` nets reach furthest, to the gate in front of the lane's
+  other flop, placed up to 9.3 um away. The flow from commit 66b7af1 puts both gates in the lane row
+  (trial r12-gates: the same `QN` spans in all 90 lanes, worst row at SS +1.6 ps on the clock tree
+  database, about +0.2 to +0.9 ps expected after routing); it has not been routed in detail or signed
+  off, and r12's figures come from the flow without it;
 - so release 1.0 is not declared, and the hand-off views are those of a database that is not signed
   off;
 - the cell count is about twice the plan (110,296 against about 50,000), and two mutants survive
   that no test can reach (an equivalent syndrome compare, a flop that reloads during any reset of legal
   length);
+- detailed routing does not repeat exactly from run to run (review L-25), so a run's figures hold for
+  that run alone;
 - the sign-off DRC ran its deck on 93 of the die's 462 windows, as sign-off reports.
 
 ## Tools
