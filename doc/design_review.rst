@@ -614,6 +614,8 @@ from a review of the lane's output buffer made the same way. Test names are runs
        not held. On the clock tree database of trial r12-gates every rising
        ``QN`` net spans 2.7 um and every falling one 5.55 um in all 90
        lanes, and the worst transmit setup at SS is +1.6 to +2.1 ps per group
-       edge (r12's clock tree: +0.3 to +1.6 ps), hold +3.1 to +3.5 ps. It
-       has not been routed in detail or signed off.
+       edge (r12's clock tree: +0.3 to +1.6 ps), hold +3.1 to +3.5 ps. Its
+       routed database (detailed routing at 14 threads, before the ECO
+       rounds) has all 176 transmit rows within the window at SS (worst
+       setup +0.9 ps, hold +2.8 ps) and FF. It has not been signed off.
      - run r12, trial r12-gates

@@ -119,11 +119,29 @@ FF, worst setup / hold         +11.9 / +13.7 ps             +12.6 / +13.5 ps
 ============================== ============================ ============================
 
 The spans of r12 were read on its routed database, where the gates stand where they stood at the
-clock tree. The trial's global route had no overflow. It was not routed in detail: the one detailed routing at a time
-that memory allows was the run's, and the sign-off run that followed used up to 26 GB. If routing takes
-from its rows what it took from r12's lanes with the common span (0.7 ps at the median, up to 1.4
-ps), its worst row at SS keeps about +0.2 to +0.9 ps, an estimate; the next ``make signoff`` judges
-it. The change is in the flow from commit 66b7af1 on.
+clock tree. If routing took from the trial's rows what it took from r12's lanes with the common
+span (0.7 ps at the median, up to 1.4 ps), its worst row at SS would keep about +0.2 to +0.9 ps.
+
+The trial's global route had no overflow. Its detailed routing ran after the run had ended, beside
+its hand-off, at 14 threads on cores 0 to 14 (51 min, 0 violations, 44.5 GB), and the per-lane report judged the routed
+database (before any ECO round, which leaves the lane cells alone) with an extraction by the flow's
+RC rules, made for it in a session of its own:
+
+============================== ============================ ============================
+Transmit lanes, SS, routed     r12 (flow's extraction)      trial r12-gates
+============================== ============================ ============================
+worst setup / hold, g0 rising  -0.7 / +2.5 ps               +1.3 / +2.8 ps
+worst setup / hold, g0 falling -0.7 / +1.4 ps               +1.3 / +3.3 ps
+worst setup / hold, g1 rising  +0.1 / +2.8 ps               +0.9 / +3.4 ps
+worst setup / hold, g1 falling -0.1 / +2.2 ps               +1.1 / +3.4 ps
+rows out of the window         3 of 176                     0 of 176
+FF, worst setup / hold         +11.0 / +13.3 ps             +11.8 / +13.2 ps
+============================== ============================ ============================
+
+So the change takes every transmit row into the window on a routed database, with +0.9 ps left at
+SS. It is a trial on its own checkout, not a sign-off: it was routed at another thread count than
+``make signoff`` uses, and detailed routing does not repeat exactly (review L-25). The change is in
+the flow from commit 66b7af1 on; the next ``make signoff`` judges it.
 
 Sign-off
 --------

@@ -27,9 +27,9 @@ as sign-off runs them, and the own scripts (clocks, SLVT, utilization, scan shif
 
 The late lanes are those whose `QN` nets spanned most, because the gates in front of the lane flops,
 which load those nets too, were placed apart from the lane rows (review L-32). The flow from commit
-66b7af1 on places them in the lane row; on the clock tree database of trial r12-gates every lane has
-the same `QN` spans and the worst transmit row at SS keeps +1.6 ps on placement parasitics. That flow
-has not been routed and signed off: the figures below are r12's, from the flow of 38da0bf.
+66b7af1 on places them in the lane row; in trial r12-gates every lane has the same `QN` spans, and on
+its routed database every transmit row is within the window (worst setup +0.9 ps at SS). That flow
+has not been signed off: the figures below are r12's, from the flow of 38da0bf.
 
 The outline is fixed at freeze: a core of 204.984 x 202.5 um in a die of 210.168 x 207.9 um (43,694
 um2, 43,750 allowed). **RTL freeze** is declared at commit caff517 (the toggle lane cell); no RTL change
@@ -109,9 +109,9 @@ Open (signoff/pending):
   lanes' `QN` loads decides the window. After the scan link buffers (r11's cause) went into the lane
   rows, the late lanes are those whose `QN` nets reach furthest, to the gate in front of the lane's
   other flop, placed up to 9.3 um away. The flow from commit 66b7af1 puts both gates in the lane row
-  (trial r12-gates: the same `QN` spans in all 90 lanes, worst row at SS +1.6 ps on the clock tree
-  database, about +0.2 to +0.9 ps expected after routing); it has not been routed in detail or signed
-  off, and r12's figures come from the flow without it;
+  (trial r12-gates: the same `QN` spans in all 90 lanes; on its routed database, before the ECO rounds,
+  all 176 transmit rows are within the window, worst setup +0.9 ps at SS); it has not been signed off,
+  and r12's figures come from the flow without it;
 - so release 1.0 is not declared, and the hand-off views are those of a database that is not signed
   off;
 - the cell count is about twice the plan (110,296 against about 50,000), and two mutants survive
