@@ -98,7 +98,7 @@ eco-vt: eco
 	rm -f $(ECO_VT_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
 	  MWD_ECO_INPUT=$(ECO_RESULTS)/6_final.odb MWD_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  MWD_ECO_OUTPUT=$(ECO_VT_RESULTS)/6_1_fill.odb MWD_ECO_SETUP_MARGIN=5
+	  MWD_ECO_OUTPUT=$(ECO_VT_RESULTS)/6_1_fill.odb MWD_ECO_SETUP_MARGIN=5 MWD_ECO_HOLD_MARGIN=3
 	test -f $(ECO_VT_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_VT_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_VT_RESULTS)/6_final.sdc
@@ -112,7 +112,7 @@ eco-vt-case:
 	rm -f build/eco_vt_case/case.odb
 	-$(ECO_ORFS) FLOW_VARIANT=$(ECO_VT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_case \
 	  MWD_ECO_INPUT=$(ECO_RESULTS)/6_final.odb MWD_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
-	  MWD_ECO_OUTPUT=$(CURDIR)/build/eco_vt_case/case.odb MWD_ECO_SETUP_MARGIN=5 \
+	  MWD_ECO_OUTPUT=$(CURDIR)/build/eco_vt_case/case.odb MWD_ECO_SETUP_MARGIN=5 MWD_ECO_HOLD_MARGIN=3 \
 	  MWD_CASE=$(CURDIR)/tests/cases/eco_vt_resized.tcl > build/eco_vt_case/eco_vt_case.log 2>&1
 	test ! -f build/eco_vt_case/case.odb
 	grep -q "^eco_vt: .* changed from BUFx2_ASAP7_75t_.* to BUFx4f_ASAP7_75t_SL" build/eco_vt_case/eco_vt_case.log

@@ -7,7 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-foreach variable {MWD_ECO_INPUT MWD_ECO_SPEF MWD_ECO_OUTPUT MWD_ECO_SETUP_MARGIN} {
+foreach variable {MWD_ECO_INPUT MWD_ECO_SPEF MWD_ECO_OUTPUT MWD_ECO_SETUP_MARGIN MWD_ECO_HOLD_MARGIN} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     error "eco_vt: $variable is not set"
   }
@@ -80,6 +80,68 @@ while {1} {
   incr rounds
   puts "eco_vt: round $rounds, worst slack [format %.2f $slack] ps at [get_full_name [$end pin]], $swapped cells swapped"
   if {$swapped == 0 || $rounds >= 200} break
+}
+
+# Hold, by swaps the other way. The first round's hold repair rests on placement estimates for the
+# nets that it changes, and on run r13's routed result two SRAM address pins it had left at +3.3 ps
+# read -0.3 ps at FF (one LVT buffer drives both). Each data cell on a path under the hold margin
+# that has a slower twin of the same size goes to the slowest threshold voltage, unless that takes
+# the worst setup slack below the setup margin (and below what it was); then the swap is undone.
+# Flops and the clock network keep their cells, as above.
+proc ::slower_twin {inst} {
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [$master isSequential] || ![regexp {^(.*)_(L|SL)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_R]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  return $twin
+}
+set hold_margin $::env(MWD_ECO_HOLD_MARGIN)
+set tried {}
+set hold_rounds 0
+while {1} {
+  set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin]
+  if {[llength $ends] == 0} break
+  # The paths go stale once a cell is swapped and timing is updated, so their cells are read first.
+  set worst [sta::time_sta_ui [[lindex $ends 0] slack]]
+  set count [llength $ends]
+  set candidates {}
+  foreach end $ends {
+    set endpoint [get_full_name [$end pin]]
+    foreach pin [[$end path] pins] {
+      if {[sta::is_clock $pin]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      set name [$inst getName]
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      lappend candidates [list $inst $endpoint]
+    }
+  }
+  set swapped 0
+  foreach candidate $candidates {
+    lassign $candidate inst endpoint
+    set twin [::slower_twin $inst]
+    if {$twin eq ""} continue
+    set name [$inst getName]
+    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set master [$inst getMaster]
+    $inst swapMaster $twin
+    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup_after < $margin && $setup_after < $setup_before} {
+      $inst swapMaster $master
+      puts "eco_vt: hold, $name kept at [$master getName]: setup would go to [format %.2f $setup_after] ps"
+    } else {
+      puts "eco_vt: hold, $name from [$master getName] to [$twin getName] for $endpoint"
+      incr swapped
+    }
+  }
+  incr hold_rounds
+  puts "eco_vt: hold round $hold_rounds, $count endpoints under [format %.1f $hold_margin] ps, worst [format %.2f $worst] ps, $swapped cells swapped"
+  if {$swapped == 0 || $hold_rounds >= 20} break
 }
 
 # bad input for the check below (make eco-vt-case): a script that changes the database here
