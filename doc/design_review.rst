@@ -607,15 +607,41 @@ from a review of the lane's output buffer made the same way. Test names are runs
        um) and ``mtx1_cmd[6]`` falling (-0.15 ps; 7.4 and 8.2 um). The lane
        next in order, ``mtx0_data[1]`` (7.6 and 8.1 um), kept +0.6 ps.
      - high
-     - Open (signoff/pending). The flow places both gates in the lane's row
-       between the rising flop's link buffer and the falling flop, and a
-       clock lane's two in spots kept for them (commit 66b7af1); holding
-       them stopped repair_design (RSZ-3006), so they are fixed in place but
-       not held. On the clock tree database of trial r12-gates every rising
-       ``QN`` net spans 2.7 um and every falling one 5.55 um in all 90
-       lanes, and the worst transmit setup at SS is +1.6 to +2.1 ps per group
-       edge (r12's clock tree: +0.3 to +1.6 ps), hold +3.1 to +3.5 ps. Its
-       routed database (detailed routing at 14 threads, before the ECO
-       rounds) has all 176 transmit rows within the window at SS (worst
-       setup +0.9 ps, hold +2.8 ps) and FF. It has not been signed off.
-     - run r12, trial r12-gates
+     - Closed. The flow places both gates in the lane's row between the
+       rising flop's link buffer and the falling flop, and a clock lane's
+       two in spots kept for them (commit 66b7af1); holding them stopped
+       repair_design (RSZ-3006), so they are fixed in place but not held.
+       On the clock tree database every rising ``QN`` net spans 2.7 um and
+       every falling one 5.55 um in all 90 lanes. Run r13, ``make signoff``
+       from a clean checkout of ee4f2a6, passed the transmit window at SS
+       (setup +0.61 ps at ``mtx1_cmd[7]``, hold +2.8 ps) and FF (+11.8 /
+       +13.3 ps); the margin at SS is small (row L-34).
+     - run r12, trial r12-gates, run r13
+   * - L-33
+     - Run r13 failed hold at FF in both modes at two SRAM address pins,
+       ``addr_in[4]`` of ``u_wbuf.g_word[0]`` and ``g_word[1]``
+       ``.u_bank1_data`` (-0.28 and -0.21 ps), both driven by one LVT
+       ``BUFx2``. The path's cells are the same before and after the first
+       ECO round, which took it from +4.7 to -0.28 ps (the buffer's delay
+       fell from 43.8 to 38.3 ps at the same load) while its hold repair,
+       on estimates for the nets it changed, read +3.3 ps. The swap round
+       repaired setup alone, so the miss stayed.
+     - high
+     - Closed on trial r13-vt. The swap round also mends hold: a data cell
+       on a path under 3 ps of hold goes to its RVT twin unless that takes
+       setup below the round's margin (commit d09bca6). On r13's first-round
+       result it swapped that buffer alone; sign-off of the result
+       (r13-vt) passed every check, hold at FF +3.8 ps in both modes. The
+       round's check still rejects its bad input. Not yet part of a whole
+       ``make signoff`` from a clean checkout.
+     - run r13, trial r13-vt, ``make eco-vt-case``
+   * - L-34
+     - The transmit window at SS is met with +0.61 ps of setup and +2.8 ps
+       of hold in r13: each lane has only about 5 to 7 ps of the two
+       together at SS, and routing took 0.3 to 1.0 ps of it from the clock
+       tree figures. Detailed routing does not repeat exactly (row L-25), so
+       another run of the same commit may land either side of the limit.
+     - medium
+     - Open (recorded). The per-lane report judges every run; the margin
+       is in the README.
+     - run r13

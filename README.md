@@ -10,60 +10,61 @@ macros, built from RTL with OpenROAD-flow-scripts and the project's own hook scr
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of run r12 after its ECO rounds (bank 0 macros on the north edge, bank 1
-on the south edge, the entry header and read scoreboard SRAMs in the centre band, west and east pins at the
-sides).
+The picture is the routed database of r13-vt (bank 0 macros on the north edge, bank 1 on the south
+edge, the entry header and read scoreboard SRAMs in the centre band, west and east pins at the sides).
 
-**Status: not signed off.** Run r12 is `make signoff CORES=8 RECORD=1` on a clean checkout of commit
-38da0bf with an empty build folder, with no step by hand and the checkout left as it was: flow to GDS,
-both ECO rounds, the whole sign-off run and the own scripts (runs/r12_lane_gates.rst). Its verdict is
-SIGNOFF FAIL on one item, `slack:output_setup/func/SS`: three transmit rows miss the window at SS,
-`mtx0_data[2]` at both edges by 0.73 ps and `mtx1_cmd[6]` at its falling edge by 0.15 ps; the other 173
-transmit rows at SS and all 176 at FF are within it. This is the one miss of the design, in
-signoff/pending. Every other check passed on r12 or had nothing to judge (on the clean checkout the
-lock check had no master copy of the limits to compare with; `signoff lock` in the working tree
-passes), among them both hold modes, clock slew and skew, signal slew, port buffers, IR, DRC and LVS
-as sign-off runs them, and the own scripts (clocks, SLVT, utilization, scan shift of all 32 chains).
+**Status: SIGNOFF PASS on the routed database r13-vt; release 1.0 not declared.** Run r13 is `make
+signoff CORES=8 RECORD=1` on a clean checkout of commit ee4f2a6 with an empty build folder, with no
+step by hand and the checkout left as it was (runs/r13_hold_swaps.rst). With the gates in front of
+the lane flops placed in the lane rows, it passed the transmit window at SS and FF, and every other
+check but one: hold at FF in both modes, -0.28 ps at two SRAM address pins that the first ECO round
+had left behind (review L-33). The swap round now mends hold as well (commit d09bca6). That stage,
+run alone by hand on r13's first ECO round with the commands of `make eco-vt`, gave r13-vt, and
+`signoff run` on a clean checkout of d09bca6 judged it **SIGNOFF PASS**: every check passed or had
+nothing to judge (on the clean checkout the lock check had no master copy of the limits to compare
+with; `signoff lock` in the working tree passes), and the own scripts passed. The pending list is
+empty.
 
-The late lanes are those whose `QN` nets spanned most, because the gates in front of the lane flops,
-which load those nets too, were placed apart from the lane rows (review L-32). The flow from commit
-66b7af1 on places them in the lane row; in trial r12-gates every lane has the same `QN` spans, and on
-its routed database every transmit row is within the window (worst setup +0.9 ps at SS). That flow
-has not been signed off: the figures below are r12's, from the flow of 38da0bf.
+What is still missing for release 1.0 is the release run itself: one `make signoff` from a clean
+checkout of d09bca6 or later with an empty build folder (about 4.5 h), then `make handoff`. r13-vt
+joins r13's stages with one stage run again by hand, so it is a signed-off database but not a
+reproducible run, and since detailed routing does not repeat exactly (review L-25) and the
+transmit window is met at SS with +0.61 ps (review L-34), the release run may land either side of
+that limit.
 
 The outline is fixed at freeze: a core of 204.984 x 202.5 um in a die of 210.168 x 207.9 um (43,694
 um2, 43,750 allowed). **RTL freeze** is declared at commit caff517 (the toggle lane cell); no RTL change
-was made since. Figures below come from r12's sign-off run and own scripts (runs/r12_lane_gates.rst,
-runs/signoff.csv) unless a row names another run. Release 1.0 is not declared.
+was made since. Figures below come from r13-vt's sign-off run and own scripts (runs/r13_hold_swaps.rst,
+runs/signoff.csv); the hand-off views and the files in handoff/ are r13-vt's.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per mirrored write, sustained | <= 4.0 | 4.00 | r12 sign-off, bench test=workload (RTL of caff517) |
-| local latency, cycles | <= 6 | 6 | r12 sign-off, bench test=latency |
-| mirror latency, cycles | <= 8 | 7 | r12 sign-off, bench test=latency |
-| cells in the synthesized netlist | about 50,000 planned | 110,296; sign-off's size check passed | r12 |
-| die area at freeze | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r12 |
-| routed utilization | 50 to 70% | 59.1% | r12, make cells |
-| mirror transmit window, 88 lanes | +-35 ps at SS and FF | **3 of 176 rows out at SS**: worst setup -0.7 ps (mtx0_data[2], both edges; mtx1_cmd[6] falling -0.1 ps), worst hold +1.4 ps; within at FF, +11.0 / +13.3 ps | r12, handoff/mwd_lanes.csv |
-| mirror receive setup and hold, 88 lanes | >= 0 | +59.1 / +15.6 ps at SS, +74.5 / +48.0 ps at FF | r12, handoff/mwd_lanes.csv |
-| core_clk insertion / skew, SRAM pins included | <= 350 / 80 ps | 339.8 / 44.6 ps at SS | r12, make clocks |
-| rx_fwd capture insertion / skew | <= 120 / 25 ps | 112.8 / 10.8 ps (rx_fwd0), 97.9 / 8.3 ps (rx_fwd1) at SS | r12, make clocks |
-| setup, func | >= 0 | +5.3 ps at SS, +67.9 ps at TT, +74.5 ps at FF; transmit lanes **-0.73 ps at SS** (signoff/pending), +7.0 ps at TT, +11.0 ps at FF | r12 sign-off |
-| hold, func and shift | >= 0 | +3.2 ps (func, FF), +3.2 ps (shift, FF); transmit lanes +1.4 ps at SS | r12 sign-off |
-| clock pin slew at TT | <= 60 ps | 34.5 ps, 0 of 19,644 pins over, both modes | r12 sign-off |
-| port registers against the mean arrival | <= 50 ps (func), 500 ps (shift) | 17.7 ps (func, SS), 133.8 ps (shift, SS) | r12 sign-off |
-| signal slew / capacitance | Liberty and SDC limits | 0 pins over in both modes and all corners; worst slew 255.6 ps of 320 | r12 sign-off |
-| a buffer at every switching port | every port | every port; the transmit lanes' output buffers are the same BUFx6f in all 90 lanes | r12 sign-off, make lanes |
-| SLVT share of cells | <= 32% | 7.4% | r12, make cells |
-| static IR drop per rail | <= 2.5% | VDD 2.15%, VSS 2.12% | r12 sign-off |
-| power, workload at TT | estimate | 114.8 mW (SRAMs 59.4 mW) | r12 sign-off |
-| scan shift through 32 chains | every chain | pass, 19,600 flops | r12, make scan-shift |
+| cycles per mirrored write, sustained | <= 4.0 | 4.00 | r13-vt sign-off, bench test=workload (RTL of caff517) |
+| local latency, cycles | <= 6 | 6 | r13-vt sign-off, bench test=latency |
+| mirror latency, cycles | <= 8 | 7 | r13-vt sign-off, bench test=latency |
+| cells in the synthesized netlist | about 50,000 planned | 110,296; sign-off's size check passed | r13-vt |
+| die area at freeze | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r13-vt |
+| routed utilization | 50 to 70% | 59.1% | r13-vt, make cells |
+| mirror transmit window, 88 lanes | +-35 ps at SS and FF | 0 of 176 rows out at SS and FF; worst setup +0.6 ps and hold +2.8 ps at SS, +11.8 / +13.3 ps at FF | r13-vt, handoff/mwd_lanes.csv |
+| mirror receive setup and hold, 88 lanes | >= 0 | +61.5 / +14.6 ps at SS, +75.2 / +47.5 ps at FF | r13-vt, handoff/mwd_lanes.csv |
+| core_clk insertion / skew, SRAM pins included | <= 350 / 80 ps | 342.2 / 44.6 ps at SS | r13-vt, make clocks |
+| rx_fwd capture insertion / skew | <= 120 / 25 ps | 115.8 / 13.0 ps (rx_fwd0), 98.5 / 8.7 ps (rx_fwd1) at SS | r13-vt, make clocks |
+| setup, func | >= 0 | +5.4 ps at SS, +69.2 ps at TT, +75.2 ps at FF; transmit lanes +0.61 ps at SS, +8.2 ps at TT, +11.8 ps at FF | r13-vt sign-off |
+| hold, func and shift | >= 0 | +3.8 ps (func, FF), +3.8 ps (shift, FF); transmit lanes +2.8 ps at SS (r13 before the hold swaps: -0.28 ps at FF) | r13-vt sign-off |
+| clock pin slew at TT | <= 60 ps | 39.4 ps, 0 of 19,644 pins over, both modes | r13-vt sign-off |
+| port registers against the mean arrival | <= 50 ps (func), 500 ps (shift) | 25.3 ps (func, SS), 150.4 ps (shift, SS) | r13-vt sign-off |
+| signal slew / capacitance | Liberty and SDC limits | 0 pins over in both modes and all corners; worst slew 256.1 ps of 320 | r13-vt sign-off |
+| a buffer at every switching port | every port | every port; the transmit lanes' output buffers are the same BUFx6f in all 90 lanes | r13-vt sign-off, make lanes |
+| SLVT share of cells | <= 32% | 7.4% | r13-vt, make cells |
+| static IR drop per rail | <= 2.5% | VDD 2.15%, VSS 2.12% | r13-vt sign-off |
+| power, workload at TT | estimate | 114.8 mW (SRAMs 59.4 mW) | r13-vt sign-off |
+| scan shift through 32 chains | every chain | pass, 19,600 flops | r13-vt, make scan-shift |
 | four-state reset simulation | no unknown control output | pass | make fourstate in CI |
-| coverage, lines / branches | >= 90% | 100% / 99.86% | r12 sign-off and CI |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | r12 sign-off and CI |
-| DRC, LVS | clean | sign-off DRC (deck on 93 of 462 windows) and LVS pass; detailed routing 0 violations | r12 sign-off |
+| coverage, lines / branches | >= 90% | 100% / 99.86% | r13-vt sign-off and CI |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | r13-vt sign-off and CI |
+| DRC, LVS | clean | sign-off DRC (deck on 93 of 462 windows) and LVS pass; detailed routing 0 violations | r13-vt sign-off |
 
 ## Throughput and latency
 
@@ -84,36 +85,34 @@ of its frame on the mirror pins). The same run is repeated from a random start (
 
 Closed:
 - the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst, rows DR-1 to L-32 and T-1 to T-12) and the integration notes (doc/integration.rst);
+  (doc/design_review.rst, rows DR-1 to L-34 and T-1 to T-12) and the integration notes (doc/integration.rst);
 - the RTL, frozen at caff517, and the self-checking testbench with its reference model; coverage,
   mutants and the bench's bad-input cases run in CI (about 16 minutes on a clean checkout);
-- one reproducible `make signoff` from an empty build folder, on a checkout left untouched, to a routed,
-  DRC- and LVS-clean database on the freeze outline (run r12), with the first ECO round's detailed
-  routing retried on DRT-1231 (review L-21) and a second round of threshold voltage swaps that changes
-  no wire (review L-24; 29 swaps took setup at SS from -19.7 to +5.3 ps in r12);
+- sign-off: SIGNOFF PASS on r13-vt, a routed, DRC- and LVS-clean database on the freeze outline,
+  with setup and hold in both modes at SS, TT and FF, the transmit window at SS and FF (review
+  L-32), the receive window, the clock targets (insertion, skew, port registers, clock slew at TT),
+  signal slew and capacitance, port buffers, IR on both rails, SLVT, utilization and scan shift of
+  every chain;
+- the flow to that database: `make signoff` from an empty build folder runs the flow, the first ECO
+  round with its detailed routing retried on DRT-1231 (review L-21), and the swap round, which
+  mends setup and, from d09bca6, hold by threshold voltage swaps that change no wire (reviews L-24,
+  L-33);
 - an output buffer at every transmit pin, the same cell in every lane and both clock lanes, checked by
-  the per-lane report (reviews L-23, L-29), and the scan link buffers beside their flops (review L-31);
-- on r12: setup and hold in both modes at SS, TT and FF apart from the transmit window at SS, the
-  receive window, the clock targets (insertion, skew, port registers, clock slew at TT), signal slew
-  and capacitance, port buffers, IR on both rails, SLVT, utilization, scan shift of every chain, and
-  the transmit window at FF;
-- the hand-off views from r12 (`make handoff FLOW_VARIANT=base_eco_vt`), with the per-lane report
-  and the pin order of r12 committed in handoff/;
+  the per-lane report (reviews L-23, L-29), and the scan link buffers and the gates in front of the
+  lane flops in the lane rows (reviews L-31, L-32);
+- the hand-off views from r13-vt (`make handoff FLOW_VARIANT=base_eco_vt2`), with the per-lane report
+  and the pin order of r13-vt committed in handoff/;
 - the own checks: floorplan check, per-lane report, clock report, SLVT and utilization, scan shift
   simulation, four-state simulation, hand-off views, pin order and its LEF check, bump feed points,
   grid collisions and the swap round's own check, each seen to fail on a bad input.
 
-Open (signoff/pending):
-- the transmit window at SS (review L-32): three rows of r12 miss it by up to 0.73 ps. With the output
-  buffer each lane's setup and hold margins add up to only about 5 to 7 ps at SS, so the spread of the
-  lanes' `QN` loads decides the window. After the scan link buffers (r11's cause) went into the lane
-  rows, the late lanes are those whose `QN` nets reach furthest, to the gate in front of the lane's
-  other flop, placed up to 9.3 um away. The flow from commit 66b7af1 puts both gates in the lane row
-  (trial r12-gates: the same `QN` spans in all 90 lanes; on its routed database, before the ECO rounds,
-  all 176 transmit rows are within the window, worst setup +0.9 ps at SS); it has not been signed off,
-  and r12's figures come from the flow without it;
-- so release 1.0 is not declared, and the hand-off views are those of a database that is not signed
-  off;
+Open:
+- the release run: `make signoff` once from a clean checkout of d09bca6 or later with an empty
+  build folder, then `make handoff`, compared with the figures above; until it has been made and
+  passes, release 1.0 is not declared and sign-off rests on r13-vt alone, which joins
+  r13's stages with the swap round run again by hand;
+- the transmit window is met at SS with +0.61 ps of setup (review L-34), so a run whose detailed
+  routing lands differently can miss it;
 - the cell count is about twice the plan (110,296 against about 50,000), and two mutants survive
   that no test can reach (an equivalent syndrome compare, a flop that reloads during any reset of legal
   length);
@@ -143,7 +142,7 @@ each part with its time. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database saved after each, under build/flow (`cts` ends with the shift-mode hold repair) |
 | `make eco` | the first ECO round on the routed database (repair, then detailed routing in sessions of its own, tried again with the nets of any pin that DRT-1231 names), written as the variant FLOW_VARIANT_eco |
-| `make eco-vt`, `eco-vt-case` | the second ECO round, threshold voltage swaps of data cells on the first round's result with its final extraction, written as the variant FLOW_VARIANT_eco_vt; and its check's bad input |
+| `make eco-vt`, `eco-vt-case` | the second ECO round, threshold voltage swaps of data cells on the first round's result with its final extraction (to SLVT for setup, then to RVT for hold where setup allows), written as the variant FLOW_VARIANT_eco_vt; and its check's bad input |
 | `make signoff` | the flow to GDS, both ECO rounds, the whole sign-off run on the result and the own scripts (`RECORD=1` writes runs/signoff.csv) |
 | `make timing` | placed timing at SS in both modes |
 | `make lanes`, `clocks`, `cells` | per-lane report, clock insertion and skew, SLVT share and utilization of a routed database |
