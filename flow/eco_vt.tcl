@@ -46,16 +46,22 @@ report_checks -path_delay max -group_path_count 5 -format end
 # their cells: a faster flop launches its scan link sooner, and a faster clock buffer moves the
 # arrival at every flop below it. On a trial on run r10's database, swaps of both broke hold in the
 # shift mode at FF (-1.5 ps), which this session does not time.
-proc ::faster_twin {inst} {
+# ::twin gives a data cell's twin of the same size at threshold voltage TO, or "" if the cell is
+# held, a flop, not at one of the voltages FROM, or has no such twin.
+proc ::twin {inst from to} {
   set master [$inst getMaster]
-  if {[$inst isDoNotTouch] || [$master isSequential] || ![regexp {^(.*)_(L|R)$} [$master getName] -> base vt]} {
+  if {[$inst isDoNotTouch] || [$master isSequential]
+      || ![regexp {^(.*)_(L|R|SL)$} [$master getName] -> base vt] || [lsearch -exact $from $vt] < 0} {
     return ""
   }
-  set twin [[ord::get_db] findMaster ${base}_SL]
+  set twin [[ord::get_db] findMaster ${base}_$to]
   if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
     return ""
   }
   return $twin
+}
+proc ::faster_twin {inst} {
+  return [::twin $inst {L R} SL]
 }
 set margin $::env(MWD_ECO_SETUP_MARGIN)
 set rounds 0
@@ -89,15 +95,7 @@ while {1} {
 # the worst setup slack below the setup margin (and below what it was); then the swap is undone.
 # Flops and the clock network keep their cells, as above.
 proc ::slower_twin {inst} {
-  set master [$inst getMaster]
-  if {[$inst isDoNotTouch] || [$master isSequential] || ![regexp {^(.*)_(L|SL)$} [$master getName] -> base vt]} {
-    return ""
-  }
-  set twin [[ord::get_db] findMaster ${base}_R]
-  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-    return ""
-  }
-  return $twin
+  return [::twin $inst {L SL} R]
 }
 set hold_margin $::env(MWD_ECO_HOLD_MARGIN)
 set tried {}
