@@ -221,7 +221,11 @@ Every check passed or had nothing to judge. The clean checkout has no copy of th
 beside it, so lock was not compared there; ``signoff lock`` in the working tree compares the
 project's copy in signoff/ with the master copy and passes. The drc check ran the deck on 93 of
 the die's 462 windows, as it reports, and left 60,517 markers in 17 rules that stock blocks break
-too unjudged; the paths through the SRAMs are estimates on their typical views. The own scripts
+too unjudged; the paths through the SRAMs are estimates on their typical views. Two further draws
+of the same check on r13-vt, ``signoff run signoff/mwd.toml --only drc --seed 2`` and ``--seed
+3`` (``-j 4`` each, ``-D variant=base_eco_vt2``, each with its own ``--out``), ran the deck on 93
+other drawn windows each and passed (60,080 and 65,262 stock markers in 16 and 17 rules, not
+judged); how far the three draws overlap was not counted. The own scripts
 passed: per-lane report (0 of 352 rows out at SS, 0 at FF), clocks at SS and FF, SLVT and
 utilization, scan shift of all 32 chains and its six bad inputs.
 

@@ -118,7 +118,8 @@ Open:
   length);
 - detailed routing does not repeat exactly from run to run (review L-25), so a run's figures hold for
   that run alone;
-- the sign-off DRC ran its deck on 93 of the die's 462 windows, as sign-off reports.
+- the sign-off DRC runs its deck on 93 of the die's 462 windows per draw, as sign-off reports; on
+  r13-vt two further draws (seeds 2 and 3) passed too, and their overlap was not counted.
 
 ## Tools
 
