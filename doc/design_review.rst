@@ -520,8 +520,11 @@ from a review of the lane's output buffer made the same way. Test names are runs
        databases from there on.
      - medium
      - Recorded. Each figure names its run; a run is repeated as a whole,
-       never joined to another run's stages.
-     - runs r09 and r10
+       never joined to another run's stages. The release run r14 (8
+       threads) gave r13's databases byte for byte up to the first ECO
+       round, detailed routing included, and r13-vt's after the swap
+       round; why r10 did not repeat r09 was not traced.
+     - runs r09, r10, r13 and r14
    * - L-26
      - The second ECO round swapped cells of the worst setup paths to SLVT,
        and the paths it read began at the clock source: on a trial on r10's
@@ -632,9 +635,10 @@ from a review of the lane's output buffer made the same way. Test names are runs
        setup below the round's margin (commit d09bca6). On r13's first-round
        result it swapped that buffer alone; sign-off of the result
        (r13-vt) passed every check, hold at FF +3.8 ps in both modes. The
-       round's check still rejects its bad input. Not yet part of a whole
-       ``make signoff`` from a clean checkout.
-     - run r13, trial r13-vt, ``make eco-vt-case``
+       round's check still rejects its bad input. The release run r14,
+       ``make signoff`` from a clean checkout of 9e07edd, made the same
+       swap and passed sign-off (hold at FF +3.8 ps in both modes).
+     - run r13, trial r13-vt, release run r14, ``make eco-vt-case``
    * - L-34
      - The transmit window at SS is met with +0.61 ps of setup and +2.8 ps
        of hold in r13: each lane has only about 5 to 7 ps of the two
@@ -643,5 +647,7 @@ from a review of the lane's output buffer made the same way. Test names are runs
        another run of the same commit may land either side of the limit.
      - medium
      - Open (recorded). The per-lane report judges every run; the margin
-       is in the README.
-     - run r13
+       is in the README. The release run r14 repeated r13's routing
+       exactly and met the window with the same +0.61 ps; a flow change
+       that moves any lane cell or wire can take it either side.
+     - runs r13 and r14

@@ -98,7 +98,7 @@ The forwarded clocks are listed with the lanes of their group, because the PHY
 owner wires them together. The script that writes the file fails on a pin that
 matches no interface or more than one. A port added later therefore cannot
 appear with a blank interface. For example, the lines for the group 0 forwarded clock
-and its neighbour read, in run r13-vt::
+and its neighbour read, in the release run r14::
 
    mtx0_data[21],mirror transmit group 0,out,east,M4,166.476,0.024,0.240
    tx_fwd0,mirror transmit group 0,out,east,M4,166.764,0.024,0.240
@@ -321,13 +321,13 @@ block                                               about 50 mW
 ================================ ===== ============ ==========
 
 The plan was made for 50,000 cells, and the frozen netlist has about twice
-that. The workload run on the routed layout of run r13-vt gave 114.8 mW at
+that. The workload run on the routed layout of the release run r14 gave 114.8 mW at
 TT, 59.4 mW of it in the SRAMs, well above the plan, and the chip's power
 budget should start from the measured figures. Both are estimates (see below).
 
 The block's static IR drop, counted from its M9 feed points, is held to 2.5% of
-the supply on each rail, which is 17.5 mV at the typical 0.7 V. Run r13-vt
-used 2.15% on VDD (15.0 mV, at the read control SRAMs in the centre) and 2.12%
+the supply on each rail, which is 17.5 mV at the typical 0.7 V. The release
+run r14 used 2.15% on VDD (15.0 mV, at the read control SRAMs in the centre) and 2.12%
 on VSS. The drops of the levels add. The block's
 2.5% starts at the bumps above it, so the chip's own budget for static drop
 must leave 2.5% for the block, and whatever it gives the package, the bumps and
@@ -375,11 +375,12 @@ wiring enter only through the loads and drivers above and the windows at the
 pins, and the IR figure covers the block's grid from its feed points down.
 There is no Liberty view at TT.
 
-Run r13-vt (the hand-off views of this section) passed sign-off on every check,
-both modes at SS and FF included; the figures above are that run's. The
-transmit window is met at SS with +0.61 ps of setup and +2.8 ps of hold at the
-pins, and at FF with +11.8 and +13.3 ps. r13-vt is r13's database up to its
-first ECO round with the swap round run again by hand, not yet a whole run
-from a clean checkout, so the release run's figures may differ a little.
+The release run r14 (the hand-off views of this section), ``make signoff``
+from a clean checkout of commit 9e07edd, passed sign-off on every check, both
+modes at SS and FF included; the figures above are that run's. The transmit
+window is met at SS with +0.61 ps of setup and +2.8 ps of hold at the pins,
+and at FF with +11.8 and +13.3 ps. The window is judged at the block's pins:
+skew that the chip wiring adds between a lane and its forwarded clock beyond
+the pins is not in these figures.
 The status of the final run, with each open item and its figure, is in the
 project overview (*Conebill-MWD*, section "What is closed and what is open").

@@ -1005,7 +1005,8 @@ spans 2.7 um and every falling one 5.55 um in all 90 lanes (trial r12-gates,
 clock tree database), and on the trial's routed database every transmit row
 is within the window at SS and FF (worst setup +0.9 ps at SS). Run r13, the
 first ``make signoff`` with them, met the window at sign-off with +0.61 ps of
-setup and +2.8 ps of hold at SS, and +11.8 and +13.3 ps at FF.
+setup and +2.8 ps of hold at SS, and +11.8 and +13.3 ps at FF; the release
+run r14 repeated those figures exactly.
 
 ``flow/east_edge.tcl`` places every lane as the same row of eight cells at
 its pin: the output buffer ``u_pin_out``, ``u_pin``, the rising flop, its scan

@@ -18,3 +18,4 @@ r12-gates,global route (trial; gates in front of the lane flops in the lane row;
 r12-gates-route,detailed route (trial; gates in the lane row; 14 threads; before the ECO rounds),caff517,6,,,204.984 x 202.5,,+0.9 (transmit lanes SS; routed; flow's RC rules),,+2.8 (transmit lanes SS; routed),0,0,r12_lane_gates.rst
 r13,sign-off (SIGNOFF FAIL: hold func and shift FF at two SRAM address pins),caff517,6,110296,17141,204.984 x 202.5,59.1,+0.61 (transmit lanes SS; core +5.4),0,-0.28 (SRAM address pins FF; transmit lanes SS +2.8),0,0,r13_hold_swaps.rst
 r13-vt,sign-off (SIGNOFF PASS; r13 to its first ECO round, swap round with hold swaps by hand),caff517,6,110296,17141,204.984 x 202.5,59.1,+0.61 (transmit lanes SS; core +5.4),0,+2.8 (transmit lanes SS; core func FF +3.8; shift FF +3.8),0,0,r13_hold_swaps.rst
+r14,release run (SIGNOFF PASS; make signoff from a clean checkout of 9e07edd; release 1.0),caff517,6,110296,17141,204.984 x 202.5,59.1,+0.61 (transmit lanes SS; core +5.4),0,+2.8 (transmit lanes SS; core func FF +3.8; shift FF +3.8),0,0,r14_release_run.rst

@@ -10,61 +10,54 @@ macros, built from RTL with OpenROAD-flow-scripts and the project's own hook scr
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of r13-vt (bank 0 macros on the north edge, bank 1 on the south
-edge, the entry header and read scoreboard SRAMs in the centre band, west and east pins at the sides).
+The picture is the routed database of release run r14 (bank 0 macros on the north edge, bank 1 on the
+south edge, the entry header and read scoreboard SRAMs in the centre band, west and east pins at the
+sides).
 
-**Status: SIGNOFF PASS on the routed database r13-vt; release 1.0 not declared.** Run r13 is `make
-signoff CORES=8 RECORD=1` on a clean checkout of commit ee4f2a6 with an empty build folder, with no
-step by hand and the checkout left as it was (runs/r13_hold_swaps.rst). With the gates in front of
-the lane flops placed in the lane rows, it passed the transmit window at SS and FF, and every other
-check but one: hold at FF in both modes, -0.28 ps at two SRAM address pins that the first ECO round
-had left behind (review L-33). The swap round now mends hold as well (commit d09bca6). That stage,
-run alone by hand on r13's first ECO round with the commands of `make eco-vt`, gave r13-vt, and
-`signoff run` on a clean checkout of d09bca6 judged it **SIGNOFF PASS**: every check passed or had
-nothing to judge (on the clean checkout the lock check had no master copy of the limits to compare
-with; `signoff lock` in the working tree passes), and the own scripts passed. The pending list is
-empty.
-
-What is still missing for release 1.0 is the release run itself: one `make signoff` from a clean
-checkout of d09bca6 or later with an empty build folder (about 4.5 h), then `make handoff`. r13-vt
-joins r13's stages with one stage run again by hand, so it is a signed-off database but not a
-reproducible run, and since detailed routing does not repeat exactly (review L-25) and the
-transmit window is met at SS with +0.61 ps (review L-34), the release run may land either side of
-that limit.
+**Status: release 1.0, commit 9e07edd, SIGNOFF PASS.** The release run r14 is `make signoff CORES=8
+RECORD=1` on a clean checkout of 9e07edd with an empty build folder, with no step by hand and the
+checkout left as it was, followed on the same checkout by `signoff run signoff/mwd.toml --release`,
+`make handoff` and `make handoff-pin-order` (runs/r14_release_run.rst). Sign-off passed every check
+in both modes at SS, TT and FF, or had nothing to judge (on the clean checkout the lock check had no
+master copy of the limits to compare with; `signoff lock` in the working tree passes), and the own
+scripts passed; `signoff run --release` on the same database, which lets nothing stand open, gave
+SIGNOFF PASS as well. The pending list is empty. r14's databases equal, byte for byte, those of run r13
+up to its first ECO round and that of trial r13-vt after the swap round, so the figures below, which come from r14's sign-off run and own scripts
+(runs/signoff.csv), equal those that the README gave before the run. The one thin figure is the
+transmit window at SS, met with +0.61 ps of setup (review L-34).
 
 The outline is fixed at freeze: a core of 204.984 x 202.5 um in a die of 210.168 x 207.9 um (43,694
 um2, 43,750 allowed). **RTL freeze** is declared at commit caff517 (the toggle lane cell); no RTL change
-was made since. Figures below come from r13-vt's sign-off run and own scripts (runs/r13_hold_swaps.rst,
-runs/signoff.csv); the hand-off views and the files in handoff/ are r13-vt's.
+was made since. The hand-off views and the files in handoff/ are r14's.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per mirrored write, sustained | <= 4.0 | 4.00 | r13-vt sign-off, bench test=workload (RTL of caff517) |
-| local latency, cycles | <= 6 | 6 | r13-vt sign-off, bench test=latency |
-| mirror latency, cycles | <= 8 | 7 | r13-vt sign-off, bench test=latency |
-| cells in the synthesized netlist | about 50,000 planned | 110,296; sign-off's size check passed | r13-vt |
-| die area at freeze | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r13-vt |
-| routed utilization | 50 to 70% | 59.1% | r13-vt, make cells |
-| mirror transmit window, 88 lanes | +-35 ps at SS and FF | 0 of 176 rows out at SS and FF; worst setup +0.6 ps and hold +2.8 ps at SS, +11.8 / +13.3 ps at FF | r13-vt, handoff/mwd_lanes.csv |
-| mirror receive setup and hold, 88 lanes | >= 0 | +61.5 / +14.6 ps at SS, +75.2 / +47.5 ps at FF | r13-vt, handoff/mwd_lanes.csv |
-| core_clk insertion / skew, SRAM pins included | <= 350 / 80 ps | 342.2 / 44.6 ps at SS | r13-vt, make clocks |
-| rx_fwd capture insertion / skew | <= 120 / 25 ps | 115.8 / 13.0 ps (rx_fwd0), 98.5 / 8.7 ps (rx_fwd1) at SS | r13-vt, make clocks |
-| setup, func | >= 0 | +5.4 ps at SS, +69.2 ps at TT, +75.2 ps at FF; transmit lanes +0.61 ps at SS, +8.2 ps at TT, +11.8 ps at FF | r13-vt sign-off |
-| hold, func and shift | >= 0 | +3.8 ps (func, FF), +3.8 ps (shift, FF); transmit lanes +2.8 ps at SS (r13 before the hold swaps: -0.28 ps at FF) | r13-vt sign-off |
-| clock pin slew at TT | <= 60 ps | 39.4 ps, 0 of 19,644 pins over, both modes | r13-vt sign-off |
-| port registers against the mean arrival | <= 50 ps (func), 500 ps (shift) | 25.3 ps (func, SS), 150.4 ps (shift, SS) | r13-vt sign-off |
-| signal slew / capacitance | Liberty and SDC limits | 0 pins over in both modes and all corners; worst slew 256.1 ps of 320 | r13-vt sign-off |
-| a buffer at every switching port | every port | every port; the transmit lanes' output buffers are the same BUFx6f in all 90 lanes | r13-vt sign-off, make lanes |
-| SLVT share of cells | <= 32% | 7.4% | r13-vt, make cells |
-| static IR drop per rail | <= 2.5% | VDD 2.15%, VSS 2.12% | r13-vt sign-off |
-| power, workload at TT | estimate | 114.8 mW (SRAMs 59.4 mW) | r13-vt sign-off |
-| scan shift through 32 chains | every chain | pass, 19,600 flops | r13-vt, make scan-shift |
+| cycles per mirrored write, sustained | <= 4.0 | 4.00 | r14 sign-off, bench test=workload (RTL of caff517) |
+| local latency, cycles | <= 6 | 6 | r14 sign-off, bench test=latency |
+| mirror latency, cycles | <= 8 | 7 | r14 sign-off, bench test=latency |
+| cells in the synthesized netlist | about 50,000 planned | 110,296; sign-off's size check passed | r14 |
+| die area at freeze | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r14 |
+| routed utilization | 50 to 70% | 59.1% | r14, make cells |
+| mirror transmit window, 88 lanes | +-35 ps at SS and FF | 0 of 176 rows out at SS and FF; worst setup +0.6 ps and hold +2.8 ps at SS, +11.8 / +13.3 ps at FF | r14, handoff/mwd_lanes.csv |
+| mirror receive setup and hold, 88 lanes | >= 0 | +61.5 / +14.6 ps at SS, +75.2 / +47.5 ps at FF | r14, handoff/mwd_lanes.csv |
+| core_clk insertion / skew, SRAM pins included | <= 350 / 80 ps | 342.2 / 44.6 ps at SS | r14, make clocks |
+| rx_fwd capture insertion / skew | <= 120 / 25 ps | 115.8 / 13.0 ps (rx_fwd0), 98.5 / 8.7 ps (rx_fwd1) at SS | r14, make clocks |
+| setup, func | >= 0 | +5.4 ps at SS, +69.2 ps at TT, +75.2 ps at FF; transmit lanes +0.61 ps at SS, +8.2 ps at TT, +11.8 ps at FF | r14 sign-off |
+| hold, func and shift | >= 0 | +3.8 ps (func, FF), +3.8 ps (shift, FF); transmit lanes +2.8 ps at SS (r13 before the hold swaps: -0.28 ps at FF) | r14 sign-off |
+| clock pin slew at TT | <= 60 ps | 39.4 ps, 0 of 19,644 pins over, both modes | r14 sign-off |
+| port registers against the mean arrival | <= 50 ps (func), 500 ps (shift) | 25.3 ps (func, SS), 150.4 ps (shift, SS) | r14 sign-off |
+| signal slew / capacitance | Liberty and SDC limits | 0 pins over in both modes and all corners; worst slew 256.1 ps of 320 | r14 sign-off |
+| a buffer at every switching port | every port | every port; the transmit lanes' output buffers are the same BUFx6f in all 90 lanes | r14 sign-off, make lanes |
+| SLVT share of cells | <= 32% | 7.4% | r14, make cells |
+| static IR drop per rail | <= 2.5% | VDD 2.15%, VSS 2.12% | r14 sign-off |
+| power, workload at TT | estimate | 114.8 mW (SRAMs 59.4 mW) | r14 sign-off |
+| scan shift through 32 chains | every chain | pass, 19,600 flops | r14, make scan-shift |
 | four-state reset simulation | no unknown control output | pass | make fourstate in CI |
-| coverage, lines / branches | >= 90% | 100% / 99.86% | r13-vt sign-off and CI |
-| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | r13-vt sign-off and CI |
-| DRC, LVS | clean | sign-off DRC (deck on 93 of 462 windows) and LVS pass; detailed routing 0 violations | r13-vt sign-off |
+| coverage, lines / branches | >= 90% | 100% / 99.86% | r14 sign-off and CI |
+| mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | r14 sign-off and CI |
+| DRC, LVS | clean | sign-off DRC (deck on 93 of 462 windows) and LVS pass; detailed routing 0 violations | r14 sign-off |
 
 ## Throughput and latency
 
@@ -88,38 +81,61 @@ Closed:
   (doc/design_review.rst, rows DR-1 to L-34 and T-1 to T-12) and the integration notes (doc/integration.rst);
 - the RTL, frozen at caff517, and the self-checking testbench with its reference model; coverage,
   mutants and the bench's bad-input cases run in CI (about 16 minutes on a clean checkout);
-- sign-off: SIGNOFF PASS on r13-vt, a routed, DRC- and LVS-clean database on the freeze outline,
-  with setup and hold in both modes at SS, TT and FF, the transmit window at SS and FF (review
-  L-32), the receive window, the clock targets (insertion, skew, port registers, clock slew at TT),
-  signal slew and capacitance, port buffers, IR on both rails, SLVT, utilization and scan shift of
-  every chain;
-- the flow to that database: `make signoff` from an empty build folder runs the flow, the first ECO
-  round with its detailed routing retried on DRT-1231 (review L-21), and the swap round, which
-  mends setup and, from d09bca6, hold by threshold voltage swaps that change no wire (reviews L-24,
-  L-33);
+- sign-off: SIGNOFF PASS on the release run r14, a routed, DRC- and LVS-clean database on the
+  freeze outline, with setup and hold in both modes at SS, TT and FF, the transmit window at SS and
+  FF (review L-32), the receive window, the clock targets (insertion, skew, port registers, clock
+  slew at TT), signal slew and capacitance, port buffers, IR on both rails, SLVT, utilization and
+  scan shift of every chain; `signoff run --release` on the same database: SIGNOFF PASS (28 passed, nothing open);
+- the release run itself: `make signoff` once from a clean checkout of 9e07edd with an empty build
+  folder, with no step by hand: the flow, the first ECO round with its detailed routing retried on
+  DRT-1231 (review L-21), and the swap round, which mends setup and hold by threshold voltage swaps
+  that change no wire (reviews L-24, L-33);
 - an output buffer at every transmit pin, the same cell in every lane and both clock lanes, checked by
   the per-lane report (reviews L-23, L-29), and the scan link buffers and the gates in front of the
   lane flops in the lane rows (reviews L-31, L-32);
-- the hand-off views from r13-vt (`make handoff FLOW_VARIANT=base_eco_vt2`), with the per-lane report
-  and the pin order of r13-vt committed in handoff/;
+- the hand-off views from r14 (`make handoff FLOW_VARIANT=base_eco_vt`), with the per-lane report
+  and the pin order of r14 committed in handoff/;
 - the own checks: floorplan check, per-lane report, clock report, SLVT and utilization, scan shift
   simulation, four-state simulation, hand-off views, pin order and its LEF check, bump feed points,
   grid collisions and the swap round's own check, each seen to fail on a bad input.
 
-Open:
-- the release run: `make signoff` once from a clean checkout of d09bca6 or later with an empty
-  build folder, then `make handoff`, compared with the figures above; until it has been made and
-  passes, release 1.0 is not declared and sign-off rests on r13-vt alone, which joins
-  r13's stages with the swap round run again by hand;
-- the transmit window is met at SS with +0.61 ps of setup (review L-34), so a run whose detailed
-  routing lands differently can miss it;
+Open (none of them a failed check):
+- the transmit window is met at SS with +0.61 ps of setup (review L-34): a flow change that moves a
+  lane cell or wire can take it either side of the limit;
 - the cell count is about twice the plan (110,296 against about 50,000), and two mutants survive
   that no test can reach (an equivalent syndrome compare, a flop that reloads during any reset of legal
   length);
-- detailed routing does not repeat exactly from run to run (review L-25), so a run's figures hold for
-  that run alone;
+- the release run repeated r13 byte for byte at 8 threads, but r10 had not repeated r09 at detailed
+  routing and the cause was not traced (review L-25), so a run's figures are stated for that run;
 - the sign-off DRC runs its deck on 93 of the die's 462 windows per draw, as sign-off reports; on
-  r13-vt two further draws (seeds 2 and 3) passed too, and their overlap was not counted.
+  the same database two further draws (seeds 2 and 3, run on r13-vt) passed too, and their overlap
+  was not counted;
+- the SRAM views are typical only, so every figure on a path through an SRAM is an estimate (see
+  the integration notes).
+
+## Hand-off views
+
+The views for the package and top-level owners are generated, not committed. After `make signoff`,
+`make handoff FLOW_VARIANT=base_eco_vt` writes them into build/handoff from the swap round's final
+database, each in an OpenROAD session of its own, and checks each (a Liberty pin for every port,
+every driven net annotated when a view reads a SPEF, the LEF's pins against the pin order and the floorplan);
+build/handoff/manifest.txt lists them with their sizes and the database they came from. The views
+of release 1.0 are those of the release run r14:
+
+| View | File | Note |
+|---|---|---|
+| layout | mwd.gds | the flow's merged GDS of the final database |
+| abstract | mwd.lef | pins, and each layer the block uses as one obstruction over it; checked against the pin order and the floorplan |
+| netlist | mwd.v | the routed netlist without taps, fillers and decaps |
+| parasitics | mwd_SS.spef, mwd_FF.spef | one extraction per corner |
+| timing models | mwd_SS.lib, mwd_FF.lib | one session per corner, from the view SDC without driving cells |
+| constraints | mwd_func.sdc, mwd_shift.sdc | one per mode |
+| pin order | mwd_pin_order.csv | also committed as handoff/mwd_pin_order.csv (`make handoff-pin-order`) |
+| supply feed points | bumps.toml | the M9 feed points of both rails |
+
+Committed in handoff/, each with the line that names its generator and its database: the per-lane
+report (handoff/mwd_lanes.csv, written by `make lanes` inside `make signoff`) and the pin order
+(handoff/mwd_pin_order.csv). There is no Liberty view at TT.
 
 ## Tools
 
