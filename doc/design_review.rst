@@ -9,7 +9,11 @@ in a second review of the plan, and rows L-1 onwards in the first runs past
 placement and in the simulations that came with them. Rows T-1 to T-12 come
 from a review of the transmit lane structure and the outline at freeze, made
 from the requirements and the specification alone, and rows L-29 and L-30
-from a review of the lane's output buffer made the same way. Test names are runs of the testbench
+from a review of the lane's output buffer made the same way. Rows E-1 to E-5
+come from the review of the plan for functional ECO 1 (release 1.1), and rows
+E-6 to E-14 from a review of its interface and specification text, made from
+the requirements and those two documents alone before the RTL patch was
+written. Test names are runs of the testbench
 (``test=NAME``), checks of the sign-off tool, or the project's own scripts.
 
 .. list-table::
@@ -651,3 +655,134 @@ from a review of the lane's output buffer made the same way. Test names are runs
        exactly and met the window with the same +0.61 ps; a flow change
        that moves any lane cell or wire can take it either side.
      - runs r13 and r14
+
+   * - E-1
+     - ``make signoff`` with the ECO does not fit a session that must land
+       within six hours. Release 1.0's run took 260 minutes, and an ECO that
+       waits for sign-off's extraction, with two routing tries, its own
+       sign-off and scripts, ends at minute 342 to 388.
+     - high
+     - The ECO stage reads the swap round's own final extraction, which
+       equals sign-off's, so it starts beside release 1.0's sign-off run.
+     - the release run's stage times in its run record
+   * - E-2
+     - CE_THRESHOLD = 4 and INGRESS_CORRECTED = 0x0123. Software clears the
+       counter in the cycle that counts a beat with four corrected words.
+       The counter goes to 4, which is no crossing from 0x0123, and it never
+       counts up from below 4 again, so the interrupt is lost.
+     - medium
+     - In a cycle that writes the counter, the crossing is taken from the
+       cleared value. The interface says how software re-arms.
+     - ``test=registers`` (a clear meeting 1 to 4 words at thresholds 1 to
+       4); bad input ``eco/cases/ce_crossing_from_old_count.patch``
+   * - E-3
+     - 17 new ``core_clk`` pins (about 7.7 fF before wire) on existing
+       leaves beside the register block delay and slow every sink already
+       there, with insertion at 342.2 of 350 ps, hold +3.8 ps at FF and a
+       clock slew limit at TT that a leaf in this block once broke.
+     - medium
+     - The new flops get leaf drivers of their own on the parent net of the
+       nearest leaf. Insertion, skew and clock slew are measured over every
+       sink of the nets touched, and hold is repaired over all endpoints.
+     - ``make clocks`` and sign-off's clocks, electrical and slack checks on
+       the ECO database
+   * - E-4
+     - Stitching a new flop into the nearest chain can join the cfg and core
+       trees in shift mode. Such a link missed shift hold by up to 134 ps
+       in r07, and release 1.0's ECO repair reads the functional SDC only.
+     - medium
+     - Each new flop joins a chain of its own clock domain, and the
+       shift-mode hold repair runs on the ECO database.
+     - sign-off's shift-mode hold at FF; scan shift simulation of every
+       chain on the ECO database
+   * - E-5
+     - CE_THRESHOLD becomes readable, so every read data flop's cone
+       changes. With whole cones copied the patch is about 400 to 500 cells
+       added and 300 removed, against 150 planned.
+     - low
+     - The estimate is corrected. The read data multiplexer is edited by
+       hand in the netlist (one OR term a bit) and proved by equivalence.
+     - sign-off's equiv and frozen checks (cells added and removed against
+       the ECO's own goals)
+   * - E-6
+     - The outcome table works per core cycle, but nothing places an
+       AXI4-Lite write or a counted beat in a core cycle. A threshold write
+       whose handshake meets a beat with one corrected word sets the bit at
+       one reading of the specification and not at the other.
+     - medium
+     - The interface gives the edge at which a write acts (the first core
+       edge after ``s_axil_bvalid`` rises), the counting edge of a beat,
+       the edges of IRQ_STATUS[3] and ``irq``, and what a read samples.
+     - ``test=registers`` (writes swept over the counting cycle)
+   * - E-7
+     - The specification allowed a core-side update to be idempotent
+       instead of edge detected. A counter clear applied at both edges of
+       the strobe drops words counted in between, and a status clear
+       applied twice loses a bit set at the first edge.
+     - medium
+     - Every write acts at exactly one core edge, the first that sees the
+       strobe, as ``core_write`` does in release 1.0.
+     - ``test=registers`` (status clear in the counting cycle and the one
+       after)
+   * - E-8
+     - The AXI4-Lite port still accepts a write in the edges after
+       ``core_rst_n`` falls while the core registers behind it are already
+       in reset, and the write is answered OKAY and lost. The west ports
+       transfer at edge 5, the edge at which their logic is reset.
+     - medium
+     - Not fixed in ECO 1, whose change is limited to the threshold
+       interrupt. It is release 1.0's behaviour (row R2-4), and the
+       interface states the edges. Open as a weakness against the
+       requirement that no port accepts a transfer while its logic is in
+       reset.
+     - ``make fourstate`` (reset edges); open
+   * - E-9
+     - Threshold 2, bit set. Software clears the counter first, two words
+       are counted and cross again while the bit is still 1, and the status
+       clear that follows loses that crossing for good.
+     - medium
+     - The interface gives the re-arm order: threshold, then status clear,
+       then counter clear, and a counter clear when the interrupt is first
+       enabled.
+     - ``test=registers`` (re-arm by a counter clear)
+   * - E-10
+     - A threshold written a byte at a time passes through half-written
+       values, which can set the bit early (0x0100 to 0x0205 via 0x0105 at a
+       count of 0x0103) or miss the crossing.
+     - low
+     - The interface requires CE_THRESHOLD to be written whole and states
+       what a single-byte write does.
+     - ``test=registers`` (byte-strobe writes and reads of CE_THRESHOLD)
+   * - E-11
+     - Address bits 1:0 are ignored, so 0x03E is CE_THRESHOLD, yet "SLVERR
+       above 0x03C" would answer it with an error. The read data of an
+       SLVERR read was not given.
+     - low
+     - SLVERR is for addresses from 0x040 up (0x03C up in release 1.0), with
+       read data 0.
+     - ``test=registers`` (0x03C and 0x040)
+   * - E-12
+     - The counters were listed as RC, which usually means cleared by a
+       read, while the text clears them by a write. A model built on
+       read-clear predicts a crossing after a read.
+     - low
+     - The access type is WC, and the interface says that a read never
+       clears a register.
+     - ``test=registers``
+   * - E-13
+     - The interface said that ``irq`` falls at the second ``cfg_clk`` edge
+       after a core reset clears IRQ_STATUS. With ``irq`` one ``cfg_clk``
+       register it falls at the first.
+     - low
+     - The interface states the ``irq`` latency once, for set, clear and
+       enable.
+     - ``test=core_reset``
+   * - E-14
+     - No edge table for ``cfg_rst_n``: a threshold write whose handshake
+       meets the reset lands or not depending on when the port is cleared,
+       and neither outcome was stated.
+     - low
+     - The interface gives the edges of the cfg reset at the port and
+       states that a write takes effect exactly when its response is
+       raised.
+     - ``test=cfg_reset`` (access in the first cycle after the reset)

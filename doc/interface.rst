@@ -381,7 +381,9 @@ Registers
 
 Byte addresses on the AXI4-Lite port. Reads of bits not listed return 0.
 Counters are 16 bits, saturate at 0xFFFF, and are cleared by a write of any
-value.
+value (access WC). A read never clears a register. Addresses from 0x040 up
+(0x03C up in release 1.0) have no register: they answer SLVERR, and reads
+return 0. Address bits 1:0 are ignored, so 0x03D to 0x03F are CE_THRESHOLD.
 
 ======= ================== ====== ===================================================
 Offset  Name               Access Fields
@@ -394,16 +396,19 @@ Offset  Name               Access Fields
 0x010   LINK_FAIL_CAUSE    RW1C   [0] CRC, [1] sequence or pairing, [2] overflow group 0,
                                   [3] overflow group 1, [4] training, [5] silence,
                                   [6] age, [7] frame type, [8] acknowledge word
-0x014   IRQ_STATUS         RW1C   [0] link failed, [1] poisoned write, [2] poisoned read
+0x014   IRQ_STATUS         RW1C   [0] link failed, [1] poisoned write, [2] poisoned read,
+                                  [3] corrected errors at threshold (release 1.1)
 0x018   IRQ_ENABLE         RW     as IRQ_STATUS
 0x01C   AGE_PERIOD         RW     [15:0] core cycles per age sweep, reset 4096, values below 16 read as 16
-0x020   COMMITS_DROPPED    RC     commits and acknowledges dropped for a generation or epoch mismatch
-0x024   INGRESS_CORRECTED  RC     words corrected at ingress
-0x028   INGRESS_POISONED   RC     writes with an uncorrectable word at ingress
-0x02C   READ_RETRIES       RC     reads retried from the partner copy
-0x030   READ_POISONED      RC     reads returned with status 2
-0x034   REWRITES           RC     rewrites issued to a failing copy
-0x038   REWRITES_CANCELLED RC     rewrites cancelled by a later write
+0x020   COMMITS_DROPPED    WC     commits and acknowledges dropped for a generation or epoch mismatch
+0x024   INGRESS_CORRECTED  WC     words corrected at ingress
+0x028   INGRESS_POISONED   WC     writes with an uncorrectable word at ingress
+0x02C   READ_RETRIES       WC     reads retried from the partner copy
+0x030   READ_POISONED      WC     reads returned with status 2
+0x034   REWRITES           WC     rewrites issued to a failing copy
+0x038   REWRITES_CANCELLED WC     rewrites cancelled by a later write
+0x03C   CE_THRESHOLD       RW     [15:0] corrected words at which IRQ_STATUS[3] is set,
+                                  reset 0, 0 disables (release 1.1)
 ======= ================== ====== ===================================================
 
 ``read_policy`` steers each read: 0 local copy, 1 mirror copy, 2 alternate
@@ -411,10 +416,91 @@ between the copies read by read, 3 by line address bit 0 (0 local, 1 mirror).
 The mirror is used only while ``mirror_enable``, ``mirror_in_sync`` and
 ``link_up`` are all 1, and otherwise every read goes to the local copy.
 
-CONTROL, the mirror epoch, the link state and the counters are ``core_clk``
-registers that only ``core_rst_n`` resets. IRQ_ENABLE, AGE_PERIOD and the port
+CONTROL, CE_THRESHOLD, the mirror epoch, the link state, IRQ_STATUS and the
+counters are ``core_clk`` registers that only ``core_rst_n`` resets. IRQ_ENABLE, AGE_PERIOD and the port
 itself are ``cfg_clk`` registers that ``cfg_rst_n`` resets. ``irq`` is high
 while any bit of IRQ_STATUS is set with its enable.
+
+Corrected-error threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds CE_THRESHOLD and IRQ_STATUS[3], so that software need not
+poll INGRESS_CORRECTED. Release 1.0 reads CE_THRESHOLD as an address with no
+register (SLVERR) and IRQ_STATUS[3] and IRQ_ENABLE[3] as 0, so software can
+tell the releases apart by writing 1 to IRQ_ENABLE[3] and reading it back.
+
+INGRESS_CORRECTED can count up to four words in one core cycle, one beat's
+worth. Let *C* be its value before a cycle, *B* the base that the cycle counts
+from, *N* the words counted in the cycle and *T* the value of CE_THRESHOLD
+before the cycle. *B* is *C*, or, in a cycle in which a write reaches
+INGRESS_CORRECTED, *C* with the written bytes cleared. The counter then holds
+*B* + *N*, saturated at 0xFFFF. IRQ_STATUS[3] is set when
+
+    *T* is not 0, *B* < *T* and *B* + *N* (saturated) >= *T*,
+
+that is, when the count crosses the threshold from below, whatever the step.
+The bit is set at the core edge after the one that updates the counter. So a
+threshold of 0xFFFF is reached by saturation too (0xFFFE + 4), and a saturated
+counter sets nothing more. A write of CE_THRESHOLD takes effect at the end of
+its cycle, so a count in the same cycle is compared with the old threshold.
+
+The cycles of these events, counted in ``core_clk`` edges:
+
+====================================== ===============================================
+Event                                  Edge at which it acts
+====================================== ===============================================
+register write (threshold, counter     the first ``core_clk`` edge after the
+clear, status clear)                   ``cfg_clk`` edge at which ``s_axil_bvalid``
+                                       rises, and that edge only
+words of a beat accepted at edge 0     edge 4 without contention (the counter); a
+(write path table of the               beat that waits at ingress is counted
+specification)                         correspondingly later
+IRQ_STATUS[3]                          one edge after the counting edge (edge 5)
+``irq``                                the first ``cfg_clk`` edge after IRQ_STATUS or
+                                       IRQ_ENABLE changes
+register read                          returns the registers as they are just before
+                                       the ``cfg_clk`` edge at which
+                                       ``s_axil_rvalid`` rises
+====================================== ===============================================
+
+CE_THRESHOLD must be written whole, with byte strobes 1 and 0 set in one
+write. A write with one of them set writes that byte alone, and the value that
+results acts from the next cycle like any other threshold, so a threshold
+changed a byte at a time can set the bit early or miss a crossing.
+
+Outcomes of the events that can meet in one core cycle, with *N* > 0 words
+counted in that cycle:
+
+===================================== ===================================================
+Events in one cycle                   Outcome
+===================================== ===================================================
+count alone                           set if *C* < *T* <= *C* + *N* and *T* is not 0
+count and a write of                  the count starts from the cleared value: set if
+INGRESS_CORRECTED                     *B* < *T* <= *B* + *N*. With every byte written,
+                                      a clear that meets 1 to 4 words at a threshold of
+                                      1 to 4 sets the bit as soon as the words reach it
+count and a write of CE_THRESHOLD     compared with the old threshold; the new one
+                                      applies from the next cycle
+count and a write of 1 to             the bit is set: a new event wins over the clear.
+IRQ_STATUS[3]                         This holds for a clear in the counting cycle and in
+                                      the cycle after it, whose edge sets the bit
+write of CE_THRESHOLD alone           never sets the bit, even at or below the count
+write of INGRESS_CORRECTED alone      never sets the bit
+write of 1 to IRQ_STATUS[3] alone     clears the bit
+===================================== ===================================================
+
+After a crossing the counter stays at or above the threshold, so the bit is
+not set again until the count has gone below the threshold. Software re-arms
+the interrupt in this order: it writes CE_THRESHOLD if the threshold changes,
+then writes 1 to IRQ_STATUS[3], then clears INGRESS_CORRECTED. In the other
+order, words counted between the counter clear and the status clear can cross
+the threshold while the bit is still 1, and the status clear then loses that
+crossing for good. In the same way, after software lowers CE_THRESHOLD to or
+below the present count, nothing is set until it clears INGRESS_CORRECTED,
+from which the count crosses the new threshold again. Raising the threshold
+above the count re-arms it without a clear. When it first enables the
+interrupt, software also clears INGRESS_CORRECTED after writing the threshold,
+because the words counted since reset can already be at or above it.
 
 Mirroring on and off
 ~~~~~~~~~~~~~~~~~~~~
@@ -475,7 +561,8 @@ core_rst_n   16 ``core_clk`` cycles clears the write buffer, scoreboard, read co
                                     and retrains the link. Completions and read responses in
                                     flight are lost.
 cfg_rst_n    8 ``cfg_clk`` cycles   clears the AXI4-Lite port, IRQ_ENABLE, AGE_PERIOD and the
-                                    ``irq`` register. Traffic and CONTROL are unaffected.
+                                    ``irq`` register. Traffic, CONTROL, CE_THRESHOLD,
+                                    IRQ_STATUS and the counters are unaffected.
 ============ ====================== ===========================================================
 
 The resets can be asserted in any order and at any time. ``core_rst_n``
@@ -492,6 +579,14 @@ AXI4-Lite writes edge 6 or 7, the last ``cfg_clk`` edge    edge 8 or 9, the firs
                  up to edge 7                              from edge 8
 ================ ========================================= =========================================
 
+``cfg_rst_n`` reaches the port through a two-stage synchronizer on
+``cfg_clk``. Counted in ``cfg_clk`` edges after the pin changes, the port
+takes no handshake from edge 4 after the fall (a handshake at edge 3 is
+dropped with the reset, without a response) and takes its first one at edge 4
+after the rise, one edge later for each when the first stage goes metastable.
+A write takes effect exactly when its response is raised, so a write that the
+reset drops changes no register.
+
 Up to edge 5 after the fall the logic runs on, so every ``ready`` and
 ``valid`` output of the west and local ports can still be high and transfers
 still take place. What the block takes then is dropped with everything else in
@@ -502,9 +597,17 @@ is 0 until the reset has ended. The mirror lanes send their last unit
 intervals in the cycle that ends at edge 6, which can cut a frame short, and
 stay idle until training starts again.
 
+A core reset alone clears CE_THRESHOLD, IRQ_STATUS (bit 3 too) and
+INGRESS_CORRECTED with the other core registers, and a crossing counted in the
+cycles before it is lost with them. IRQ_ENABLE keeps its value, and ``irq``
+falls at the first ``cfg_clk`` edge after IRQ_STATUS is cleared. A cfg reset
+alone clears IRQ_ENABLE (bit 3 too) and ``irq``, while the threshold, the count
+and IRQ_STATUS[3] go on, so ``irq`` rises again once IRQ_ENABLE[3] is set if
+the bit is still 1.
+
 An AXI4-Lite write accepted after ``core_rst_n`` falls is answered with OKAY.
 If it goes to a ``core_clk`` register (CONTROL, LINK_CONTROL, LINK_FAIL_CAUSE,
-IRQ_STATUS or a counter) it is lost, because the reset clears that register
+IRQ_STATUS, CE_THRESHOLD or a counter) it is lost, because the reset clears that register
 whether the write reached it first or not. IRQ_ENABLE and AGE_PERIOD are
 ``cfg_clk`` registers and keep the write. Reads are answered throughout.
 

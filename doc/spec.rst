@@ -286,8 +286,9 @@ Control registers
 epoch, the link state, ``IRQ_STATUS``, ``LINK_FAIL_CAUSE`` and the counters are
 ``core_clk`` flip-flops, written by a strobe from the port. The two clocks are
 2:1 synchronous with balanced trees, so there is no synchronizer between them.
-A strobe that lasts one ``cfg_clk`` cycle is seen by two core edges, so every
-core-side update is made idempotent or edge detected. ``mwd_csr`` also
+A strobe that lasts one ``cfg_clk`` cycle is seen by two core edges, so the
+core side acts on the first edge that sees it (``core_write``), and every
+write acts exactly once. ``mwd_csr`` also
 produces ``age_tick``, a pulse every ``AGE_PERIOD`` core cycles.
 
 The port takes the write address and the write data independently.
@@ -303,7 +304,8 @@ next. These choices complete the register rules of the interface:
   bytes whose strobe is set, and a write-one-to-clear bit only if its byte
   strobe is set.
 * Writes to ``ID``, ``STATUS`` and the bits of ``LINK_CONTROL`` other than 0
-  are ignored and answered OKAY. SLVERR is for byte offsets above 0x038.
+  are ignored and answered OKAY. SLVERR is for byte addresses from 0x03C up
+  in release 1.0 and from 0x040 up in release 1.1, with read data 0.
 * A hardware event wins over a write-one-to-clear in the same cycle
   (``LINK_FAIL_CAUSE``, ``IRQ_STATUS``).
 * ``AGE_PERIOD`` stores the larger of the written value and 16.
@@ -312,6 +314,22 @@ next. These choices complete the register rules of the interface:
 * ``link_retrain`` is a one-cycle pulse for each write of 1 to
   ``LINK_CONTROL[0]``. Events are registered for one cycle before they reach
   the counters and ``IRQ_STATUS``.
+
+Release 1.1 adds the corrected-error threshold (functional ECO 1). CE_THRESHOLD
+is a 16-bit ``core_clk`` register written from the strobe like CONTROL and
+reset only by ``core_rst_n``. In the cycle that updates INGRESS_CORRECTED the
+core side compares the count's base (the counter, or its cleared value when the
+cycle writes it) and its next value with the threshold, all read from
+registers, and keeps the result in one flop, ``ce_crossed``. IRQ_STATUS[3] is
+set from that flop at the next edge, like the other bits from their registered
+events, and IRQ_ENABLE[3] is a ``cfg_clk`` flop beside bits 2:0. A core reset
+alone clears the threshold, ``ce_crossed`` and IRQ_STATUS[3], and a cfg reset
+alone clears IRQ_ENABLE[3] only. The outcomes where a count, a counter clear,
+a threshold write and a status clear meet are in *Conebill-MWD interface*,
+section "Corrected-error threshold". The change adds 19 flops (the threshold,
+``ce_crossed``, IRQ_STATUS[3] and IRQ_ENABLE[3]) and changes the next state of
+19 (``s_axil_rdata[15:0]``, ``s_axil_bresp[1]``, ``s_axil_rresp[1]`` and
+``irq``), all in ``mwd_csr``.
 
 Memories
 --------
