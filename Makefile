@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
-.PHONY: model all synth floorplan place global-place cts route finish pin-order check-floorplan \
+.PHONY: eco1-src eco1-synth model all synth floorplan place global-place cts route finish pin-order check-floorplan \
   check-floorplan-case eco eco-vt eco-vt-case bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff handoff-pin-order bumps handoff-case ci signoff clean-flow
 
 all: finish
@@ -327,6 +327,26 @@ handoff-case:
 	  grep -q "^FAIL .* leaves the die" build/handoff/bumps_case.log && \
 	  echo "bumps.tcl rejects a pattern that leaves the die"; \
 	fi
+
+# Functional ECO 1 (release 1.1). Release 1.0's sources stay as they are; the ECO's RTL and test
+# changes are the patches in eco/, applied to a copy under build/eco1/src. The copy is refreshed by
+# content, so a stage that reads it is redone only when a patched file really changes.
+ECO1 := build/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+
+eco1-src:
+	rm -rf $(ECO1)/stage && mkdir -p $(ECO1)/stage/tests $(ECO1)/src
+	cp -r rtl tb model $(ECO1)/stage/
+	cp -r tests/fourstate tests/scan tests/cases $(ECO1)/stage/tests/
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1)/stage -p1 < $$patch || exit 1; done
+	rsync -rc --delete $(ECO1)/stage/ $(ECO1)/src/
+	rm -rf $(ECO1)/stage
+
+# synthesis of the patched RTL with release 1.0's settings; its netlist is files.synth of mwd_eco1
+ECO1_SYNTH := $(WORK)/results/asap7/mwd/eco1_synth/1_2_yosys.v
+eco1-synth: eco1-src
+	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
+	  WORK_HOME=$(WORK) FLOW_VARIANT=eco1_synth NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' synth
 
 # protocol models, outside CI (rumur)
 model:
