@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
-.PHONY: eco1-src eco1-synth model all synth floorplan place global-place cts route finish pin-order check-floorplan \
+.PHONY: eco1-src eco1-synth eco1-design eco1-fourstate eco1 signoff-mwd signoff-run-mwd own-scripts-mwd signoff-mwd-eco1 signoff-run-mwd-eco1 own-scripts-mwd-eco1 lanes-equal model all synth floorplan place global-place cts route finish pin-order check-floorplan \
   check-floorplan-case eco eco-vt eco-vt-case bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff handoff-pin-order bumps handoff-case ci signoff clean-flow
 
 all: finish
@@ -69,7 +69,16 @@ ECO_RESULTS := $(WORK)/results/asap7/mwd/$(ECO_VARIANT)
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-eco: finish
+# Each round is a file target, so that make signoff run again on the same build folder goes on
+# from the last database that was written. A round that fails leaves no database.
+.DELETE_ON_ERROR:
+
+$(RESULTS)/6_final.odb: cts
+	$(ORFS) finish
+
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 	test -f $(RESULTS)/6_final.odb && test -f $(ECO_SPEF)
 	mkdir -p $(ECO_RESULTS) $(WORK)/logs/asap7/mwd/$(ECO_VARIANT) $(WORK)/reports/asap7/mwd/$(ECO_VARIANT)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
@@ -91,7 +100,9 @@ eco: finish
 ECO_VT_VARIANT ?= $(ECO_VARIANT)_vt
 ECO_VT_RESULTS := $(WORK)/results/asap7/mwd/$(ECO_VT_VARIANT)
 
-eco-vt: eco
+eco-vt: $(ECO_VT_RESULTS)/6_final.odb
+
+$(ECO_VT_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb
 	test -f $(ECO_RESULTS)/6_final.odb && test -f $(ECO_RESULTS)/6_final.spef
 	mkdir -p $(ECO_VT_RESULTS) $(WORK)/logs/asap7/mwd/$(ECO_VT_VARIANT) $(WORK)/reports/asap7/mwd/$(ECO_VT_VARIANT)
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.sdc $(ECO_VT_RESULTS)/
@@ -179,8 +190,10 @@ PART_CORES = 1
 ci: $(CI_TARGETS)
 
 ci-early ci-check-floorplan ci-check-floorplan-case ci-handoff-case: ci-global-place
+# The ECO level's function checks take the threads that placement leaves.
+ci-eco1-design: ci-global-place
 
-ci-signoff-design ci-global-place ci-early: PART_CORES = 6
+ci-signoff-design ci-global-place ci-early ci-eco1-design: PART_CORES = 6
 ci-bench-cases: PART_CORES = 2
 
 $(CI_TARGETS): ci-%:
@@ -214,26 +227,29 @@ PLACEMENT_PARASITICS ?=
 TIMING_ENV = MWD_DB=$(ROUTED) MWD_SDC=$(TIMING_SDC) MWD_SPEF=$(SPEF) \
   MWD_PLACEMENT_PARASITICS=$(PLACEMENT_PARASITICS) FLOW_HOME=$(FLOW_HOME)
 
+TIMING_DIR ?= build/timing
+LANES_CSV ?= handoff/mwd_lanes.csv
+
 lanes:
-	mkdir -p build/timing handoff
-	rm -f handoff/mwd_lanes.csv
+	mkdir -p $(TIMING_DIR) $(dir $(LANES_CSV))
+	rm -f $(LANES_CSV)
 	status=0; for corner in SS FF; do \
-	  $(TIMING_ENV) MWD_CORNER=$$corner MWD_CSV=handoff/mwd_lanes.csv openroad -no_init -exit -threads 3 \
-	    scripts/lane_report.tcl > build/timing/lanes_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(transmit|receive|lane_report)" build/timing/lanes_$$corner.log; \
+	  $(TIMING_ENV) MWD_CORNER=$$corner MWD_CSV=$(LANES_CSV) openroad -no_init -exit -threads 3 \
+	    scripts/lane_report.tcl > $(TIMING_DIR)/lanes_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(transmit|receive|lane_report)" $(TIMING_DIR)/lanes_$$corner.log; \
 	done; exit $$status
 
 clocks:
-	mkdir -p build/timing
+	mkdir -p $(TIMING_DIR)
 	status=0; for corner in SS FF; do \
-	  $(TIMING_ENV) MWD_CORNER=$$corner MWD_REPORT=build/timing/clocks_$$corner.txt openroad -no_init -exit -threads 3 \
-	    scripts/clock_report.tcl > build/timing/clocks_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(ok|FAIL|note|clock_report)" build/timing/clocks_$$corner.log; \
+	  $(TIMING_ENV) MWD_CORNER=$$corner MWD_REPORT=$(TIMING_DIR)/clocks_$$corner.txt openroad -no_init -exit -threads 3 \
+	    scripts/clock_report.tcl > $(TIMING_DIR)/clocks_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(ok|FAIL|note|clock_report)" $(TIMING_DIR)/clocks_$$corner.log; \
 	done; exit $$status
 
 cells:
-	mkdir -p build/timing
-	MWD_DB=$(ROUTED) MWD_REPORT=build/timing/cells.txt openroad -no_init -exit scripts/cell_report.tcl
+	mkdir -p $(TIMING_DIR)
+	MWD_DB=$(ROUTED) MWD_REPORT=$(TIMING_DIR)/cells.txt openroad -no_init -exit scripts/cell_report.tcl
 
 # The bad inputs move cells, which only placement estimates see, so they run on the clock tree database.
 CASE_DB ?= $(RESULTS)/4_cts.odb
@@ -279,12 +295,13 @@ bench-cases:
 
 # scan shift simulation of a database, the final one unless SCAN_DB names another
 SCAN_DB ?= $(RESULTS)/6_final.odb
+SCAN_DIR ?= build/scan
 scan-shift:
-	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(SCAN_DB) build/scan
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(SCAN_DB) $(SCAN_DIR)
 
 # the simulation must reject a chain cut open, an unclocked flop and a wrong chain table
 scan-shift-case: scan-shift
-	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_case.sh $(SCAN_DB) build/scan
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_case.sh $(SCAN_DB) $(SCAN_DIR)
 
 # hand-off views and IR feed points, from the final database
 HANDOFF_DB ?= $(RESULTS)/6_final.odb
@@ -334,13 +351,20 @@ handoff-case:
 ECO1 := build/eco1
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 
+# Parts that run side by side each patch a copy of their own before the refresh.
 eco1-src:
-	rm -rf $(ECO1)/stage && mkdir -p $(ECO1)/stage/tests $(ECO1)/src
-	cp -r rtl tb model $(ECO1)/stage/
-	cp -r tests/fourstate tests/scan tests/cases $(ECO1)/stage/tests/
-	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1)/stage -p1 < $$patch || exit 1; done
-	rsync -rc --delete $(ECO1)/stage/ $(ECO1)/src/
-	rm -rf $(ECO1)/stage
+	stage=$(ECO1)/stage.$$$$; rm -rf $$stage && mkdir -p $$stage/tests $(ECO1)/src && \
+	cp -r rtl tb model $$stage/ && cp -r tests/fourstate tests/scan tests/cases $$stage/tests/ && \
+	for patch in $(ECO1_PATCHES); do patch -s -d $$stage -p1 < $$patch || exit 1; done && \
+	rsync -rc --delete $$stage/ $(ECO1)/src/ && rm -rf $$stage
+
+# ECO 1's lock, design, bench, coverage and mutants on the patched copy, and its four-state
+# simulation
+eco1-design: eco1-src
+	signoff run signoff/mwd_eco1.toml -j $(CORES) --only lock,design,bench,coverage,mutants --out build/eco1/signoff_design
+
+eco1-fourstate: eco1-src
+	$(MAKE) -C $(ECO1)/src/tests/fourstate all RTL=$(CURDIR)/$(ECO1)/src/rtl BUILD=$(CURDIR)/$(ECO1)/fourstate
 
 # synthesis of the patched RTL with release 1.0's settings; its netlist is files.synth of mwd_eco1
 ECO1_SYNTH := $(WORK)/results/asap7/mwd/eco1_synth/1_2_yosys.v
@@ -352,15 +376,95 @@ eco1-synth: eco1-src
 model:
 	$(MAKE) -C model/murphi model MURPHI_BUILD=$(CURDIR)/build/murphi
 
-# The whole sign-off run on the database after both ECO rounds, then the own scripts on it, with the
-# sign-off run's extracted parasitics (the kit has one set of RC rules for both corners). Every step
-# runs, and the target fails if any of them did.
-# RECORD=1 writes the run's figures to runs/signoff.csv.
-signoff: eco-vt
+# ECO 1 stage on release 1.0's final database (after the swap round), read with the swap round's own
+# extraction, which equals sign-off's, so that it runs beside release 1.0's sign-off. The graft
+# (flow/eco1_patch.tcl), the repair of each mode (flow/eco1_repair.tcl) and the detailed routing
+# (scripts/eco_route.sh with flow/eco_route.tcl, as in release 1.0's first round) are sessions of
+# their own.
+ECO1_VARIANT := $(ECO_VT_VARIANT)_eco1
+ECO1_RESULTS := $(WORK)/results/asap7/mwd/$(ECO1_VARIANT)
+ECO1_LOGS := $(WORK)/logs/asap7/mwd/$(ECO1_VARIANT)
+ECO1_ENV = MWD_ECO_SPEF=$(ECO_VT_RESULTS)/6_final.spef MWD_ECO_BASE=$(ECO1_RESULTS)/base.tsv \
+  MWD_ECO_SETUP_MARGIN=0 MWD_ECO_HOLD_MARGIN=3
+
+eco1: $(ECO1_RESULTS)/6_final.odb
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO_VT_RESULTS)/6_final.odb $(ECO1_SYNTH) flow/eco1_base.tcl \
+  flow/eco1_patch.tcl flow/eco1_repair.tcl flow/eco_route.tcl
+	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(WORK)/reports/asap7/mwd/$(ECO1_VARIANT)
+	cp $(ECO1_SYNTH) $(ECO1_RESULTS)/1_2_yosys.v
+	cp $(ECO_VT_RESULTS)/1_synth.sdc $(ECO1_RESULTS)/
+	set -o pipefail; MWD_DB=$(ECO_VT_RESULTS)/6_final.odb MWD_ECO_BASE=$(ECO1_RESULTS)/base.tsv \
+	  openroad -no_init -exit flow/eco1_base.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_base.log
+	set -o pipefail; MWD_DB=$(ECO_VT_RESULTS)/6_final.odb MWD_ECO_NETLIST=$(ECO1_SYNTH) \
+	  MWD_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_graft.odb FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -exit flow/eco1_patch.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_patch.log
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=eco1_func \
+	  $(ECO1_ENV) MWD_ECO_MODE=func MWD_ECO_SDC=$(CURDIR)/constraints/mwd_func.sdc \
+	  MWD_ECO_INPUT=$(ECO1_RESULTS)/6_0_eco1_graft.odb MWD_ECO_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_func.odb
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=eco1_shift \
+	  $(ECO1_ENV) MWD_ECO_MODE=shift MWD_ECO_SDC=$(CURDIR)/constraints/mwd_shift.sdc \
+	  MWD_ECO_INPUT=$(ECO1_RESULTS)/6_0_eco1_func.odb MWD_ECO_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_repaired.odb
+	scripts/eco_route.sh $(ECO1_RESULTS)/6_0_eco1_repaired.odb $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_LOGS) 4 \
+	  $(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
+	cp $(ECO_VT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO_VT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-gds
+	MWD_DB=$@ openroad -python -no_init -exit scripts/grid_collisions.py
+
+$(ECO1_SYNTH): $(ECO1_PATCHES) $(wildcard rtl/*.sv) eco/config.mk flow/config.mk
+	$(MAKE) --no-print-directory eco1-synth
+
+# Sign-off of each level and its own scripts. The own scripts read the flow's final extraction, which
+# equals sign-off's, so they run beside the sign-off run. Every step runs, and a part fails if any
+# of its steps did. RECORD=1 writes each level's figures to runs/signoff.csv under its own name; the
+# two runs then hold a lock while they run, so that neither writes the file over the other's rows.
+RECORD_LOCK = $(if $(RECORD),flock build/signoff_record.lock)
+# The first level's sign-off runs beside the ECO stage's detailed routing (8 threads), the second's
+# beside its own scripts alone.
+SIGNOFF_CORES ?= 4
+SIGNOFF_ECO1_CORES ?= 8
+
+signoff-mwd: eco-vt
 	status=0; \
-	$(SIGNOFF) $(if $(RECORD),--record) -D variant=$(ECO_VT_VARIANT) --out build/signoff_full || status=1; \
-	$(MAKE) -k lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO_VT_VARIANT) \
-	  SPEF=build/signoff_full/parasitics/SS.spef || status=1; \
+	$(MAKE) -k --no-print-directory -j 2 signoff-run-mwd own-scripts-mwd || status=1; \
+	exit $$status
+
+signoff-run-mwd:
+	$(RECORD_LOCK) signoff run signoff/mwd.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) -D variant=$(ECO_VT_VARIANT) --out build/signoff_full
+
+own-scripts-mwd:
+	$(MAKE) -k --no-print-directory lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO_VT_VARIANT) \
+	  SPEF=$(ECO_VT_RESULTS)/6_final.spef TIMING_DIR=build/timing_mwd LANES_CSV=build/timing_mwd/mwd_lanes.csv \
+	  SCAN_DIR=build/scan_mwd
+
+signoff-mwd-eco1: eco1
+	status=0; \
+	$(MAKE) -k --no-print-directory -j 2 signoff-run-mwd-eco1 own-scripts-mwd-eco1 || status=1; \
+	exit $$status
+
+signoff-run-mwd-eco1:
+	$(RECORD_LOCK) signoff run signoff/mwd_eco1.toml -j $(SIGNOFF_ECO1_CORES) $(if $(RECORD),--record) --out build/signoff_eco1
+
+own-scripts-mwd-eco1:
+	$(MAKE) -k --no-print-directory lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO1_VARIANT) \
+	  SPEF=$(ECO1_RESULTS)/6_final.spef TIMING_DIR=build/timing_eco1 SCAN_DIR=build/scan_eco1
+
+# No lane cell or wire may move in the ECO, so its per-lane report must equal release 1.0's row for
+# row (the header line names the database).
+lanes-equal:
+	tail -n +2 build/timing_mwd/mwd_lanes.csv > build/timing_eco1/lanes_mwd.csv
+	tail -n +2 handoff/mwd_lanes.csv > build/timing_eco1/lanes_eco1.csv
+	diff build/timing_eco1/lanes_mwd.csv build/timing_eco1/lanes_eco1.csv
+	@echo "lanes-equal: the per-lane reports of mwd and mwd_eco1 are equal row for row"
+
+# The whole release run: release 1.0 rebuilt and signed off, and ECO 1 made on its database and
+# signed off, the independent parts side by side. Run again on the same build folder, it goes on
+# from the databases already written.
+signoff:
+	status=0; \
+	$(MAKE) -k --no-print-directory -j 3 signoff-mwd signoff-mwd-eco1 || status=1; \
+	$(MAKE) --no-print-directory lanes-equal || status=1; \
 	exit $$status
 
 clean-flow:
