@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
-.PHONY: eco1-src eco1-synth eco1-design eco1-fourstate eco1 signoff-mwd signoff-run-mwd own-scripts-mwd signoff-mwd-eco1 signoff-run-mwd-eco1 own-scripts-mwd-eco1 lanes-equal model all synth floorplan place global-place cts route finish pin-order check-floorplan \
+.PHONY: eco1-src eco1-synth eco1-bench-case eco1-design eco1-fourstate eco1 signoff-mwd signoff-run-mwd own-scripts-mwd signoff-mwd-eco1 signoff-run-mwd-eco1 own-scripts-mwd-eco1 lanes-equal model all synth floorplan place global-place cts route finish pin-order check-floorplan \
   check-floorplan-case eco eco-vt eco-vt-case bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff handoff-pin-order bumps handoff-case ci signoff clean-flow
 
 all: finish
@@ -73,8 +73,11 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 # from the last database that was written. A round that fails leaves no database.
 .DELETE_ON_ERROR:
 
+# The rounds read the routed database and its extraction from the final report; the GDS of a
+# database that another round replaces is never read, so only the last round of each level writes
+# one.
 $(RESULTS)/6_final.odb: cts
-	$(ORFS) finish
+	$(ORFS) $(WORK)/logs/asap7/mwd/$(FLOW_VARIANT)/6_report.log
 
 eco: $(ECO_RESULTS)/6_final.odb
 
@@ -90,7 +93,7 @@ $(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
 	  $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	MWD_DB=$(ECO_RESULTS)/6_final.odb openroad -python -no_init -exit scripts/grid_collisions.py
 
 # Second ECO round: threshold voltage swaps alone on the routed result of the first, read with its
@@ -182,7 +185,8 @@ fourstate:
 # CI parts, side by side
 # .ci/run starts at most four recipes at once (make -j 4), and every part has its own thread count
 # below, so CI never takes more than 15 threads (6 + 6 + 2 + 1).
-CI_PARTS := signoff-design fourstate bench-cases global-place early check-floorplan check-floorplan-case handoff-case
+CI_PARTS := signoff-design fourstate bench-cases global-place early check-floorplan check-floorplan-case handoff-case \
+  eco1-design eco1-fourstate eco1-bench-case
 CI_TARGETS := $(addprefix ci-,$(CI_PARTS))
 .PHONY: $(CI_TARGETS) ci-summary
 PART_CORES = 1
@@ -194,7 +198,7 @@ ci-early ci-check-floorplan ci-check-floorplan-case ci-handoff-case: ci-global-p
 ci-eco1-design: ci-global-place
 
 ci-signoff-design ci-global-place ci-early ci-eco1-design: PART_CORES = 6
-ci-bench-cases: PART_CORES = 2
+ci-bench-cases ci-eco1-bench-case: PART_CORES = 2
 
 $(CI_TARGETS): ci-%:
 	@mkdir -p build/ci
@@ -366,6 +370,19 @@ eco1-design: eco1-src
 eco1-fourstate: eco1-src
 	$(MAKE) -C $(ECO1)/src/tests/fourstate all RTL=$(CURDIR)/$(ECO1)/src/rtl BUILD=$(CURDIR)/$(ECO1)/fourstate
 
+# The bench must reject a crossing taken from the old count in a cycle that clears the counter.
+eco1-bench-case: eco1-src
+	rm -rf $(ECO1)/case && mkdir -p $(ECO1)/case
+	cp -r $(ECO1)/src $(ECO1)/case/src
+	patch -s -d $(ECO1)/case/src -p1 < eco/cases/ce_crossing_from_old_count.patch
+	sed 's#build/eco1/src/#$(ECO1)/case/src/#' eco/mwd_eco1.json > $(ECO1)/case/design.json
+	! signoff run signoff/mwd_eco1.toml -j $(CORES) --only bench -D design=$(ECO1)/case/design.json \
+	  --out $(ECO1)/case/out > $(ECO1)/case/bench.log 2>&1
+	grep -q "fail run/test=errors" $(ECO1)/case/bench.log
+	grep -q "^BENCH ERROR .*: clear sweep: write 0 edges after a count of 4 at threshold 4: INGRESS_CORRECTED 00000004 and IRQ_STATUS\[3\] 0, expected 00000004 and 1" \
+	  $(ECO1)/case/out/bench/run.test=errors.log
+	@echo "the ECO 1 bench rejects eco/cases/ce_crossing_from_old_count.patch"
+
 # synthesis of the patched RTL with release 1.0's settings; its netlist is files.synth of mwd_eco1
 ECO1_SYNTH := $(WORK)/results/asap7/mwd/eco1_synth/1_2_yosys.v
 eco1-synth: eco1-src
@@ -381,22 +398,24 @@ model:
 # (flow/eco1_patch.tcl), the repair of each mode (flow/eco1_repair.tcl) and the detailed routing
 # (scripts/eco_route.sh with flow/eco_route.tcl, as in release 1.0's first round) are sessions of
 # their own.
-ECO1_VARIANT := $(ECO_VT_VARIANT)_eco1
+# ECO1_START names the results folder of the start database (release 1.0's swap round).
+ECO1_START ?= $(ECO_VT_RESULTS)
+ECO1_VARIANT ?= $(ECO_VT_VARIANT)_eco1
 ECO1_RESULTS := $(WORK)/results/asap7/mwd/$(ECO1_VARIANT)
 ECO1_LOGS := $(WORK)/logs/asap7/mwd/$(ECO1_VARIANT)
-ECO1_ENV = MWD_ECO_SPEF=$(ECO_VT_RESULTS)/6_final.spef MWD_ECO_BASE=$(ECO1_RESULTS)/base.tsv \
+ECO1_ENV = MWD_ECO_SPEF=$(ECO1_START)/6_final.spef MWD_ECO_BASE=$(ECO1_RESULTS)/base.tsv \
   MWD_ECO_SETUP_MARGIN=0 MWD_ECO_HOLD_MARGIN=3
 
 eco1: $(ECO1_RESULTS)/6_final.odb
 
-$(ECO1_RESULTS)/6_final.odb: $(ECO_VT_RESULTS)/6_final.odb $(ECO1_SYNTH) flow/eco1_base.tcl \
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_START)/6_final.odb $(ECO1_SYNTH) flow/eco1_base.tcl \
   flow/eco1_patch.tcl flow/eco1_repair.tcl flow/eco_route.tcl
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(WORK)/reports/asap7/mwd/$(ECO1_VARIANT)
 	cp $(ECO1_SYNTH) $(ECO1_RESULTS)/1_2_yosys.v
-	cp $(ECO_VT_RESULTS)/1_synth.sdc $(ECO1_RESULTS)/
-	set -o pipefail; MWD_DB=$(ECO_VT_RESULTS)/6_final.odb MWD_ECO_BASE=$(ECO1_RESULTS)/base.tsv \
+	cp $(ECO1_START)/1_synth.sdc $(ECO1_RESULTS)/
+	set -o pipefail; MWD_DB=$(ECO1_START)/6_final.odb MWD_ECO_BASE=$(ECO1_RESULTS)/base.tsv \
 	  openroad -no_init -exit flow/eco1_base.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_base.log
-	set -o pipefail; MWD_DB=$(ECO_VT_RESULTS)/6_final.odb MWD_ECO_NETLIST=$(ECO1_SYNTH) \
+	set -o pipefail; MWD_DB=$(ECO1_START)/6_final.odb MWD_ECO_NETLIST=$(ECO1_SYNTH) \
 	  MWD_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_graft.odb FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -exit flow/eco1_patch.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_patch.log
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=eco1_func \
@@ -407,8 +426,8 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO_VT_RESULTS)/6_final.odb $(ECO1_SYNTH) flow/ec
 	  MWD_ECO_INPUT=$(ECO1_RESULTS)/6_0_eco1_func.odb MWD_ECO_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_repaired.odb
 	scripts/eco_route.sh $(ECO1_RESULTS)/6_0_eco1_repaired.odb $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_LOGS) 4 \
 	  $(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
-	cp $(ECO_VT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	cp $(ECO_VT_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
+	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-gds
 	MWD_DB=$@ openroad -python -no_init -exit scripts/grid_collisions.py
 

@@ -162,7 +162,8 @@ Reset          Minimum length          Alone, it
                                        drops every request in flight and retrains the link.
                                        Completions and read responses in flight are lost.
 ``cfg_rst_n``  8 ``cfg_clk`` cycles    clears the AXI4-Lite port, IRQ_ENABLE, AGE_PERIOD and the
-               with the clocks running ``irq`` register. Traffic and CONTROL are not affected.
+               with the clocks running ``irq`` register. Traffic, CONTROL, CE_THRESHOLD,
+                                       IRQ_STATUS and the counters are not affected.
 ============== ======================= ============================================================
 
 ``core_rst_n`` reaches the logic through a four-stage synchronizer. The west
@@ -188,6 +189,29 @@ A bring-up sequence for each instance:
    ``LINK_FAIL_CAUSE.training`` is set.
 #. Set ``CONTROL.mirror_enable``, copy the memory to the mirror, then set
    ``CONTROL.mirror_in_sync`` so that reads may use the mirror.
+
+Corrected-error interrupt
+-------------------------
+
+Release 1.1 adds an interrupt for corrected errors at ingress, so that
+software no longer needs to poll INGRESS_CORRECTED. It is set when the count
+crosses CE_THRESHOLD (0x03C) from below, and it is bit 3 of IRQ_STATUS and
+IRQ_ENABLE. A threshold of 0, the reset value, turns it off, so a driver
+written for release 1.0 sees no change. The rules are in *Conebill-MWD
+interface*, section "Corrected-error threshold". For a driver:
+
+#. Write CE_THRESHOLD in one write with byte strobes 1 and 0 set, write 1 to
+   IRQ_STATUS[3], clear INGRESS_CORRECTED, then set IRQ_ENABLE[3].
+#. On the interrupt, read INGRESS_CORRECTED if needed, write 1 to
+   IRQ_STATUS[3] and then clear INGRESS_CORRECTED. In the other order a
+   crossing between the two writes is lost.
+#. To change the threshold, write it and then clear the counter as in step 2.
+   Lowering it to or below the present count sets nothing until the counter
+   is cleared.
+
+A write of 1 to IRQ_ENABLE[3] that reads back as 0 means release 1.0, where
+CE_THRESHOLD answers SLVERR. A core reset clears the threshold, so a driver
+must program it again after one.
 
 Port budgets
 ------------

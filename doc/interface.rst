@@ -452,9 +452,9 @@ Event                                  Edge at which it acts
 register write (threshold, counter     the first ``core_clk`` edge after the
 clear, status clear)                   ``cfg_clk`` edge at which ``s_axil_bvalid``
                                        rises, and that edge only
-words of a beat accepted at edge 0     edge 4 without contention (the counter); a
-(write path table of the               beat that waits at ingress is counted
-specification)                         correspondingly later
+words of a beat accepted in cycle 0    edge 4 without contention (the counter), the
+(write path table of the               third edge after the one that accepts it; a
+specification)                         beat that waits at ingress is counted later
 IRQ_STATUS[3]                          one edge after the counting edge (edge 5)
 ``irq``                                the first ``cfg_clk`` edge after IRQ_STATUS or
                                        IRQ_ENABLE changes

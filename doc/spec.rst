@@ -1435,6 +1435,64 @@ package above the bumps (*Conebill-MWD integration notes*).
 SLVT cells are used only where a path needs them, and at most 32% of the
 cells may be SLVT.
 
+Functional ECO 1
+----------------
+
+Release 1.0 is signed off and its views are with the top level, so the first
+functional change after it, the corrected-error threshold of "Control
+registers", is made as an ECO on the released routed database. Release 1.0's
+RTL and flow scripts stay as they are, and ``make`` still rebuilds and signs
+off its database. The RTL, model and testbench changes are patches in
+``eco/``, which ``make eco1-src`` applies to a copy under
+``build/eco1/src``. The ECO's level is ``mwd_eco1``, with the same limits as
+``mwd``, and the release with it is 1.1.
+
+The ECO stage (``make eco1``) starts from release 1.0's final database after
+the swap round and reads the swap round's own extraction, which equals
+sign-off's, so that it runs beside release 1.0's sign-off. Its steps, each a
+session of its own:
+
+#. The patched RTL is synthesized with release 1.0's settings
+   (``make eco1-synth``). This netlist is the level's ``files.synth``, so the
+   equivalence check compares the final netlist with it.
+#. The graft (``flow/eco1_patch.tcl``) finds the new registers and those whose
+   next state changed by comparing the two netlists, copies the fan-in cones
+   of the new registers and of ``irq``, ``s_axil_bresp[1]`` and
+   ``s_axil_rresp[1]`` from the patched netlist, and removes the gates of the
+   old cones that no longer drive anything. The read data register is edited
+   by hand instead, because its whole multiplexer would otherwise be copied:
+   each bit gains one OR term, ``ar_held & (read_index == 0x00F) &
+   ce_threshold[i]``, and bit 3 two more for IRQ_STATUS[3] and
+   IRQ_ENABLE[3], where release 1.0 read 0.
+#. The new cells are placed beside the cells they connect to, with every cell
+   of release 1.0 locked.
+#. The new flops get leaf buffers of their own, of the same cell as the
+   nearest leaf of their tree and on that leaf's parent net, one for the 18
+   ``core_clk`` flops and one for IRQ_ENABLE[3] on ``cfg_clk``. No existing
+   leaf takes a new load (review row E-3).
+#. The new flops are scan flops, stitched as one run into a chain link
+   between two rising-edge ``core_clk`` flops, and IRQ_ENABLE[3] into the
+   ``cfg_clk`` section of chain 0, so that no new link joins two trees
+   (review row E-4).
+#. Repair runs once for each mode (``flow/eco1_repair.tcl``) with every cell of
+   release 1.0 held, so that it can only add buffers and size the ECO's own
+   cells: slew, capacitance and setup in ``func``, and hold over all
+   endpoints in ``func`` and ``shift``. The nets whose pins differ from
+   release 1.0's are routed again by release 1.0's ECO routing with its
+   DRT-1231 retry, and the flow's final report writes the extraction and
+   the GDS.
+
+The plan's estimate was about 20 flops and 400 to 500 gates added, and about
+300 removed, if whole cones were copied (review row E-5). With the hand edit of
+the read data the patch is far smaller. The ECO's own targets are goals of
+``mwd_eco1`` on the figures of its frozen check: at most 500 cells added and
+300 removed, as planned, no cell of release 1.0 moved or resized, and at most
+1,000 nets routed again. The frozen check keeps release 1.0's pins, pin order,
+outline, clock tree and placement, apart from the new flops, their leaf
+buffers and the removed gates. No lane cell or wire may change, so the
+per-lane report of the ECO database must equal release 1.0's row for row
+(``make lanes-equal``).
+
 Verification plan
 -----------------
 
