@@ -398,20 +398,26 @@ model:
 # (flow/eco1_patch.tcl), the repair of each mode (flow/eco1_repair.tcl) and the detailed routing
 # (scripts/eco_route.sh with flow/eco_route.tcl, as in release 1.0's first round) are sessions of
 # their own.
-# ECO1_START names the results folder of the start database (release 1.0's swap round).
+# ECO1_START names the results folder of the start database (release 1.0's swap round), and
+# ECO1_START_SYNTH release 1.0's synthesized netlist, which the same graft makes the ECO level's
+# files.synth.
 ECO1_START ?= $(ECO_VT_RESULTS)
+ECO1_START_SYNTH ?= $(RESULTS)/1_synth.odb
 ECO1_VARIANT ?= $(ECO_VT_VARIANT)_eco1
 ECO1_RESULTS := $(WORK)/results/asap7/mwd/$(ECO1_VARIANT)
 ECO1_LOGS := $(WORK)/logs/asap7/mwd/$(ECO1_VARIANT)
+ECO1_SETUP_MARGIN ?= 0
 ECO1_ENV = MWD_ECO_SPEF=$(ECO1_START)/6_final.spef MWD_ECO_BASE=$(ECO1_RESULTS)/base.tsv \
-  MWD_ECO_SETUP_MARGIN=0 MWD_ECO_HOLD_MARGIN=3
+  MWD_ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) MWD_ECO_HOLD_MARGIN=3
 
 eco1: $(ECO1_RESULTS)/6_final.odb
 
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_START)/6_final.odb $(ECO1_SYNTH) flow/eco1_base.tcl \
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_START)/6_final.odb $(ECO1_START_SYNTH) $(ECO1_SYNTH) flow/eco1_base.tcl \
   flow/eco1_patch.tcl flow/eco1_repair.tcl flow/eco_route.tcl
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(WORK)/reports/asap7/mwd/$(ECO1_VARIANT)
-	cp $(ECO1_SYNTH) $(ECO1_RESULTS)/1_2_yosys.v
+	set -o pipefail; MWD_DB=$(ECO1_START_SYNTH) MWD_ECO_NETLIST=$(ECO1_SYNTH) \
+	  MWD_ECO_NETLIST_OUT=$(ECO1_RESULTS)/1_2_yosys.v MWD_OUTPUT=/dev/null \
+	  openroad -no_init -exit flow/eco1_patch.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_netlist.log
 	cp $(ECO1_START)/1_synth.sdc $(ECO1_RESULTS)/
 	set -o pipefail; MWD_DB=$(ECO1_START)/6_final.odb MWD_ECO_BASE=$(ECO1_RESULTS)/base.tsv \
 	  openroad -no_init -exit flow/eco1_base.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_base.log

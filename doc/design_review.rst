@@ -673,8 +673,10 @@ written. Test names are runs of the testbench
      - medium
      - In a cycle that writes the counter, the crossing is taken from the
        cleared value. The interface says how software re-arms.
-     - ``test=registers`` (a clear meeting 1 to 4 words at thresholds 1 to
-       4); bad input ``eco/cases/ce_crossing_from_old_count.patch``
+     - ``test=errors`` (full clears meeting 1 to 4 words at thresholds 1 to
+       4, byte clears, a clear swept over the counting cycle); its bad input
+       ``eco/cases/ce_crossing_from_old_count.patch`` fails 17 of those
+       cases (``make eco1-bench-case``)
    * - E-3
      - 17 new ``core_clk`` pins (about 7.7 fF before wire) on existing
        leaves beside the register block delay and slow every sink already
@@ -713,7 +715,8 @@ written. Test names are runs of the testbench
      - The interface gives the edge at which a write acts (the first core
        edge after ``s_axil_bvalid`` rises), the counting edge of a beat,
        the edges of IRQ_STATUS[3] and ``irq``, and what a read samples.
-     - ``test=registers`` (writes swept over the counting cycle)
+     - ``test=errors`` (each meeting placed by edge and tried at four or
+       five placements around it, the clear sweep)
    * - E-7
      - The specification allowed a core-side update to be idempotent
        instead of edge detected. A counter clear applied at both edges of
@@ -722,8 +725,8 @@ written. Test names are runs of the testbench
      - medium
      - Every write acts at exactly one core edge, the first that sees the
        strobe, as ``core_write`` does in release 1.0.
-     - ``test=registers`` (status clear in the counting cycle and the one
-       after)
+     - ``test=errors`` (a status clear from three edges after the count to
+       one edge before it)
    * - E-8
      - The AXI4-Lite port still accepts a write in the edges after
        ``core_rst_n`` falls while the core registers behind it are already
@@ -744,7 +747,8 @@ written. Test names are runs of the testbench
      - The interface gives the re-arm order: threshold, then status clear,
        then counter clear, and a counter clear when the interrupt is first
        enabled.
-     - ``test=registers`` (re-arm by a counter clear)
+     - ``test=registers`` (re-arm by a counter clear and by raising the
+       threshold; a threshold written at or below the count sets nothing)
    * - E-10
      - A threshold written a byte at a time passes through half-written
        values, which can set the bit early (0x0100 to 0x0205 via 0x0105 at a
@@ -752,7 +756,8 @@ written. Test names are runs of the testbench
      - low
      - The interface requires CE_THRESHOLD to be written whole and states
        what a single-byte write does.
-     - ``test=registers`` (byte-strobe writes and reads of CE_THRESHOLD)
+     - ``test=registers`` (writes of byte 1, byte 0, strobes 0xC and 0, and
+       0x03D to 0x03F reaching CE_THRESHOLD)
    * - E-11
      - Address bits 1:0 are ignored, so 0x03E is CE_THRESHOLD, yet "SLVERR
        above 0x03C" would answer it with an error. The read data of an
@@ -760,7 +765,8 @@ written. Test names are runs of the testbench
      - low
      - SLVERR is for addresses from 0x040 up (0x03C up in release 1.0), with
        read data 0.
-     - ``test=registers`` (0x03C and 0x040)
+     - ``test=registers`` (0x03C answers OKAY, 0x040 to 0xFFC answer SLVERR
+       and read 0)
    * - E-12
      - The counters were listed as RC, which usually means cleared by a
        read, while the text clears them by a write. A model built on
@@ -768,7 +774,8 @@ written. Test names are runs of the testbench
      - low
      - The access type is WC, and the interface says that a read never
        clears a register.
-     - ``test=registers``
+     - ``test=errors`` and ``test=registers`` (the counters are read back
+       without change between counts)
    * - E-13
      - The interface said that ``irq`` falls at the second ``cfg_clk`` edge
        after a core reset clears IRQ_STATUS. With ``irq`` one ``cfg_clk``
@@ -776,7 +783,8 @@ written. Test names are runs of the testbench
      - low
      - The interface states the ``irq`` latency once, for set, clear and
        enable.
-     - ``test=core_reset``
+     - ``test=core_reset`` (``irq`` falls exactly at edge 6 or 7, with the
+       pin falling on either phase of ``cfg_clk``)
    * - E-14
      - No edge table for ``cfg_rst_n``: a threshold write whose handshake
        meets the reset lands or not depending on when the port is cleared,
@@ -785,4 +793,5 @@ written. Test names are runs of the testbench
      - The interface gives the edges of the cfg reset at the port and
        states that a write takes effect exactly when its response is
        raised.
-     - ``test=cfg_reset`` (access in the first cycle after the reset)
+     - ``test=cfg_reset`` (CE_THRESHOLD read in the first cycle after an
+       8-cycle cfg reset, a crossing counted during it)

@@ -1,6 +1,6 @@
 # ECO 1 repair session, one mode at a time (func, then shift)
 # Reads the grafted database with the swap round's extraction for the nets that kept their pins and
-# placement estimates for the rest. Every cell of release 1.0 is dont_touch and locked, so repair can
+# global route estimates for the rest. Every cell of release 1.0 is dont_touch and locked, so repair can
 # only add buffers and size the ECO's own cells. Nets whose pins changed lose their wires and get
 # new guides; detailed routing is the next session's (scripts/eco_route.sh).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -45,23 +45,13 @@ proc ::net_pins {net} {
   return [lsort $pins]
 }
 
-# hold release 1.0's cells
-set kept {}
-set held_before {}
-foreach inst [$block getInsts] {
-  if {[dict exists $base_cells [$inst getName]]} {
-    lappend kept $inst
-    dict set held_before [$inst getName] [$inst isDoNotTouch]
-    $inst setDoNotTouch 1
-  }
-}
-puts "eco1_repair: [llength $kept] cells of release 1.0 held"
-
 # parasitics
-# Placement estimates for every net first; the extraction then replaces them on the nets it names.
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(MWD_ECO_SPEF)
+# The extraction serves the nets that kept their pins. The incremental router estimates the nets that
+# the graft and the repair change, once they are on its list.
+if {$::env(MWD_ECO_SPEF) ne "none"} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(MWD_ECO_SPEF)
+  }
 }
 global_route -start_incremental
 
@@ -78,12 +68,31 @@ foreach net [$block getNets] {
   }
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {
+    set inst [$iterm getInst]
+    set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch [lindex $held 0]
+    $net setDoNotTouch [lindex $held 1]
   }
   incr touched
 }
 puts "eco1_repair: $touched nets differ from release 1.0's"
+
+# hold release 1.0's cells
+set kept {}
+set held_before {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]]} {
+    lappend kept $inst
+    dict set held_before [$inst getName] [$inst isDoNotTouch]
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco1_repair: [llength $kept] cells of release 1.0 held"
+
 set_propagated_clock [all_clocks]
 if {$mode eq "func"} {
   # As in flow/eco.tcl: with both corners loaded the forwarded clocks' latency mixes them. No lane
@@ -97,9 +106,13 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # repair
+# A setup margin of "none" leaves setup alone, for a start database that is not closed (a trial on
+# the flow's routed database before release 1.0's own ECO rounds).
 if {$mode eq "func"} {
   repair_design
-  repair_timing -setup -setup_margin $::env(MWD_ECO_SETUP_MARGIN) -skip_last_gasp
+  if {$::env(MWD_ECO_SETUP_MARGIN) ne "none"} {
+    repair_timing -setup -setup_margin $::env(MWD_ECO_SETUP_MARGIN) -skip_last_gasp
+  }
 }
 repair_timing -hold -hold_margin $::env(MWD_ECO_HOLD_MARGIN)
 

@@ -10,7 +10,9 @@ start = "base_eco_vt"
 design = "eco/mwd_eco1.json"
 
 [files]
-synth = "build/flow/results/asap7/mwd/eco1_synth/1_2_yosys.v"
+# release 1.0's synthesized netlist with the ECO's graft (flow/eco1_patch.tcl); the patched RTL
+# synthesized anew is the graft's source
+synth = "build/flow/results/asap7/mwd/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/mwd/$variant/6_final.odb"
 gds = "build/flow/results/asap7/mwd/$variant/6_final.gds"
 
