@@ -1453,8 +1453,14 @@ sign-off's, so that it runs beside release 1.0's sign-off. Its steps, each a
 session of its own:
 
 #. The patched RTL is synthesized with release 1.0's settings
-   (``make eco1-synth``). This netlist is the level's ``files.synth``, so the
-   equivalence check compares the final netlist with it.
+   (``make eco1-synth``). This netlist is the graft's source. It is not the
+   level's ``files.synth``: synthesized anew, the whole design keeps other
+   copies of equal registers (22 of ``u_mirror_tx.frame_data``) and other
+   XOR trees, and sign-off's equivalence check left 677 registers of the
+   check and correct logic undecided against release 1.0's layout. The
+   level's ``files.synth`` is release 1.0's synthesized netlist with the same
+   graft (next step), so equivalence compares like with like, and sign-off's
+   rtl check compares the final netlist with the patched RTL.
 #. The graft (``flow/eco1_patch.tcl``) finds the new registers and those whose
    next state changed by comparing the two netlists, copies the fan-in cones
    of the new registers and of ``irq``, ``s_axil_bresp[1]`` and

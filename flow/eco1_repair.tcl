@@ -106,15 +106,24 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # repair
-# A setup margin of "none" leaves setup alone, for a start database that is not closed (a trial on
-# the flow's routed database before release 1.0's own ECO rounds).
+# A margin of "none" leaves setup or hold alone, for a start database that is not closed (a trial
+# on the flow's routed database before release 1.0's own ECO rounds, whose misses sit at cells that
+# are held here).
 if {$mode eq "func"} {
   repair_design
   if {$::env(MWD_ECO_SETUP_MARGIN) ne "none"} {
     repair_timing -setup -setup_margin $::env(MWD_ECO_SETUP_MARGIN) -skip_last_gasp
   }
 }
-repair_timing -hold -hold_margin $::env(MWD_ECO_HOLD_MARGIN)
+# Hold repair only inserts buffers, and a hold buffer often goes in front of a held cell's pin (a
+# read data flop behind the new gates, the old successor of a scan link), so the hold is lifted for
+# this step. The legalization below still keeps every cell of release 1.0 where it is.
+if {$::env(MWD_ECO_HOLD_MARGIN) ne "none"} {
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  repair_timing -hold -hold_margin $::env(MWD_ECO_HOLD_MARGIN)
+}
 
 # legalize the ECO's cells only
 set locations {}

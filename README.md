@@ -152,15 +152,21 @@ The test command, which CI runs through `.ci/run`, is:
 It runs, side by side with pinned thread counts, `signoff run signoff/mwd.toml --only
 lock,design,bench,coverage,mutants`, the four-state simulation, the bench's bad-input cases (`make
 bench-cases`) and the flow through global placement, and then `signoff run --early` on the placed database,
-the floorplan check and the bad-input cases of the floorplan and hand-off checks. `make ci-summary` lists
-each part with its time. Other targets:
+the floorplan check and the bad-input cases of the floorplan and hand-off checks. For ECO 1 it runs the same
+function checks of `signoff/mwd_eco1.toml` on the patched copy, its four-state simulation and its bench's
+bad input. `make ci-summary` lists each part with its time. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database saved after each, under build/flow (`cts` ends with the shift-mode hold repair) |
 | `make eco` | the first ECO round on the routed database (repair, then detailed routing in sessions of its own, tried again with the nets of any pin that DRT-1231 names), written as the variant FLOW_VARIANT_eco |
 | `make eco-vt`, `eco-vt-case` | the second ECO round, threshold voltage swaps of data cells on the first round's result with its final extraction (to SLVT for setup, then to RVT for hold where setup allows), written as the variant FLOW_VARIANT_eco_vt; and its check's bad input |
-| `make signoff` | the flow to GDS, both ECO rounds, the whole sign-off run on the result and the own scripts (`RECORD=1` writes runs/signoff.csv) |
+| `make signoff` | the release run: release 1.0's flow and both rounds, then its sign-off and own scripts (`signoff-mwd`) beside the ECO 1 stage, then ECO 1's sign-off and own scripts (`signoff-mwd-eco1`) and `lanes-equal`; run again on the same checkout and build folder, it goes on from the last database written (`RECORD=1` writes runs/signoff.csv, a row set for each level) |
+| `make eco1-src`, `eco1-synth` | the patched copy of the RTL, model and benches (eco/*.patch applied under build/eco1/src), and its synthesis with release 1.0's settings |
+| `make eco1` | the ECO 1 stage on release 1.0's final database: graft, repair in each mode, detailed routing with the DRT-1231 retry, final report and GDS, written as the variant base_eco_vt_eco1 |
+| `make eco1-design`, `eco1-fourstate`, `eco1-bench-case` | the ECO level's function checks, four-state simulation and the bench's bad input |
+| `make lanes-equal` | the ECO's per-lane report against release 1.0's, row for row |
+| `scripts/run_record.sh` | stage times, peak memory, database sums (`MWD_RECORD_DEF=1`: also as DEF) and the router's violations after each pass, for a run record |
 | `make timing` | placed timing at SS in both modes |
 | `make lanes`, `clocks`, `cells` | per-lane report, clock insertion and skew, SLVT share and utilization of a routed database |
 | `make scan-shift`, `scan-shift-case` | scan shift simulation of every chain, and its bad inputs |
@@ -182,7 +188,8 @@ each part with its time. Other targets:
 | constraints/ | one SDC per mode (func, shift) and the view SDC |
 | flow/ | ORFS configuration, hook scripts and the generated pin order |
 | scripts/ | the project's own checks, reports and hand-off scripts |
-| signoff/ | sign-off configuration, the locked limits and the pending list |
+| signoff/ | sign-off configurations of both levels, their shared settings, the locked limits and the pending list |
+| eco/ | ECO 1: RTL, model and bench patches, the ECO level's design file and flow settings, and its bench's bad input |
 | handoff/ | the per-lane report handed to the package and top-level owners |
 | doc/ | specification, interface, review table, integration notes, protocol model check |
 | runs/ | table of runs, sign-off figures and a record of each run that decided something |
