@@ -485,9 +485,12 @@ lanes-equal:
 	@echo "lanes-equal: the per-lane reports of mwd and mwd_eco1 are equal row for row"
 
 # The whole release run: release 1.0 rebuilt and signed off, and ECO 1 made on its database and
-# signed off, the independent parts side by side. Run again on the same build folder, it goes on
-# from the databases already written.
+# signed off, the independent parts side by side. Run again on the same build folder, in the same
+# checkout or a new one of the same sources (scripts/build_stamp.sh), it goes on from the databases
+# already written; build/release_run.log names each part.
 signoff:
+	scripts/build_stamp.sh resume
+	scripts/build_stamp.sh save
 	status=0; \
 	$(MAKE) -k --no-print-directory -j 3 signoff-mwd signoff-mwd-eco1 || status=1; \
 	$(MAKE) --no-print-directory lanes-equal || status=1; \
