@@ -527,8 +527,18 @@ written. Test names are runs of the testbench
        never joined to another run's stages. The release run r14 (8
        threads) gave r13's databases byte for byte up to the first ECO
        round, detailed routing included, and r13-vt's after the swap
-       round; why r10 did not repeat r09 was not traced.
-     - runs r09, r10, r13 and r14
+       round. Run r15 on another host of the same kind (AMD EPYC) and a
+       run on an Intel Xeon host both differ from r14: the Xeon run counted
+       44,755 violations after the first routing pass, r15 44,882 in both of
+       its attempts. On r15's host two runs of global placement gave
+       databases with other file sums but the same DEF: ``flow/east_edge.tcl``
+       removes instances in the order of their handles' text, which holds
+       memory addresses, so the ids of the next new instances change from
+       run to run. The content was equal up to the clock tree. Whether that
+       order alone makes routing differ was not shown. So a database sum
+       compares runs only as DEF (``scripts/run_record.sh``), and each
+       release run is judged on its own figures.
+     - runs r09, r10, r13, r14 and r15
    * - L-26
      - The second ECO round swapped cells of the worst setup paths to SLVT,
        and the paths it read began at the clock source: on a trial on r10's

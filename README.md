@@ -14,17 +14,29 @@ The picture is the routed database of release run r14 (bank 0 macros on the nort
 south edge, the entry header and read scoreboard SRAMs in the centre band, west and east pins at the
 sides).
 
-**Status: release 1.0, commit 9e07edd, SIGNOFF PASS.** The release run r14 is `make signoff CORES=8
-RECORD=1` on a clean checkout of 9e07edd with an empty build folder, with no step by hand and the
-checkout left as it was, followed on the same checkout by `signoff run signoff/mwd.toml --release`,
-`make handoff` and `make handoff-pin-order` (runs/r14_release_run.rst). Sign-off passed every check
-in both modes at SS, TT and FF, or had nothing to judge (on the clean checkout the lock check had no
-master copy of the limits to compare with; `signoff lock` in the working tree passes), and the own
-scripts passed; `signoff run --release` on the same database, which lets nothing stand open, gave
-SIGNOFF PASS as well. The pending list is empty. r14's databases equal, byte for byte, those of run r13
-up to its first ECO round and that of trial r13-vt after the swap round, so the figures below, which come from r14's sign-off run and own scripts
-(runs/signoff.csv), equal those that the README gave before the run. The one thin figure is the
-transmit window at SS, met with +0.61 ps of setup (review L-34).
+**Status: release 1.0, commit 9e07edd, SIGNOFF PASS; release 1.1 (functional ECO 1) not yet made.**
+Release 1.0's release run r14 is `make signoff CORES=8 RECORD=1` on a clean checkout of 9e07edd with an
+empty build folder, followed by `signoff run signoff/mwd.toml --release`, `make handoff` and `make
+handoff-pin-order` (runs/r14_release_run.rst). Sign-off passed every check in both modes at SS, TT and
+FF, or had nothing to judge, the own scripts passed, and the `--release` run passed as well. The
+figures in the table are r14's. The one thin figure is the transmit window at SS, met with +0.61 ps of
+setup (review L-34).
+
+Functional ECO 1 adds the corrected-error threshold interrupt (CE_THRESHOLD, IRQ_STATUS[3],
+IRQ_ENABLE[3]; see the interface and the specification, section "Functional ECO 1"). Its RTL, model and
+bench changes are patches in eco/, its stage (`make eco1`) grafts the change into release 1.0's final
+database, and its level `mwd_eco1` has a sign-off configuration of its own with a frozen table and the
+ECO's goals. On the patched copy the bench, coverage, mutants and four-state simulation pass in CI. The
+ECO stage was tried once on this session's rebuild of release 1.0 before release 1.0's own ECO rounds
+(run r15, runs/r15_eco1_trial.rst). `make signoff` now builds both levels, and no release run of 1.1
+has been made: release 1.1 is open.
+
+The statements on repeatability rest on runs r14 (release 1.0, its host, cores 0 to 7) and r15 (this
+session's host, an AMD EPYC with 15 cores and 48 GB, cores 0 to 7), and on one run of release 1.0 on an
+Intel Xeon host of the same machine kind (runs/r15_repeatability.rst). r14 repeated r13 byte for byte;
+r15 and the Xeon run differ from r14 and from each other by the first detailed routing pass at the
+latest. Databases are compared as DEF, since two runs on one host wrote equal designs in another
+internal order. Every release run is judged on its own figures.
 
 The outline is fixed at freeze: a core of 204.984 x 202.5 um in a die of 210.168 x 207.9 um (43,694
 um2, 43,750 allowed). **RTL freeze** is declared at commit caff517 (the toggle lane cell); no RTL change
