@@ -643,6 +643,24 @@ puts "eco1: every register in $scope now has the next state of the netlist ([exp
 # On release 1.0's synthesized netlist the same graft gives the netlist that the layout is compared
 # with, and sign-off's rtl check compares the layout with the patched RTL.
 if {$netlist_only} {
+  # Before the clock tree each new flop takes the clock net of a kept register that shares its
+  # clock in the patched netlist.
+  set clock_reference {}
+  foreach cell $kept_registers {
+    set clock [dict get $nl_pins($cell) CLK]
+    if {![dict exists $clock_reference $clock]} {
+      dict set clock_reference $clock $cell
+    }
+  }
+  foreach cell $new_registers flop $new_flops {
+    set clock [dict get $nl_pins($cell) CLK]
+    if {![dict exists $clock_reference $clock]} {
+      error "eco1: no kept register shares the clock $clock of $cell"
+    }
+    set reference [$block findInst [database_name [dict get $clock_reference $clock]]]
+    [$flop findITerm CLK] connect [[$reference findITerm CLK] getNet]
+    puts "eco1: $cell clocked as [dict get $clock_reference $clock]"
+  }
   write_verilog $::env(MWD_ECO_NETLIST_OUT)
   puts "eco1: netlist $::env(MWD_ECO_NETLIST_OUT) written in [expr {[clock seconds] - $start}] s"
   exit 0

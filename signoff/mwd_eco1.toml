@@ -22,8 +22,9 @@ gds = "build/flow/results/asap7/mwd/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/mwd/$start/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_csr.ce_threshold*", "u_csr.ce_crossed*", "u_csr.irq_status[3]*", "u_csr.irq_enable[3]*", "eco1_*"]
-reason = "the ECO's new flops and their own clock leaf buffers join the clock tree, and the graft removes the gates of the cones that it replaces"
+except = ["u_csr.ce_threshold*", "u_csr.ce_crossed*", "u_csr.irq_status[3]*", "u_csr.irq_enable[3]*", "eco1_*",
+          "_187224_", "_187225_", "_188664_", "_188665_", "_188666_", "_188683_", "_188684_"]
+reason = "the ECO's new flops and their own clock leaf buffers join the clock tree, and the graft removes the seven gates of the old cones of irq, s_axil_bresp[1] and s_axil_rresp[1], which drive nothing after it"
 
 # the ECO's own targets (specification, "Functional ECO 1")
 [[goal]]

@@ -125,6 +125,33 @@ Open (none of them a failed check):
 - the SRAM views are typical only, so every figure on a path through an SRAM is an estimate (see
   the integration notes).
 
+## Release run time
+
+The stage times of release 1.0's flow on three hosts, in minutes (runs/r15_repeatability.rst): r14's
+host, this session's AMD EPYC host (run r15, cores 0 to 7) and an Intel Xeon host at 2.0 GHz, all at 8
+threads with 15 cores and 48 GB:
+
+| Stage | r14 | r15 | Xeon |
+|---|---|---|---|
+| synthesis, floorplan, placement | 14 | 17 | 26 |
+| clock tree, shift-mode hold, global route | 31 | 40 | 54 |
+| detailed route (peak 43 GB) | 76 | 98 | 177 |
+| fill, final report, GDS | 6 | 8 | 11 |
+| first ECO round (repair, two routing tries, report) | 76 | not run | 139 |
+| swap round and its report | 9 | not run | about 10 |
+| sign-off and own scripts | 48 | not run | not finished |
+
+Detailed routing at 8 threads needs about 43 GB of the 48, so no router runs beside another and
+nothing large runs beside a router; more router threads do not fit. `make signoff` therefore runs
+release 1.0's sign-off and own scripts beside the ECO 1 stage, whose routing is the only large job
+then, and ECO 1's sign-off beside its own scripts. On this host the whole release run of 1.1 comes to
+about six hours (release 1.0 to its final database about 4.5 hours, the ECO 1 stage about 1.5 hours
+with the DRT-1231 retry that its routing needed in the trial, ECO 1's sign-off about 40 minutes), and
+about twice that on the Xeon host, so it does not fit one session. It is started early in a session
+and, when the session ends, `make signoff` in a new checkout of the same sources with the same build
+folder goes on from the last database written (scripts/build_stamp.sh; build/release_run.log names
+each part).
+
 ## Hand-off views
 
 The views for the package and top-level owners are generated, not committed. After `make signoff`,
