@@ -697,7 +697,9 @@ written. Test names are runs of the testbench
        nearest leaf. Insertion, skew and clock slew are measured over every
        sink of the nets touched, and hold is repaired over all endpoints.
      - ``make clocks`` and sign-off's clocks, electrical and slack checks on
-       the ECO database
+       the ECO database, not yet run (trial r15-eco1 was not routed); the
+       trial's graft put the 18 ``core_clk`` flops and IRQ_ENABLE[3] on two
+       new leaf buffers and no old leaf gained a load
    * - E-4
      - Stitching a new flop into the nearest chain can join the cfg and core
        trees in shift mode. Such a link missed shift hold by up to 134 ps
@@ -705,8 +707,11 @@ written. Test names are runs of the testbench
      - medium
      - Each new flop joins a chain of its own clock domain, and the
        shift-mode hold repair runs on the ECO database.
-     - sign-off's shift-mode hold at FF; scan shift simulation of every
-       chain on the ECO database
+     - trial r15-eco1: the shift-mode repair found the old successor of the
+       new run (``u_csr.counter[40]`` SI) 19 ps short, because the new leaf
+       arrives early, and buffered it; scan shift of every chain on the
+       grafted clock tree database. Sign-off's shift-mode hold at FF on a
+       routed ECO database is not yet run
    * - E-5
      - CE_THRESHOLD becomes readable, so every read data flop's cone
        changes. With whole cones copied the patch is about 400 to 500 cells
@@ -714,8 +719,9 @@ written. Test names are runs of the testbench
      - low
      - The estimate is corrected. The read data multiplexer is edited by
        hand in the netlist (one OR term a bit) and proved by equivalence.
-     - sign-off's equiv and frozen checks (cells added and removed against
-       the ECO's own goals)
+     - sign-off's equiv (6 of 6) and frozen checks on the repaired database
+       of trial r15-eco1: 416 cells added, 7 removed, none moved or resized,
+       within the ECO's goals
    * - E-6
      - The outcome table works per core cycle, but nothing places an
        AXI4-Lite write or a counted beat in a core cycle. A threshold write

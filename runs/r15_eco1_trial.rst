@@ -54,4 +54,53 @@ as release 1.0's first ECO round in r13 and r14::
 
     [ERROR DRT-1231] Pin u_read_ctrl.epoch_q\[3\]$_SDFF_PN0_/SI does not have access point
 
-and ``scripts/eco_route.sh`` routed it again with that net's wires taken off.
+and ``scripts/eco_route.sh`` started the second try with that net's wires taken off (377
+violations after its first pass against 376 in the first try). The second try was stopped at
+11:48, in its second pass, so that the project's CI could run on this machine before the session
+ended: detailed routing at 8 threads holds about 40 GB and nothing else of that size fits beside
+it. The trial therefore has no routed database, no final report or GDS, and no full sign-off run.
+
+Checks on the repaired database
+-------------------------------
+
+Sign-off's equivalence, frozen and goal checks read the repaired database before routing
+(``signoff run signoff/mwd_eco1.toml --only equiv,frozen,goals``, its variant pointing at
+``6_0_eco1_repaired.odb``). The first run proved every register's next state, output, macro input
+and reset, and failed one item::
+
+    FAIL  equiv  fail clocks: 19 of 19663 registers' clocks and edges differ from the synthesised netlist
+
+because the graft of the synthesized netlist stopped before the clock step and left the new flops
+unclocked there. With each new flop there taking the clock net of a kept register of its domain
+(commit 4bc410f), the check passed::
+
+    PASS  equiv        6 of 6 items passed, 114 s
+
+The frozen check kept pins, pin order, outline and the clock tree (21 changes, all allowed: the 19
+new flops and the two new leaf buffers) and failed on placement only for the seven removed gates,
+which the frozen table now lists. Its figures against the ECO's goals:
+
+================= ======== ======
+Figure            trial    goal
+================= ======== ======
+cells_added       416      500
+cells_removed     7        300
+cells_resized     0        0
+cells_moved       0        0
+nets_rerouted     120      1,000
+================= ======== ======
+
+``nets_rerouted`` counts the nets without their old wires on a database that is not routed yet, so
+it says little. The plan's estimate of 400 to 500 gates added held with the hand edit of the read
+data (45 gates in place of the whole multiplexer cone), because the crossing compare and the
+threshold register's cones came to 340 gates.
+
+Not run
+-------
+
+The routed database, and with it the per-lane report (to compare with r15's before-ECO report,
+build/timing_r15), the clock report on the touched nets, scan shift of the routed database, and the
+full sign-off of ``mwd_eco1``. The scan chains of the graft were traced and shifted on the clock tree
+database of r15 while the graft was written (32 chains, 19,619 flops, every bit through). A trial
+on r15's database before release 1.0's ECO rounds also cannot judge setup, which that database
+misses by 31 ps.

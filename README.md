@@ -90,7 +90,15 @@ of its frame on the mirror pins). The same run is repeated from a random start (
 
 Closed:
 - the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst, rows DR-1 to L-34 and T-1 to T-12) and the integration notes (doc/integration.rst);
+  (doc/design_review.rst, rows DR-1 to L-34, T-1 to T-12 and E-1 to E-14) and the integration notes
+  (doc/integration.rst), with functional ECO 1 in each;
+- ECO 1's RTL, model and bench patches: on the patched copy the bench passes (18 of 18), coverage is
+  100% of lines and 99.86% of branches, mutants 29 of 30 and 19 of 20, the four-state simulation
+  passes, and the bench rejects its bad input (a crossing taken from the old count), all in CI;
+- the ECO 1 stage up to its repair, tried on run r15's routed database before release 1.0's rounds
+  (runs/r15_eco1_trial.rst): 19 flops, 340 cone gates, 45 hand-edit gates and 2 clock leaf buffers
+  added, 7 gates removed, no old cell moved; sign-off's equivalence on the repaired database passed
+  (6 of 6) and its frozen figures lie within the ECO's goals;
 - the RTL, frozen at caff517, and the self-checking testbench with its reference model; coverage,
   mutants and the bench's bad-input cases run in CI (about 16 minutes on a clean checkout);
 - sign-off: SIGNOFF PASS on the release run r14, a routed, DRC- and LVS-clean database on the
@@ -111,14 +119,29 @@ Closed:
   simulation, four-state simulation, hand-off views, pin order and its LEF check, bump feed points,
   grid collisions and the swap round's own check, each seen to fail on a bad input.
 
-Open (none of them a failed check):
+Open:
+- release 1.1: no release run of `make signoff` with both levels has been made, so `mwd_eco1` has
+  no sign-off verdict; the ECO stage's detailed routing, final report and GDS have not been seen to
+  finish (the trial's second routing try was stopped to free the machine for CI), and its per-lane
+  report, clock report and scan shift on a routed ECO database are not yet run;
+- the release run of both levels takes about six hours on this host and about twelve on the Xeon
+  host, so it must resume across sessions (see "Release run time"); a run inside about five hours
+  on the slower host, as planned, is not reached;
+- two runs of one commit give other databases (review L-25): on one host up to the clock tree only
+  in internal order (caused by `flow/east_edge.tcl` ordering by handle text, which release 1.0's
+  frozen scripts keep), between hosts in content by the first routing pass; the transmit window's
+  +0.6 ps at SS moved by up to 0.3 ps between three runs, so a release run on a second host may
+  miss it;
+- review row E-8: the AXI4-Lite port still takes a write in the few edges after `core_rst_n` falls
+  while the registers behind it are already in reset (release 1.0's behaviour, stated in the
+  interface), against the requirement that no port accepts a transfer while its logic is in reset;
+
+Open from release 1.0 (none of them a failed check):
 - the transmit window is met at SS with +0.61 ps of setup (review L-34): a flow change that moves a
   lane cell or wire can take it either side of the limit;
 - the cell count is about twice the plan (110,296 against about 50,000), and two mutants survive
   that no test can reach (an equivalent syndrome compare, a flop that reloads during any reset of legal
   length);
-- the release run repeated r13 byte for byte at 8 threads, but r10 had not repeated r09 at detailed
-  routing and the cause was not traced (review L-25), so a run's figures are stated for that run;
 - the sign-off DRC runs its deck on 93 of the die's 462 windows per draw, as sign-off reports; on
   the same database two further draws (seeds 2 and 3, run on r13-vt) passed too, and their overlap
   was not counted;
