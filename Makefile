@@ -413,8 +413,11 @@ ECO1_ENV = MWD_ECO_SPEF=$(ECO1_START)/6_final.spef MWD_ECO_BASE=$(ECO1_RESULTS)/
 
 eco1: $(ECO1_RESULTS)/6_final.odb
 
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_START)/6_final.odb $(ECO1_START_SYNTH) $(ECO1_SYNTH) flow/eco1_base.tcl \
+# The start's synthesized netlist comes from the flow run that made the start, so it is only
+# checked here: a target of its own could start a second flow run in the same variant.
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_START)/6_final.odb $(ECO1_SYNTH) flow/eco1_base.tcl \
   flow/eco1_patch.tcl flow/eco1_repair.tcl flow/eco_route.tcl
+	test -f $(ECO1_START_SYNTH)
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(WORK)/reports/asap7/mwd/$(ECO1_VARIANT)
 	set -o pipefail; MWD_DB=$(ECO1_START_SYNTH) MWD_ECO_NETLIST=$(ECO1_SYNTH) \
 	  MWD_ECO_NETLIST_OUT=$(ECO1_RESULTS)/1_2_yosys.v MWD_OUTPUT=/dev/null \
@@ -431,7 +434,7 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_START)/6_final.odb $(ECO1_START_SYNTH) $(ECO
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=eco1_shift \
 	  $(ECO1_ENV) MWD_ECO_MODE=shift MWD_ECO_SDC=$(CURDIR)/constraints/mwd_shift.sdc \
 	  MWD_ECO_INPUT=$(ECO1_RESULTS)/6_0_eco1_func.odb MWD_ECO_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_repaired.odb
-	scripts/eco_route.sh $(ECO1_RESULTS)/6_0_eco1_repaired.odb $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_LOGS) 4 \
+	$(ROUTER_LOCK) scripts/eco_route.sh $(ECO1_RESULTS)/6_0_eco1_repaired.odb $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_LOGS) 4 \
 	  $(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
@@ -446,9 +449,15 @@ $(ECO1_SYNTH): $(ECO1_PATCHES) $(wildcard rtl/*.sv) eco/config.mk flow/config.mk
 # of its steps did. RECORD=1 writes each level's figures to runs/signoff.csv under its own name; the
 # two runs then hold a lock while they run, so that neither writes the file over the other's rows.
 RECORD_LOCK = $(if $(RECORD),flock build/signoff_record.lock)
-# The first level's sign-off runs beside the ECO stage's detailed routing (8 threads), the second's
-# beside its own scripts alone.
-SIGNOFF_CORES ?= 4
+
+# Detailed routing at 8 threads holds about 43 GB of the machine's 48 (run r15, where it was killed
+# once with bench builds beside it), so it takes the memory lock alone, and the sign-off runs and own
+# scripts, which may run together, take it shared.
+ROUTER_LOCK = mkdir -p build && flock -x build/memory.lock
+SHARED_LOCK = flock -s build/memory.lock
+# The first level's sign-off runs beside its own scripts and the ECO stage's graft and repair, whose
+# detailed routing waits for the memory lock; the second's beside its own scripts alone.
+SIGNOFF_CORES ?= 8
 SIGNOFF_ECO1_CORES ?= 8
 
 signoff-mwd: eco-vt
@@ -457,10 +466,10 @@ signoff-mwd: eco-vt
 	exit $$status
 
 signoff-run-mwd:
-	$(RECORD_LOCK) signoff run signoff/mwd.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) -D variant=$(ECO_VT_VARIANT) --out build/signoff_full
+	$(SHARED_LOCK) $(RECORD_LOCK) signoff run signoff/mwd.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) -D variant=$(ECO_VT_VARIANT) --out build/signoff_full
 
 own-scripts-mwd:
-	$(MAKE) -k --no-print-directory lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO_VT_VARIANT) \
+	$(SHARED_LOCK) $(MAKE) -k --no-print-directory lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO_VT_VARIANT) \
 	  SPEF=$(ECO_VT_RESULTS)/6_final.spef TIMING_DIR=build/timing_mwd LANES_CSV=build/timing_mwd/mwd_lanes.csv \
 	  SCAN_DIR=build/scan_mwd
 
@@ -470,10 +479,10 @@ signoff-mwd-eco1: eco1
 	exit $$status
 
 signoff-run-mwd-eco1:
-	$(RECORD_LOCK) signoff run signoff/mwd_eco1.toml -j $(SIGNOFF_ECO1_CORES) $(if $(RECORD),--record) --out build/signoff_eco1
+	$(SHARED_LOCK) $(RECORD_LOCK) signoff run signoff/mwd_eco1.toml -j $(SIGNOFF_ECO1_CORES) $(if $(RECORD),--record) --out build/signoff_eco1
 
 own-scripts-mwd-eco1:
-	$(MAKE) -k --no-print-directory lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO1_VARIANT) \
+	$(SHARED_LOCK) $(MAKE) -k --no-print-directory lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO1_VARIANT) \
 	  SPEF=$(ECO1_RESULTS)/6_final.spef TIMING_DIR=build/timing_eco1 SCAN_DIR=build/scan_eco1
 
 # No lane cell or wire may move in the ECO, so its per-lane report must equal release 1.0's row for

@@ -124,8 +124,8 @@ Open:
   no sign-off verdict; the ECO stage's detailed routing, final report and GDS have not been seen to
   finish (the trial's second routing try was stopped to free the machine for CI), and its per-lane
   report, clock report and scan shift on a routed ECO database are not yet run;
-- the release run of both levels takes about six hours on this host and about twelve on the Xeon
-  host, so it must resume across sessions (see "Release run time"); a run inside about five hours
+- the release run of both levels takes about six and a half hours on this host and about twelve on
+  the Xeon host, so it must resume across sessions (see "Release run time"); a run inside about five hours
   on the slower host, as planned, is not reached;
 - two runs of one commit give other databases (review L-25): on one host up to the clock tree only
   in internal order (caused by `flow/east_edge.tcl` ordering by handle text, which release 1.0's
@@ -165,12 +165,14 @@ threads with 15 cores and 48 GB:
 | sign-off and own scripts | 48 | not run | not finished |
 
 Detailed routing at 8 threads needs about 43 GB of the 48, so no router runs beside another and
-nothing large runs beside a router; more router threads do not fit. `make signoff` therefore runs
-release 1.0's sign-off and own scripts beside the ECO 1 stage, whose routing is the only large job
-then, and ECO 1's sign-off beside its own scripts. On this host the whole release run of 1.1 comes to
-about six hours (release 1.0 to its final database about 4.5 hours, the ECO 1 stage about 1.5 hours
-with the DRT-1231 retry that its routing needed in the trial, ECO 1's sign-off about 40 minutes), and
-about twice that on the Xeon host, so it does not fit one session. It is started early in a session
+nothing large runs beside a router (run r15's router was killed once by the kernel); more router
+threads do not fit. `make signoff` therefore runs release 1.0's sign-off and own scripts beside the ECO
+1 stage's graft and repair, starts the ECO's routing once they hold no memory (a lock in build/), and
+runs ECO 1's sign-off beside its own scripts. On this host the whole release run of 1.1 comes to about
+six and a half hours (release 1.0 to its final database about 4.5 hours, release 1.0's sign-off about
+40 minutes, the ECO's routing about 80 minutes with the DRT-1231 retry that it needed in the trial,
+ECO 1's report and sign-off about 45 minutes), and about twice that on the Xeon host, so it does not
+fit one session. It is started early in a session
 and, when the session ends, `make signoff` in a new checkout of the same sources with the same build
 folder goes on from the last database written (scripts/build_stamp.sh; build/release_run.log names
 each part).
