@@ -58,7 +58,9 @@ and ``scripts/eco_route.sh`` started the second try with that net's wires taken 
 violations after its first pass against 376 in the first try). The second try was stopped at
 11:48, in its second pass, so that the project's CI could run on this machine before the session
 ended: detailed routing at 8 threads holds about 40 GB and nothing else of that size fits beside
-it. The trial therefore has no routed database, no final report or GDS, and no full sign-off run.
+it. A third try, with the pin listed from the start, began at 11:57 beside CI and was stopped at
+12:10 in track assignment, when the router and CI's bench builds together left 5 GB free. The trial
+therefore has no routed database, no final report or GDS, and no full sign-off run.
 
 Checks on the repaired database
 -------------------------------
