@@ -39,8 +39,9 @@ latest. Databases are compared as DEF, since two runs on one host wrote equal de
 internal order. Every release run is judged on its own figures.
 
 The outline is fixed at freeze: a core of 204.984 x 202.5 um in a die of 210.168 x 207.9 um (43,694
-um2, 43,750 allowed). **RTL freeze** is declared at commit caff517 (the toggle lane cell); no RTL change
-was made since. The hand-off views and the files in handoff/ are r14's.
+um2, 43,750 allowed). **RTL freeze** is declared at commit caff517 (the toggle lane cell); rtl/ has not
+changed since, and ECO 1's change is a patch in eco/. The hand-off views and the files in handoff/ are
+r14's.
 
 ## Targets and measured results
 
@@ -70,6 +71,17 @@ was made since. The hand-off views and the files in handoff/ are r14's.
 | coverage, lines / branches | >= 90% | 100% / 99.86% | r14 sign-off and CI |
 | mutants, all / control | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | r14 sign-off and CI |
 | DRC, LVS | clean | sign-off DRC (deck on 93 of 462 windows) and LVS pass; detailed routing 0 violations | r14 sign-off |
+
+The ECO 1 figures so far come from trial r15-eco1 (runs/r15_eco1_trial.rst), a repaired database that
+was not routed, started from run r15 before release 1.0's own rounds; they are not release figures:
+
+| ECO 1 target | Goal | Trial r15-eco1 |
+|---|---|---|
+| equivalence with release 1.0's synthesized netlist plus the graft | proved | 6 of 6 items (sign-off equiv) |
+| cells added / removed | <= 500 / <= 300 | 416 / 7 (19 flops, 340 cone gates, 45 hand-edit gates, 2 clock leaves, 10 hold buffers) |
+| release 1.0 cells moved / resized | 0 / 0 | 0 / 0 |
+| hold after repair, func and shift | >= 0 | +3.2 ps in the flow's estimate (shift, before repair: -19.0 ps at the new scan run's old successor) |
+| routed, signed off, per-lane report equal to release 1.0's | all | not yet run |
 
 ## Throughput and latency
 
