@@ -112,9 +112,9 @@ Closed:
   added, 7 gates removed, no old cell moved; sign-off's equivalence on the repaired database passed
   (6 of 6) and its frozen figures lie within the ECO's goals;
 - the RTL, frozen at caff517, and the self-checking testbench with its reference model; coverage,
-  mutants and the bench's bad-input cases run in CI, for both levels (11 parts, 1,592 s on a clean
-  checkout of 4bc410f with an empty HOME, with a detailed routing beside it for its first 13
-  minutes; release 1.0's parts alone took about 14 minutes);
+  mutants and the bench's bad-input cases run in CI, for both levels (11 parts, 1,577 s on a clean
+  checkout of 9be738a with an empty HOME; the ECO level's function checks start after global
+  placement, so CI takes about 26 minutes against about 14 for release 1.0's parts alone);
 - sign-off: SIGNOFF PASS on the release run r14, a routed, DRC- and LVS-clean database on the
   freeze outline, with setup and hold in both modes at SS, TT and FF, the transmit window at SS and
   FF (review L-32), the receive window, the clock targets (insertion, skew, port registers, clock
