@@ -77,20 +77,28 @@ ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 # database that another round replaces is never read, so only the last round of each level writes
 # one.
 $(RESULTS)/6_final.odb: cts
-	$(ORFS) $(WORK)/logs/asap7/mwd/$(FLOW_VARIANT)/6_report.log
+	$(ORFS) $(WORK)/logs/asap7/mwd/$(FLOW_VARIANT)/6_report.log $(RESULTS)/6_final.sdc
 
 eco: $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(RESULTS)/6_final.odb
+# The repair, the routing and the final report are file targets of their own, so that a run stopped
+# after the routing goes on from the routed database.
+$(ECO_RESULTS)/6_0_eco_repaired.odb: $(RESULTS)/6_final.odb
 	test -f $(RESULTS)/6_final.odb && test -f $(ECO_SPEF)
 	mkdir -p $(ECO_RESULTS) $(WORK)/logs/asap7/mwd/$(ECO_VARIANT) $(WORK)/reports/asap7/mwd/$(ECO_VARIANT)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
 	$(ECO_ORFS) FLOW_VARIANT=$(FLOW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  MWD_ECO_SPEF=$(abspath $(ECO_SPEF)) MWD_ECO_OUTPUT=$(ECO_RESULTS)/6_0_eco_repaired.odb \
 	  MWD_ECO_SETUP_MARGIN=5 MWD_ECO_HOLD_MARGIN=3
+	test -f $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_repaired.odb
 	scripts/eco_route.sh $(ECO_RESULTS)/6_0_eco_repaired.odb $(ECO_RESULTS)/6_1_fill.odb \
 	  $(WORK)/logs/asap7/mwd/$(ECO_VARIANT) 4 \
 	  $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
+	test -f $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
@@ -414,9 +422,11 @@ ECO1_ENV = MWD_ECO_SPEF=$(ECO1_START)/6_final.spef MWD_ECO_BASE=$(ECO1_RESULTS)/
 eco1: $(ECO1_RESULTS)/6_final.odb
 
 # The start's synthesized netlist comes from the flow run that made the start, so it is only
-# checked here: a target of its own could start a second flow run in the same variant.
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_START)/6_final.odb $(ECO1_SYNTH) flow/eco1_base.tcl \
-  flow/eco1_patch.tcl flow/eco1_repair.tcl flow/eco_route.tcl
+# checked here: a target of its own could start a second flow run in the same variant. The graft
+# with both repairs, the routing and the final report are file targets of their own, so that a run
+# stopped after one of them goes on from its database.
+$(ECO1_RESULTS)/6_0_eco1_repaired.odb: $(ECO1_START)/6_final.odb $(ECO1_SYNTH) flow/eco1_base.tcl \
+  flow/eco1_patch.tcl flow/eco1_repair.tcl
 	test -f $(ECO1_START_SYNTH)
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(WORK)/reports/asap7/mwd/$(ECO1_VARIANT)
 	set -o pipefail; MWD_DB=$(ECO1_START_SYNTH) MWD_ECO_NETLIST=$(ECO1_SYNTH) \
@@ -434,8 +444,14 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_START)/6_final.odb $(ECO1_SYNTH) flow/eco1_b
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=eco1_shift \
 	  $(ECO1_ENV) MWD_ECO_MODE=shift MWD_ECO_SDC=$(CURDIR)/constraints/mwd_shift.sdc \
 	  MWD_ECO_INPUT=$(ECO1_RESULTS)/6_0_eco1_func.odb MWD_ECO_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_repaired.odb
+	test -f $@
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_0_eco1_repaired.odb flow/eco_route.tcl
 	$(ROUTER_LOCK) scripts/eco_route.sh $(ECO1_RESULTS)/6_0_eco1_repaired.odb $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_LOGS) 4 \
 	  $(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
+	test -f $@
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-gds
