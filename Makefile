@@ -66,7 +66,7 @@ FORCE:
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
 ECO_SPEF ?= $(RESULTS)/6_final.spef
 ECO_RESULTS := $(WORK)/results/asap7/mwd/$(ECO_VARIANT)
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # Each round is a file target, so that make signoff run again on the same build folder goes on
