@@ -53,11 +53,12 @@ if {$::env(MWD_ECO_SPEF) ne "none"} {
     read_spef -corner $corner $::env(MWD_ECO_SPEF)
   }
 }
-global_route -start_incremental
 
-# The graft changed nets in another session, so the incremental router has not seen them. Each net
-# whose pins differ from release 1.0's loses its wire and is connected again at one pin, which puts
-# it on the router's list.
+# The graft changed nets in another session, and the incremental router of a new session has no
+# routes, so it takes up none of them (run r16: 0 of the graft's 406 nets got a guide, and detailed
+# routing left them unrouted). Each net whose pins differ from release 1.0's loses its wire and its
+# old guides, and a global route of the nets without wires gives each a guide for its pins; the
+# incremental router then serves the repair.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -66,20 +67,12 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    set inst [$iterm getInst]
-    set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch [lindex $held 0]
-    $net setDoNotTouch [lindex $held 1]
-  }
+  $net clearGuides
   incr touched
 }
 puts "eco1_repair: $touched nets differ from release 1.0's"
+global_route
+global_route -start_incremental
 
 # hold release 1.0's cells
 set kept {}
@@ -169,6 +162,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco1_repair: $mode mode, $added cells added in all, wires taken off $rerouted more nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco1_${mode}_congestion.rpt
+
+# Detailed routing routes only nets with guides, so every net of two or more pins needs a wire or a
+# guide here.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco1_repair: [llength $unguided] nets have neither wires nor guides: [lrange $unguided 0 9]"
+}
+puts "eco1_repair: every net of two or more pins has a wire or a guide"
 
 puts "eco1_repair: $mode mode after repair, estimates on the changed nets"
 report_worst_slack -max
