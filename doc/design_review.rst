@@ -534,11 +534,16 @@ written. Test names are runs of the testbench
        databases with other file sums but the same DEF: ``flow/east_edge.tcl``
        removes instances in the order of their handles' text, which holds
        memory addresses, so the ids of the next new instances change from
-       run to run. The content was equal up to the clock tree. Whether that
-       order alone makes routing differ was not shown. So a database sum
-       compares runs only as DEF (``scripts/run_record.sh``), and each
+       run to run. The content was equal up to the clock tree. Run r16, on
+       r15's host with the same flow sources, gave the same DEF as r15 up to
+       global routing (the supply nets' pin order aside) and the same route
+       guides, and its detailed router counted 44,723 violations after the
+       first pass against r15's 44,882, while r15's two attempts from one
+       global route file had counted the same: the internal order alone
+       changes detailed routing, on one host as between hosts. So a database
+       sum compares runs only as DEF (``scripts/run_record.sh``), and each
        release run is judged on its own figures.
-     - runs r09, r10, r13, r14 and r15
+     - runs r09, r10, r13, r14, r15 and r16
    * - L-26
      - The second ECO round swapped cells of the worst setup paths to SLVT,
        and the paths it read began at the clock source: on a trial on r10's
@@ -665,6 +670,24 @@ written. Test names are runs of the testbench
        exactly and met the window with the same +0.61 ps; a flow change
        that moves any lane cell or wire can take it either side.
      - runs r13 and r14
+   * - L-35
+     - ``make signoff`` as changed for ECO 1 (rounds as file targets, no
+       intermediate GDS, both levels under one ``make -j 3``) had run end
+       to end only on scratch folders. In release run r16 it stopped twice:
+       release 1.0's routed database no longer got its ``6_final.sdc``,
+       which the first ECO round copies (stopped after the round's
+       routing), and the swap round's GDS merge ran beside its final report
+       under the inherited job slots and read the DEF before it was
+       written.
+     - high
+     - Closed. The routed database's target asks the flow for
+       ``6_final.sdc`` again (commit 54efaa4), every call of the flow in
+       the ECO rounds runs one recipe at a time (ed37c3b), and each
+       round's repair, routing and final report are file targets of their
+       own, so that the run went on from the first round's routed database
+       instead of routing it again. Release 1.0's scripts and settings are
+       unchanged; the databases are judged in r16's own record.
+     - release run r16
 
    * - E-1
      - ``make signoff`` with the ECO does not fit a session that must land
@@ -672,9 +695,16 @@ written. Test names are runs of the testbench
        waits for sign-off's extraction, with two routing tries, its own
        sign-off and scripts, ends at minute 342 to 388.
      - high
-     - The ECO stage reads the swap round's own final extraction, which
-       equals sign-off's, so it starts beside release 1.0's sign-off run.
-     - the release run's stage times in its run record
+     - Open. The ECO stage reads the swap round's own final extraction,
+       which equals sign-off's, so it starts beside release 1.0's sign-off
+       run, and every round is a chain of file targets, so that a run goes
+       on in the next session from the last database written. In r16
+       release 1.0's part took 3 h 52 min to its final database and 30
+       minutes of sign-off (with 25 minutes lost to two stops of ``make
+       signoff``, review L-35); the ECO's graft and repair took 7 minutes
+       beside the sign-off and its routing 26. The run did not end within
+       the session.
+     - release run r16 (runs/r16_release_run.rst)
    * - E-2
      - CE_THRESHOLD = 4 and INGRESS_CORRECTED = 0x0123. Software clears the
        counter in the cycle that counts a beat with four corrected words.
@@ -811,3 +841,21 @@ written. Test names are runs of the testbench
        raised.
      - ``test=cfg_reset`` (CE_THRESHOLD read in the first cycle after an
        8-cycle cfg reset, a crossing counted during it)
+   * - E-15
+     - In release run r16 the ECO stage's detailed routing ended with 0
+       violations but left the ECO's 403 nets of two or more pins
+       unrouted, and ``flow/eco_route.tcl`` stopped before writing the
+       database: none of the 406 nets that the graft made had a route
+       guide. The repair sessions reconnect a pin of each changed net after
+       ``global_route -start_incremental``, but the incremental router of a
+       new session has no routes and took up none of them (GRT-0009:
+       rerouting 0 nets). The trial r15-eco1 never reached the check.
+     - high
+     - Mended in commit aaf046b, not yet seen on a routed database: each
+       repair session takes the old guides off every net whose pins differ
+       from release 1.0's and runs a global route of the nets without
+       wires (on r16's graft it routed exactly those 496 nets, in 8 s,
+       and left none without a guide) before the incremental router
+       starts, and ends with a check that every net of two or more pins has
+       a wire or a guide.
+     - release run r16 (part 4, ``make eco1``), runs/r16_release_run.rst

@@ -26,17 +26,25 @@ Functional ECO 1 adds the corrected-error threshold interrupt (CE_THRESHOLD, IRQ
 IRQ_ENABLE[3]; see the interface and the specification, section "Functional ECO 1"). Its RTL, model and
 bench changes are patches in eco/, its stage (`make eco1`) grafts the change into release 1.0's final
 database, and its level `mwd_eco1` has a sign-off configuration of its own with a frozen table and the
-ECO's goals. On the patched copy the bench, coverage, mutants and four-state simulation pass in CI. The
-ECO stage was tried once on this session's rebuild of release 1.0 before release 1.0's own ECO rounds
-(run r15, runs/r15_eco1_trial.rst). `make signoff` now builds both levels, and no release run of 1.1
-has been made: release 1.1 is open.
+ECO's goals. On the patched copy the bench, coverage, mutants and four-state simulation pass in CI.
 
-The statements on repeatability rest on runs r14 (release 1.0, its host, cores 0 to 7) and r15 (this
-session's host, an AMD EPYC with 15 cores and 48 GB, cores 0 to 7), and on one run of release 1.0 on an
-Intel Xeon host of the same machine kind (runs/r15_repeatability.rst). r14 repeated r13 byte for byte;
-r15 and the Xeon run differ from r14 and from each other by the first detailed routing pass at the
-latest. Databases are compared as DEF, since two runs on one host wrote equal designs in another
-internal order. Every release run is judged on its own figures.
+The release run of 1.1, r16 (`make signoff CORES=8 RECORD=1` on a clean checkout of 474fe14, this
+host, runs/r16_release_run.rst), rebuilt release 1.0 and signed it off again: SIGNOFF PASS on `mwd`
+(27 passed), own scripts passed, transmit window at SS met with +0.98 ps. It stopped twice on faults
+of `make signoff` itself (review L-35), mended in commits 54efaa4 and ed37c3b, and went on from the
+last database each time. The ECO stage then grafted and repaired as in the trial, and its routing ran
+to 0 violations, but the ECO's own 403 nets had no route guides, so the router left them unrouted and
+the stage stopped before writing a database (review E-15). Release 1.1 is open: `mwd_eco1` has no
+routed database and no sign-off verdict.
+
+The statements on repeatability rest on runs r14 (release 1.0, its host, cores 0 to 7), r15 and r16
+(this host, an AMD EPYC with 15 cores and 48 GB; r15 on cores 0 to 7, r16 unpinned), and on one run of
+release 1.0 on an Intel Xeon host of the same machine kind (runs/r15_repeatability.rst,
+runs/r16_release_run.rst). r14 repeated r13 byte for byte. r15 and r16 gave the same design up to
+global routing (equal DEF and route guides) in another internal order, and their detailed routing
+differed from the first pass on: the order alone changes it. The Xeon run differs from r14, r15 and
+r16 by the first detailed routing pass at the latest. Databases are compared as DEF, and every
+release run is judged on its own figures.
 
 The outline is fixed at freeze: a core of 204.984 x 202.5 um in a die of 210.168 x 207.9 um (43,694
 um2, 43,750 allowed). **RTL freeze** is declared at commit caff517 (the toggle lane cell); rtl/ has not
@@ -81,7 +89,7 @@ was not routed, started from run r15 before release 1.0's own rounds; they are n
 | cells added / removed | <= 500 / <= 300 | 416 / 7 (19 flops, 340 cone gates, 45 hand-edit gates, 2 clock leaves, 10 hold buffers) |
 | release 1.0 cells moved / resized | 0 / 0 | 0 / 0 |
 | hold after repair, func and shift | >= 0 | +3.2 ps in the flow's estimate (shift, before repair: -19.0 ps at the new scan run's old successor) |
-| routed, signed off, per-lane report equal to release 1.0's | all | not yet run |
+| routed, signed off, per-lane report equal to release 1.0's | all | not run in the trial; in release run r16 the routing left the ECO's nets unrouted (review E-15) |
 
 ## Throughput and latency
 
@@ -102,7 +110,7 @@ of its frame on the mirror pins). The same run is repeated from a random start (
 
 Closed:
 - the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst, rows DR-1 to L-34, T-1 to T-12 and E-1 to E-14) and the integration notes
+  (doc/design_review.rst, rows DR-1 to L-35, T-1 to T-12 and E-1 to E-15) and the integration notes
   (doc/integration.rst), with functional ECO 1 in each;
 - ECO 1's RTL, model and bench patches: on the patched copy the bench passes (18 of 18), coverage is
   100% of lines and 99.86% of branches, mutants 29 of 30 and 19 of 20, the four-state simulation
@@ -134,18 +142,23 @@ Closed:
   grid collisions and the swap round's own check, each seen to fail on a bad input.
 
 Open:
-- release 1.1: no release run of `make signoff` with both levels has been made, so `mwd_eco1` has
-  no sign-off verdict; the ECO stage's detailed routing, final report and GDS have not been seen to
-  finish (the trial's second routing try was stopped to free the machine for CI), and its per-lane
-  report, clock report and scan shift on a routed ECO database are not yet run;
-- the release run of both levels takes about six and a half hours on this host and about twelve on
-  the Xeon host, so it must resume across sessions (see "Release run time"); a run inside about five hours
-  on the slower host, as planned, is not reached;
-- two runs of one commit give other databases (review L-25): on one host up to the clock tree only
-  in internal order (caused by `flow/east_edge.tcl` ordering by handle text, which release 1.0's
-  frozen scripts keep), between hosts in content by the first routing pass; the transmit window's
-  +0.6 ps at SS moved by up to 0.3 ps between three runs, so a release run on a second host may
-  miss it;
+- release 1.1: the release run r16 has release 1.0's part signed off (SIGNOFF PASS on `mwd`, own
+  scripts passed), but the ECO stage has no routed database yet: its first routing left the ECO's
+  nets unrouted for want of guides (review E-15). The repair is mended (commit aaf046b) and the
+  stage was started again in r16's checkout (`make eco1`, part 4 of the run); `mwd_eco1` has no
+  sign-off verdict, and its per-lane report, clock report, scan shift, `lanes-equal`, hand-off views
+  and pin order from the ECO database are not yet run. The new check that every net has a wire or
+  a guide has not yet been seen to fail on a bad input;
+- the release run of both levels takes about five and a half hours on this host without stops and
+  about twice that on the Xeon host, so it resumes across sessions (see "Release run time"); a
+  run inside about five hours on the slower host, as planned, is not reached;
+- two runs of one commit give other databases (review L-25): the content is equal up to global
+  routing on this host (runs r15 and r16: equal DEF and route guides), but the internal order differs
+  (caused by `flow/east_edge.tcl` ordering by handle text, which release 1.0's frozen scripts keep),
+  and that order alone changes detailed routing (44,723 against 44,882 violations after the first
+  pass); between hosts the runs differ by the first routing pass at the latest. The transmit
+  window at SS came out +0.6, +0.6 and +1.0 ps in r14, r15 and r16, so a release run on a second
+  host may miss it;
 - review row E-8: the AXI4-Lite port still takes a write in the few edges after `core_rst_n` falls
   while the registers behind it are already in reset (release 1.0's behaviour, stated in the
   interface), against the requirement that no port accepts a transfer while its logic is in reset;
@@ -164,32 +177,35 @@ Open from release 1.0 (none of them a failed check):
 
 ## Release run time
 
-The stage times of release 1.0's flow on three hosts, in minutes (runs/r15_repeatability.rst): r14's
-host, this session's AMD EPYC host (run r15, cores 0 to 7) and an Intel Xeon host at 2.0 GHz, all at 8
-threads with 15 cores and 48 GB:
+The stage times of release 1.0's flow on three hosts, in minutes: r14's host, this host (an AMD EPYC
+with 15 cores and 48 GB; runs r15 and r16) and an Intel Xeon host at 2.0 GHz of the same machine kind,
+all at 8 threads (runs/r15_repeatability.rst, runs/r16_release_run.rst):
 
-| Stage | r14 | r15 | Xeon |
-|---|---|---|---|
-| synthesis, floorplan, placement | 14 | 17 | 26 |
-| clock tree, shift-mode hold, global route | 31 | 40 | 54 |
-| detailed route (peak 43 GB) | 76 | 98 | 177 |
-| fill, final report, GDS | 6 | 8 | 11 |
-| first ECO round (repair, two routing tries, report) | 76 | not run | 139 |
-| swap round and its report | 9 | not run | about 10 |
-| sign-off and own scripts | 48 | not run | not finished |
+| Stage | r14 | r15 | r16 | Xeon |
+|---|---|---|---|---|
+| synthesis, floorplan, placement | 14 | 17 | 17 | 26 |
+| clock tree, shift-mode hold, global route | 31 | 40 | 42 | 54 |
+| detailed route (peak 43 GB) | 76 | 98 | 82 | 177 |
+| fill, final report (r14 and Xeon: with GDS) | 6 | 8 | 6 | 11 |
+| first ECO round (repair, routing tries, report) | 76 | not run | 42, one try | 139 |
+| swap round and its report | 9 | not run | 8 | about 10 |
+| sign-off and own scripts (side by side) | 48 | not run | 30 | not finished |
 
 Detailed routing at 8 threads needs about 43 GB of the 48, so no router runs beside another and
 nothing large runs beside a router (run r15's router was killed once by the kernel); more router
 threads do not fit. `make signoff` therefore runs release 1.0's sign-off and own scripts beside the ECO
 1 stage's graft and repair, starts the ECO's routing once they hold no memory (a lock in build/), and
-runs ECO 1's sign-off beside its own scripts. On this host the whole release run of 1.1 comes to about
-six and a half hours (release 1.0 to its final database about 4.5 hours, release 1.0's sign-off about
-40 minutes, the ECO's routing about 80 minutes with the DRT-1231 retry that it needed in the trial,
-ECO 1's report and sign-off about 45 minutes), and about twice that on the Xeon host, so it does not
-fit one session. It is started early in a session
-and, when the session ends, `make signoff` in a new checkout of the same sources with the same build
-folder goes on from the last database written (scripts/build_stamp.sh; build/release_run.log names
-each part).
+runs ECO 1's sign-off beside its own scripts. Every round is a chain of file targets (repair,
+routing, final report), so that `make signoff` run again in the same checkout and build folder, or
+in a new checkout of the same sources (scripts/build_stamp.sh re-dates the kept build folder), goes
+on from the last database written; build/release_run.log names each part. The release run r16
+stopped twice on faults of `make signoff` itself (review L-35) and went on each time from the last
+database written, without routing again.
+
+The whole release run of 1.1 on this host comes to about five and a half hours without stops (r16:
+release 1.0's flow to its routed database 2 h 21 min, its final report 6 min, its ECO rounds 50 min, its sign-off 30 min
+beside the ECO's graft and repair, then the ECO's routing, report and sign-off), and about twice that on
+the Xeon host, so there it does not fit one session and goes on in the next.
 
 ## Hand-off views
 
