@@ -851,11 +851,13 @@ written. Test names are runs of the testbench
        new session has no routes and took up none of them (GRT-0009:
        rerouting 0 nets). The trial r15-eco1 never reached the check.
      - high
-     - Mended in commit aaf046b, not yet seen on a routed database: each
+     - Closed in commit aaf046b: each
        repair session takes the old guides off every net whose pins differ
        from release 1.0's and runs a global route of the nets without
        wires (on r16's graft it routed exactly those 496 nets, in 8 s,
        and left none without a guide) before the incremental router
        starts, and ends with a check that every net of two or more pins has
-       a wire or a guide.
+       a wire or a guide. In r16's part 4 both sessions passed that check and
+       the routing wrote ECO 1's database with 0 violations. The check has
+       not yet been seen to fail on a bad input.
      - release run r16 (part 4, ``make eco1``), runs/r16_release_run.rst

@@ -221,3 +221,26 @@ signoff`` runs it again, since a sign-off run is not a file target), part 4 is `
 in r16's checkout at aaf046b, started at 18:11: the same target that ``make signoff`` builds, from
 the graft on. The sign-off of ``mwd_eco1``, its own scripts and ``lanes-equal`` follow in the next
 ``make signoff`` in the same checkout and build folder.
+
+Part 4 ran through (``make eco1`` exit 0 at 18:52): graft and both repairs 18:11 to 18:18 (the
+same graft as before; func nothing to repair; shift 5 hold buffers, -15.64 to +3.77 ps in the
+flow's estimate; each session ended with every net of two or more pins holding a wire or a guide),
+routing 18:18 to 18:47 at the first try (936, 302, 333, 32 and 0 violations after its passes; no
+DRT-1231), final report 18:47 to 18:52, GDS, and the grid collision check (0 signal shapes on M5 to
+M7 overlap or crowd the supply grid). So ``base_eco_vt_eco1/6_final.odb`` is ECO 1's routed
+database, with 0 violations, made by the stage as committed at aaf046b.
+
+Checks on ECO 1's routed database, run by hand in r16's checkout while the session ended (not
+``make signoff``'s parts, which follow in the next session):
+
+- ``signoff run signoff/mwd_eco1.toml -j 8 --only frozen,goals,equiv,slack --out
+  build/signoff_eco1_part``: equiv PASS (6 of 6 items), frozen PASS (6 of 6 items; the except
+  list allowed 21 clock tree changes and 7 placement changes, the removed gates), slack PASS (48
+  of 48 items, both modes at SS, TT and FF; worst setup +0.98 ps and hold +2.8 ps, the transmit
+  lanes, as in release 1.0). The ECO's own goals passed (cells added 411 of at most 500, removed 7 of
+  300, moved 0, resized 0, nets rerouted 628 of 1,000); the run's verdict line is SIGNOFF FAIL,
+  because the four goals of release 1.0 (bench figures and die area) come from checks that this
+  partial run left out ("this run measured no figure"). This is no sign-off of ``mwd_eco1``;
+- ``make lanes`` on the ECO database (its final extraction) into a scratch folder: 0 of 352 rows
+  out at SS and at FF, and the report equals release 1.0's of the same run (build/timing_mwd) row
+  for row, the header line aside: no lane figure moved.

@@ -32,10 +32,13 @@ The release run of 1.1, r16 (`make signoff CORES=8 RECORD=1` on a clean checkout
 host, runs/r16_release_run.rst), rebuilt release 1.0 and signed it off again: SIGNOFF PASS on `mwd`
 (27 passed), own scripts passed, transmit window at SS met with +0.98 ps. It stopped twice on faults
 of `make signoff` itself (review L-35), mended in commits 54efaa4 and ed37c3b, and went on from the
-last database each time. The ECO stage then grafted and repaired as in the trial, and its routing ran
-to 0 violations, but the ECO's own 403 nets had no route guides, so the router left them unrouted and
-the stage stopped before writing a database (review E-15). Release 1.1 is open: `mwd_eco1` has no
-routed database and no sign-off verdict.
+last database each time. The ECO stage's first routing left the ECO's own 403 nets unrouted, since
+its repair had given them no route guides (review E-15); mended in aaf046b, the stage ran again
+(`make eco1` in the same checkout) and wrote ECO 1's routed database with 0 violations. On it, checks
+run by hand in the last minutes of the session passed: sign-off's equiv, frozen and slack (48 of 48),
+the ECO's goals (411 cells added, 7 removed, 0 moved, 0 resized, 628 nets rerouted), and the
+per-lane report equals release 1.0's row for row. Release 1.1 is open: `mwd_eco1` has no full
+sign-off run yet.
 
 The statements on repeatability rest on runs r14 (release 1.0, its host, cores 0 to 7), r15 and r16
 (this host, an AMD EPYC with 15 cores and 48 GB; r15 on cores 0 to 7, r16 unpinned), and on one run of
@@ -89,7 +92,7 @@ was not routed, started from run r15 before release 1.0's own rounds; they are n
 | cells added / removed | <= 500 / <= 300 | 416 / 7 (19 flops, 340 cone gates, 45 hand-edit gates, 2 clock leaves, 10 hold buffers) |
 | release 1.0 cells moved / resized | 0 / 0 | 0 / 0 |
 | hold after repair, func and shift | >= 0 | +3.2 ps in the flow's estimate (shift, before repair: -19.0 ps at the new scan run's old successor) |
-| routed, signed off, per-lane report equal to release 1.0's | all | not run in the trial; in release run r16 the routing left the ECO's nets unrouted (review E-15) |
+| routed, signed off, per-lane report equal to release 1.0's | all | not run in the trial; release run r16: routed with 0 violations after the fix of review E-15, equiv, frozen, slack and goals pass (411 added, 7 removed, 0 moved, 0 resized, 628 nets rerouted), per-lane report equal to release 1.0's; full sign-off not yet run |
 
 ## Throughput and latency
 
@@ -143,12 +146,12 @@ Closed:
 
 Open:
 - release 1.1: the release run r16 has release 1.0's part signed off (SIGNOFF PASS on `mwd`, own
-  scripts passed), but the ECO stage has no routed database yet: its first routing left the ECO's
-  nets unrouted for want of guides (review E-15). The repair is mended (commit aaf046b) and the
-  stage was started again in r16's checkout (`make eco1`, part 4 of the run); `mwd_eco1` has no
-  sign-off verdict, and its per-lane report, clock report, scan shift, `lanes-equal`, hand-off views
-  and pin order from the ECO database are not yet run. The new check that every net has a wire or
-  a guide has not yet been seen to fail on a bad input;
+  scripts passed) and ECO 1's routed database (0 violations; equiv, frozen, slack and the ECO's goals
+  pass on it, and its per-lane report equals release 1.0's), but `mwd_eco1` has no full sign-off
+  run, and its clock report, scan shift, `make signoff`'s own `lanes-equal`, hand-off views and pin
+  order from the ECO database are not yet run. The next `make signoff` in r16's checkout and build
+  folder goes on from there. The new check that every net has a wire or a guide has not yet been
+  seen to fail on a bad input;
 - the release run of both levels takes about five and a half hours on this host without stops and
   about twice that on the Xeon host, so it resumes across sessions (see "Release run time"); a
   run inside about five hours on the slower host, as planned, is not reached;
