@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
-.PHONY: eco1-src eco1-synth eco1-bench-case eco1-design eco1-fourstate eco1 signoff-mwd signoff-run-mwd own-scripts-mwd signoff-mwd-eco1 signoff-run-mwd-eco1 own-scripts-mwd-eco1 lanes-equal model all synth floorplan place global-place cts route finish pin-order check-floorplan \
+.PHONY: eco1-src eco1-synth eco1-bench-case eco1-guides-case eco1-design eco1-fourstate eco1 signoff-mwd signoff-run-mwd own-scripts-mwd signoff-mwd-eco1 signoff-run-mwd-eco1 own-scripts-mwd-eco1 lanes-equal model all synth floorplan place global-place cts route finish pin-order check-floorplan \
   check-floorplan-case eco eco-vt eco-vt-case bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff handoff-pin-order bumps handoff-case ci signoff clean-flow
 
 all: finish
@@ -456,6 +456,21 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
 	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-gds
 	MWD_DB=$@ openroad -python -no_init -exit scripts/grid_collisions.py
+
+# The closing check of flow/eco1_repair.tcl must stop a func session that leaves the graft's nets
+# without guides (tests/cases/eco1_graft_nets_unguided.tcl). It reads the ECO stage's graft.
+eco1-guides-case:
+	mkdir -p build/eco1_guides_case
+	rm -f build/eco1_guides_case/case.odb
+	test -f $(ECO1_RESULTS)/6_0_eco1_graft.odb
+	-$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT)_guides_case run RUN_SCRIPT=$(CURDIR)/tests/cases/eco1_graft_nets_unguided.tcl \
+	  RUN_LOG_NAME_STEM=guides_case $(ECO1_ENV) MWD_ECO_MODE=func MWD_ECO_SDC=$(CURDIR)/constraints/mwd_func.sdc \
+	  MWD_CASE_SCRIPT=$(CURDIR)/flow/eco1_repair.tcl MWD_ECO_INPUT=$(ECO1_RESULTS)/6_0_eco1_graft.odb \
+	  MWD_ECO_OUTPUT=$(CURDIR)/build/eco1_guides_case/case.odb > build/eco1_guides_case/case.log 2>&1
+	test ! -f build/eco1_guides_case/case.odb
+	grep -q "^case: the global route of the nets without wires is left out" build/eco1_guides_case/case.log
+	grep -q "eco1_repair: [1-9][0-9]* nets have neither wires nor guides" build/eco1_guides_case/case.log
+	@echo "eco1_repair rejects tests/cases/eco1_graft_nets_unguided.tcl"
 
 $(ECO1_SYNTH): $(ECO1_PATCHES) $(wildcard rtl/*.sv) eco/config.mk flow/config.mk
 	$(MAKE) --no-print-directory eco1-synth
