@@ -490,31 +490,50 @@ SHARED_LOCK = flock -s build/memory.lock
 # detailed routing waits for the memory lock; the second's beside its own scripts alone.
 SIGNOFF_CORES ?= 8
 SIGNOFF_ECO1_CORES ?= 8
+# Each sign-off run and each level's own scripts leave a stamp in build/stamps when they pass (exit
+# 0), dated after the database they judged and the sources' sum (build/source.sum, rewritten by
+# scripts/build_stamp.sh only when a source changes), so that make signoff run again goes on without
+# repeating them. A run that writes the record (RECORD=1) has a stamp of its own.
+STAMPS := build/stamps
+SOURCE_SUM := $(wildcard build/source.sum)
+RECORDED = $(if $(RECORD),_recorded)
 
 signoff-mwd: eco-vt
 	status=0; \
 	$(MAKE) -k --no-print-directory -j 2 signoff-run-mwd own-scripts-mwd || status=1; \
 	exit $$status
 
-signoff-run-mwd:
+signoff-run-mwd: $(STAMPS)/signoff_mwd$(RECORDED)
+$(STAMPS)/signoff_mwd$(RECORDED): $(ECO_VT_RESULTS)/6_final.odb $(SOURCE_SUM)
+	mkdir -p $(STAMPS) && rm -f $@
 	$(SHARED_LOCK) $(RECORD_LOCK) signoff run signoff/mwd.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) -D variant=$(ECO_VT_VARIANT) --out build/signoff_full
+	touch $@
 
-own-scripts-mwd:
+own-scripts-mwd: $(STAMPS)/own_scripts_mwd
+$(STAMPS)/own_scripts_mwd: $(ECO_VT_RESULTS)/6_final.odb $(SOURCE_SUM)
+	mkdir -p $(STAMPS) && rm -f $@
 	$(SHARED_LOCK) $(MAKE) -k --no-print-directory lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO_VT_VARIANT) \
 	  SPEF=$(ECO_VT_RESULTS)/6_final.spef TIMING_DIR=build/timing_mwd LANES_CSV=build/timing_mwd/mwd_lanes.csv \
 	  SCAN_DIR=build/scan_mwd
+	touch $@
 
 signoff-mwd-eco1: eco1
 	status=0; \
 	$(MAKE) -k --no-print-directory -j 2 signoff-run-mwd-eco1 own-scripts-mwd-eco1 || status=1; \
 	exit $$status
 
-signoff-run-mwd-eco1:
+signoff-run-mwd-eco1: $(STAMPS)/signoff_mwd_eco1$(RECORDED)
+$(STAMPS)/signoff_mwd_eco1$(RECORDED): $(ECO1_RESULTS)/6_final.odb $(SOURCE_SUM)
+	mkdir -p $(STAMPS) && rm -f $@
 	$(SHARED_LOCK) $(RECORD_LOCK) signoff run signoff/mwd_eco1.toml -j $(SIGNOFF_ECO1_CORES) $(if $(RECORD),--record) --out build/signoff_eco1
+	touch $@
 
-own-scripts-mwd-eco1:
+own-scripts-mwd-eco1: $(STAMPS)/own_scripts_mwd_eco1
+$(STAMPS)/own_scripts_mwd_eco1: $(ECO1_RESULTS)/6_final.odb $(SOURCE_SUM)
+	mkdir -p $(STAMPS) && rm -f $@
 	$(SHARED_LOCK) $(MAKE) -k --no-print-directory lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO1_VARIANT) \
 	  SPEF=$(ECO1_RESULTS)/6_final.spef TIMING_DIR=build/timing_eco1 SCAN_DIR=build/scan_eco1
+	touch $@
 
 # No lane cell or wire may move in the ECO, so its per-lane report must equal release 1.0's row for
 # row (the header line names the database).

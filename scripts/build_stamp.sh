@@ -4,8 +4,9 @@
 # make judges its stages by file dates, and a new checkout dates every source after every database in
 # a build folder kept from an earlier session, so make would start again from synthesis. save writes
 # the content sum of the sources that the build reads; resume, when the sum is unchanged, dates the
-# build folder's files after the sources again, in their old order, and lists their old dates in
-# build/resume_N.txt so that a run record can name both parts.
+# build folder's files (the sign-off parts' stamps and the sources' sum included) after the sources
+# again, in their old order, and lists their old dates in build/resume_N.txt so that a run record can
+# name both parts.
 set -uo pipefail
 sources="rtl tb model flow constraints scripts eco tests signoff design.json Makefile"
 stamp=build/source.sum
@@ -20,7 +21,10 @@ fi
 
 case "${1:-}" in
   save)
-    echo "$sum" > "$stamp"
+    # The sum is rewritten only when it changes, since the sign-off parts' stamps depend on its date.
+    if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$sum" ]; then
+      echo "$sum" > "$stamp"
+    fi
     echo "$(date '+%F %T') part started, commit $(git rev-parse --short HEAD), sources $sum, host $(hostname), $(nproc) cores" >> "$log"
     ;;
   resume)
@@ -34,7 +38,7 @@ case "${1:-}" in
     fi
     part=$(ls build/resume_*.txt 2>/dev/null | wc -l)
     list=build/resume_$((part + 1)).txt
-    find build/flow/ build/eco1/ -type f -printf '%T@ %p\n' 2>/dev/null | sort -n > "$list"
+    find build/flow/ build/eco1/ build/stamps/ "$stamp" -type f -printf '%T@ %p\n' 2>/dev/null | sort -n > "$list"
     # The files keep their order within the last two seconds, after a checkout made before them and
     # before anything that this run writes.
     count=$(wc -l < "$list")
