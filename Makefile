@@ -477,9 +477,11 @@ $(ECO1_SYNTH): $(ECO1_PATCHES) $(wildcard rtl/*.sv) eco/config.mk flow/config.mk
 
 # Sign-off of each level and its own scripts. The own scripts read the flow's final extraction, which
 # equals sign-off's, so they run beside the sign-off run. Every step runs, and a part fails if any
-# of its steps did. RECORD=1 writes each level's figures to runs/signoff.csv under its own name; the
-# two runs then hold a lock while they run, so that neither writes the file over the other's rows.
-RECORD_LOCK = $(if $(RECORD),flock build/signoff_record.lock)
+# of its steps did. RECORD=1 writes each level's figures to runs/signoff.csv under its own name.
+# The two sign-off runs never run at once: two at once needed more than the machine's 48 GB (run
+# r16, where the kernel killed one of them), and the lock also keeps either from writing the record
+# over the other's rows.
+SIGNOFF_LOCK = flock build/signoff_run.lock
 
 # Detailed routing at 8 threads holds about 43 GB of the machine's 48 (run r15, where it was killed
 # once with bench builds beside it), so it takes the memory lock alone, and the sign-off runs and own
@@ -506,7 +508,7 @@ signoff-mwd: eco-vt
 signoff-run-mwd: $(STAMPS)/signoff_mwd$(RECORDED)
 $(STAMPS)/signoff_mwd$(RECORDED): $(ECO_VT_RESULTS)/6_final.odb $(SOURCE_SUM)
 	mkdir -p $(STAMPS) && rm -f $@
-	$(SHARED_LOCK) $(RECORD_LOCK) signoff run signoff/mwd.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) -D variant=$(ECO_VT_VARIANT) --out build/signoff_full
+	$(SHARED_LOCK) $(SIGNOFF_LOCK) signoff run signoff/mwd.toml -j $(SIGNOFF_CORES) $(if $(RECORD),--record) -D variant=$(ECO_VT_VARIANT) --out build/signoff_full
 	touch $@
 
 own-scripts-mwd: $(STAMPS)/own_scripts_mwd
@@ -525,7 +527,7 @@ signoff-mwd-eco1: eco1
 signoff-run-mwd-eco1: $(STAMPS)/signoff_mwd_eco1$(RECORDED)
 $(STAMPS)/signoff_mwd_eco1$(RECORDED): $(ECO1_RESULTS)/6_final.odb $(SOURCE_SUM)
 	mkdir -p $(STAMPS) && rm -f $@
-	$(SHARED_LOCK) $(RECORD_LOCK) signoff run signoff/mwd_eco1.toml -j $(SIGNOFF_ECO1_CORES) $(if $(RECORD),--record) --out build/signoff_eco1
+	$(SHARED_LOCK) $(SIGNOFF_LOCK) signoff run signoff/mwd_eco1.toml -j $(SIGNOFF_ECO1_CORES) $(if $(RECORD),--record) --out build/signoff_eco1
 	touch $@
 
 own-scripts-mwd-eco1: $(STAMPS)/own_scripts_mwd_eco1

@@ -858,6 +858,10 @@ written. Test names are runs of the testbench
        and left none without a guide) before the incremental router
        starts, and ends with a check that every net of two or more pins has
        a wire or a guide. In r16's part 4 both sessions passed that check and
-       the routing wrote ECO 1's database with 0 violations. The check has
-       not yet been seen to fail on a bad input.
-     - release run r16 (part 4, ``make eco1``), runs/r16_release_run.rst
+       the routing wrote ECO 1's database with 0 violations. ``make
+       eco1-guides-case`` runs the func session on r16's graft without the
+       global route of the nets that lost their wires, as the session stood
+       before aaf046b: the check stopped it with 511 nets without a wire or
+       a guide, and no database was written.
+     - release run r16 (part 4, ``make eco1``), runs/r16_release_run.rst;
+       ``make eco1-guides-case`` (its log excerpt in that record)
