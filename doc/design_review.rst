@@ -689,6 +689,25 @@ written. Test names are runs of the testbench
        unchanged; the databases are judged in r16's own record.
      - release run r16
 
+   * - L-36
+     - Two sign-off runs at once do not fit the machine's 48 GB: in r16's
+       part 5 the kernel killed ``mwd_eco1``'s sign-off run when a
+       ``--release`` run of ``mwd``, started by hand, ran beside it. Under
+       ``make signoff`` the two levels' runs were kept apart only by the
+       record's lock, so without ``RECORD=1`` a resumed run could start
+       both at once. And a resumed ``make signoff`` ran every sign-off run
+       again, passed or not (release 1.0's, 30 minutes, ran twice in r16).
+     - medium
+     - Closed in commits 003a966 and 82c1c8c: the two sign-off runs take
+       one lock whether or not they write the record; each sign-off run and
+       each level's own scripts are file targets with a stamp in
+       build/stamps, dated after the database they judged and the sources'
+       sum, which ``scripts/build_stamp.sh`` rewrites only when a source
+       changes. r16's part 6 ran the unfinished parts by name, since its
+       first parts had no stamps; a whole resumed run with the stamps has
+       not yet been run.
+     - release run r16 (parts 5 and 6), runs/r16_release_run.rst
+
    * - E-1
      - ``make signoff`` with the ECO does not fit a session that must land
        within six hours. Release 1.0's run took 260 minutes, and an ECO that
@@ -703,7 +722,13 @@ written. Test names are runs of the testbench
        minutes of sign-off (with 25 minutes lost to two stops of ``make
        signoff``, review L-35); the ECO's graft and repair took 7 minutes
        beside the sign-off and its routing 26. The run did not end within
-       the session.
+       its first session. In all, r16's work without its stops came to
+       about 4 h 55 min on this host (release 1.0's flow 2 h 27 min, its
+       rounds 50 min, its sign-off 30 min beside the ECO's graft and
+       repair, the ECO's routing 29 min, report 5 min and sign-off 34
+       min); on the Xeon host at about twice the stage times it would not
+       fit, so the run resumes from the last database written (six parts
+       in r16, over two sessions).
      - release run r16 (runs/r16_release_run.rst)
    * - E-2
      - CE_THRESHOLD = 4 and INGRESS_CORRECTED = 0x0123. Software clears the

@@ -21,4 +21,4 @@ r13-vt,sign-off (SIGNOFF PASS; r13 to its first ECO round, swap round with hold 
 r14,release run (SIGNOFF PASS; make signoff from a clean checkout of 9e07edd; release 1.0),caff517,6,110296,17141,204.984 x 202.5,59.1,+0.61 (transmit lanes SS; core +5.4),0,+2.8 (transmit lanes SS; core func FF +3.8; shift FF +3.8),0,0,r14_release_run.rst
 r15,detailed route and final report (release 1.0 rebuilt on this host; the router was killed once by the kernel and restarted; stopped before release 1.0's ECO rounds),caff517,6,110296,,204.984 x 202.5,,+0.6 (transmit lanes SS; routed; flow's RC rules),,+2.8 (transmit lanes SS; routed),0,0,r15_repeatability.rst
 r15-eco1,ECO 1 repair (trial on r15's routed database before release 1.0's rounds; routing stopped in its second try),caff517 + eco/rtl.patch,6,,,204.984 x 202.5,,-31.0 (func; the start's own misses; setup repair left out),,+3.2 (func and shift; flow's estimate),,,r15_eco1_trial.rst
-r16,release run of 1.1 (release 1.0 rebuilt: SIGNOFF PASS on mwd; ECO 1 routed with 0 violations after the fix of E-15; on it equiv frozen slack and the ECO's goals pass by hand; full sign-off of mwd_eco1 not yet run),caff517 + eco/rtl.patch,6,110296,17140,204.984 x 202.5,59.1,+0.98 (transmit lanes SS; core +6.5),0,+2.8 (transmit lanes SS; core func FF +4.6; shift FF +4.6),0,0,r16_release_run.rst
+r16,release run of 1.1 (SIGNOFF PASS on mwd and mwd_eco1; make signoff from a clean checkout of 474fe14 in six parts; ECO 1 routed with 0 violations; per-lane report and pin order equal to release 1.0's),caff517 + eco/rtl.patch,6,110691,17182,204.984 x 202.5,59.2,+0.98 (transmit lanes SS; core +6.5),0,+2.8 (transmit lanes SS; core func FF +4.4; shift FF +4.4),0,0,r16_release_run.rst
