@@ -704,8 +704,10 @@ written. Test names are runs of the testbench
        build/stamps, dated after the database they judged and the sources'
        sum, which ``scripts/build_stamp.sh`` rewrites only when a source
        changes. r16's part 6 ran the unfinished parts by name, since its
-       first parts had no stamps; a whole resumed run with the stamps has
-       not yet been run.
+       first parts had no stamps. After the release, on r16's build folder,
+       ``make signoff`` stopped by hand during ``mwd_eco1``'s sign-off went
+       on with that run alone (own scripts and release 1.0's sign-off not
+       repeated), and a third start ran nothing but ``lanes-equal``.
      - release run r16 (parts 5 and 6), runs/r16_release_run.rst
 
    * - E-1

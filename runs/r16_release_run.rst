@@ -430,3 +430,26 @@ flow 2 h 27 min, its two rounds 50 min, its sign-off 30 min (the ECO's graft and
 the ECO's routing, report and GDS 34 min, and ECO 1's sign-off 34 min. The stops cost about 25
 minutes between parts 1 to 3, the ECO's first routing (26 minutes, review E-15) and the gap to part
 4, and release 1.0's second sign-off in part 5 with the killed run.
+
+After the release: a stopped ``make signoff`` resumed with the stamps
+---------------------------------------------------------------------
+
+On the same build folder, with r16's checkout moved to 1de07c5 (the release commit, which has the
+sign-off stamps of 003a966 and the lock of 82c1c8c), ``make signoff CORES=8`` without ``RECORD``
+was run three times as a test of the resume (not part of the release; build/release_run.log lists
+the three starts):
+
+- A, 21:48:16: the sources had changed since part 5's save, so make judged by dates; every database
+  was up to date. Both levels' own scripts ran side by side and passed (stamps at 22:01), release
+  1.0's sign-off ran (SIGNOFF PASS mwd, 28 passed: without ``--record`` the record check compares
+  with runs/signoff.csv and passed; stamp at 22:18:11), and ``mwd_eco1``'s sign-off started after
+  it. At 22:19:10 the run was stopped by hand (SIGTERM to its process group), 54 s into that
+  sign-off run;
+- B, 22:19:28: ``build_stamp: 351 files of the earlier run dated after the sources again``; make
+  ran no flow stage, no own scripts (``Nothing to be done for 'own-scripts-mwd'`` and for
+  ``own-scripts-mwd-eco1``) and not release 1.0's sign-off, only ``mwd_eco1``'s: SIGNOFF PASS
+  mwd_eco1, 29 passed (22:19 to 22:49), then ``lanes-equal``; exit 0 at 22:50;
+- C, 22:50:22: 352 files re-dated, nothing run but ``lanes-equal``; exit 0 after 2 s.
+
+So a release run stopped at any point now goes on without repeating a stage, an own script or a
+sign-off run that had passed.

@@ -146,9 +146,8 @@ Closed:
   database; the repair sessions' check that every net has a wire or a guide is seen to fail on a bad
   input (`make eco1-guides-case`: 511 nets, no database written);
 - the RTL, frozen at caff517, and the self-checking testbench with its reference model; coverage,
-  mutants and the bench's bad-input cases run in CI, for both levels (11 parts, 1,577 s on a clean
-  checkout of 9be738a with an empty HOME; the ECO level's function checks start after global
-  placement, so CI takes about 26 minutes against about 14 for release 1.0's parts alone);
+  mutants and the bench's bad-input cases run in CI, for both levels (11 parts passed, 1,046 s on a
+  clean checkout of 1de07c5 with an empty HOME, on this host with nothing beside it);
 - release 1.0's sign-off: SIGNOFF PASS on the release run r14 (and again on r16's rebuild), a routed, DRC- and LVS-clean database on the
   freeze outline, with setup and hold in both modes at SS, TT and FF, the transmit window at SS and
   FF (review L-32), the receive window, the clock targets (insertion, skew, port registers, clock
@@ -171,8 +170,10 @@ Closed:
 Open:
 - the release run of both levels takes about 4 h 55 min of work on this host without stops (r16)
   and about twice that on the Xeon host, so it resumes across sessions (see "Release run time"); a
-  run inside about five hours on the slower host, as planned, is not reached, and the resume with
-  sign-off stamps (commit 003a966) has not yet been run as a whole;
+  run inside about five hours on the slower host, as planned, is not reached. The resume with
+  sign-off stamps (commit 003a966) was tested after the release on r16's build folder: stopped
+  during `mwd_eco1`'s sign-off, `make signoff` went on with that run alone, and a third start ran
+  nothing (runs/r16_release_run.rst, last section);
 - two runs of one commit give other databases (review L-25): the content is equal up to global
   routing on this host (runs r15 and r16: equal DEF and route guides), but the internal order differs
   (caused by `flow/east_edge.tcl` ordering by handle text, which release 1.0's frozen scripts keep),
