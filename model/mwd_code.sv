@@ -100,6 +100,12 @@ package mwd_code_pkg;
     return beat;
   endfunction
 
+  function automatic int beat_corrected(beat_t beat);
+    int count = 0;
+    for (int w = 0; w < 4; w++) if (secded_class(beat[72*w +: 72]) == WORD_SINGLE) count++;
+    return count;
+  endfunction
+
   // the line as ingress stores it, with the number of corrected words and the poison flag
   function automatic line_t ingress_line(line_t raw, output int corrected, output bit poisoned);
     line_t stored;

@@ -3,6 +3,12 @@
 package mwd_reference_pkg;
   import mwd_code_pkg::*;
 
+  // register writes that meet the corrected-error count
+  localparam int CE_WRITE_NONE = 0;
+  localparam int CE_WRITE_COUNTER = 1;
+  localparam int CE_WRITE_THRESHOLD = 2;
+  localparam int CE_WRITE_STATUS = 3;
+
   class write_record;
     int number = 0;
     logic [9:0] tag = '0;
@@ -10,6 +16,7 @@ package mwd_reference_pkg;
     line_t stored;
     bit poisoned = 0;
     int corrected = 0;
+    int corrected_late = 0;
     longint accepted_cycle = 0;
     int version = 0;
 
@@ -124,6 +131,14 @@ package mwd_reference_pkg;
     int responses = 0;
     int status_count[4] = '{default: 0};
 
+    // INGRESS_CORRECTED, CE_THRESHOLD and IRQ_STATUS[3] as the block holds them
+    int corrected_count = 0;
+    int ce_threshold = 0;
+    bit ce_status = 0;
+    bit ce_crossed = 0;
+    bit ce_hold = 0;
+    int ce_beats[$];
+
     function new();
       foreach (write_by_tag[i]) write_by_tag[i] = -1;
       foreach (read_by_tag[i]) read_by_tag[i] = -1;
@@ -150,6 +165,56 @@ package mwd_reference_pkg;
       rewrites_local = 0;
       rewrites_mirror = 0;
       stale_acks = 0;
+    endfunction
+
+    // Corrected-error threshold, one core edge at a time. The words were counted in the cycle that the edge
+    // ends, and a register write of that cycle acts at the edge. The crossing is taken from the base that
+    // the cycle counts from, against the threshold before the write, and sets IRQ_STATUS[3] an edge later.
+    function void ce_edge(int words, int target = CE_WRITE_NONE, logic [15:0] data = '0,
+                          logic [3:0] strobe = 4'hF);
+      logic [15:0] mask = {{8{strobe[1]}}, {8{strobe[0]}}};
+      int base = corrected_count;
+      int next;
+      bit crossed;
+      if (target == CE_WRITE_COUNTER) base = int'(16'(base) & ~mask);
+      next = base + words;
+      if (next > 'hFFFF) next = 'hFFFF;
+      crossed = ce_threshold != 0 && base < ce_threshold && next >= ce_threshold;
+      if (target == CE_WRITE_STATUS && strobe[0] && data[3]) ce_status = 0;
+      if (ce_crossed) ce_status = 1;
+      ce_crossed = crossed;
+      if (target == CE_WRITE_THRESHOLD) ce_threshold = int'((16'(ce_threshold) & ~mask) | (data & mask));
+      corrected_count = next;
+    endfunction
+
+    // a beat counted at ingress, apart from any register write unless the bench holds it for a meeting
+    function void corrected_beat(int words);
+      if (ce_hold) begin
+        ce_beats.push_back(words);
+        return;
+      end
+      ce_edge(words);
+      ce_edge(0);
+    endfunction
+
+    // a register write apart from any count
+    function void register_write(int target, logic [15:0] data, logic [3:0] strobe);
+      ce_edge(0, target, data, strobe);
+      ce_edge(0);
+    endfunction
+
+    // The held beats and one register write that acts write_edge edges after the counting edge (0 at the
+    // same edge, negative before it). Only one held beat may carry corrected words.
+    function void ce_meeting(int write_edge, int target, logic [15:0] data, logic [3:0] strobe);
+      int words = 0;
+      foreach (ce_beats[b]) begin
+        if (ce_beats[b] != 0 && words != 0) fail("a meeting with corrected words in more than one beat");
+        if (ce_beats[b] != 0) words = ce_beats[b];
+      end
+      ce_beats.delete();
+      ce_hold = 0;
+      for (int e = (write_edge < 0 ? write_edge : 0) - 1; e <= (write_edge > 0 ? write_edge : 0) + 1; e++)
+        ce_edge(e == 0 ? words : 0, e == write_edge ? target : CE_WRITE_NONE, data, strobe);
     endfunction
 
     function line_history history(address_t address);
@@ -194,6 +259,8 @@ package mwd_reference_pkg;
       record.tag = tag;
       record.address = address;
       record.stored = ingress_line(raw, record.corrected, record.poisoned);
+      record.corrected_late = beat_corrected(raw[575:288]);
+      corrected_beat(beat_corrected(raw[287:0]));
       record.accepted_cycle = cycle;
       record.mirror_expected = mirror_enable && !mode_changing;
       record.allocated_local_only = !mirror_enable && !mode_changing;
@@ -212,6 +279,7 @@ package mwd_reference_pkg;
     function void write_complete(int number);
       write_record record = writes[number];
       record.complete = 1;
+      corrected_beat(record.corrected_late);
       corrected_words += record.corrected;
       if (record.poisoned) poisoned_writes++;
     endfunction
@@ -671,6 +739,12 @@ package mwd_reference_pkg;
       epoch = 0;
       policy = 0;
       clear_counts();
+      corrected_count = 0;
+      ce_threshold = 0;
+      ce_status = 0;
+      ce_crossed = 0;
+      ce_hold = 0;
+      ce_beats.delete();
     endfunction
 
     function int writes_in_flight();

@@ -25,6 +25,7 @@ module mwd_axi_master (
 
   bit write_active = 0;
   bit read_active = 0;
+  longint write_accepted_cycle = 0;
   int write_wait_cycles = 0;
   int ready_delay = 0;
 
@@ -71,6 +72,7 @@ module mwd_axi_master (
       end
       if (s_axil_awvalid && s_axil_awready) address_done = 1;
       if (s_axil_wvalid && s_axil_wready) data_done = 1;
+      if (address_done && data_done) write_accepted_cycle = mwd_tb_pkg::cycle;
       settle();
       if (address_done) s_axil_awvalid = 0;
       if (data_done) s_axil_wvalid = 0;
