@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 
 SIGNOFF = signoff run signoff/mwd.toml -j $(CORES)
 
-.PHONY: eco1-src eco1-synth eco1-bench-case eco1-guides-case eco1-design eco1-fourstate eco1 signoff-mwd signoff-run-mwd own-scripts-mwd signoff-mwd-eco1 signoff-run-mwd-eco1 own-scripts-mwd-eco1 lanes-equal model all synth floorplan place global-place cts route finish pin-order check-floorplan \
+.PHONY: signoff-mwd signoff-run-mwd own-scripts-mwd model all synth floorplan place global-place cts route finish pin-order check-floorplan \
   check-floorplan-case eco eco-vt eco-vt-case bench-cases timing picture early signoff-design coverage fourstate lanes clocks cells timing-cases scan-shift scan-shift-case handoff handoff-pin-order bumps handoff-case ci signoff clean-flow
 
 all: finish
@@ -193,8 +193,7 @@ fourstate:
 # CI parts, side by side
 # .ci/run starts at most four recipes at once (make -j 4), and every part has its own thread count
 # below, so CI never takes more than 15 threads (6 + 6 + 2 + 1).
-CI_PARTS := signoff-design fourstate bench-cases global-place early check-floorplan check-floorplan-case handoff-case \
-  eco1-design eco1-fourstate eco1-bench-case
+CI_PARTS := signoff-design fourstate bench-cases global-place early check-floorplan check-floorplan-case handoff-case
 CI_TARGETS := $(addprefix ci-,$(CI_PARTS))
 .PHONY: $(CI_TARGETS) ci-summary
 PART_CORES = 1
@@ -202,11 +201,9 @@ PART_CORES = 1
 ci: $(CI_TARGETS)
 
 ci-early ci-check-floorplan ci-check-floorplan-case ci-handoff-case: ci-global-place
-# The ECO level's function checks take the threads that placement leaves.
-ci-eco1-design: ci-global-place
 
-ci-signoff-design ci-global-place ci-early ci-eco1-design: PART_CORES = 6
-ci-bench-cases ci-eco1-bench-case: PART_CORES = 2
+ci-signoff-design ci-global-place ci-early: PART_CORES = 6
+ci-bench-cases: PART_CORES = 2
 
 $(CI_TARGETS): ci-%:
 	@mkdir -p build/ci
@@ -290,8 +287,9 @@ timing-cases:
 	  openroad -no_init -exit -threads 3 scripts/lane_report.tcl > build/timing/case_lanes_buffer.log 2>&1
 	grep -q "^FAIL mtx1_cmd\[2\] has the output buffer BUFx4f_ASAP7_75t_SL, 89 other lanes BUFx6f_ASAP7_75t_SL" build/timing/case_lanes_buffer.log
 
-# the bench must reject a lane 1 ps late, a forwarded clock whose edges swap the unit intervals, and
-# (random-start run) a lane cell whose pin depends on the start state of its flops
+# the bench must reject a lane 1 ps late, a forwarded clock whose edges swap the unit intervals,
+# (random-start run) a lane cell whose pin depends on the start state of its flops, and a
+# corrected-error crossing taken from the old count in a cycle that clears the counter
 bench-cases:
 	$(SIGNOFF) --only bench --out build/bench_cases
 	build/bench_cases/bench/obj/bench +test=latency +lane_fault=late +period_ns=1 > build/bench_cases/late.log 2>&1
@@ -304,6 +302,14 @@ bench-cases:
 	patch -s -d build/bench_start_case/tree -p1 < tests/cases/lane_cell_start_state.patch
 	! (cd build/bench_start_case/tree && signoff run signoff/mwd.toml -j $(CORES) --only bench --out ../out) > build/bench_start_case/bench.log 2>&1
 	grep -q "fail run/test=latency,verilator+rand+reset+2" build/bench_start_case/bench.log
+	rm -rf build/bench_ce_case && mkdir -p build/bench_ce_case/tree/flow
+	cp -r design.json signoff rtl tb model constraints build/bench_ce_case/tree/
+	cp flow/config.mk build/bench_ce_case/tree/flow/
+	patch -s -d build/bench_ce_case/tree -p1 < tests/cases/ce_crossing_from_old_count.patch
+	! (cd build/bench_ce_case/tree && signoff run signoff/mwd.toml -j $(CORES) --only bench --out ../out) > build/bench_ce_case/bench.log 2>&1
+	grep -q "fail run/test=errors" build/bench_ce_case/bench.log
+	grep -q "^BENCH ERROR .*: clear sweep: write 0 edges after a count of 4 at threshold 4: INGRESS_CORRECTED 00000004 and IRQ_STATUS\[3\] 0, expected 00000004 and 1" \
+	  build/bench_ce_case/out/bench/run.test=errors.log
 
 # scan shift simulation of a database, the final one unless SCAN_DB names another
 SCAN_DB ?= $(RESULTS)/6_final.odb
@@ -357,143 +363,28 @@ handoff-case:
 	  echo "bumps.tcl rejects a pattern that leaves the die"; \
 	fi
 
-# Functional ECO 1 (release 1.1). Release 1.0's sources stay as they are; the ECO's RTL and test
-# changes are the patches in eco/, applied to a copy under build/eco1/src. The copy is refreshed by
-# content, so a stage that reads it is redone only when a patched file really changes.
-ECO1 := build/eco1
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-
-# Parts that run side by side each patch a copy of their own before the refresh.
-eco1-src:
-	stage=$(ECO1)/stage.$$$$; rm -rf $$stage && mkdir -p $$stage/tests $(ECO1)/src && \
-	cp -r rtl tb model $$stage/ && cp -r tests/fourstate tests/scan tests/cases $$stage/tests/ && \
-	for patch in $(ECO1_PATCHES); do patch -s -d $$stage -p1 < $$patch || exit 1; done && \
-	rsync -rc --delete $$stage/ $(ECO1)/src/ && rm -rf $$stage
-
-# ECO 1's lock, design, bench, coverage and mutants on the patched copy, and its four-state
-# simulation
-eco1-design: eco1-src
-	signoff run signoff/mwd_eco1.toml -j $(CORES) --only lock,design,bench,coverage,mutants --out build/eco1/signoff_design
-
-eco1-fourstate: eco1-src
-	$(MAKE) -C $(ECO1)/src/tests/fourstate all RTL=$(CURDIR)/$(ECO1)/src/rtl BUILD=$(CURDIR)/$(ECO1)/fourstate
-
-# The bench must reject a crossing taken from the old count in a cycle that clears the counter.
-eco1-bench-case: eco1-src
-	rm -rf $(ECO1)/case && mkdir -p $(ECO1)/case
-	cp -r $(ECO1)/src $(ECO1)/case/src
-	patch -s -d $(ECO1)/case/src -p1 < eco/cases/ce_crossing_from_old_count.patch
-	sed 's#build/eco1/src/#$(ECO1)/case/src/#' eco/mwd_eco1.json > $(ECO1)/case/design.json
-	! signoff run signoff/mwd_eco1.toml -j $(CORES) --only bench -D design=$(ECO1)/case/design.json \
-	  --out $(ECO1)/case/out > $(ECO1)/case/bench.log 2>&1
-	grep -q "fail run/test=errors" $(ECO1)/case/bench.log
-	grep -q "^BENCH ERROR .*: clear sweep: write 0 edges after a count of 4 at threshold 4: INGRESS_CORRECTED 00000004 and IRQ_STATUS\[3\] 0, expected 00000004 and 1" \
-	  $(ECO1)/case/out/bench/run.test=errors.log
-	@echo "the ECO 1 bench rejects eco/cases/ce_crossing_from_old_count.patch"
-
-# synthesis of the patched RTL with release 1.0's settings; its netlist is files.synth of mwd_eco1
-ECO1_SYNTH := $(WORK)/results/asap7/mwd/eco1_synth/1_2_yosys.v
-eco1-synth: eco1-src
-	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
-	  WORK_HOME=$(WORK) FLOW_VARIANT=eco1_synth NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)' synth
+# Functional ECO 1 (release 1.1) is part of the RTL from release 1.2 on. Its stage, patches and
+# sign-off level (flow/eco1_*.tcl, eco/, signoff/mwd_eco1.toml) build release 1.1 at commit 1de07c5.
 
 # protocol models, outside CI (rumur)
 model:
 	$(MAKE) -C model/murphi model MURPHI_BUILD=$(CURDIR)/build/murphi
 
-# ECO 1 stage on release 1.0's final database (after the swap round), read with the swap round's own
-# extraction, which equals sign-off's, so that it runs beside release 1.0's sign-off. The graft
-# (flow/eco1_patch.tcl), the repair of each mode (flow/eco1_repair.tcl) and the detailed routing
-# (scripts/eco_route.sh with flow/eco_route.tcl, as in release 1.0's first round) are sessions of
-# their own.
-# ECO1_START names the results folder of the start database (release 1.0's swap round), and
-# ECO1_START_SYNTH release 1.0's synthesized netlist, which the same graft makes the ECO level's
-# files.synth.
-ECO1_START ?= $(ECO_VT_RESULTS)
-ECO1_START_SYNTH ?= $(RESULTS)/1_synth.odb
-ECO1_VARIANT ?= $(ECO_VT_VARIANT)_eco1
-ECO1_RESULTS := $(WORK)/results/asap7/mwd/$(ECO1_VARIANT)
-ECO1_LOGS := $(WORK)/logs/asap7/mwd/$(ECO1_VARIANT)
-ECO1_SETUP_MARGIN ?= 0
-ECO1_HOLD_MARGIN ?= 3
-ECO1_ENV = MWD_ECO_SPEF=$(ECO1_START)/6_final.spef MWD_ECO_BASE=$(ECO1_RESULTS)/base.tsv \
-  MWD_ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) MWD_ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN)
-
-eco1: $(ECO1_RESULTS)/6_final.odb
-
-# The start's synthesized netlist comes from the flow run that made the start, so it is only
-# checked here: a target of its own could start a second flow run in the same variant. The graft
-# with both repairs, the routing and the final report are file targets of their own, so that a run
-# stopped after one of them goes on from its database.
-$(ECO1_RESULTS)/6_0_eco1_repaired.odb: $(ECO1_START)/6_final.odb $(ECO1_SYNTH) flow/eco1_base.tcl \
-  flow/eco1_patch.tcl flow/eco1_repair.tcl
-	test -f $(ECO1_START_SYNTH)
-	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(WORK)/reports/asap7/mwd/$(ECO1_VARIANT)
-	set -o pipefail; MWD_DB=$(ECO1_START_SYNTH) MWD_ECO_NETLIST=$(ECO1_SYNTH) \
-	  MWD_ECO_NETLIST_OUT=$(ECO1_RESULTS)/1_2_yosys.v MWD_OUTPUT=/dev/null \
-	  openroad -no_init -exit flow/eco1_patch.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_netlist.log
-	cp $(ECO1_START)/1_synth.sdc $(ECO1_RESULTS)/
-	set -o pipefail; MWD_DB=$(ECO1_START)/6_final.odb MWD_ECO_BASE=$(ECO1_RESULTS)/base.tsv \
-	  openroad -no_init -exit flow/eco1_base.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_base.log
-	set -o pipefail; MWD_DB=$(ECO1_START)/6_final.odb MWD_ECO_NETLIST=$(ECO1_SYNTH) \
-	  MWD_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_graft.odb FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -exit flow/eco1_patch.tcl 2>&1 | tee $(ECO1_LOGS)/eco1_patch.log
-	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=eco1_func \
-	  $(ECO1_ENV) MWD_ECO_MODE=func MWD_ECO_SDC=$(CURDIR)/constraints/mwd_func.sdc \
-	  MWD_ECO_INPUT=$(ECO1_RESULTS)/6_0_eco1_graft.odb MWD_ECO_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_func.odb
-	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco1_repair.tcl RUN_LOG_NAME_STEM=eco1_shift \
-	  $(ECO1_ENV) MWD_ECO_MODE=shift MWD_ECO_SDC=$(CURDIR)/constraints/mwd_shift.sdc \
-	  MWD_ECO_INPUT=$(ECO1_RESULTS)/6_0_eco1_func.odb MWD_ECO_OUTPUT=$(ECO1_RESULTS)/6_0_eco1_repaired.odb
-	test -f $@
-
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_0_eco1_repaired.odb flow/eco_route.tcl
-	$(ROUTER_LOCK) scripts/eco_route.sh $(ECO1_RESULTS)/6_0_eco1_repaired.odb $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_LOGS) 4 \
-	  $(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
-	test -f $@
-
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
-	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	cp $(ECO1_START)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
-	$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT) do-6_report do-gds
-	MWD_DB=$@ openroad -python -no_init -exit scripts/grid_collisions.py
-
-# The closing check of flow/eco1_repair.tcl must stop a func session that leaves the graft's nets
-# without guides (tests/cases/eco1_graft_nets_unguided.tcl). It reads the ECO stage's graft.
-eco1-guides-case:
-	mkdir -p build/eco1_guides_case
-	rm -f build/eco1_guides_case/case.odb
-	test -f $(ECO1_RESULTS)/6_0_eco1_graft.odb
-	-$(ECO_ORFS) FLOW_VARIANT=$(ECO1_VARIANT)_guides_case run RUN_SCRIPT=$(CURDIR)/tests/cases/eco1_graft_nets_unguided.tcl \
-	  RUN_LOG_NAME_STEM=guides_case $(ECO1_ENV) MWD_ECO_MODE=func MWD_ECO_SDC=$(CURDIR)/constraints/mwd_func.sdc \
-	  MWD_CASE_SCRIPT=$(CURDIR)/flow/eco1_repair.tcl MWD_ECO_INPUT=$(ECO1_RESULTS)/6_0_eco1_graft.odb \
-	  MWD_ECO_OUTPUT=$(CURDIR)/build/eco1_guides_case/case.odb > build/eco1_guides_case/case.log 2>&1
-	test ! -f build/eco1_guides_case/case.odb
-	grep -q "^case: the global route of the nets without wires is left out" build/eco1_guides_case/case.log
-	grep -q "eco1_repair: [1-9][0-9]* nets have neither wires nor guides" build/eco1_guides_case/case.log
-	@echo "eco1_repair rejects tests/cases/eco1_graft_nets_unguided.tcl"
-
-$(ECO1_SYNTH): $(ECO1_PATCHES) $(wildcard rtl/*.sv) eco/config.mk flow/config.mk
-	$(MAKE) --no-print-directory eco1-synth
-
-# Sign-off of each level and its own scripts. The own scripts read the flow's final extraction, which
+# Sign-off of the level and its own scripts. The own scripts read the flow's final extraction, which
 # equals sign-off's, so they run beside the sign-off run. Every step runs, and a part fails if any
-# of its steps did. RECORD=1 writes each level's figures to runs/signoff.csv under its own name.
-# The two sign-off runs never run at once: two at once needed more than the machine's 48 GB (run
-# r16, where the kernel killed one of them), and the lock also keeps either from writing the record
-# over the other's rows.
+# of its steps did. RECORD=1 writes the level's figures to runs/signoff.csv under its own name.
+# Two sign-off runs at once need more than the machine's 48 GB (run r16, where the kernel killed
+# one of them), so every sign-off run takes one lock.
 SIGNOFF_LOCK = flock build/signoff_run.lock
 
 # Detailed routing at 8 threads holds about 43 GB of the machine's 48 (run r15, where it was killed
-# once with bench builds beside it), so it takes the memory lock alone, and the sign-off runs and own
+# once with bench builds beside it), so it takes the memory lock alone, and the sign-off run and own
 # scripts, which may run together, take it shared.
 ROUTER_LOCK = mkdir -p build && flock -x build/memory.lock
 SHARED_LOCK = flock -s build/memory.lock
-# The first level's sign-off runs beside its own scripts and the ECO stage's graft and repair, whose
-# detailed routing waits for the memory lock; the second's beside its own scripts alone.
 SIGNOFF_CORES ?= 8
-SIGNOFF_ECO1_CORES ?= 8
-# Each sign-off run and each level's own scripts leave a stamp in build/stamps when they pass (exit
-# 0), dated after the database they judged and the sources' sum (build/source.sum, rewritten by
+# The sign-off run and the own scripts leave a stamp in build/stamps when they pass (exit 0), dated
+# after the database they judged and the sources' sum (build/source.sum, rewritten by
 # scripts/build_stamp.sh only when a source changes), so that make signoff run again goes on without
 # repeating them. A run that writes the record (RECORD=1) has a stamp of its own.
 STAMPS := build/stamps
@@ -515,47 +406,17 @@ own-scripts-mwd: $(STAMPS)/own_scripts_mwd
 $(STAMPS)/own_scripts_mwd: $(ECO_VT_RESULTS)/6_final.odb $(SOURCE_SUM)
 	mkdir -p $(STAMPS) && rm -f $@
 	$(SHARED_LOCK) $(MAKE) -k --no-print-directory lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO_VT_VARIANT) \
-	  SPEF=$(ECO_VT_RESULTS)/6_final.spef TIMING_DIR=build/timing_mwd LANES_CSV=build/timing_mwd/mwd_lanes.csv \
-	  SCAN_DIR=build/scan_mwd
+	  SPEF=$(ECO_VT_RESULTS)/6_final.spef TIMING_DIR=build/timing_mwd SCAN_DIR=build/scan_mwd
 	touch $@
 
-signoff-mwd-eco1: eco1
-	status=0; \
-	$(MAKE) -k --no-print-directory -j 2 signoff-run-mwd-eco1 own-scripts-mwd-eco1 || status=1; \
-	exit $$status
-
-signoff-run-mwd-eco1: $(STAMPS)/signoff_mwd_eco1$(RECORDED)
-$(STAMPS)/signoff_mwd_eco1$(RECORDED): $(ECO1_RESULTS)/6_final.odb $(SOURCE_SUM)
-	mkdir -p $(STAMPS) && rm -f $@
-	$(SHARED_LOCK) $(SIGNOFF_LOCK) signoff run signoff/mwd_eco1.toml -j $(SIGNOFF_ECO1_CORES) $(if $(RECORD),--record) --out build/signoff_eco1
-	touch $@
-
-own-scripts-mwd-eco1: $(STAMPS)/own_scripts_mwd_eco1
-$(STAMPS)/own_scripts_mwd_eco1: $(ECO1_RESULTS)/6_final.odb $(SOURCE_SUM)
-	mkdir -p $(STAMPS) && rm -f $@
-	$(SHARED_LOCK) $(MAKE) -k --no-print-directory lanes clocks cells scan-shift-case FLOW_VARIANT=$(ECO1_VARIANT) \
-	  SPEF=$(ECO1_RESULTS)/6_final.spef TIMING_DIR=build/timing_eco1 SCAN_DIR=build/scan_eco1
-	touch $@
-
-# No lane cell or wire may move in the ECO, so its per-lane report must equal release 1.0's row for
-# row (the header line names the database).
-lanes-equal:
-	tail -n +2 build/timing_mwd/mwd_lanes.csv > build/timing_eco1/lanes_mwd.csv
-	tail -n +2 handoff/mwd_lanes.csv > build/timing_eco1/lanes_eco1.csv
-	diff build/timing_eco1/lanes_mwd.csv build/timing_eco1/lanes_eco1.csv
-	@echo "lanes-equal: the per-lane reports of mwd and mwd_eco1 are equal row for row"
-
-# The whole release run: release 1.0 rebuilt and signed off, and ECO 1 made on its database and
-# signed off, the independent parts side by side. Run again on the same build folder, in the same
-# checkout or a new one of the same sources (scripts/build_stamp.sh), it goes on from the databases
-# already written; build/release_run.log names each part.
+# The whole release run: the block built from RTL to its final database and signed off. Run again
+# on the same build folder, in the same checkout or a new one of the same sources
+# (scripts/build_stamp.sh), it goes on from the databases already written; build/release_run.log
+# names each part.
 signoff:
 	scripts/build_stamp.sh resume
 	scripts/build_stamp.sh save
-	status=0; \
-	$(MAKE) -k --no-print-directory -j 3 signoff-mwd signoff-mwd-eco1 || status=1; \
-	$(MAKE) --no-print-directory lanes-equal || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory signoff-mwd
 
 clean-flow:
 	rm -rf $(WORK)/results/asap7/mwd/$(FLOW_VARIANT) $(WORK)/logs/asap7/mwd/$(FLOW_VARIANT) \

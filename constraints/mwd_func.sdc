@@ -17,6 +17,15 @@ create_clock -name cfg_clk -period $cfg_period -waveform [list 0 [expr {$cfg_per
 set_clock_uncertainty -setup 30 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
+# skew between the cfg_clk and core_clk pins
+# The chip may deliver either clock up to 40 ps ahead of the other at the block pins, so the paths
+# between the two domains carry that skew on top of their own uncertainty, in both directions.
+set cfg_core_skew 40
+foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {30 + $cfg_core_skew}]
+  set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $cfg_core_skew}]
+}
+
 # forwarded transmit clocks
 # Each forwarded clock is the output of a toggle lane cell on the transmit branch. Written with -edges,
 # each of its edges follows the core_clk edge of the same sense, so the timer traces the lane flop

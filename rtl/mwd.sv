@@ -130,18 +130,42 @@ module mwd
   );
 
   // Resets. The core reset takes four stages so that the ports stay quiet for four cycles
-  // after core_rst_n rises.
+  // after core_rst_n rises. Its second and third stages stop the AXI4-Lite writes and the west
+  // and local ports ahead of the logic, so that no port takes a transfer at an edge at which the
+  // logic behind it is reset.
+  logic core_rst_n_second;
+  logic core_rst_n_third;
   logic core_rst_n_sync;
   logic cfg_rst_n_sync;
   logic rst;
   logic cfg_rst;
+  logic port_stop;
+  logic cfg_write_stop;
 
   mwd_sync #(
     .WIDTH  (1),
-    .STAGES (4)
+    .STAGES (2)
   ) u_core_reset_sync (
     .clk (core_clk),
     .d   (core_rst_n),
+    .q   (core_rst_n_second)
+  );
+
+  mwd_sync #(
+    .WIDTH  (1),
+    .STAGES (1)
+  ) u_core_reset_third (
+    .clk (core_clk),
+    .d   (core_rst_n_second),
+    .q   (core_rst_n_third)
+  );
+
+  mwd_sync #(
+    .WIDTH  (1),
+    .STAGES (1)
+  ) u_core_reset_fourth (
+    .clk (core_clk),
+    .d   (core_rst_n_third),
     .q   (core_rst_n_sync)
   );
 
@@ -156,6 +180,8 @@ module mwd
 
   assign rst = ~core_rst_n_sync;
   assign cfg_rst = ~cfg_rst_n_sync;
+  assign port_stop = ~core_rst_n_third;
+  assign cfg_write_stop = ~core_rst_n_second;
 
   // Scan chains are stitched by the flow.
   assign scan_out = '0;
@@ -244,6 +270,7 @@ module mwd
   // mirror link
   logic                   mirror_read_valid;
   logic                   mirror_read_ready;
+  logic                   mirror_read_sent;
   logic [READ_INDEX_W-1:0] mirror_read_index;
   logic [ADDR_W-1:0]      mirror_read_addr;
   logic [EPOCH_W-1:0]     mirror_read_epoch;
@@ -263,6 +290,7 @@ module mwd
   mwd_ingress u_ingress (
     .clk                     (core_clk),
     .rst                     (rst),
+    .port_stop               (port_stop),
     .wr_req_valid            (wr_req_valid),
     .wr_req_ready            (wr_req_ready),
     .wr_req_data             (wr_req_data),
@@ -324,6 +352,7 @@ module mwd
   mwd_scoreboard u_scoreboard (
     .clk                    (core_clk),
     .rst                    (rst),
+    .port_stop              (port_stop),
     .mirror_enable          (mirror_enable),
     .mirror_epoch           (mirror_epoch),
     .link_up                (link_up),
@@ -376,6 +405,7 @@ module mwd
   mwd_local_port u_local_port (
     .clk               (core_clk),
     .rst               (rst),
+    .port_stop         (port_stop),
     .issue_valid       (local_issue),
     .issue_beat        (local_issue_beat),
     .issue_entry       (local_issue_entry),
@@ -398,6 +428,7 @@ module mwd
   mwd_read_ctrl u_read_ctrl (
     .clk                  (core_clk),
     .rst                  (rst),
+    .port_stop            (port_stop),
     .rd_req_valid         (rd_req_valid),
     .rd_req_ready         (rd_req_ready),
     .rd_req_addr          (rd_req_addr),
@@ -419,6 +450,7 @@ module mwd
     .lp_rdat_last         (lp_rdat_last),
     .mirror_read_valid    (mirror_read_valid),
     .mirror_read_ready    (mirror_read_ready),
+    .mirror_read_sent     (mirror_read_sent),
     .mirror_read_index    (mirror_read_index),
     .mirror_read_addr     (mirror_read_addr),
     .mirror_read_epoch    (mirror_read_epoch),
@@ -464,6 +496,7 @@ module mwd
     .write_link_id     (write_link_id),
     .mirror_read_valid (mirror_read_valid),
     .mirror_read_ready (mirror_read_ready),
+    .mirror_read_sent  (mirror_read_sent),
     .mirror_read_index (mirror_read_index),
     .mirror_read_addr  (mirror_read_addr),
     .mirror_read_epoch (mirror_read_epoch),
@@ -517,6 +550,7 @@ module mwd
     .cfg_rst                 (cfg_rst),
     .clk                     (core_clk),
     .rst                     (rst),
+    .write_stop              (cfg_write_stop),
     .s_axil_awvalid          (s_axil_awvalid),
     .s_axil_awready          (s_axil_awready),
     .s_axil_awaddr           (s_axil_awaddr),

@@ -8,6 +8,7 @@ module mwd_csr (
   input  logic        cfg_rst,
   input  logic        clk,
   input  logic        rst,
+  input  logic        write_stop,
 
   // AXI4-Lite
   input  logic        s_axil_awvalid,
@@ -168,7 +169,9 @@ module mwd_csr (
     end
   end
 
-  // The core reset state is a core_clk flop, read here directly because the clocks are synchronous.
+  // The core reset state and the reset synchronizer's second stage are core_clk flops, read here
+  // directly because the clocks are synchronous. The second stage falls two edges before the core
+  // logic is reset, so no write is taken at a cfg_clk edge at which the core registers are in reset.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       aw_held <= 1'b0;
@@ -181,8 +184,8 @@ module mwd_csr (
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
-      s_axil_awready <= ~aw_held_next & ~bvalid_next & ~core_in_reset;
-      s_axil_wready <= ~w_held_next & ~bvalid_next & ~core_in_reset;
+      s_axil_awready <= ~aw_held_next & ~bvalid_next & ~core_in_reset & ~write_stop;
+      s_axil_wready <= ~w_held_next & ~bvalid_next & ~core_in_reset & ~write_stop;
       s_axil_bvalid <= bvalid_next;
       if (do_write) begin
         s_axil_bresp <= (write_index <= REG_LAST) ? RESP_OKAY : RESP_SLVERR;

@@ -7,6 +7,7 @@ module mwd_ingress
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 port_stop,
 
   // west write request
   input  logic                 wr_req_valid,
@@ -236,6 +237,11 @@ module mwd_ingress
     end else begin
       wr_req_ready <= west_ready_next;
       rewrite_ready <= rewrite_ready_next;
+    end
+
+    // stopped an edge ahead of the reset
+    if (port_stop) begin
+      wr_req_ready <= 1'b0;
     end
   end
 

@@ -7,6 +7,7 @@ module mwd_local_port
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                port_stop,
 
   // read issued to the banks this cycle
   input  logic                issue_valid,
@@ -108,6 +109,11 @@ module mwd_local_port
         2'b01:   queue_count <= queue_count + 2'd1;
         default: queue_count <= queue_count;
       endcase
+    end
+
+    // stopped an edge ahead of the reset
+    if (port_stop) begin
+      lp_wr_valid <= 1'b0;
     end
   end
 

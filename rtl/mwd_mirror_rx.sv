@@ -265,7 +265,9 @@ module mwd_mirror_rx
   );
 
   // Pop every pair at once. While training, a pair whose sequence numbers differ drops the frame
-  // of the group that is behind, which realigns groups split by a reset or a flush. A reset or
+  // of the group that is behind, and a frame left alone in one group for the silence window is
+  // dropped, which realigns groups split by a reset or a flush. The far end sends nothing more
+  // until it sees our training frames, so a lone frame would otherwise wait for ever. A reset or
   // failed link drains both buffers.
   assign sequence_gap = head_sequence0 - head_sequence1;
 
@@ -285,6 +287,9 @@ module mwd_mirror_rx
           end else begin
             pop0 = 1'b1;
           end
+        end else if (silence) begin
+          pop0 = nonempty0;
+          pop1 = nonempty1;
         end
       end
       LINK_UP: begin
@@ -436,7 +441,7 @@ module mwd_mirror_rx
   assign silence = (occupancy0 != occupancy1) & (silence_count == 5'(SILENCE_LIMIT - 1));
 
   always_ff @(posedge clk) begin
-    if (rst | ~monitoring | (occupancy0 == occupancy1)) begin
+    if (rst | ~monitoring | (occupancy0 == occupancy1) | ((state == LINK_TRAINING) & silence)) begin
       silence_count <= 5'd0;
     end else if (silence_count != 5'(SILENCE_LIMIT)) begin
       silence_count <= silence_count + 5'd1;
@@ -450,7 +455,7 @@ module mwd_mirror_rx
     cause[2] = monitoring & overflow0;
     cause[3] = monitoring & overflow1;
     cause[4] = training_timeout;
-    cause[5] = monitoring & (silence | (occupancy_gap > INDEX_W'(2)));
+    cause[5] = ((state == LINK_UP) & silence) | (monitoring & (occupancy_gap > INDEX_W'(2)));
     cause[6] = monitoring & (write_timeout | read_timeout);
     cause[7] = frame_checked & checked_crc_ok & ~checked_type_known;
     cause[8] = frame_checked & checked_crc_ok & checked_ack & checked_ack_bad;

@@ -22,6 +22,7 @@ module mwd_mirror_tx
   // read requests
   input  logic                    mirror_read_valid,
   output logic                    mirror_read_ready,
+  output logic                    mirror_read_sent,
   input  logic [READ_INDEX_W-1:0] mirror_read_index,
   input  logic [ADDR_W-1:0]       mirror_read_addr,
   input  logic [EPOCH_W-1:0]      mirror_read_epoch,
@@ -142,6 +143,7 @@ module mwd_mirror_tx
   assign load_read = frame_free & link_usable & ~send_training & reads_waiting & (credits != 4'd0)
                    & ~write_ready & ~write_valid;
   assign load_frame = load_training | load_write | load_read;
+  assign mirror_read_sent = load_read;
 
   always_comb begin
     if (load_frame) begin

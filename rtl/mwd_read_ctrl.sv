@@ -8,6 +8,7 @@ module mwd_read_ctrl
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_stop,
 
   // west read channel
   input  logic                    rd_req_valid,
@@ -35,6 +36,7 @@ module mwd_read_ctrl
   // mirror read requests and read data
   output logic                    mirror_read_valid,
   input  logic                    mirror_read_ready,
+  input  logic                    mirror_read_sent,
   output logic [READ_INDEX_W-1:0] mirror_read_index,
   output logic [ADDR_W-1:0]       mirror_read_addr,
   output logic [EPOCH_W-1:0]      mirror_read_epoch,
@@ -121,6 +123,7 @@ module mwd_read_ctrl
   // clear bit belongs to the accept_count_q registered with it.
 
   logic               enable_q;
+  logic               mirror_open;
   logic [1:0]         policy_q;
   logic [EPOCH_W-1:0] epoch_q;
   logic [COUNT_W-1:0] local_count_q;
@@ -133,6 +136,7 @@ module mwd_read_ctrl
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_q <= 1'b0;
+      mirror_open <= 1'b0;
       policy_q <= POLICY_LOCAL;
       epoch_q <= '0;
       local_count_q <= '0;
@@ -143,6 +147,7 @@ module mwd_read_ctrl
       mirror_clear <= 1'b1;
     end else begin
       enable_q <= mirror_enable;
+      mirror_open <= mirror_enable & link_up;
       policy_q <= read_policy;
       epoch_q <= mirror_epoch;
       local_count_q <= local_write_count;
@@ -167,6 +172,9 @@ module mwd_read_ctrl
   logic [RETURN_SLOTS-1:0][INDEX_W-1:0]   slot_index;
   logic [RETURN_SLOTS-1:0][EPOCH_W-1:0]   slot_epoch;
   logic [RETURN_SLOTS-1:0]                slot_age;
+  logic [RETURN_SLOTS-1:0]                slot_queued;
+  logic [RETURN_SLOTS-1:0]                slot_on_link;
+  logic [SLOT_W-1:0]                      mirror_read_slot;
   logic [RETURN_SLOTS-1:0][1:0]           slot_kind;
   logic [RETURN_SLOTS-1:0]                slot_mirror;
   logic [RETURN_SLOTS-1:0]                slot_fail_low;
@@ -257,6 +265,11 @@ module mwd_read_ctrl
       rd_req_ready <= 1'b0;
     end else begin
       rd_req_ready <= offer_any;
+    end
+
+    // stopped an edge ahead of the reset
+    if (port_stop) begin
+      rd_req_ready <= 1'b0;
     end
   end
 
@@ -432,6 +445,7 @@ module mwd_read_ctrl
   mwd_read_local_queue u_local_queue (
     .clk           (clk),
     .rst           (rst),
+    .port_stop     (port_stop),
     .lp_rdat_valid (lp_rdat_valid),
     .lp_rdat_ready (lp_rdat_ready),
     .lp_rdat_data  (lp_rdat_data),
@@ -538,7 +552,7 @@ module mwd_read_ctrl
     end
   end
 
-  assign arrival_write = (mirror_data_valid & enable_q) ? arrival_hits : '0;
+  assign arrival_write = (mirror_data_valid & mirror_open) ? arrival_hits : '0;
   assign arrival = |arrival_write;
 
   // return buffer datapath
@@ -842,8 +856,8 @@ module mwd_read_ctrl
   assign sram_addr = {sram_high[17:0], sram_low};
   assign sram_tag = sram_high[27:18];
 
-  // A mirror send is dropped in flight if the mirror is disabled meanwhile, since the disable
-  // has already returned its read and its slot.
+  // A mirror send is dropped in flight if the mirror is disabled or the link goes down meanwhile,
+  // since that has already returned its read and its slot.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage2_tag <= 1'b0;
@@ -854,7 +868,7 @@ module mwd_read_ctrl
       stage2_tag <= stage1_valid & stage1_tag;
       stage2_fetch <= stage1_valid & stage1_fetch;
       stage2_local <= stage1_local;
-      stage2_mirror <= stage1_mirror & enable_q;
+      stage2_mirror <= stage1_mirror & mirror_open;
     end
   end
 
@@ -870,7 +884,7 @@ module mwd_read_ctrl
   logic              load_mirror;
 
   assign send_addr = stage2_bypass ? stage2_addr : sram_addr;
-  assign load_mirror = stage2_mirror & enable_q;
+  assign load_mirror = stage2_mirror & mirror_open;
 
   // ---------------------------------------------------------------------------------------------
   // local read requests: lp_rd register and one spare
@@ -890,6 +904,11 @@ module mwd_read_ctrl
       lp_spare_valid <= lp_spare_valid & stage2_local;
     end else if (stage2_local) begin
       lp_spare_valid <= 1'b1;
+    end
+
+    // stopped an edge ahead of the reset
+    if (port_stop) begin
+      lp_rd_valid <= 1'b0;
     end
   end
 
@@ -917,13 +936,14 @@ module mwd_read_ctrl
       mirror_read_valid <= 1'b0;
     end else if (load_mirror) begin
       mirror_read_valid <= 1'b1;
-    end else if ((mirror_read_valid & mirror_read_ready) | ~enable_q) begin
+    end else if ((mirror_read_valid & mirror_read_ready) | ~mirror_open) begin
       mirror_read_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_mirror) begin
+      mirror_read_slot <= stage2_slot;
       mirror_read_index <= stage2_index;
       mirror_read_addr <= send_addr;
       mirror_read_epoch <= slot_epoch[stage2_slot];
@@ -945,8 +965,9 @@ module mwd_read_ctrl
   // mirror disable and loss of the mirror
   //
   // A read waiting for the mirror goes local while the mirror is not usable, and one already at
-  // the mirror is reissued locally once mirror_enable is low. A retry whose partner is the mirror
-  // becomes a final local read, which returns the first copy with status 2.
+  // the mirror is reissued locally once mirror_enable is low or the link is down, since no answer
+  // can come back then. A retry whose partner is the mirror becomes a final local read, which
+  // returns the first copy with status 2.
 
   logic [READS-1:0] steer_away;
   logic [READS-1:0] retry_ends;
@@ -960,7 +981,7 @@ module mwd_read_ctrl
       mirror_waits[i] = (read_state[i] == READ_WAIT) & read_path[i];
       mirror_outstanding[i] = read_state[i] == READ_MIRROR;
       local_parked[i] = (read_state[i] == READ_PENDING) & ~read_path[i];
-      steer_away[i] = (mirror_waits[i] & ~usable) | (mirror_outstanding[i] & ~enable_q);
+      steer_away[i] = (mirror_waits[i] & ~usable) | (mirror_outstanding[i] & ~mirror_open);
       retry_ends[i] = steer_away[i] & (read_kind[i] == KIND_RETRY);
       pending_ends[i] = local_parked[i] & ~usable;
     end
@@ -974,7 +995,7 @@ module mwd_read_ctrl
 
   assign fetch_mirror = fetch_partner_mirror & ~fetch_final;
   // the wide ORs run from flops only, and usable joins at the end
-  assign move_local = (~usable & |(mirror_waits | local_parked)) | (~enable_q & |mirror_outstanding);
+  assign move_local = (~usable & |(mirror_waits | local_parked)) | (~mirror_open & |mirror_outstanding);
   assign attach_local = (capture_valid & ~capture_mirror) | (stage2_fetch & ~fetch_mirror) | move_local;
   assign attach_mirror = (capture_valid & capture_mirror) | (stage2_fetch & fetch_mirror);
 
@@ -1088,12 +1109,12 @@ module mwd_read_ctrl
   // retry slots
 
   // A retry from the mirror ends like its read in the scoreboard: when the mirror stops being
-  // usable before the send, or mirror_enable falls while it is at the mirror.
+  // usable before the send, or mirror_enable or the link falls while it is at the mirror.
   always_comb begin
     for (int r = 0; r < RETRY_SLOTS; r++) begin
       retry_write_hit[r] = write_accept_valid & (write_accept_addr == retry_addr[r]);
       retry_end[r] = ~retry_to_mirror[r] & ~retry_landed[r] &
-                     ((~retry_sent[r] & ~usable) | (retry_sent[r] & ~enable_q));
+                     ((~retry_sent[r] & ~usable) | (retry_sent[r] & ~mirror_open));
     end
   end
 
@@ -1273,6 +1294,11 @@ module mwd_read_ctrl
         rewrite_half <= 1'b0;
       end
     end
+
+    // stopped an edge ahead of the reset
+    if (port_stop) begin
+      rd_rsp_valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -1320,7 +1346,7 @@ module mwd_read_ctrl
             end
           end
           SLOT_OUTSTANDING: begin
-            if (~enable_q) begin
+            if (~mirror_open) begin
               slot_state[k] <= SLOT_FREE;
             end else if (arrival_write[k]) begin
               slot_state[k] <= SLOT_FULL;
@@ -1395,11 +1421,16 @@ module mwd_read_ctrl
   end
 
   // age sweep of reads outstanding at the mirror
+  //
+  // A read ages only once a read frame has carried it. Its request can wait in the transmitter for
+  // a credit, and a request taken in the cycle of a frame goes in the next one.
   logic [RETURN_SLOTS-1:0] outstanding_slots;
+  logic [RETURN_SLOTS-1:0] ageing_slots;
 
   always_comb begin
     for (int k = 0; k < RETURN_SLOTS; k++) begin
       outstanding_slots[k] = slot_state[k] == SLOT_OUTSTANDING;
+      ageing_slots[k] = outstanding_slots[k] & slot_on_link[k];
     end
   end
 
@@ -1407,8 +1438,18 @@ module mwd_read_ctrl
     for (int k = 0; k < RETURN_SLOTS; k++) begin
       if (rst | (mirror_reserve & (slot_state[k] == SLOT_FREE) & (mirror_slot == SLOT_W'(k)))) begin
         slot_age[k] <= 1'b0;
-      end else if (age_tick & outstanding_slots[k]) begin
-        slot_age[k] <= 1'b1;
+        slot_queued[k] <= 1'b0;
+        slot_on_link[k] <= 1'b0;
+      end else begin
+        if (age_tick & ageing_slots[k]) begin
+          slot_age[k] <= 1'b1;
+        end
+        if (mirror_read_valid & mirror_read_ready & (mirror_read_slot == SLOT_W'(k))) begin
+          slot_queued[k] <= 1'b1;
+        end
+        if (mirror_read_sent & slot_queued[k]) begin
+          slot_on_link[k] <= 1'b1;
+        end
       end
     end
   end
@@ -1424,7 +1465,7 @@ module mwd_read_ctrl
       rewrite_event <= 1'b0;
       rewrite_cancel_event <= 1'b0;
     end else begin
-      mirror_read_timeout <= age_tick & |(outstanding_slots & slot_age);
+      mirror_read_timeout <= age_tick & |(ageing_slots & slot_age);
       read_retry_event <= stage2_fetch & ~fetch_final;
       read_poisoned_event <= respond & (respond_status == READ_STATUS_POISONED);
       rewrite_event <= rewrite_half & rewrite_take;

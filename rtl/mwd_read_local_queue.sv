@@ -7,6 +7,7 @@ module mwd_read_local_queue
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_stop,
 
   input  logic                    lp_rdat_valid,
   output logic                    lp_rdat_ready,
@@ -75,6 +76,11 @@ module mwd_read_local_queue
       end
       spare_valid <= spare_stays | move;
       lp_rdat_ready <= bound <= 2'd1;
+    end
+
+    // stopped an edge ahead of the reset
+    if (port_stop) begin
+      lp_rdat_ready <= 1'b0;
     end
   end
 

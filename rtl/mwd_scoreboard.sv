@@ -10,6 +10,7 @@ module mwd_scoreboard
 (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      port_stop,
 
   // controls
   input  logic                      mirror_enable,
@@ -138,6 +139,8 @@ module mwd_scoreboard
   logic [N-1:0] aged;
   logic [N-1:0] done;
   logic [N-1:0] waiting_mirror;
+  logic [N-1:0] mirror_sent_entry;
+  logic [N-1:0] ageing;
 
   // rewrite slots
   position_t [RETRY_SLOTS-1:0] recorded;
@@ -171,6 +174,10 @@ module mwd_scoreboard
 
   assign done = valid & (~mask_local | committed_local) & (~mask_mirror | committed_mirror);
   assign waiting_mirror = valid & mask_mirror & ~committed_mirror;
+
+  // Only frames already on the link age. An entry still waiting for a credit is not the mirror
+  // controller's yet, and a slow credit return must lower the rate, not fail the link.
+  assign ageing = waiting_mirror & mirror_sent_entry;
 
   // allocation
   logic full_local;
@@ -715,6 +722,11 @@ module mwd_scoreboard
         wr_cpl_valid <= 1'b0;
       end
     end
+
+    // stopped an edge ahead of the reset
+    if (port_stop) begin
+      wr_cpl_valid <= 1'b0;
+    end
   end
 
   // Poisoned takes precedence over local only. The status is reset so that it is never X, not even
@@ -835,7 +847,7 @@ module mwd_scoreboard
     if (rst) begin
       write_timeout <= 1'b0;
     end else begin
-      write_timeout <= age_tick & link_up & (|(aged & waiting_mirror));
+      write_timeout <= age_tick & link_up & (|(aged & ageing));
     end
   end
 
@@ -843,6 +855,7 @@ module mwd_scoreboard
   logic [N-1:0] free_set;
   logic [N-1:0] handed_set;
   logic [N-1:0] poison_set;
+  logic [N-1:0] sent_set;
 
   always_comb begin
     free_set = decode(accepted_entry, accepted);
@@ -853,6 +866,7 @@ module mwd_scoreboard
 
   assign handed_set = decode(direct_entry, direct_load) | decode(header_entry, header_issue);
   assign poison_set = decode(poison_entry, poison_valid);
+  assign sent_set = decode(sent_entry, write_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -865,6 +879,7 @@ module mwd_scoreboard
       local_only <= '0;
       handed <= '0;
       aged <= '0;
+      mirror_sent_entry <= '0;
     end else begin
       for (int e = 0; e < N; e++) begin
         if (alloc_set[e]) begin
@@ -877,6 +892,7 @@ module mwd_scoreboard
           local_only[e] <= alloc_west & ~mirror_enable;
           handed[e] <= 1'b0;
           aged[e] <= 1'b0;
+          mirror_sent_entry[e] <= 1'b0;
         end else begin
           if (free_set[e]) begin
             valid[e] <= 1'b0;
@@ -897,10 +913,13 @@ module mwd_scoreboard
           if (handed_set[e]) begin
             handed[e] <= 1'b1;
           end
+          if (sent_set[e]) begin
+            mirror_sent_entry[e] <= 1'b1;
+          end
           if (~link_up) begin
             aged[e] <= 1'b0;
           end else if (age_tick) begin
-            aged[e] <= waiting_mirror[e];
+            aged[e] <= ageing[e];
           end
         end
       end

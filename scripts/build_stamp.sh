@@ -38,7 +38,7 @@ case "${1:-}" in
     fi
     part=$(ls build/resume_*.txt 2>/dev/null | wc -l)
     list=build/resume_$((part + 1)).txt
-    find build/flow/ build/eco1/ build/stamps/ "$stamp" -type f -printf '%T@ %p\n' 2>/dev/null | sort -n > "$list"
+    find build/flow/ build/stamps/ "$stamp" -type f -printf '%T@ %p\n' 2>/dev/null | sort -n > "$list"
     # The files keep their order within the last two seconds, after a checkout made before them and
     # before anything that this run writes.
     count=$(wc -l < "$list")
