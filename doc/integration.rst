@@ -116,7 +116,7 @@ Clock            Frequency    Source and relation
 ================ ============ ===============================================================
 ``core_clk``     1.0 GHz      chipset tree, west pin
 ``cfg_clk``      500 MHz      same source, 2:1 synchronous with ``core_clk``, rising edges
-                              aligned at the pins, south pin
+                              aligned at the pins within 40 ps either way, south pin
 ``tx_fwd0/1``    1.0 GHz      generated inside from ``core_clk`` and sent with each transmit
                               group, edge aligned with its lanes
 ``rx_fwd0/1``    1.0 GHz      from the companion die, unknown phase, asynchronous to
@@ -126,8 +126,14 @@ Clock            Frequency    Source and relation
 ``core_clk`` and ``cfg_clk`` are timed as one synchronous pair with no
 synchronizer between them, and the block balances its ``cfg_clk`` tree to the
 mean arrival of ``core_clk``. The chip must therefore deliver the two with
-their rising edges aligned at the block pins, because any skew between the
-pins comes out of the paths between the two domains. Inside the block the
+their rising edges aligned at the block pins, ``cfg_clk`` at most 40 ps before
+or after ``core_clk``, because any skew between the pins comes out of the
+paths between the two domains. The block's func constraints budget exactly
+this skew on those paths, for setup and hold, and sign-off meets it at SS and
+FF. The hand-off Liberty views keep only port arcs, so the chip cannot check
+these paths itself, and a larger skew can lose register writes (an early
+``cfg_clk`` lets the core side take the write strobe at the edge at which it
+rises). Inside the block the
 ``core_clk`` insertion is at most 350 ps and its skew at most 80 ps, SRAM
 clock pins included.
 
@@ -167,9 +173,10 @@ Reset          Minimum length          Alone, it
 ============== ======================= ============================================================
 
 ``core_rst_n`` reaches the logic through a four-stage synchronizer. The west
-and local ports can still transfer up to the fifth ``core_clk`` edge after the
+and local ports can still transfer up to the fourth ``core_clk`` edge after the
 pin falls, and they take their first transfer at the sixth edge after it
-rises. The ``rx_fwd`` domains are reset asynchronously by ``core_rst_n``, so
+rises. AXI4-Lite writes offered while the core is in reset wait on the bus
+and take effect after it. The ``rx_fwd`` domains are reset asynchronously by ``core_rst_n``, so
 their clocks need not run during the reset. The exact edges are in
 *Conebill-MWD interface*, section "Resets".
 
@@ -296,7 +303,7 @@ The local memory controller must:
 * commit each write exactly once, after both beats, returning ``lp_wr_id``
   unchanged,
 * when ``core_rst_n`` is asserted, drop every request from the block that is
-  outstanding or that it takes up to the fifth ``core_clk`` edge after, and
+  outstanding or that it takes up to the fourth ``core_clk`` edge after, and
   send no commit or read data for it afterwards.
 
 The mirror controller must:
@@ -317,7 +324,8 @@ frames in flight to 15, so to keep one write every 4 cycles a credit must come
 back within about 60 core cycles of its frame leaving the block, counting both
 link crossings. And the link is marked failed when a mirror write or read sees
 two age sweeps without an answer, so the controller's worst answer time must
-stay well inside one age period.
+stay well inside one age period. The age counts from the frame's departure,
+so a controller that returns credits slowly only lowers the rate.
 
 Power plan
 ----------

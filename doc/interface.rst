@@ -109,7 +109,10 @@ while it waited for the mirror. Status 2 means at least one word of the write
 had an uncorrectable error at ingress, and it takes precedence over status 1.
 The write's entry stays allocated until its completion is accepted, so a long
 stall on ``wr_cpl_ready`` stops new writes once the buffer is full and loses
-nothing.
+nothing. The sustained rate of one mirrored write every 4 cycles needs
+``wr_cpl_ready`` high. Holding it low lowers the rate, because completions then
+wait for free header cycles (about 4.1 cycles a write with it high in half of
+the cycles, 4.4 with it high in a third).
 
 Read request and response (west)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -126,7 +129,8 @@ rd_rsp_ready   in    1     beat accepted
 rd_rsp_data    out   288   beat, with check bits
 rd_rsp_tag     out   10    tag of the read, the same on both beats
 rd_rsp_last    out   1     0 on beat 0, 1 on beat 1
-rd_rsp_status  out   2     0 good, 1 recovered from the partner copy, 2 poisoned, 3 not used
+rd_rsp_status  out   2     0 good, 1 recovered from the partner copy, 2 poisoned, 3 not used,
+                           the same on both beats
 ============== ===== ===== ========================================================
 
 Up to 64 reads can be outstanding. A response is two beats, beat 0 first, and
@@ -346,11 +350,14 @@ pattern on both groups). The link is up when the block has received four good
 training frames in a row and then one with the trained bit set. The block
 then stops sending training frames, and expects none. The mirror controller
 must follow the same rule. If the link is not up 4,096 core cycles after the
-reset, training has failed.
+reset, training has failed. While training, a frame that waits in one group
+for 16 core cycles while the other group has none is dropped, so a frame that
+the far end sent across a reset or a retrain does not hold up training.
 
 The block starts with no credits. Every write or read frame takes one credit,
 and every read data or acknowledge frame returns the number in its credits
-field. The mirror controller grants its first credits in acknowledge frames
+field. A write or read waits in the block until a credit lets its frame go, so
+a controller that returns credits slowly lowers the rate. The mirror controller grants its first credits in acknowledge frames
 (with no acknowledge valid) after the link is up. The block never has more
 than 15 frames in flight, so the controller's initial grant is at most 15,
 and after it the controller returns no more credits than the frames it has
@@ -364,17 +371,20 @@ of these:
   differs between the groups or from the one expected,
 * an elastic buffer overflow in either receive group,
 * a training failure,
-* one group delivering frames while the other is silent for 16 core cycles,
-  or their frame counts more than two apart,
+* while the link is up, one group delivering frames while the other is
+  silent for 16 core cycles, and in training or up, their frame counts more
+  than two apart,
 * a mirror write still waiting for its acknowledge, or a mirror read for its
-  data, at two age sweeps in a row. The sweeps are ``AGE_PERIOD`` core cycles
-  apart, so a request is caught between one and two periods after it began
-  to wait,
+  data, at two age sweeps in a row after its frame was sent. The sweeps are
+  ``AGE_PERIOD`` core cycles apart, so a request is caught between one and
+  two periods after its frame left,
 * an uncorrectable acknowledge word in the data lanes of an acknowledge frame.
 
 A failed link sends no frames and ignores received ones until software writes
-``LINK_CONTROL.retrain``. Writes waiting for the mirror keep waiting. Software
-recovers by clearing ``CONTROL.mirror_enable`` (see below).
+``LINK_CONTROL.retrain``. Writes waiting for the mirror keep waiting, and
+software recovers them by clearing ``CONTROL.mirror_enable`` (see below).
+Reads outstanding at the mirror are reissued to the local copy as soon as the
+link is not up.
 
 Registers
 ---------
@@ -389,10 +399,13 @@ return 0. Address bits 1:0 are ignored, so 0x03D to 0x03F are CE_THRESHOLD.
 Offset  Name               Access Fields
 ======= ================== ====== ===================================================
 0x000   ID                 RO     0x4D574431
-0x004   CONTROL            RW     [0] mirror_enable, [1] mirror_in_sync, [3:2] read_policy
-0x008   LINK_CONTROL       WO     [0] retrain: write 1 to reset and retrain the link
+0x004   CONTROL            RW     [0] mirror_enable, [1] mirror_in_sync, [3:2] read_policy.
+                                  mirror_in_sync is 0 while mirror_enable is 0, and a write
+                                  that leaves mirror_enable at 0 stores 0 in it
+0x008   LINK_CONTROL       WO     [0] retrain: write 1 to reset and retrain the link, reads 0
 0x00C   STATUS             RO     [0] link_up, [1] link_training, [2] link_failed,
-                                  [7:4] mirror_epoch, [8] core domain in reset
+                                  [7:4] mirror_epoch, [8] core domain in reset.
+                                  While bit 8 is 1, bits 7:0 read 0
 0x010   LINK_FAIL_CAUSE    RW1C   [0] CRC, [1] sequence or pairing, [2] overflow group 0,
                                   [3] overflow group 1, [4] training, [5] silence,
                                   [6] age, [7] frame type, [8] acknowledge word
@@ -400,7 +413,9 @@ Offset  Name               Access Fields
                                   [3] corrected errors at threshold (release 1.1)
 0x018   IRQ_ENABLE         RW     as IRQ_STATUS
 0x01C   AGE_PERIOD         RW     [15:0] core cycles per age sweep, reset 4096, values below 16 read as 16
-0x020   COMMITS_DROPPED    WC     commits and acknowledges dropped for a generation or epoch mismatch
+0x020   COMMITS_DROPPED    WC     commits and acknowledges dropped for a generation or epoch
+                                  mismatch, an entry that is not allocated, or a copy that the
+                                  entry no longer wants
 0x024   INGRESS_CORRECTED  WC     words corrected at ingress
 0x028   INGRESS_POISONED   WC     writes with an uncorrectable word at ingress
 0x02C   READ_RETRIES       WC     reads retried from the partner copy
@@ -536,8 +551,10 @@ Ordering and outcomes
   before it has been sent on that path.
 * A read of a line that a completed write wrote returns that write's data (or
   a later write's).
-* A read accepted while a write to the same line is in flight returns the old
-  line or the new one, never a mix of beats. Which one is free.
+* A read returns the line of every write to it accepted before the read. For a
+  write to the line accepted in the read's own cycle or later, while the read
+  is outstanding, it returns the old line or the new one, never a mix of
+  beats, and which one is free.
 * Two writes to one line in flight at once reach both copies in acceptance
   order, so both copies end with the later one.
 * A read that fails its check and is retried is sent to the partner copy under
@@ -547,8 +564,9 @@ Ordering and outcomes
   copies anyway.
 * Up to four retries are in flight. A fifth failing read waits, without
   stalling any channel, until a retry slot frees.
-* Commits and acknowledges whose generation or epoch does not match the entry
-  are dropped and counted.
+* Commits and acknowledges are dropped and counted for a generation or epoch
+  mismatch, an entry that is not allocated, or a copy that the entry no longer
+  wants.
 
 Resets
 ------
@@ -574,9 +592,9 @@ pin a few ``core_clk`` edges late. In the table, edge 1 is the first rising
 ================ ========================================= =========================================
 Ports            Last transfer after ``core_rst_n`` falls  First transfer after ``core_rst_n`` rises
 ================ ========================================= =========================================
-west and local   edge 5, and nothing from edge 6           edge 6
-AXI4-Lite writes edge 6 or 7, the last ``cfg_clk`` edge    edge 8 or 9, the first ``cfg_clk`` edge
-                 up to edge 7                              from edge 8
+west and local   edge 4, and nothing from edge 5           edge 6
+AXI4-Lite writes edge 3 or 4, the last ``cfg_clk`` edge    edge 8 or 9, the first ``cfg_clk`` edge
+                 up to edge 4, and nothing from edge 5     from edge 8
 ================ ========================================= =========================================
 
 ``cfg_rst_n`` reaches the port through a two-stage synchronizer on
@@ -587,15 +605,15 @@ after the rise, one edge later for each when the first stage goes metastable.
 A write takes effect exactly when its response is raised, so a write that the
 reset drops changes no register.
 
-Up to edge 5 after the fall the logic runs on, so every ``ready`` and
-``valid`` output of the west and local ports can still be high and transfers
-still take place. What the block takes then is dropped with everything else in
-flight. A completion or read response that it hands over is correct, while a
-write or read that it hands to the local controller must be dropped there (see
-"Integration requirements"). From edge 6 every ``ready`` and ``valid`` output
-is 0 until the reset has ended. The mirror lanes send their last unit
-intervals in the cycle that ends at edge 6, which can cut a frame short, and
-stay idle until training starts again.
+The core logic is reset from edge 5. Up to edge 4 after the fall it runs on,
+so every ``ready`` and ``valid`` output of the west and local ports can still
+be high and transfers still take place. What the block takes then is dropped
+with everything else in flight. A completion or read response that it hands
+over is correct, while a write or read that it hands to the local controller
+must be dropped there (see "Integration requirements"). From edge 5 every
+``ready`` and ``valid`` output is 0 until the reset has ended. The mirror
+lanes send their last unit intervals in the cycle that ends at edge 6, which
+can cut a frame short, and stay idle until training starts again.
 
 A core reset alone clears CE_THRESHOLD, IRQ_STATUS (bit 3 too) and
 INGRESS_CORRECTED with the other core registers, and a crossing counted in the
@@ -605,11 +623,13 @@ alone clears IRQ_ENABLE (bit 3 too) and ``irq``, while the threshold, the count
 and IRQ_STATUS[3] go on, so ``irq`` rises again once IRQ_ENABLE[3] is set if
 the bit is still 1.
 
-An AXI4-Lite write accepted after ``core_rst_n`` falls is answered with OKAY.
-If it goes to a ``core_clk`` register (CONTROL, LINK_CONTROL, LINK_FAIL_CAUSE,
-IRQ_STATUS, CE_THRESHOLD or a counter) it is lost, because the reset clears that register
-whether the write reached it first or not. IRQ_ENABLE and AGE_PERIOD are
-``cfg_clk`` registers and keep the write. Reads are answered throughout.
+An AXI4-Lite write accepted after ``core_rst_n`` falls, up to edge 4, is
+answered with OKAY. If it goes to a ``core_clk`` register (CONTROL,
+LINK_CONTROL, LINK_FAIL_CAUSE, IRQ_STATUS, CE_THRESHOLD or a counter) it is
+lost, because the reset clears that register whether the write reached it
+first or not. IRQ_ENABLE and AGE_PERIOD are ``cfg_clk`` registers and keep the
+write. A write offered from edge 5 on waits on the bus and takes effect after
+the reset. Reads are answered throughout.
 
 Integration requirements
 ------------------------
@@ -621,7 +641,7 @@ On the local memory controller:
 * It must commit each write exactly once, after both beats, returning
   ``lp_wr_id`` unchanged.
 * When ``core_rst_n`` is asserted it must drop every request from the block
-  that is outstanding or that it takes up to the fifth ``core_clk`` edge after
+  that is outstanding or that it takes up to the fourth ``core_clk`` edge after
   (see "Resets"), and send no commit or read data for it afterwards.
 
 On the mirror controller:

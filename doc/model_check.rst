@@ -11,7 +11,9 @@ that advances every stage at once. Both are checked with ``rumur`` (Debian
 package ``rumur``), whose C output is compiled with ``cc -O2 -mcx16 -pthread``
 and run on 4 threads. ``make model`` runs every check below outside CI and
 fails if ``rumur`` is missing, if a run does not finish in 300 s, or if any
-run finds an error. The logs go to ``build/murphi/``.
+run finds an error. The logs go to ``build/murphi/``. The state counts and times
+below are those of ``make model`` at the commit of release 1.2, on the AMD
+EPYC host of the release runs.
 
 Each model is run at a few small sizes, set through its constants by
 ``model/murphi/check.sh``, because one run with every agent at full model
@@ -61,17 +63,19 @@ The checks are:
 ========================== ======= ====== ============ ============= =========== ======
 Run                        Entries Reads  Corruption   Mode changes  States      Time
 ========================== ======= ====== ============ ============= =========== ======
-messages_all_faults        1 + 1   1      yes          yes           1,574,586   20 s
-messages_two_reads         1 + 1   2      yes          no            1,027,197   16 s
-messages_two_reads_modes   1 + 1   2      no           yes           629,037     11 s
-messages_two_writes        2 + 1   1      yes          no            601,737     11 s
-messages_two_writes_modes  2 + 1   1      no           yes           4,083,915   73 s
+messages_all_faults        1 + 1   1      yes          yes           1,569,496   21 s
+messages_two_reads         1 + 1   2      yes          no            1,027,197   17 s
+messages_two_reads_modes   1 + 1   2      no           yes           627,539     10 s
+messages_two_writes        2 + 1   1      yes          no            601,737     10 s
+messages_two_writes_modes  2 + 1   1      no           yes           4,081,747   69 s
 ========================== ======= ====== ============ ============= =========== ======
 
 Entries are ring entries plus the one reserved for rewrites. Every run has
 two lines, one retry slot, one read return slot, a 2-bit epoch and a link two
 frames deep. Mode changes are ``mirror_enable`` cleared and set, link failure
-and reset, and core reset. All runs found no error, in 131 s together.
+and reset, and core reset. A link failure sends the reads at the mirror to the
+local copy, as clearing ``mirror_enable`` does. All runs found no error, in
+127 s together.
 
 What the message model leaves out:
 
@@ -123,12 +127,12 @@ empty the scoreboard within 40 cycles.
 ======================== ======= ======= ===================== =========== ======
 Run                      Entries Credits mirror_enable changes States      Time
 ======================== ======= ======= ===================== =========== ======
-scoreboard_one_credit    2 + 1   1       any number            2,238,639   81 s
-scoreboard_two_acks      2 + 1   2       at most 2             910,926     35 s
+scoreboard_one_credit    2 + 1   1       any number            2,238,639   78 s
+scoreboard_two_acks      2 + 1   2       at most 2             910,926     36 s
 ======================== ======= ======= ===================== =========== ======
 
 Both runs also have link failure and reset and a 2-bit epoch, and found no
-error, in 116 s together. With one credit only one acknowledge can arrive
+error, in 114 s together. With one credit only one acknowledge can arrive
 per cycle, so the second run gives two acknowledges a cycle, with at most one
 clear and one set of ``mirror_enable`` (enough for the stale acknowledge of
 DR-6 in *Conebill-MWD design review*).

@@ -104,10 +104,10 @@ Edge       Action
 ========== =====================================================================
 
 Beat 0 is on ``lp_wr`` in cycle 5 and on the mirror pins in cycle 7. The
-bench counts from the edge that accepts beat 0 to the edge that transfers it
-on ``lp_wr``, which gives 6 (the limit is 6), and to the first unit interval
-of its frame on the mirror pins, which gives 7 (the limit is 8), at every
-arrival phase. A frame can start on any core cycle, so the same holds
+bench counts from the start of cycle 0, in which beat 0 is accepted at edge 1,
+to the edge that transfers it on ``lp_wr``, which gives 6 (the limit is 6),
+and to the start of the cycle of its frame's first unit interval on the
+mirror pins, which gives 7 (the limit is 8), at every arrival phase. A frame can start on any core cycle, so the same holds
 whatever the phase of the write against earlier frames. The mirror path keeps
 one spare cycle for a register that placement may need, and the local path
 none.
@@ -162,6 +162,10 @@ cell wrappers                  ``mwd_sram_*``,          all                   50
                                ``mwd_ddr_out``,
                                ``mwd_clock_buffer``
 ============================== ======================== ===================== =============
+
+``mwd_clock_gate`` is the ASAP7 latch-based clock gate (``gated_clk`` follows
+``clk`` while ``enable`` or ``test_enable`` is 1, sampled while ``clk`` is
+low). No unit instantiates it.
 
 The plan adds up to about 51,300 cells before scan, close to the estimate of
 50,000. The one sizing parameter is the receive elastic depth
@@ -391,9 +395,9 @@ The free header cycle has a use. A completion normally takes its tag from the
 commit that finished the entry. When the completion register is busy at that
 moment, or when the entry finished without a commit (mirror disabled while it
 waited), the tag is read from the header in a free cycle. At full rate that is
-one read every 4 cycles, which is exactly the completion rate, so a backlog of
-completions never grows while writes go on at full rate, and it drains at one a
-cycle when they stop.
+one read every 4 cycles, which is exactly the completion rate, so with
+``wr_cpl_ready`` high a backlog of completions never grows while writes go on
+at full rate, and it drains at one a cycle when they stop.
 
 When the two paths are out of step (the local controller held
 ``lp_wr_ready`` low, say), the accesses no longer fall in fixed slots.
@@ -619,8 +623,9 @@ samples it at beat 0, so both beats of one write see the same value. Then:
   with status 1,
 * entries not yet sent to the mirror drop the mirror from their mask, and the
   mirror dispatch pointer skips them (they count in ``mirror_write_count``),
-* entries waiting only for the mirror acknowledge are done at once with
-  status 1, and their tags come from the header SRAM,
+* entries waiting only for the mirror acknowledge drop the mirror from their
+  mask and are done at once with status 1, and their tags come from the
+  header SRAM,
 * reads outstanding at the mirror are handled as below.
 
 Setting ``mirror_enable`` steps the 4-bit ``mirror_epoch``. Every link
@@ -650,23 +655,28 @@ return slots for ever. The rule has two parts.
   soon as the mirror is not usable (``mirror_enable``, ``mirror_in_sync`` or
   ``link_up`` low), under the ordering rule.
 * A read already sent to the mirror is reissued to the local copy once
-  ``mirror_enable`` is low, and its return slot is released. A retry whose
-  partner copy is the mirror then ends with status 2, because the local copy
-  has already failed and there is no second copy to read. It becomes a final
-  local read, and the local line goes west with status 2 and no rewrite.
+  ``mirror_enable`` is low or ``link_up`` is low, and its return slot is
+  released. A retry whose partner copy is the mirror then ends with status 2,
+  because the local copy has already failed and there is no second copy to
+  read. It becomes a final local read, and the local line goes west with
+  status 2 and no rewrite.
 
-When the link fails with ``mirror_enable`` still 1, reads already at the
-mirror wait like the writes, and the age sweep reports them. Software
-recovers both by clearing ``mirror_enable``. Read requests that reach the
-transmitter while the link is down are discarded there, and are recovered
-the same way.
+A failed link ignores received frames, so a read at the mirror can never be
+answered once the link has failed. With ``mirror_enable`` still 1, reads at
+the mirror therefore go to the local copy at once, while the writes waiting
+for the mirror keep waiting until software clears ``mirror_enable``. Read
+requests that reach the transmitter while the link is down are discarded
+there, and their reads are reissued the same way. A read request still in the
+transmitter's buffer when ``mirror_enable`` clears with the link up can still
+be sent. Its return is then dropped, and the read is answered from the local
+copy.
 
 A mirror return that arrives after its read was reissued must not land in a
 slot that has since been given to another read. Read requests and read data
 frames therefore carry the epoch and the read index, each return slot
 records both when it is reserved, and read control drops a return whose
 epoch or index matches no slot with a read outstanding at the mirror, or that
-arrives while ``mirror_enable`` is low. After a link failure, software must
+arrives while ``mirror_enable`` or ``link_up`` is low. After a link failure, software must
 clear ``mirror_enable`` before the retrain and set it again after, which steps
 the epoch, so that a late return from before the failure is dropped even if
 its index has been reused. A retrain with ``mirror_enable`` left at 1 does not
@@ -777,7 +787,12 @@ groups and their pairing have been checked.
 While training, a frame error only clears the run. If the two buffer heads
 hold different sequence numbers, the frame of the group that is behind (by 1
 to 7, modulo 16) is popped and dropped, which realigns groups that a reset or
-a drain left one frame apart. Once the link is up, such a mismatch fails it.
+a drain left one frame apart. A frame that waits in one group's buffer for 16
+cycles while the other buffer is empty is dropped too. A reset or a drain can
+leave the last frame of the far end whole in one group and not at all in the
+other, and the far end then sends nothing until it sees our training frames,
+so that frame would otherwise never find its pair. Once the link is up, a
+sequence mismatch or 16 cycles of unequal occupancy fail the link.
 If the link is not up 4,096 cycles after the reset state began, training has
 failed.
 
@@ -799,24 +814,28 @@ three kinds:
   word. A correctable acknowledge word is corrected and applied. Frame faults
   fail the link only once it is up.
 * A group that stops: an elastic buffer overflow, the two groups' occupancies
-  differing for 16 consecutive core cycles (one group silent while the other
-  delivers), or differing by more than two. The last two are both cause 5
-  (silence). A stopped ``rx_fwd1`` is caught this way. Without it group 0 would lap
+  differing for 16 consecutive core cycles while the link is up (one group
+  silent while the other delivers), or differing by more than two. The last
+  two are both cause 5 (silence). A stopped ``rx_fwd1`` is caught this way. Without it group 0 would lap
   its buffer, no pair would complete, the 256 entries would fill in about
   1 us and the west channel would stall with no status.
 * A silent far end: a lost transmit frame, or a companion die that goes
   silent on both groups. Neither group is then more silent than the other,
   and an idle mirror controller legitimately sends nothing, so the checks
   above see nothing wrong. An age sweep covers it. Each entry waiting for
-  the mirror (the mirror in its mask and no acknowledge yet, whether it has
-  been handed to the transmitter or still waits for a credit) and each
+  the mirror (the mirror in its mask and no acknowledge yet) and each
   reserved return slot, which is a read outstanding at the mirror, has one
-  age bit. At every ``age_tick`` (once per ``AGE_PERIOD`` core cycles) the
+  age bit. A request ages only once the mirror controller has it: an entry
+  from the dispatch of its write frame, which the transmitter takes only with
+  a credit, and a read from the start of the read frame that carries its
+  request. A request that still waits for a credit is not aged, so a mirror
+  controller that returns credits slowly lowers the rate and does not fail
+  the link. At every ``age_tick`` (once per ``AGE_PERIOD`` core cycles) the
   bit is set if the request is still waiting, and a bit already set means
   the request has seen two ticks. The write path then pulses
   ``write_timeout`` or read control ``mirror_read_timeout``, and the link is
   marked failed with cause ``age`` and the interrupt. A request is caught
-  between one and two age periods after it began to wait, 4,096 to 8,192
+  between one and two age periods after its frame was sent, 4,096 to 8,192
   cycles at the reset value. The write age bits are cleared while the link is
   not up, so a slow training is not taken for a silent far end.
 
@@ -825,9 +844,10 @@ failed, several bits together if they coincide, and not again while it is
 failed. Any cause sets ``IRQ_STATUS[0]``. A failed link sends no frames and
 ignores received ones. Writes waiting for the mirror keep waiting, so the
 buffer fills and the west channel stalls until software clears
-``mirror_enable``, which completes them with status 1. Read requests that
-reach the transmitter while the link is not up are accepted and discarded, so
-the read channel never stalls behind a failed link.
+``mirror_enable``, which completes them with status 1. Reads at the mirror go
+to the local copy, and read requests that reach the transmitter while the link
+is not up are accepted and discarded, so the read channel never stalls behind
+a failed link.
 
 Elastic buffers
 ---------------
@@ -924,7 +944,12 @@ Clock                       Source                       Period   Domain
 
 ``core_clk`` and ``cfg_clk`` are timed together, with no synchronizer
 between them, and the ``cfg_clk`` tree is balanced to the mean arrival of
-``core_clk``. ``rx_fwd0`` and ``rx_fwd1`` are asynchronous to ``core_clk``
+``core_clk``. Their rising edges must be aligned at the block pins within
+40 ps either way. The func constraints add this skew to the uncertainty of
+every path between the two domains, in both directions and for setup and
+hold, so that a chip meeting the budget keeps the timing that sign-off
+checked (for example the write strobe into ``write_strobe_seen``, whose hold
+would fail with an early ``cfg_clk``). ``rx_fwd0`` and ``rx_fwd1`` are asynchronous to ``core_clk``
 and to each other. They cross to ``core_clk`` only through the elastic
 buffer pointers, the link status synchronizers and the reset synchronizers.
 Each such crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at
@@ -1216,27 +1241,28 @@ Only the ``rx_fwd`` domains take ``core_rst_n`` asynchronously, through
 because their clocks may be stopped.
 
 The minimum lengths are 16 ``core_clk`` cycles for ``core_rst_n`` and 8
-``cfg_clk`` cycles for ``cfg_rst_n``, with the clocks running. Each is about
-twice the longest chain that the reset must clear. For the core reset that
+``cfg_clk`` cycles for ``cfg_rst_n``, with the clocks running. Each covers the
+longest chain that the reset must clear, with margin. For the core reset that
 chain ends in the receive domains, which must see the reset pointers of the
 core side before they are released:
 
 ============================================================== ============
 Step of the core reset                                         Core cycles
 ============================================================== ============
-synchronizer (two stages, one more edge for a metastable one)  3
+synchronizer (four stages)                                     4
+one more edge for a metastable first stage                     1
 reset edge of the core logic, core-side elastic pointers       1
 included
 those pointers through the two-stage synchronizers into the    3
 ``rx_fwd`` domains, with up to one cycle of phase
 ============================================================== ============
 
-That is 7 cycles. The port side sees the core in reset within the same time
-(a ``core_clk`` flop of the reset, read at the next ``cfg_clk`` edge), and
-the receive domains are held in reset asynchronously throughout and released
-two ``rx_fwd`` edges after the pin rises. For the cfg reset the chain is the
-synchronizer with a metastable stage (3 ``cfg_clk`` cycles) and the reset
-edge (1), so 4 cycles. The port needs no more, because a handshake in flight
+That is 9 cycles, against the minimum of 16. The port side stops taking
+writes before the core logic is reset (`AXI4-Lite writes during a core
+reset`_), and the receive domains are held in reset asynchronously throughout
+and released two ``rx_fwd`` edges after the pin rises. For the cfg reset the
+chain is the synchronizer with a metastable stage (3 ``cfg_clk`` cycles) and
+the reset edge (1), so 4 cycles, against the minimum of 8. The port needs no more, because a handshake in flight
 is simply cleared.
 
 What each reset does alone is given in *Conebill-MWD interface*, section
@@ -1252,12 +1278,14 @@ view of it, or change it without a register write.
 No port accepts a transfer while the logic behind it is in reset. The core
 reset synchronizer in the top level has four stages, so the synchronized reset
 rises at the fourth ``core_clk`` edge after ``core_rst_n`` falls and falls at
-the fourth edge after it rises. Every ``ready`` and ``valid`` of the west and
-local ports is a register that this reset clears. They therefore still make
-transfers up to the fifth edge after the fall, which the reset then drops, and
-a ``ready`` first takes a transfer at the sixth edge after the rise. The lane
-registers of the mirror transmitter are cleared at the same edge, and the lane
-cells send what they already hold for one more cycle. The exact edges are in
+the fourth edge after it rises, and the core logic is reset from the fifth
+edge on. Every ``ready`` and ``valid`` of the west and local ports is a
+register that this reset clears, and the synchronizer's third stage clears
+them one edge earlier, at the fourth edge. They therefore make their last
+transfers at the fourth edge after the fall, which the reset then drops, and a
+``ready`` first takes a transfer at the sixth edge after the rise. The lane
+registers of the mirror transmitter are cleared at the fifth edge, and the
+lane cells send what they already hold for one more cycle. The exact edges are in
 *Conebill-MWD interface*, section "Resets". After a core reset the link
 retrains before any frame is sent.
 
@@ -1278,18 +1306,20 @@ While the core domain is in reset, the AXI4-Lite port takes no write
 registers that a write reaches are ``core_clk`` flops held in reset, so a
 write accepted then would be acknowledged with OKAY and lost. Instead the
 write waits on the bus until the core reset has ended and then takes effect.
-The port side reads the core domain's reset state from a ``core_clk`` flop,
-which is safe without a synchronizer because the clocks are 2:1 synchronous
-and balanced. Software can poll ``STATUS[8]``, since reads are answered
-throughout.
+The port side reads ``core_clk`` flops for this, which is safe without a
+synchronizer because the clocks are 2:1 synchronous and balanced. Software
+can poll ``STATUS[8]``, since reads are answered throughout.
 
-That flop follows the synchronized reset one edge later, and ``awready`` and
-``wready`` follow it at the next ``cfg_clk`` edge. So the port still takes a
-write at the last ``cfg_clk`` edge up to the seventh ``core_clk`` edge after
-``core_rst_n`` falls, and answers it with OKAY. A write to a ``core_clk``
-register in this window is lost, as is one made just before the fall, because
-the reset clears the register either way. IRQ_ENABLE and AGE_PERIOD are
-``cfg_clk`` flops and keep it.
+After the fall, ``awready`` and ``wready`` are registered from the core reset
+synchronizer's second stage, which falls at the second ``core_clk`` edge. The
+port therefore takes its last write at the last ``cfg_clk`` edge up to the
+fourth ``core_clk`` edge, before the core registers are reset at the fifth,
+and answers it with OKAY. A write to a ``core_clk`` register taken then is
+lost, as is one made just before the fall, because the reset clears the
+register either way. IRQ_ENABLE and AGE_PERIOD are ``cfg_clk`` flops and keep
+it. After the rise, the readies follow the core domain's reset state, a flop
+one edge behind the synchronized reset, at the next ``cfg_clk`` edge, so the
+first write is taken at the eighth or ninth edge.
 
 Modes and scan
 --------------
@@ -1562,10 +1592,12 @@ Figure                   Limit   Measured as
 ======================== ======= ==================================================
 ``cycles_per_write``     4.0     mean core cycles per completed mirrored write over
                                  a steady-state window of the workload run
-``local_latency``        6       cycles from acceptance of beat 0 to the first beat
-                                 on ``lp_wr``, worst over the four arrival phases
-``mirror_latency``       8       cycles from acceptance of beat 0 to the first UI
-                                 of its frame on the mirror pins, worst phase
+``local_latency``        6       cycles from the start of the cycle in which beat 0
+                                 is accepted to the edge that transfers it on
+                                 ``lp_wr``, worst over the four arrival phases
+``mirror_latency``       8       cycles from the start of the same cycle to the start
+                                 of the cycle of its frame's first UI on the mirror
+                                 pins, worst phase
 ======================== ======= ==================================================
 
 Mutants and coverage
@@ -1610,7 +1642,3 @@ The same bench measures the reset edges of the ports given in the interface.
 Each check is seen to fail on a bad input from ``tests/cases``: an X forced
 into the AXI4-Lite write address flop, and ``wr_req_ready`` held high to the
 seventh edge of a core reset.
-
-Planned, and not written yet: a scan shift simulation through every chain,
-the per-lane report of all 176 mirror lanes at SS and FF, and the SLVT share
-and clock tree figures from the routed layout.

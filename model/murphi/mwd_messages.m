@@ -610,6 +610,24 @@ begin
   endif;
 end;
 
+-- Reads at the mirror go to the local copy once no answer can come back.
+procedure reissue_mirror_reads();
+begin
+  for r: read_t do
+    switch reads[r].phase
+    case R_MIRROR:
+      reads[r].holds_return := false;
+      reads[r].phase := R_WAIT;
+      mark_read_stale(r);
+    case R_RETRY_MIRROR:
+      reads[r].holds_return := false;
+      mark_read_stale(r);
+      release_slot(reads[r].slot);
+      respond_poisoned(r);
+    endswitch;
+  end;
+end;
+
 procedure clear_mirror_enable();
 begin
   mirror_enable := false;
@@ -625,19 +643,7 @@ begin
     endif;
   end;
 
-  for r: read_t do
-    switch reads[r].phase
-    case R_MIRROR:
-      reads[r].holds_return := false;
-      reads[r].phase := R_WAIT;
-      mark_read_stale(r);
-    case R_RETRY_MIRROR:
-      reads[r].holds_return := false;
-      mark_read_stale(r);
-      release_slot(reads[r].slot);
-      respond_poisoned(r);
-    endswitch;
-  end;
+  reissue_mirror_reads();
 
   settle_entries();
 end;
@@ -818,6 +824,7 @@ begin
   link_up := false;
   undefine link;
   link_count := 0;
+  reissue_mirror_reads();
 end;
 
 ruleset a: address_t; local_copy: boolean; mirror_copy: boolean do

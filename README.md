@@ -121,8 +121,9 @@ which sign-off's bench check runs on the RTL. `+test=workload` brings the link u
 commit and acknowledge delays of 1 to 6 cycles, and prints `FIGURE cycles_per_write`, the core cycles per
 mirrored completion between the 400th and the 2,900th. `+test=latency` sends 12 single writes into an idle
 block, three at each of the four arrival phases, and prints the worst of each as `FIGURE local_latency`
-(acceptance of beat 0 to its transfer on `lp_wr`) and `FIGURE mirror_latency` (to the first unit interval
-of its frame on the mirror pins). The same run is repeated from a random start (`+test=latency
+(from the start of the cycle in which beat 0 is accepted to the edge that transfers it on `lp_wr`) and
+`FIGURE mirror_latency` (from the start of the same cycle to the start of the cycle of its frame's first
+unit interval on the mirror pins). The same run is repeated from a random start (`+test=latency
 +verilator+rand+reset+2`). Sign-off reads them as `bench_cycles_per_write`, `bench_local_latency` and
 `bench_mirror_latency`. To repeat them:
 
