@@ -95,7 +95,11 @@
       "+test=cfg_reset",
       "+test=resets",
       "+test=registers",
-      "+test=latency +verilator+rand+reset+2"
+      "+test=latency +verilator+rand+reset+2",
+      "+test=slow_credits",
+      "+test=lone_frame",
+      "+test=failed_link_reads",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/spec.rst",

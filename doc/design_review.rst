@@ -13,7 +13,8 @@ from a review of the lane's output buffer made the same way. Rows E-1 to E-5
 come from the review of the plan for functional ECO 1 (release 1.1), and rows
 E-6 to E-14 from a review of its interface and specification text, made from
 the requirements and those two documents alone before the RTL patch was
-written. Test names are runs of the testbench
+written. Rows P-1 to P-5 are cases at the pins found after release 1.1 in
+the RTL of both releases, mended in release 1.2. Test names are runs of the testbench
 (``test=NAME``), checks of the sign-off tool, or the project's own scripts.
 
 .. list-table::
@@ -807,11 +808,8 @@ written. Test names are runs of the testbench
        transfer at edge 5, the edge at which their logic is reset.
      - medium
      - Not fixed in ECO 1, whose change is limited to the threshold
-       interrupt. It is release 1.0's behaviour (row R2-4), and the
-       interface states the edges. Open as a weakness against the
-       requirement that no port accepts a transfer while its logic is in
-       reset.
-     - ``make fourstate`` (reset edges); open
+       interrupt. Closed in release 1.2 (row P-4).
+     - ``make fourstate`` (reset edges), ``test=reset_ports``
    * - E-9
      - Threshold 2, bit set. Software clears the counter first, two words
        are counted and cross again while the bit is still 1, and the status
@@ -892,3 +890,66 @@ written. Test names are runs of the testbench
        a guide, and no database was written.
      - release run r16 (part 4, ``make eco1``), runs/r16_release_run.rst;
        ``make eco1-guides-case`` (its log excerpt in that record)
+   * - P-1
+     - A mirror controller that keeps every rule but acknowledges each
+       write 100 to 120 cycles after it arrives, returning its credit in
+       the same frame: with AGE_PERIOD 1,024 and 1,000 writes back to back
+       the buffer fills, the entries near the tail wait for a credit
+       across two age ticks before their frame is sent, and the link fails
+       on age after about 2,000 cycles with 200 writes completed. Entries
+       and read slots aged from allocation and reservation, before the
+       mirror controller had their frames.
+     - high
+     - An entry ages only once its write frame is dispatched, which the
+       transmitter takes only with a credit, and a read slot only once a
+       read frame has carried its request (the transmitter reports each
+       read frame). The rate falls to one write per credit return and
+       every write completes mirrored.
+     - ``test=slow_credits``
+   * - P-2
+     - A far-end frame that a core reset or a retrain leaves whole in one
+       receive group and not at all in the other (group 1 arriving 0.2 ns
+       after group 0): training popped only pairs, so the lone frame never
+       left its buffer, and the silence check, which ran in training too,
+       failed the link 16 cycles later (8 of 33 core resets and 8 of 97
+       retrains in a sweep of the frame's start).
+     - high
+     - In training, a frame that waits alone in one group for the 16-cycle
+       silence window is dropped, and silence fails the link only once it
+       is up. A group that keeps delivering beside a silent one still fails
+       on the occupancy gap, also in training.
+     - ``test=lone_frame``
+   * - P-3
+     - Four reads at the mirror hold all four return slots when the link
+       fails with ``mirror_enable`` still 1. A slot was released, and a read
+       at the mirror reissued locally, only when ``mirror_enable`` fell, so
+       the next local read's data waited on ``lp_rdat`` for a free slot and
+       the read channel stopped until software cleared ``mirror_enable``.
+     - high
+     - Reads at the mirror are reissued to the local copy and their slots
+       released as soon as ``mirror_enable`` or ``link_up`` is low, and a
+       return arriving then is dropped.
+     - ``test=failed_link_reads``
+   * - P-4
+     - The ports took transfers at edges at which the logic behind them was
+       in reset: the west and local readies and valids at edge 5 after
+       ``core_rst_n`` fell, and AXI4-Lite writes at the ``cfg_clk`` edge at
+       edge 6 or 7, answered OKAY and lost (row E-8).
+     - medium
+     - The core reset synchronizer's third stage clears the west and local
+       readies and valids at edge 4, and its second stage holds
+       ``s_axil_awready`` and ``s_axil_wready`` low from the ``cfg_clk``
+       edge after edge 2, so the last transfers are at edge 4 and a write
+       offered later waits on the bus and takes effect after the reset.
+     - ``make fourstate`` (reset edges), ``test=reset_ports``
+   * - P-5
+     - No budget for the skew between the ``cfg_clk`` and ``core_clk``
+       pins. The func constraints timed the paths between the two domains
+       with aligned edges, so an early ``cfg_clk`` by more than the hold
+       slack of ``write_strobe`` into ``write_strobe_seen`` loses register
+       writes, and the hand-off views keep only port arcs.
+     - medium
+     - The integration notes allow 40 ps either way, and the func
+       constraints add it to the uncertainty of every path between the two
+       clocks, for setup and hold in both directions.
+     - sign-off of release 1.2 (setup and hold at SS and FF)

@@ -1470,12 +1470,14 @@ Functional ECO 1
 
 Release 1.0 is signed off and its views are with the top level, so the first
 functional change after it, the corrected-error threshold of "Control
-registers", is made as an ECO on the released routed database. Release 1.0's
-RTL and flow scripts stay as they are, and ``make`` still rebuilds and signs
-off its database. The RTL, model and testbench changes are patches in
-``eco/``, which ``make eco1-src`` applies to a copy under
-``build/eco1/src``. The ECO's level is ``mwd_eco1``, with the same limits as
-``mwd``, and the release with it is 1.1.
+registers", is made as an ECO on the released routed database. The release
+with it is 1.1, built at commit 1de07c5: there release 1.0's RTL and flow
+scripts stand as they were, ``make`` rebuilds and signs off its database, and
+the RTL, model and testbench changes are patches in ``eco/``, which ``make
+eco1-src`` applies to a copy under ``build/eco1/src``. The ECO's level is
+``mwd_eco1``, with the same limits as ``mwd``. From release 1.2 on the change
+is part of the RTL, testbench and model, the block is built from RTL again,
+and the ECO's patches, scripts and level stay in the tree for that commit.
 
 The ECO stage (``make eco1``) starts from release 1.0's final database after
 the swap round and reads the swap round's own extraction, which equals
@@ -1546,42 +1548,55 @@ running on its own forwarded clocks with a slow drift.
 Bench runs
 ~~~~~~~~~~
 
-================ ==============================================================
-Run              What it does
-================ ==============================================================
-workload         sustained write-only traffic to both copies, all readies high,
-                 credits plentiful, prints ``cycles_per_write``, and gives the
-                 activity for power
-latency          single writes at each of the four arrival phases against a
-                 4-cycle grid, prints ``local_latency`` and ``mirror_latency``
-reads            reads under each policy, reads of lines still in the buffer
-                 (old or new line, never mixed), and read after a completed
-                 write on both copies
-errors           single and double-bit errors at ingress, read errors in the
-                 local, the mirror and both copies, rewrites, five failing reads
-                 at once, a full buffer with a local double-bit error, and the
-                 rewrite cancel rule
-link             CRC and pairing errors, a stopped ``rx_fwd1`` in mid-traffic,
-                 acknowledge-only frames with a single write in flight, a lost
-                 transmit frame and a silent companion die (age rule), status,
-                 interrupt and recovery
-backpressure     random backpressure on every ``ready`` and on credits,
-                 ``rd_rsp_ready`` low for 200 cycles with mirror reads under
-                 sustained writes, ``wr_cpl_ready`` low for over 1,000 cycles
-                 with 250 writes committed
-mirror_toggle    mirror disable and enable with entries in flight, stale
-                 acknowledges released after re-enable, reads outstanding at
-                 the mirror, ``mirror_in_sync``
-core_reset       core reset alone in mid-traffic with reads and writes
-                 outstanding, an access in the first cycle allowed after it
-cfg_reset        cfg reset alone at its minimum length at each phase of the
-                 2:1 clocks in mid-traffic, and an AXI4-Lite write held off by a
-                 core reset
-resets           both resets at their minimum lengths, alone and together, from
-                 a random start, and in each cycle of a transfer between clocks
-registers        reset values, access types, write-one-to-clear, counter clear,
-                 SLVERR, byte strobes
-================ ==============================================================
+================= ==============================================================
+Run               What it does
+================= ==============================================================
+workload          sustained write-only traffic to both copies, all readies high,
+                  credits plentiful, prints ``cycles_per_write``, and gives the
+                  activity for power
+latency           single writes at each of the four arrival phases against a
+                  4-cycle grid, prints ``local_latency`` and ``mirror_latency``
+reads             reads under each policy, reads of lines still in the buffer
+                  (old or new line, never mixed), and read after a completed
+                  write on both copies
+errors            single and double-bit errors at ingress, read errors in the
+                  local, the mirror and both copies, rewrites, five failing reads
+                  at once, a full buffer with a local double-bit error, and the
+                  rewrite cancel rule
+link              CRC and pairing errors, a stopped ``rx_fwd1`` in mid-traffic,
+                  acknowledge-only frames with a single write in flight, a lost
+                  transmit frame and a silent companion die (age rule), status,
+                  interrupt and recovery
+backpressure      random backpressure on every ``ready`` and on credits,
+                  ``rd_rsp_ready`` low for 200 cycles with mirror reads under
+                  sustained writes, ``wr_cpl_ready`` low for over 1,000 cycles
+                  with 250 writes committed
+mirror_toggle     mirror disable and enable with entries in flight, stale
+                  acknowledges released after re-enable, reads outstanding at
+                  the mirror, ``mirror_in_sync``
+core_reset        core reset alone in mid-traffic with reads and writes
+                  outstanding, an access in the first cycle allowed after it
+cfg_reset         cfg reset alone at its minimum length at each phase of the
+                  2:1 clocks in mid-traffic, and an AXI4-Lite write held off by a
+                  core reset
+resets            both resets at their minimum lengths, alone and together, from
+                  a random start, and in each cycle of a transfer between clocks
+registers         reset values, access types, write-one-to-clear, counter clear,
+                  SLVERR, byte strobes
+slow_credits      a mirror controller that answers 100 to 120 cycles late and
+                  returns each credit with its answer, 1,000 writes back to
+                  back at AGE_PERIOD 1,024, and mirror reads whose requests wait
+                  past two age ticks for a credit (no age failure)
+lone_frame        one far-end frame left whole in one group by a core reset or
+                  a retrain, its start swept in 125 ps steps, with either group
+                  0.2 ns late (the link trains every time)
+failed_link_reads four reads at the mirror when a bad CRC fails the link with
+                  ``mirror_enable`` still 1, then twelve local reads (all are
+                  answered from the local copy)
+reset_ports       AXI4-Lite writes and west and local traffic around the fall
+                  of ``core_rst_n``, with every ready and valid low from edge 5
+                  and a write offered then taking effect after the reset
+================= ==============================================================
 
 Every run ends with ``BENCH PASS`` and has a watchdog, and all of them
 together take well under 40 seconds, because they are repeated for gate-level

@@ -31,6 +31,7 @@ module mwd_mirror_controller
   typedef struct {
     longint due = 0;
     logic [22:0] id = '0;
+    bit credit = 0;
   } ack_t;
 
   typedef struct {
@@ -39,6 +40,7 @@ module mwd_mirror_controller
     logic [3:0] epoch = '0;
     address_t address;
     line_t line;
+    int credits = 0;
   } read_data_t;
 
   localparam int STATE_WAIT = 0;
@@ -61,6 +63,8 @@ module mwd_mirror_controller
   int credits_granted = 0;
   int frames_consumed = 0;
   int credits_owed = 0;
+  longint credit_due[$];
+  longint training_start = 0;
 
   ack_t acks[$];
   ack_t held_acks[$];
@@ -245,10 +249,12 @@ module mwd_mirror_controller
     held_reads.delete();
     transmit[0].delete();
     transmit[1].delete();
+    credit_due.delete();
     credits_granted = 0;
     frames_consumed = 0;
     credits_owed = 0;
     good_training = 0;
+    quiet_until_training = 0;
     tx_sequence = 0;
     mirror_up = 0;
     mirror_acks_held = 0;
@@ -289,6 +295,7 @@ module mwd_mirror_controller
         state = STATE_TRAINING;
         mirror_link_reset = 0;
         mirror_training_starts++;
+        training_start = cycle;
         rx_sequence = 0;
       end
       if (state == STATE_WAIT) begin
@@ -344,13 +351,14 @@ module mwd_mirror_controller
             mirror_clean[address] = line;
             ack.due = cycle + random.range(ack_delay_min, ack_delay_max);
             ack.id = id;
+            ack.credit = credit_with_answer;
             if (hold_acks) begin
               held_acks.push_back(ack);
               mirror_acks_held = held_acks.size();
             end else begin
               acks.push_back(ack);
             end
-            credits_owed++;
+            if (!credit_with_answer) return_credit();
           end
         end
         FRAME_READ: begin
@@ -375,6 +383,7 @@ module mwd_mirror_controller
               entry.epoch = word[55:52];
               entry.line = mirror_line(entry.address);
               entry.due = cycle + random.range(mirror_read_delay_min, mirror_read_delay_max);
+              entry.credits = (k == 0 && credit_with_answer) ? 1 : 0;
               reference.read_request(PATH_MIRROR, entry.address, int'(entry.index), int'(entry.epoch));
               mirror_reads_seen++;
               if (hold_reads) begin
@@ -385,7 +394,7 @@ module mwd_mirror_controller
               end
             end
           end
-          credits_owed++;
+          if (!credit_with_answer) return_credit();
         end
         default: reference.fail($sformatf("mirror transmit frame of type %0d", kind));
       endcase
@@ -442,6 +451,11 @@ module mwd_mirror_controller
     transmit[1].push_back(group1);
   endfunction
 
+  function automatic void return_credit();
+    if (credit_delay_max > 0) credit_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
+    else credits_owed++;
+  endfunction
+
   function automatic int take_credits();
     int count;
     if (hold_credits) return 0;
@@ -455,6 +469,7 @@ module mwd_mirror_controller
     foreach (acks[i]) begin
       if (acks[i].due <= cycle) begin
         id = acks[i].id;
+        if (acks[i].credit) credits_owed++;
         acks.delete(i);
         reference.mirror_ack(id);
         mirror_acks_sent++;
@@ -493,13 +508,20 @@ module mwd_mirror_controller
       held_reads.delete();
       release_held_reads = 0;
     end
+    for (int i = credit_due.size() - 1; i >= 0; i--) begin
+      if (credit_due[i] <= cycle) begin
+        credits_owed++;
+        credit_due.delete(i);
+      end
+    end
     mirror_pending = acks.size() + read_data.size();
     mirror_acks_held = held_acks.size();
     mirror_reads_held = held_reads.size();
 
-    if (mirror_mute || state == STATE_WAIT || transmit[0].size() > 0) return;
+    if (mirror_mute || quiet_until_training || state == STATE_WAIT || transmit[0].size() > 0) return;
 
     if (state == STATE_TRAINING) begin
+      if (cycle < training_start + training_reply_delay) return;
       frame.kind = FRAME_TRAINING;
       frame.payload[0] = good_training >= 4;
       frame.data0 = training_data(0);
@@ -516,6 +538,7 @@ module mwd_mirror_controller
         read_data_t entry = read_data[pick];
         logic [22:0] id;
         read_data.delete(pick);
+        credits_owed += entry.credits;
         frame.kind = FRAME_READ_DATA;
         frame.payload[5:0] = entry.index;
         frame.payload[7:6] = 2'd0;
@@ -532,10 +555,11 @@ module mwd_mirror_controller
     end
 
     if (ack_ready() || (credits_owed > 0 && !hold_credits) || surplus_credits > 0 || flood_frames ||
-        corrupt_next_ack_word) begin
+        corrupt_next_ack_word || send_empty_ack) begin
       logic [22:0] id;
       int slots = 0;
       int credits;
+      send_empty_ack = 0;
       frame.kind = FRAME_ACK;
       // acknowledges land in random header and data-lane positions
       for (int k = 0; k < 7; k++) begin
@@ -574,7 +598,7 @@ module mwd_mirror_controller
   endfunction
 
   function automatic void next_cycle(int group);
-    if (group == 0) schedule();
+    if (group == leading_group()) schedule();
     if (lane_cycle[group] >= 0 && lane_cycle[group] < 3) begin
       lane_cycle[group]++;
     end else if (transmit[group].size() > 0) begin
@@ -615,21 +639,80 @@ module mwd_mirror_controller
     set_clock(group, 0);
   endtask
 
+  // Lone acknowledge frame
+
+  logic [59:0] lone_half[2] = '{default: 0};
+  bit lone_due[2] = '{default: 0};
+  bit lone_first = 0;
+  int lone_left[2] = '{default: 0};
+
+  function automatic int leading_group();
+    return (group_lag_ns < 0.0) ? 0 : 1 - lagging_group;
+  endfunction
+
+  // The leading group starts the frame in the cycle picked by lone_frame_delay, and the other group in its
+  // next cycle. A core reset does not cut it short, because it stands for a frame already on its way.
+  function automatic void start_lone_frame(int group);
+    if (lone_first) begin
+      frame_t frame;
+      frame.kind = FRAME_ACK;
+      frame.sequence_number = tx_sequence;
+      frame.payload = '0;
+      frame.data0 = '0;
+      frame.data1 = '0;
+      tx_sequence = tx_sequence + 1;
+      frame_halves(frame, lone_half[0], lone_half[1]);
+      lone_frame_sent = 1;
+      lone_first = 0;
+      lone_due[1 - group] = 1;
+    end
+    if (group == 0) lone_frame_start = $realtime;
+    lane_data[group] = '0;
+    lane_half[group] = lone_half[group];
+    lane_idle[group] = 0;
+    lane_cycle[group] = 0;
+    lone_left[group] = 3;
+    lone_due[group] = 0;
+  endfunction
+
+  // The cycle in which the first UI of the leading group would come up to one period before
+  // lone_frame_time is stretched, so that the frame reaches the group 0 pins at exactly that time.
+  function automatic real lone_frame_delay(real rx_period);
+    real wait_time = lone_frame_time - $realtime;
+    int lead = leading_group();
+    if (lead == 1) wait_time -= group_lag_ns;
+    if (lone_frame_time < 0.0 || wait_time < 0.0 || wait_time >= rx_period) return 0.0;
+    lone_frame_time = -1.0;
+    lone_first = 1;
+    lone_due[lead] = 1;
+    return wait_time;
+  endfunction
+
   task automatic first_ui(int group);
     if (stop_rx_clock[group]) return;
     if (!core_rst_n) begin
       state = STATE_WAIT;
       restart_link();
-      lane_cycle[group] = -1;
+      if (lone_left[group] == 0) lane_cycle[group] = -1;
     end
-    next_cycle(group);
+    if (lone_due[group]) begin
+      start_lone_frame(group);
+    end else begin
+      if (lone_left[group] > 0) lone_left[group]--;
+      next_cycle(group);
+    end
     drive(group, lanes(group, 0));
   endtask
 
   // Group 1 runs a quarter period behind group 0, so that one process serves both on shared quarter points.
-  // Both drift together against core_clk by a picosecond now and then.
+  // Both drift together against core_clk by a picosecond now and then. With group_lag_ns set, the lagging
+  // group is that much behind instead, less than a quarter period.
   task automatic run_clocks(real offset);
     real quarter;
+    real lag;
+    real stretch;
+    int lead;
+    int trail;
     int count = 0;
     set_clock(0, 0);
     set_clock(1, 0);
@@ -638,20 +721,48 @@ module mwd_mirror_controller
     #(offset);
     forever begin
       quarter = rx_period_ns[0] / 4.0;
-      rise(0);
-      first_ui(1);
-      #(quarter);
-      second_ui(0);
-      rise(1);
-      #(quarter);
-      fall(0);
-      second_ui(1);
-      #(quarter);
-      first_ui(0);
-      fall(1);
-      count++;
-      if (count % 97 == 0) #(quarter + 0.001);
-      else #(quarter);
+      lag = group_lag_ns;
+      if (lag < 0.0) begin
+        rise(0);
+        first_ui(1);
+        #(quarter);
+        second_ui(0);
+        rise(1);
+        #(quarter);
+        fall(0);
+        second_ui(1);
+        #(quarter);
+        stretch = lone_frame_delay(rx_period_ns[0]);
+        if (stretch > 0.0) #(stretch);
+        first_ui(0);
+        fall(1);
+        count++;
+        if (count % 97 == 0) #(quarter + 0.001);
+        else #(quarter);
+      end else begin
+        trail = lagging_group;
+        lead = 1 - trail;
+        rise(lead);
+        #(lag);
+        rise(trail);
+        #(quarter - lag);
+        second_ui(lead);
+        #(lag);
+        second_ui(trail);
+        #(quarter - lag);
+        fall(lead);
+        #(lag);
+        fall(trail);
+        #(quarter - lag);
+        stretch = lone_frame_delay(rx_period_ns[0]);
+        if (stretch > 0.0) #(stretch);
+        first_ui(lead);
+        #(lag);
+        first_ui(trail);
+        count++;
+        if (count % 97 == 0) #(quarter - lag + 0.001);
+        else #(quarter - lag);
+      end
     end
   endtask
 

@@ -333,19 +333,20 @@ module mwd_tb;
   bit watch_first_transfer = 0;
   bit watch_released = 0;
 
-  // The core reset reaches the logic through its synchronizer, so the ports are judged idle from the sixth
-  // edge after core_rst_n falls, and the AXI4-Lite port, which sees the core reset one cfg_clk cycle later,
-  // from the eighth. A write handshake is an error from the sixth edge on, because it would be lost.
+  // The core reset reaches the logic through its synchronizer, which stops the west and local ports and the
+  // AXI4-Lite writes before it resets the logic at the fifth edge after core_rst_n falls. So the ports and the
+  // AXI4-Lite readies are judged idle from the fifth edge, and the mirror lanes, which finish the cycle that
+  // the reset edge ends, from the sixth.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
-      if (core_low_edges >= 6) core_reset_seen = 1;
+      if (core_low_edges >= 5) core_reset_seen = 1;
     end else begin
       core_low_edges = 0;
       core_high_edges++;
     end
-    if (core_reset_seen && ((!core_rst_n && core_low_edges >= 6) || (core_rst_n && core_high_edges <= 5))) begin
+    if (core_reset_seen && ((!core_rst_n && core_low_edges >= 5) || (core_rst_n && core_high_edges <= 5))) begin
       if (wr_req_ready || rd_req_ready || lp_rdat_ready)
         reference.fail($sformatf("ready high %0s core_rst_n (edge %0d): wr_req %b rd_req %b lp_rdat %b",
                                  core_rst_n ? "after" : "during", core_rst_n ? core_high_edges : core_low_edges,
@@ -354,6 +355,8 @@ module mwd_tb;
         reference.fail($sformatf("valid high %0s core_rst_n (edge %0d): wr_cpl %b rd_rsp %b lp_wr %b lp_rd %b",
                                  core_rst_n ? "after" : "during", core_rst_n ? core_high_edges : core_low_edges,
                                  wr_cpl_valid, rd_rsp_valid, lp_wr_valid, lp_rd_valid));
+    end
+    if (core_reset_seen && ((!core_rst_n && core_low_edges >= 6) || (core_rst_n && core_high_edges <= 5))) begin
       fork
         begin
           #(0.1 * period);
@@ -362,9 +365,8 @@ module mwd_tb;
         end
       join_none
     end
-    if (core_reset_seen && !core_rst_n && cfg_rst_n && cfg_low_edges == 0 &&
-        ((core_low_edges >= 8 && (s_axil_awready || s_axil_wready)) ||
-         (core_low_edges >= 6 && ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)))))
+    if (core_reset_seen && !core_rst_n && cfg_rst_n && cfg_low_edges == 0 && core_low_edges >= 5 &&
+        (s_axil_awready || s_axil_wready))
       reference.fail($sformatf("AXI4-Lite awready %b wready %b while the core domain is in reset (edge %0d)",
                                s_axil_awready, s_axil_wready, core_low_edges));
     if (watch_first_transfer && !core_rst_n) watch_released = 1;
@@ -382,6 +384,59 @@ module mwd_tb;
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) cfg_low_edges++;
     else cfg_low_edges = 0;
+  end
+
+  // Port edges of one core reset in the reset_ports run. fall_cycle and rise_cycle hold the cycle count
+  // just before core_rst_n changed, so edge k after a change has the count fall_cycle + k (rise_cycle + k).
+  bit port_watch = 0;
+  longint fall_cycle = -1;
+  longint rise_cycle = -1;
+  int port_last_edge = 0;
+  logic [6:0] port_last_high = '0;
+  int axi_last_ready = 0;
+  int axi_last_taken = 0;
+  int axi_first_taken = 0;
+
+  string port_name [7] = '{"wr_req_ready", "rd_req_ready", "lp_rdat_ready", "wr_cpl_valid",
+                            "rd_rsp_valid", "lp_wr_valid", "lp_rd_valid"};
+
+  function automatic string port_names(logic [6:0] ports);
+    string names = "";
+    for (int p = 0; p < 7; p++) begin
+      if (!ports[p]) continue;
+      if (names != "") names = {names, ", "};
+      names = {names, port_name[p]};
+    end
+    return names;
+  endfunction
+
+  always @(posedge core_clk) begin
+    logic [6:0] high;
+    high = {lp_rd_valid, lp_wr_valid, rd_rsp_valid, wr_cpl_valid, lp_rdat_ready, rd_req_ready, wr_req_ready};
+    if (port_watch && fall_cycle >= 0 && !core_rst_n && high != 0) begin
+      port_last_edge = int'(cycle - fall_cycle);
+      port_last_high = high;
+    end
+  end
+
+  // The AXI4-Lite port is judged at cfg_clk edges. The handshake is taken at the edge, and the cycle count
+  // read a little later, when the clock process has counted the edge.
+  always @(posedge cfg_clk) begin
+    bit ready;
+    bit taken;
+    bit in_reset;
+    ready = s_axil_awready || s_axil_wready;
+    taken = (s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready);
+    in_reset = !core_rst_n;
+    if (port_watch && fall_cycle >= 0) begin
+      #(0.2 * period);
+      if (in_reset) begin
+        if (ready) axi_last_ready = int'(cycle - fall_cycle);
+        if (taken) axi_last_taken = int'(cycle - fall_cycle);
+      end else if (rise_cycle >= 0 && taken && axi_first_taken == 0) begin
+        axi_first_taken = int'(cycle - rise_cycle);
+      end
+    end
   end
 
   // Helpers
@@ -2187,6 +2242,410 @@ module mwd_tb;
     wait_quiet();
   endtask
 
+  // The link state once a reset or retrain has settled: up, or failed, with LINK_FAIL_CAUSE
+  task automatic wait_trained(output bit up, output logic [31:0] causes, input int timeout = 6000);
+    logic [31:0] status;
+    longint start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[0] || status[2] || cycle - start > timeout) break;
+      wait_cycles(10);
+    end
+    up = status[0];
+    reg_read(REG_LINK_FAIL_CAUSE, causes);
+  endtask
+
+  // software recovery of a link that failed with mirroring off
+  task automatic retrain_failed(logic [31:0] causes);
+    reg_write(REG_LINK_FAIL_CAUSE, causes);
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    mirror_link_reset = 1;
+    reg_write(REG_LINK_CONTROL, 32'h1);
+    wait_link_up();
+  endtask
+
+  task automatic test_slow_credits();
+    int first;
+    int mirrored_before;
+    int most_in_flight = 0;
+    logic [31:0] status;
+    logic [31:0] causes;
+    longint start;
+    bring_up(2'd1);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_AGE_PERIOD, 32'd1024);
+
+    step("1,000 back-to-back writes, each credit returned with its acknowledge 100 to 120 cycles late");
+    ack_delay_min = 100;
+    ack_delay_max = 120;
+    credit_with_answer = 1;
+    first = reference.writes.size();
+    mirrored_before = reference.status_count[0];
+    queue_writes(1000, 4096);
+    start = cycle;
+    forever begin
+      wait_cycles(50);
+      if (reference.writes_in_flight() > most_in_flight) most_in_flight = reference.writes_in_flight();
+      reg_read(REG_STATUS, status);
+      if (status[2] || reference.status_count[0] - mirrored_before >= 1000 || cycle - start > 20000) break;
+    end
+    credit_with_answer = 0;
+    ack_delay_min = 1;
+    ack_delay_max = 10;
+    if (status[2]) begin
+      reg_read(REG_LINK_FAIL_CAUSE, causes);
+      reference.fail($sformatf("slow credits: link failed with LINK_FAIL_CAUSE %h after %0d cycles, %0d of %s",
+                               causes, cycle - start, reference.status_count[0] - mirrored_before,
+                               "1000 writes completed mirrored"));
+      reference.mode_change_begin();
+      reference.link_up = 0;
+      recover_link(2'd1);
+    end else begin
+      longint done[$];
+      real cycles_per_write;
+      wait_quiet(4000, "slow-credit writes");
+      check(reference.status_count[0] - mirrored_before == 1000,
+            $sformatf("slow credits: %0d of 1000 writes completed mirrored",
+                      reference.status_count[0] - mirrored_before));
+      for (int i = first; i < first + 1000; i++) done.push_back(reference.writes[i].completed_cycle);
+      done.sort();
+      cycles_per_write = real'(done[899] - done[199]) / 700.0;
+      $display("slow credits: %0.2f cycles per write, up to %0d writes in flight", cycles_per_write, most_in_flight);
+      check(most_in_flight >= 240, $sformatf("slow credits: write buffer never full (%0d writes in flight)",
+                                             most_in_flight));
+      check(cycles_per_write > 7.0 && cycles_per_write < 11.0,
+            $sformatf("slow credits: %0.2f cycles per write, expected about 9", cycles_per_write));
+      reg_expect(REG_LINK_FAIL_CAUSE, 0, "LINK_FAIL_CAUSE after slow credits");
+      reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after slow credits", 32'h1);
+    end
+
+    // The 15 writes take every credit, so the read frame waits for a credit across two age ticks.
+    step("four mirror reads behind 15 writes whose credits come back 2,300 cycles late");
+    wait_quiet();
+    wait_cycles(100);
+    credit_delay_min = 2300;
+    credit_delay_max = 2400;
+    begin
+      int responses_before = reference.responses;
+      int mirror_before = mirror_reads_seen;
+      int writes_before = mirror_writes_seen;
+      longint first_mirror_read = 0;
+      queue_writes(15, 64, 'h7000);
+      wait_for(mirror_writes_seen, writes_before + 15, 1000, "15 write frames on the initial credits");
+      queue_reads(4, 64);
+      start = cycle;
+      forever begin
+        wait_cycles(20);
+        if (first_mirror_read == 0 && mirror_reads_seen > mirror_before) first_mirror_read = cycle;
+        reg_read(REG_STATUS, status);
+        if (status[2] || reference.responses - responses_before >= 4 || cycle - start > 6000) break;
+      end
+      credit_delay_min = 0;
+      credit_delay_max = 0;
+      if (status[2]) begin
+        reg_read(REG_LINK_FAIL_CAUSE, causes);
+        reference.fail($sformatf("slow credits: link failed with LINK_FAIL_CAUSE %h after %0d cycles, %0d %s",
+                                 causes, cycle - start, 4 - (reference.responses - responses_before),
+                                 "mirror reads waiting for a credit"));
+        reference.mode_change_begin();
+        reference.link_up = 0;
+        recover_link(2'd1);
+      end else begin
+        check(reference.responses - responses_before == 4,
+              $sformatf("slow credits: %0d of 4 mirror reads answered", reference.responses - responses_before));
+        check(first_mirror_read - start >= 2048,
+              $sformatf("slow credits: mirror read frame sent %0d cycles after the reads, before two age ticks",
+                        first_mirror_read - start));
+        reg_expect(REG_LINK_FAIL_CAUSE, 0, "LINK_FAIL_CAUSE after reads behind slow credits");
+      end
+    end
+    wait_quiet();
+    reg_write(REG_AGE_PERIOD, 32'd4096);
+    closing_traffic(60, 40);
+  endtask
+
+  // Core reset held for 20 cycles and released 0.33 cycle after an edge, with the lone frame offset ns
+  // after the release
+  task automatic lone_frame_reset(real offset, output real release_time);
+    @(posedge core_clk);
+    #(0.33 * period);
+    core_rst_n = 0;
+    mirror_link_reset = 1;
+    lone_frame_sent = 0;
+    wait_cycles(10);
+    #(0.33 * period);
+    release_time = $realtime + 10.0 * period;
+    lone_frame_time = release_time + offset;
+    #(10.0 * period);
+    core_rst_n = 1;
+    control_value = 0;
+  endtask
+
+  // LINK_CONTROL written from a cfg_clk edge, with the lone frame offset ns after the edge at which the
+  // write acts (latency cfg edge to s_axil_bvalid, in core cycles). The extra 0.03 ns keeps the lanes of
+  // both groups off the core_clk edges.
+  task automatic lone_frame_retrain(logic [11:0] address, logic [31:0] data, real offset, inout int latency,
+                                    output real act_time);
+    logic [1:0] response;
+    bit aborted;
+    longint start_cycle;
+    @(posedge cfg_clk);
+    #(0.33 * period);
+    start_cycle = cycle;
+    act_time = $realtime - 0.33 * period + (latency + 1) * period;
+    lone_frame_sent = 0;
+    if (address == REG_LINK_CONTROL) begin
+      lone_frame_time = act_time + offset + 0.03;
+      quiet_until_training = 1;
+      mirror_link_reset = 1;
+    end
+    wait_cycles(8);
+    u_axi.write(address, data, 4'hF, response, aborted);
+    check(!aborted && response == RESP_OKAY, $sformatf("register write of %h for a lone frame failed", address));
+    if (latency < 0) latency = int'(bvalid_rise_cycle - start_cycle);
+    else check(bvalid_rise_cycle - start_cycle == latency,
+               $sformatf("LINK_CONTROL write answered %0d cycles after its start, placed for %0d",
+                         bvalid_rise_cycle - start_cycle, latency));
+  endtask
+
+  // the outcome of one lone frame, offset from reference_time
+  task automatic lone_frame_outcome(string what, real reference_time, inout int failures, inout string offsets);
+    bit up;
+    logic [31:0] causes;
+    real offset;
+    wait_trained(up, causes);
+    offset = lone_frame_start - reference_time;
+    check(lone_frame_sent, $sformatf("%s: lone frame never sent", what));
+    if (!up || causes != 0) begin
+      $display("%s, lone frame %0.3f ns: link %0s, LINK_FAIL_CAUSE %h", what, offset, up ? "up" : "not up", causes);
+      failures++;
+      offsets = {offsets, offsets == "" ? "" : " ", $sformatf("%0.3f", offset)};
+      retrain_failed(causes);
+    end
+    reference.link_up = 1;
+    wait_cycles(20);
+  endtask
+
+  // The far end answers training 32 cycles after the block's first training frame, later than the silence
+  // window, so that a lone frame left in one group meets that window alone. Each sweep runs with group 1
+  // 0.2 ns behind group 0 and then the other way round, changed inside a core reset.
+  task automatic test_lone_frame();
+    int latency = -1;
+    real release_time;
+    real act_time;
+    wait_link_up();
+    training_reply_delay = 32;
+    lone_frame_retrain(REG_AGE_PERIOD, 32'd4096, 0.0, latency, act_time);
+    for (int trail = 1; trail >= 0; trail--) begin
+      int failures = 0;
+      string offsets = "";
+      string what;
+      if (trail != lagging_group) begin
+        @(posedge core_clk);
+        #(0.33 * period);
+        core_rst_n = 0;
+        mirror_link_reset = 1;
+        lagging_group = trail;
+        wait_cycles(20);
+        #(0.33 * period);
+        core_rst_n = 1;
+        control_value = 0;
+        wait_link_up();
+      end
+
+      what = $sformatf("core reset, group %0d 0.2 ns late", trail);
+      step($sformatf("a lone acknowledge frame from 1 ns before to 3 ns after a core reset ends, group %0d 0.2 ns late",
+                     trail));
+      for (int k = 0; k <= 32; k++) begin
+        lone_frame_reset(-1.0 + 0.125 * k, release_time);
+        lone_frame_outcome(what, release_time, failures, offsets);
+      end
+      $display("%s: %0d of 33 lone frames failed the link", what, failures);
+      check(failures == 0, $sformatf("%s: a lone far-end frame failed the link in %0d of 33 resets, %s %s",
+                                     what, failures, offsets, "ns after the release"));
+
+      failures = 0;
+      offsets = "";
+      what = $sformatf("retrain, group %0d 0.2 ns late", trail);
+      step($sformatf("a lone acknowledge frame over 12 ns around the drain of a retrain, group %0d 0.2 ns late",
+                     trail));
+      for (int k = 0; k <= 96; k++) begin
+        lone_frame_retrain(REG_LINK_CONTROL, 32'h1, -8.0 + 0.125 * k, latency, act_time);
+        lone_frame_outcome(what, act_time, failures, offsets);
+      end
+      $display("%s: %0d of 97 lone frames failed the link", what, failures);
+      check(failures == 0, $sformatf("%s: a lone far-end frame failed the link in %0d of 97 retrains, %s %s",
+                                     what, failures, offsets, "ns after the write acted"));
+    end
+
+    training_reply_delay = 0;
+    reference.mode_change_begin();
+    reference.mode_change_end(0, 0, 1);
+    resume_mirroring(2'd0);
+    closing_traffic(100, 60);
+  endtask
+
+  task automatic test_failed_link_reads();
+    int first_read;
+    int local_before;
+    longint start;
+    bring_up(2'd1);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+
+    step("lines to read, written through both copies");
+    queue_writes(64, 64);
+    wait_quiet();
+
+    step("four reads at the mirror, then a bad CRC fails the link with mirror_enable left at 1");
+    hold_reads = 1;
+    first_read = reference.reads.size();
+    for (int i = 0; i < 4; i++) read_queue.push_back(address_t'('h1000 + i));
+    wait_for(mirror_reads_held, 4, 2000, "four reads held at the mirror");
+    wait_cycles(40);
+
+    // The block moves the four reads to the local copy as soon as the link fails, before software sees
+    // the failure, so the reference takes either path from the bad frame on.
+    reference.mode_change_begin();
+    local_before = local_reads_seen;
+    corrupt_next_crc = 1;
+    send_empty_ack = 1;
+    wait_link_failed(CAUSE_CRC, 9'h001);
+    hold_reads = 0;
+    reference.mode_change_end(1, 1, 0);
+    reg_expect(REG_CONTROL, 32'h7, "CONTROL after the link failure");
+
+    // every read needs a free return slot for its local data, so the four must have released theirs
+    for (int round = 0; round < 2; round++) begin
+      int answered_held = 0;
+      int answered_new = 0;
+      int round_first = reference.reads.size();
+      step($sformatf("twelve reads of other lines with the link failed, round %0d", round));
+      for (int i = 0; i < 12; i++) read_queue.push_back(address_t'('h1010 + 12 * round + i));
+      start = cycle;
+      while (cycle - start < 1000) begin
+        wait_cycles(1);
+        if (reference.reads.size() == round_first + 12 && reference.reads_in_flight() == 0) break;
+      end
+      for (int n = first_read; n < first_read + 4; n++) answered_held += reference.reads[n].responded;
+      for (int n = round_first; n < reference.reads.size(); n++) answered_new += reference.reads[n].responded;
+      if (round == 0) begin
+        check(answered_held == 4,
+              $sformatf("failed link: %0d of the 4 reads that were at the mirror answered in 1000 cycles",
+                        answered_held));
+        check(local_reads_seen - local_before == 16,
+              $sformatf("failed link: %0d local reads for the 4 reissued and 12 new ones",
+                        local_reads_seen - local_before));
+      end
+      check(answered_new == 12,
+            $sformatf("failed link: %0d of 12 reads of the local copy answered in 1000 cycles (round %0d)",
+                      answered_new, round));
+      if (answered_held != 4 || answered_new != 12) break;
+    end
+    reg_expect(REG_CONTROL, 32'h7, "CONTROL after the reads at a failed link");
+    reg_expect(REG_STATUS, 32'h4, "STATUS after the reads at a failed link", 32'h7);
+    recover_link(2'd1);
+    closing_traffic(60, 40);
+  endtask
+
+  // Back-to-back AXI4-Lite writes of IRQ_ENABLE and CONTROL, from before the fall of core_rst_n until
+  // one has finished after its rise
+  logic [31:0] last_irq_enable = '0;
+  logic [31:0] last_control = '0;
+  longint last_control_cycle = 0;
+
+  task automatic writes_across_reset();
+    for (int n = 0; !(rise_cycle >= 0 && core_rst_n); n++) begin
+      logic [1:0] response;
+      bit aborted;
+      bit to_control = (n % 2 == 1);
+      logic [31:0] value = to_control ? {28'd0, 2'(1 + (n / 2) % 3), 2'b00} : 32'(1 + (n / 2) % 15);
+      u_axi.write(to_control ? REG_CONTROL : REG_IRQ_ENABLE, value, 4'hF, response, aborted);
+      check(!aborted && response == RESP_OKAY,
+            $sformatf("%0s write across a core reset answered %0d", to_control ? "CONTROL" : "IRQ_ENABLE", response));
+      if (to_control) begin
+        last_control = value;
+        last_control_cycle = u_axi.write_accepted_cycle;
+      end else begin
+        last_irq_enable = value;
+      end
+    end
+  endtask
+
+  task automatic test_reset_ports();
+    real fractions[8] = '{0.113, 0.213, 0.313, 0.413, 0.613, 0.713, 0.813, 0.913};
+    reference.policy_known = 0;
+    local_read_delay_min = 1;
+    local_read_delay_max = 4;
+    port_watch = 1;
+    for (int round = 0; round < 16; round++) begin
+      real fall_fraction = fractions[random.range(0, 7)];
+      logic [31:0] control;
+      logic [31:0] enable;
+      logic [31:0] expected;
+      fall_cycle = -1;
+      rise_cycle = -1;
+      port_last_edge = 0;
+      port_last_high = '0;
+      axi_last_ready = 0;
+      axi_last_taken = 0;
+      axi_first_taken = 0;
+      last_control = '0;
+      last_control_cycle = 0;
+      queue_writes(60, 64);
+      queue_reads(60, 64);
+      wait_cycles(random.range(30, 60));
+      fork
+        writes_across_reset();
+        begin
+          wait_cycles(random.range(0, 15));
+          #(fall_fraction * period);
+          core_rst_n = 0;
+          fall_cycle = cycle;
+          mirror_link_reset = 1;
+          wait_cycles(17 + random.range(0, 4));
+          #(fractions[random.range(0, 7)] * period);
+          core_rst_n = 1;
+          rise_cycle = cycle;
+          control_value = 0;
+        end
+      join
+      write_queue.delete();
+      read_queue.delete();
+      wait_cycles(20);
+      $display("reset %0d, core_rst_n %0.2f cycle after an edge: ports high up to edge %0d, %s %0d, %0d and %0d",
+               round, fall_fraction, port_last_edge, "AXI4-Lite last ready, last taken and first after the rise",
+               axi_last_ready, axi_last_taken, axi_first_taken);
+      check(port_last_edge <= 4,
+            $sformatf("reset %0d: %s high at edge %0d of a core reset, nothing allowed from edge 5", round,
+                      port_names(port_last_high), port_last_edge));
+      check(axi_last_taken <= 4, $sformatf("reset %0d: AXI4-Lite write taken at edge %0d of a core reset",
+                                           round, axi_last_taken));
+      check(axi_last_ready <= 4,
+            $sformatf("reset %0d: s_axil_awready or s_axil_wready high at a cfg_clk edge, edge %0d of a core reset",
+                      round, axi_last_ready));
+      check(axi_first_taken == 8 || axi_first_taken == 9,
+            $sformatf("reset %0d: first AXI4-Lite write after the release taken at edge %0d, expected 8 or 9",
+                      round, axi_first_taken));
+      expected = (last_control_cycle > rise_cycle) ? last_control : 32'd0;
+      reg_read(REG_CONTROL, control);
+      reg_read(REG_IRQ_ENABLE, enable);
+      check(control == expected, $sformatf("reset %0d: CONTROL %h after the writes across the reset, expected %h",
+                                           round, control, expected));
+      check(enable == last_irq_enable,
+            $sformatf("reset %0d: IRQ_ENABLE %h after the writes across the reset, expected %h", round, enable,
+                      last_irq_enable));
+      wait_quiet(6000, "traffic after a core reset");
+    end
+    port_watch = 0;
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_CONTROL, 32'h0);
+    local_read_delay_min = 2;
+    local_read_delay_max = 12;
+    wait_link_up();
+    resume_mirroring(2'd2);
+    closing_traffic(100, 60);
+  endtask
+
   // Run selection, watchdog and verdict
 
   string test_name;
@@ -2203,6 +2662,8 @@ module mwd_tb;
       "errors": watchdog_ns = 200_000;
       "cfg_reset", "workload", "reads", "link", "mirror_toggle", "resets": watchdog_ns = 80_000;
       "backpressure": watchdog_ns = 100_000;
+      "slow_credits", "failed_link_reads", "reset_ports": watchdog_ns = 100_000;
+      "lone_frame": watchdog_ns = 200_000;
       default: watchdog_ns = 300_000;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -2222,6 +2683,7 @@ module mwd_tb;
     #(period + 0.01);
     random = new(longint'(seed) * 7919 + 1);
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period);
+    if (test_name == "lone_frame") group_lag_ns = 0.2;
     power_on();
     case (test_name)
       "workload": test_workload();
@@ -2235,6 +2697,10 @@ module mwd_tb;
       "cfg_reset": test_cfg_reset();
       "resets": test_resets();
       "registers": test_registers();
+      "slow_credits": test_slow_credits();
+      "lone_frame": test_lone_frame();
+      "failed_link_reads": test_failed_link_reads();
+      "reset_ports": test_reset_ports();
       default: reference.fail($sformatf("no test named %s", test_name));
     endcase
     wait_quiet(20000, "final traffic");

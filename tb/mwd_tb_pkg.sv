@@ -75,10 +75,25 @@ package mwd_tb_pkg;
   int skip_training_sequence = -1;
   int drop_training_half[2] = '{-1, -1};
   int surplus_credits = 0;
+  // credits returned with the frame that answers, or held back a number of cycles
+  bit credit_with_answer = 0;
+  int credit_delay_min = 0;
+  int credit_delay_max = 0;
+  bit send_empty_ack = 0;
   int next_frame_type = 0;
   bit mirror_link_reset = 0;
+  int training_reply_delay = 0;
   bit stop_rx_clock[2] = '{default: 0};
   real rx_period_ns[2] = '{1.0, 1.0};
+  // group 1 lags group 0 by a quarter of the rx period, unless group_lag_ns is 0 or more
+  real group_lag_ns = -1.0;
+  int lagging_group = 1;
+
+  // lone acknowledge frame at a set time, for the resets and retrains that can split it between groups
+  real lone_frame_time = -1.0;
+  real lone_frame_start = 0.0;
+  bit lone_frame_sent = 0;
+  bit quiet_until_training = 0;
   real last_mirror_time = 0.0;
   int mirror_frames_seen = 0;
   int mirror_writes_seen = 0;

@@ -226,8 +226,10 @@ module mwd_fourstate_tb;
   localparam int FIRST_AXI = 8;
   localparam int LANES = 7;
   localparam int RELEASE_EDGE = 20;
-  localparam int WEST_LOCAL_LAST = 5;
+  localparam int WEST_LOCAL_LAST = 4;
   localparam int WEST_LOCAL_FIRST = 6;
+  localparam int LANES_LAST = 6;
+  localparam int AXI_FIRST = 8;
 
   string watched_name [WATCHED] = '{"wr_req_ready", "rd_req_ready", "lp_rdat_ready", "wr_cpl_valid",
                                     "rd_rsp_valid", "lp_wr_valid", "lp_rd_valid", "mirror lanes",
@@ -371,21 +373,23 @@ module mwd_fourstate_tb;
     #0.1;
   endtask
 
-  // A write accepted at the last edge of the window. Address and data go up a quarter cycle after
-  // the core edge before it, which is never a cfg_clk edge.
+  // A write offered for the given edge of a core reset. Address and data go up a quarter cycle
+  // after the core edge before it. window_control_seen tells whether mirror_enable was set during
+  // the episode.
   int         window_accepted;
   logic [1:0] window_resp;
+  bit         window_control_seen;
 
-  task automatic window_write(input bit cfg_edge, input int last, input logic [11:0] addr,
+  task automatic window_write(input bit cfg_edge, input int offer, input logic [11:0] addr,
                               input logic [31:0] data);
     logic [WATCHED-1:0] sample;
     bit                 cfg_rise;
-    bit                 control_seen = 1'b0;
     assert_core_reset(cfg_edge);
     window_accepted = 0;
     window_resp = 2'bxx;
+    window_control_seen = 1'b0;
     for (edge_count = 1; edge_count <= RELEASE_EDGE + 20; edge_count++) begin
-      if (edge_count == last) begin
+      if (edge_count == offer) begin
         s_axil_awvalid = 1'b1;
         s_axil_awaddr = addr;
         s_axil_wvalid = 1'b1;
@@ -401,10 +405,7 @@ module mwd_fourstate_tb;
       if (cfg_rise & s_axil_bvalid) begin
         window_resp = s_axil_bresp;
       end
-      control_seen |= (dut.u_csr.mirror_enable === 1'b1);
-    end
-    if (control_seen) begin
-      fail("mirror_enable set by a write in the window", window_accepted);
+      window_control_seen |= (dut.u_csr.mirror_enable === 1'b1);
     end
   endtask
 
@@ -512,10 +513,10 @@ module mwd_fourstate_tb;
           for (int i = 3; i < LANES; i++) begin
             expect_edges(i, WEST_LOCAL_LAST, 0);
           end
-          expect_edges(LANES, WEST_LOCAL_LAST + 1, -1);
+          expect_edges(LANES, LANES_LAST, -1);
         end
         for (int i = FIRST_AXI; i < WATCHED; i++) begin
-          expect_edges(i, WEST_LOCAL_LAST + 2 - cfg_edge, WEST_LOCAL_FIRST + 3 - cfg_edge);
+          expect_edges(i, WEST_LOCAL_LAST - 1 + cfg_edge, AXI_FIRST + 1 - cfg_edge);
         end
         axi_last[cfg_edge] = last_edge[FIRST_AXI];
         wr_cpl_ready = 1'b1;
@@ -534,6 +535,9 @@ module mwd_fourstate_tb;
       if ((window_accepted != axi_last[1]) || (window_resp !== 2'b00)) begin
         fail("CONTROL write in the window", window_accepted);
       end
+      if (window_control_seen) begin
+        fail("mirror_enable set by a write in the window", window_accepted);
+      end
       axi_read(12'h004, value);
       $display("reset_edges: CONTROL after the reset 0x%0h", value);
       if (value !== 32'd0) begin
@@ -550,6 +554,27 @@ module mwd_fourstate_tb;
       $display("reset_edges: IRQ_ENABLE after the reset 0x%0h", value);
       if (value !== 32'd5) begin
         fail("IRQ_ENABLE after the reset", value);
+      end
+
+      // A write offered from edge 5 waits on the bus and is taken at the first cfg_clk edge from
+      // edge 8 after the rise, so it is not lost.
+      for (int cfg_edge = 1; cfg_edge >= 0; cfg_edge--) begin
+        logic [31:0] written;
+        written = cfg_edge ? 32'h0000_0009 : 32'h0000_000D;
+        window_write(cfg_edge[0], WEST_LOCAL_LAST + 1, 12'h004, written);
+        repeat (20) @(posedge core_clk);
+        $display("reset_edges: CONTROL write offered at edge %0d, accepted at edge %0d %s %0d",
+                 WEST_LOCAL_LAST + 1, window_accepted - RELEASE_EDGE, "after the rise, bresp",
+                 window_resp);
+        if ((window_accepted != RELEASE_EDGE + AXI_FIRST + 1 - cfg_edge) ||
+            (window_resp !== 2'b00)) begin
+          fail("CONTROL write offered in the reset, accepted at edge", window_accepted);
+        end
+        axi_read(12'h004, value);
+        $display("reset_edges: CONTROL after the waiting write 0x%0h", value);
+        if (!window_control_seen || (value !== written)) begin
+          fail("CONTROL after the waiting write", value);
+        end
       end
 
       // the port works normally afterwards
