@@ -287,6 +287,15 @@ timing-cases:
 	  openroad -no_init -exit -threads 3 scripts/lane_report.tcl > build/timing/case_lanes_buffer.log 2>&1
 	grep -q "^FAIL mtx1_cmd\[2\] has the output buffer BUFx4f_ASAP7_75t_SL, 89 other lanes BUFx6f_ASAP7_75t_SL" build/timing/case_lanes_buffer.log
 
+# bench_patch_case NAME PATCH: the bench, run on a copy of the sources with PATCH applied, must fail
+define bench_patch_case
+rm -rf build/$(1) && mkdir -p build/$(1)/tree/flow
+cp -r design.json signoff rtl tb model constraints build/$(1)/tree/
+cp flow/config.mk build/$(1)/tree/flow/
+patch -s -d build/$(1)/tree -p1 < $(2)
+! (cd build/$(1)/tree && signoff run signoff/mwd.toml -j $(CORES) --only bench --out ../out) > build/$(1)/bench.log 2>&1
+endef
+
 # the bench must reject a lane 1 ps late, a forwarded clock whose edges swap the unit intervals,
 # (random-start run) a lane cell whose pin depends on the start state of its flops, and a
 # corrected-error crossing taken from the old count in a cycle that clears the counter
@@ -296,17 +305,9 @@ bench-cases:
 	grep -q "^BENCH ERROR .*: transmit lanes mtx0_data\[5\] changed at .*, 0.001 ns after the tx_fwd0 edge" build/bench_cases/late.log
 	build/bench_cases/bench/obj/bench +test=latency +lane_fault=swap +period_ns=1 > build/bench_cases/swap.log 2>&1
 	grep -q "^BENCH ERROR .*: second UI of group 0 follows a rising tx_fwd0 edge" build/bench_cases/swap.log
-	rm -rf build/bench_start_case && mkdir -p build/bench_start_case/tree/flow
-	cp -r design.json signoff rtl tb model constraints build/bench_start_case/tree/
-	cp flow/config.mk build/bench_start_case/tree/flow/
-	patch -s -d build/bench_start_case/tree -p1 < tests/cases/lane_cell_start_state.patch
-	! (cd build/bench_start_case/tree && signoff run signoff/mwd.toml -j $(CORES) --only bench --out ../out) > build/bench_start_case/bench.log 2>&1
+	$(call bench_patch_case,bench_start_case,tests/cases/lane_cell_start_state.patch)
 	grep -q "fail run/test=latency,verilator+rand+reset+2" build/bench_start_case/bench.log
-	rm -rf build/bench_ce_case && mkdir -p build/bench_ce_case/tree/flow
-	cp -r design.json signoff rtl tb model constraints build/bench_ce_case/tree/
-	cp flow/config.mk build/bench_ce_case/tree/flow/
-	patch -s -d build/bench_ce_case/tree -p1 < tests/cases/ce_crossing_from_old_count.patch
-	! (cd build/bench_ce_case/tree && signoff run signoff/mwd.toml -j $(CORES) --only bench --out ../out) > build/bench_ce_case/bench.log 2>&1
+	$(call bench_patch_case,bench_ce_case,tests/cases/ce_crossing_from_old_count.patch)
 	grep -q "fail run/test=errors" build/bench_ce_case/bench.log
 	grep -q "^BENCH ERROR .*: clear sweep: write 0 edges after a count of 4 at threshold 4: INGRESS_CORRECTED 00000004 and IRQ_STATUS\[3\] 0, expected 00000004 and 1" \
 	  build/bench_ce_case/out/bench/run.test=errors.log
