@@ -88,18 +88,14 @@
       "+test=latency",
       "+test=reads",
       "+test=errors",
-      "+test=link",
-      "+test=backpressure",
+      "+test=link,failed_link_reads",
+      "+test=backpressure,slow_credits",
       "+test=mirror_toggle",
-      "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=core_reset,reset_ports",
+      "+test=cfg_reset,registers",
       "+test=resets",
-      "+test=registers",
-      "+test=latency +verilator+rand+reset+2",
-      "+test=slow_credits",
       "+test=lone_frame",
-      "+test=failed_link_reads",
-      "+test=reset_ports"
+      "+test=latency +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1598,7 +1598,11 @@ reset_ports       AXI4-Lite writes and west and local traffic around the fall
                   and a write offered then taking effect after the reset
 ================= ==============================================================
 
-Every run ends with ``BENCH PASS`` and has a watchdog, and all of them
+The sign-off tool takes at most twelve runs, so the last four are chained
+behind others in one run each (``+test=link,failed_link_reads``,
+``backpressure,slow_credits``, ``core_reset,reset_ports``, and
+``cfg_reset,registers`` to make room), each later test starting from quiet
+traffic and a fresh power-on. Every run ends with ``BENCH PASS`` and has a watchdog, and all of them
 together take well under 40 seconds, because they are repeated for gate-level
 simulation and mutants. The bench prints three figures:
 

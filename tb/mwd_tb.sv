@@ -2651,21 +2651,37 @@ module mwd_tb;
   string test_name;
   int seed = 0;
   real watchdog_ns = 0.0;
+  string test_list[$];
+
+  function automatic void split_tests();
+    int start = 0;
+    test_list.delete();
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     // about four times the length of each run, so that a hung design costs little
-    case (test_name)
-      "latency": watchdog_ns = 20_000;
-      "core_reset": watchdog_ns = 40_000;
-      "errors": watchdog_ns = 200_000;
-      "cfg_reset", "workload", "reads", "link", "mirror_toggle", "resets": watchdog_ns = 80_000;
-      "backpressure": watchdog_ns = 100_000;
-      "slow_credits", "failed_link_reads", "reset_ports": watchdog_ns = 100_000;
-      "lone_frame": watchdog_ns = 200_000;
-      default: watchdog_ns = 300_000;
-    endcase
+    split_tests();
+    watchdog_ns = 0;
+    foreach (test_list[i]) begin
+      case (test_list[i])
+        "latency": watchdog_ns += 20_000;
+        "core_reset": watchdog_ns += 40_000;
+        "errors": watchdog_ns += 200_000;
+        "cfg_reset", "workload", "reads", "link", "mirror_toggle", "resets": watchdog_ns += 80_000;
+        "backpressure": watchdog_ns += 100_000;
+        "slow_credits", "failed_link_reads", "reset_ports": watchdog_ns += 100_000;
+        "lone_frame": watchdog_ns += 200_000;
+        default: watchdog_ns += 300_000;
+      endcase
+    end
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     $display("BENCH FAIL watchdog: test %s still running at %0t", test_name, $time);
@@ -2683,26 +2699,36 @@ module mwd_tb;
     #(period + 0.01);
     random = new(longint'(seed) * 7919 + 1);
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period);
-    if (test_name == "lone_frame") group_lag_ns = 0.2;
+    if (test_list[0] == "lone_frame") group_lag_ns = 0.2;
     power_on();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "reads": test_reads();
-      "errors": test_errors();
-      "link": test_link();
-      "backpressure": test_backpressure();
-      "mirror_toggle": test_mirror_toggle();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "resets": test_resets();
-      "registers": test_registers();
-      "slow_credits": test_slow_credits();
-      "lone_frame": test_lone_frame();
-      "failed_link_reads": test_failed_link_reads();
-      "reset_ports": test_reset_ports();
-      default: reference.fail($sformatf("no test named %s", test_name));
-    endcase
+    // A run may name several tests, comma-separated, so that the bench stays within its twelve runs. Each
+    // later test starts from quiet traffic and a fresh power-on of both resets.
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        wait_quiet(20000, $sformatf("traffic of %s", test_list[i - 1]));
+        $display("test %s, after %s", test_list[i], test_list[i - 1]);
+        mirror_link_reset = 1;
+        power_on();
+      end
+      case (test_list[i])
+        "workload": test_workload();
+        "latency": test_latency();
+        "reads": test_reads();
+        "errors": test_errors();
+        "link": test_link();
+        "backpressure": test_backpressure();
+        "mirror_toggle": test_mirror_toggle();
+        "core_reset": test_core_reset();
+        "cfg_reset": test_cfg_reset();
+        "resets": test_resets();
+        "registers": test_registers();
+        "slow_credits": test_slow_credits();
+        "lone_frame": test_lone_frame();
+        "failed_link_reads": test_failed_link_reads();
+        "reset_ports": test_reset_ports();
+        default: reference.fail($sformatf("no test named %s", test_list[i]));
+      endcase
+    end
     wait_quiet(20000, "final traffic");
     $display("%0d writes, %0d reads, %0d completions, %0d responses, %0d cycles", reference.writes.size(),
              reference.reads.size(), reference.completions, reference.responses, cycle);
