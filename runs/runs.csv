@@ -22,3 +22,4 @@ r14,release run (SIGNOFF PASS; make signoff from a clean checkout of 9e07edd; re
 r15,detailed route and final report (release 1.0 rebuilt on this host; the router was killed once by the kernel and restarted; stopped before release 1.0's ECO rounds),caff517,6,110296,,204.984 x 202.5,,+0.6 (transmit lanes SS; routed; flow's RC rules),,+2.8 (transmit lanes SS; routed),0,0,r15_repeatability.rst
 r15-eco1,ECO 1 repair (trial on r15's routed database before release 1.0's rounds; routing stopped in its second try),caff517 + eco/rtl.patch,6,,,204.984 x 202.5,,-31.0 (func; the start's own misses; setup repair left out),,+3.2 (func and shift; flow's estimate),,,r15_eco1_trial.rst
 r16,release run of 1.1 (SIGNOFF PASS on mwd and mwd_eco1; make signoff from a clean checkout of 474fe14 in six parts; ECO 1 routed with 0 violations; per-lane report and pin order equal to release 1.0's),caff517 + eco/rtl.patch,6,110691,17182,204.984 x 202.5,59.2,+0.98 (transmit lanes SS; core +6.5),0,+2.8 (transmit lanes SS; core func FF +4.4; shift FF +4.4),0,0,r16_release_run.rst
+r17,release run of 1.2 (SIGNOFF FAIL on slew alone: 13 pins over 320 ps at SS, 30 at FF, worst 342.7 ps; make signoff from a clean checkout of a0533c7 in two parts; first ECO round routed on the third try after two DRT-1231),a0533c7 (release 1.0 RTL + ECO 1 + five mends),6,111434,17364,204.984 x 202.5,59.6,+1.0 (setup; transmit lanes SS +1.0),0,+2.7 (hold),0,0,r17_release_run.rst
