@@ -17,8 +17,8 @@ pins at the sides).
 **Status: release 1.2 is built and routed but not signed off.** Its release run r17 (`make signoff
 CORES=8 RECORD=1` on a clean checkout of a0533c7 with an empty build folder, this host,
 runs/r17_release_run.rst) ended with SIGNOFF FAIL on one check, signal slew: 13 pins over the 320 ps
-limit at SS and TT and 30 at FF (worst 342.7 ps), all loads of a few high-fanout nets that the first
-ECO round's routing laid again. All 26 other checks passed, and the own scripts passed. The miss stands
+limit at SS and TT and 30 at FF (worst 342.7 ps); the two worst are loads of one BUFx10 net with 99 loads, and the first
+ECO round's routing, tried three times, laid the round's nets again. All 26 other checks passed, and the own scripts passed. The miss stands
 in signoff/pending; the next step is a slew repair on r17's routed database as a scripted ECO stage,
 then sign-off again. Releases 1.0 and 1.1 stay the signed-off releases.
 
