@@ -59,13 +59,19 @@ finish: cts
 .PHONY: FORCE
 FORCE:
 
-# ECO round on the routed database with its extraction, written as the fill stage of the variant
-# ECO_VARIANT, which then gets its final report and GDS from the flow. The repair (flow/eco.tcl) and
-# the detailed routing (flow/eco_route.tcl, up to four sessions by scripts/eco_route.sh) are
-# sessions of their own.
+# ECO rounds with routing, on a routed database with its extraction. A round is written as the fill
+# stage of a variant of its own, which then gets its final report from the flow. The repair
+# (flow/eco.tcl) and the detailed routing (flow/eco_route.tcl, up to four sessions by
+# scripts/eco_route.sh) are sessions of their own.
+#   first round (make eco): design rules, setup and hold on the routed flow result, as ECO_VARIANT
+#   design-rule round (make eco-drv): slew and capacitance alone on the first round's routed result,
+#     read with its final extraction, as ECO_DRV_VARIANT. The first round repairs design rules on
+#     estimates for the nets that it changes, and its routing can take up more nets again
+#     (DRT-1231); on release run r17 that left 13 pins over the slew limit at SS and 30 at FF.
 ECO_VARIANT ?= $(FLOW_VARIANT)_eco
-ECO_SPEF ?= $(RESULTS)/6_final.spef
 ECO_RESULTS := $(WORK)/results/asap7/mwd/$(ECO_VARIANT)
+ECO_DRV_VARIANT ?= $(ECO_VARIANT)_drv
+ECO_DRV_RESULTS := $(WORK)/results/asap7/mwd/$(ECO_DRV_VARIANT)
 ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
 
@@ -80,31 +86,39 @@ $(RESULTS)/6_final.odb: cts
 	$(ORFS) $(WORK)/logs/asap7/mwd/$(FLOW_VARIANT)/6_report.log $(RESULTS)/6_final.sdc
 
 eco: $(ECO_RESULTS)/6_final.odb
+eco-drv: $(ECO_DRV_RESULTS)/6_final.odb
 
-# The repair, the routing and the final report are file targets of their own, so that a run stopped
-# after the routing goes on from the routed database.
-$(ECO_RESULTS)/6_0_eco_repaired.odb: $(RESULTS)/6_final.odb
-	test -f $(RESULTS)/6_final.odb && test -f $(ECO_SPEF)
-	mkdir -p $(ECO_RESULTS) $(WORK)/logs/asap7/mwd/$(ECO_VARIANT) $(WORK)/reports/asap7/mwd/$(ECO_VARIANT)
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	$(ECO_ORFS) FLOW_VARIANT=$(FLOW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  MWD_ECO_SPEF=$(abspath $(ECO_SPEF)) MWD_ECO_OUTPUT=$(ECO_RESULTS)/6_0_eco_repaired.odb \
+# eco_round: the file targets of one round, so that a run stopped after the routing goes on from the
+# routed database
+#   $(1) input variant, $(2) output variant, $(3) variant of the repair session (its log folder),
+#   $(4) 1 to repair setup and hold after the design rules, 0 for design rules alone
+define eco_round
+$(WORK)/results/asap7/mwd/$(2)/6_0_eco_repaired.odb: $(WORK)/results/asap7/mwd/$(1)/6_final.odb
+	test -f $(WORK)/results/asap7/mwd/$(1)/6_final.odb && test -f $(WORK)/results/asap7/mwd/$(1)/6_final.spef
+	mkdir -p $(WORK)/results/asap7/mwd/$(2) $(WORK)/logs/asap7/mwd/$(2) $(WORK)/reports/asap7/mwd/$(2)
+	cp $(WORK)/results/asap7/mwd/$(1)/1_2_yosys.v $(WORK)/results/asap7/mwd/$(1)/1_synth.sdc $(WORK)/results/asap7/mwd/$(2)/
+	$(ECO_ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  MWD_ECO_INPUT=$(WORK)/results/asap7/mwd/$(1)/6_final.odb MWD_ECO_SPEF=$(WORK)/results/asap7/mwd/$(1)/6_final.spef \
+	  MWD_ECO_OUTPUT=$(WORK)/results/asap7/mwd/$(2)/6_0_eco_repaired.odb MWD_ECO_TIMING=$(4) \
 	  MWD_ECO_SETUP_MARGIN=5 MWD_ECO_HOLD_MARGIN=3
-	test -f $@
+	test -f $$@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_eco_repaired.odb
-	scripts/eco_route.sh $(ECO_RESULTS)/6_0_eco_repaired.odb $(ECO_RESULTS)/6_1_fill.odb \
-	  $(WORK)/logs/asap7/mwd/$(ECO_VARIANT) 4 \
-	  $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
-	test -f $@
+$(WORK)/results/asap7/mwd/$(2)/6_1_fill.odb: $(WORK)/results/asap7/mwd/$(2)/6_0_eco_repaired.odb
+	scripts/eco_route.sh $(WORK)/results/asap7/mwd/$(2)/6_0_eco_repaired.odb $(WORK)/results/asap7/mwd/$(2)/6_1_fill.odb \
+	  $(WORK)/logs/asap7/mwd/$(2) 4 \
+	  $(ECO_ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl
+	test -f $$@
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
-	MWD_DB=$(ECO_RESULTS)/6_final.odb openroad -python -no_init -exit scripts/grid_collisions.py
+$(WORK)/results/asap7/mwd/$(2)/6_final.odb: $(WORK)/results/asap7/mwd/$(2)/6_1_fill.odb
+	cp $(WORK)/results/asap7/mwd/$(1)/6_final.sdc $(WORK)/results/asap7/mwd/$(2)/6_1_fill.sdc
+	cp $(WORK)/results/asap7/mwd/$(1)/6_final.sdc $(WORK)/results/asap7/mwd/$(2)/6_final.sdc
+	$(ECO_ORFS) FLOW_VARIANT=$(2) do-6_report
+	MWD_DB=$(WORK)/results/asap7/mwd/$(2)/6_final.odb openroad -python -no_init -exit scripts/grid_collisions.py
+endef
+$(eval $(call eco_round,$(FLOW_VARIANT),$(ECO_VARIANT),$(FLOW_VARIANT),1))
+$(eval $(call eco_round,$(ECO_VARIANT),$(ECO_DRV_VARIANT),$(ECO_DRV_VARIANT),0))
 
-# Second ECO round: threshold voltage swaps alone on the routed result of the first, read with its
+# Last ECO round: threshold voltage swaps alone on the routed result of the design-rule round, read with its
 # final extraction (the flow's final report extracts with the same rules and settings as sign-off,
 # and the two SPEF files of run r10 differed only in their date). No wire changes, so the database is
 # written as the fill stage of ECO_VT_VARIANT, which gets its final report and GDS from the flow.
@@ -113,17 +127,17 @@ ECO_VT_RESULTS := $(WORK)/results/asap7/mwd/$(ECO_VT_VARIANT)
 
 eco-vt: $(ECO_VT_RESULTS)/6_final.odb
 
-$(ECO_VT_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.odb
-	test -f $(ECO_RESULTS)/6_final.odb && test -f $(ECO_RESULTS)/6_final.spef
+$(ECO_VT_RESULTS)/6_final.odb: $(ECO_DRV_RESULTS)/6_final.odb
+	test -f $(ECO_DRV_RESULTS)/6_final.odb && test -f $(ECO_DRV_RESULTS)/6_final.spef
 	mkdir -p $(ECO_VT_RESULTS) $(WORK)/logs/asap7/mwd/$(ECO_VT_VARIANT) $(WORK)/reports/asap7/mwd/$(ECO_VT_VARIANT)
-	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.sdc $(ECO_VT_RESULTS)/
+	cp $(ECO_DRV_RESULTS)/1_2_yosys.v $(ECO_DRV_RESULTS)/1_synth.sdc $(ECO_VT_RESULTS)/
 	rm -f $(ECO_VT_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt \
-	  MWD_ECO_INPUT=$(ECO_RESULTS)/6_final.odb MWD_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  MWD_ECO_INPUT=$(ECO_DRV_RESULTS)/6_final.odb MWD_ECO_SPEF=$(ECO_DRV_RESULTS)/6_final.spef \
 	  MWD_ECO_OUTPUT=$(ECO_VT_RESULTS)/6_1_fill.odb MWD_ECO_SETUP_MARGIN=5 MWD_ECO_HOLD_MARGIN=3
 	test -f $(ECO_VT_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_VT_RESULTS)/6_1_fill.sdc
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO_VT_RESULTS)/6_final.sdc
+	cp $(ECO_DRV_RESULTS)/6_1_fill.sdc $(ECO_VT_RESULTS)/6_1_fill.sdc
+	cp $(ECO_DRV_RESULTS)/6_final.sdc $(ECO_VT_RESULTS)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VT_VARIANT) do-6_report do-gds
 	MWD_DB=$(ECO_VT_RESULTS)/6_final.odb openroad -python -no_init -exit scripts/grid_collisions.py
 
@@ -133,7 +147,7 @@ eco-vt-case:
 	mkdir -p build/eco_vt_case
 	rm -f build/eco_vt_case/case.odb
 	-$(ECO_ORFS) FLOW_VARIANT=$(ECO_VT_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt_case \
-	  MWD_ECO_INPUT=$(ECO_RESULTS)/6_final.odb MWD_ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  MWD_ECO_INPUT=$(ECO_DRV_RESULTS)/6_final.odb MWD_ECO_SPEF=$(ECO_DRV_RESULTS)/6_final.spef \
 	  MWD_ECO_OUTPUT=$(CURDIR)/build/eco_vt_case/case.odb MWD_ECO_SETUP_MARGIN=5 MWD_ECO_HOLD_MARGIN=3 \
 	  MWD_CASE=$(CURDIR)/tests/cases/eco_vt_resized.tcl > build/eco_vt_case/eco_vt_case.log 2>&1
 	test ! -f build/eco_vt_case/case.odb

@@ -1,8 +1,10 @@
-# ECO round on the routed database, first session: repair and global routing
+# ECO round on a routed database, first session: repair and global routing
 # Timing is read with the sign-off extraction at both corners, repaired in place, and only the nets
-# whose cells were added, resized or moved lose their wires and get new guides. Run by `make eco`;
-# scripts/eco_route.sh then routes them and writes the result as the fill stage of a new flow
-# variant.
+# whose cells were added, resized or moved lose their wires and get new guides. The same script
+# serves two rounds (make eco, make eco-drv): MWD_ECO_INPUT names the routed database, and
+# MWD_ECO_TIMING = 1 repairs design rules and then setup and hold, 0 design rules alone.
+# scripts/eco_route.sh then routes the changed nets and writes the result as the fill stage of a
+# new flow variant.
 
 # design and the functional constraints as sign-off reads them
 # The flow's own SDC leaves scan_en free and the SI checks on, for shift hold repair; here the
@@ -10,16 +12,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-set ::clock_tree_built 1
-source $::env(MWD_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-foreach variable {MWD_ECO_SPEF MWD_ECO_OUTPUT MWD_ECO_SETUP_MARGIN MWD_ECO_HOLD_MARGIN} {
+foreach variable {MWD_ECO_INPUT MWD_ECO_SPEF MWD_ECO_OUTPUT MWD_ECO_TIMING MWD_ECO_SETUP_MARGIN MWD_ECO_HOLD_MARGIN} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     error "eco: $variable is not set"
   }
 }
+if {$::env(MWD_ECO_TIMING) ni {0 1}} {
+  error "eco: MWD_ECO_TIMING is $::env(MWD_ECO_TIMING), not 0 or 1"
+}
+read_db $::env(MWD_ECO_INPUT)
+set ::clock_tree_built 1
+source $::env(MWD_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 # supply grid
 # The grid is built again from flow/pdn.tcl, so that a change of the top straps reaches a routed
@@ -95,10 +100,14 @@ report_checks -path_delay min -group_path_count 10 -format end
 
 # repair
 # Design rules on the extraction first (signal slew and capacitance, with the flow's margins), then
-# timing.
+# timing, unless the round repairs design rules alone.
+puts "eco: design rules before repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(MWD_ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(MWD_ECO_HOLD_MARGIN)
+if {$::env(MWD_ECO_TIMING)} {
+  repair_timing -setup -setup_margin $::env(MWD_ECO_SETUP_MARGIN) -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(MWD_ECO_HOLD_MARGIN)
+}
 
 # legalize the new and resized cells only
 set changed {}

@@ -1,6 +1,7 @@
 # ECO round of threshold voltage swaps on the routed database
-# The first ECO round (flow/eco.tcl) repairs on the flow's extraction, with estimates for the nets it
-# changes. This round reads the routed result of that round with sign-off's extraction of it, and
+# The ECO rounds with routing (flow/eco.tcl) repair on the flow's extraction, with estimates for the
+# nets they change. This round reads the routed result of the last of them (the design-rule round)
+# with sign-off's extraction of it, and
 # repairs setup by threshold voltage swaps alone. A swap keeps the cell's size and pins, so no wire
 # changes and the extraction stays valid; the database is written as the fill stage of a new flow
 # variant, which then needs only its final report and GDS. Run by `make eco-vt`.
@@ -126,12 +127,18 @@ while {1} {
     if {$twin eq ""} continue
     set name [$inst getName]
     set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set slew_before [sta::max_slew_check_slack]
     set master [$inst getMaster]
     $inst swapMaster $twin
     set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set slew_after [sta::max_slew_check_slack]
     if {$setup_after < $margin && $setup_after < $setup_before} {
       $inst swapMaster $master
       puts "eco_vt: hold, $name kept at [$master getName]: setup would go to [format %.2f $setup_after] ps"
+    } elseif {$slew_after < 0 && $slew_after < $slew_before} {
+      # A slower driver gives its net a slower edge: a swap may not break the slew limit.
+      $inst swapMaster $master
+      puts "eco_vt: hold, $name kept at [$master getName]: a pin would go over its slew limit"
     } else {
       puts "eco_vt: hold, $name from [$master getName] to [$twin getName] for $endpoint"
       incr swapped
@@ -205,5 +212,6 @@ puts "eco_vt: after the swaps"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 5 -format end
 write_db $::env(MWD_ECO_OUTPUT)
