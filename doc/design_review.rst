@@ -710,6 +710,23 @@ the RTL of both releases, mended in release 1.2. Test names are runs of the test
        on with that run alone (own scripts and release 1.0's sign-off not
        repeated), and a third start ran nothing but ``lanes-equal``.
      - release run r16 (parts 5 and 6), runs/r16_release_run.rst
+   * - L-37
+     - Release run r17 failed signal slew alone: 13 pins over the 320 ps
+       limit at SS and TT and 30 at FF (worst 342.7 ps), on six nets of
+       read control's local read queue, the worst a ``BUFx10`` with 99
+       loads. The first ECO round repairs design rules on estimates for the
+       nets it changes, and its routing, tried three times on DRT-1231 (row
+       L-21), laid more nets again; nothing after the routing read slew.
+     - high
+     - Closed. A design-rule round runs between the first round and the
+       swap round (``make eco-drv``, commit 132380f): ``flow/eco.tcl`` with
+       design rules alone, on the first round's routed database with its
+       final extraction, then the same routing and final report. On r17's
+       database it read the same 30 pins as sign-off, added 3 buffers on 6
+       nets and routed 5 nets at the first try. The swap round keeps a hold
+       swap only if no pin goes over its slew limit. Sign-off of the result
+       (release run r18): worst slew 265.9 ps at SS, 260.2 ps at FF.
+     - release runs r17 and r18, runs/r18_release_run.rst
 
    * - E-1
      - ``make signoff`` with the ECO does not fit a session that must land

@@ -159,7 +159,8 @@ Both worst pins are loads of net18907, driven by one BUFx10 (place18916) with 99
 control's local read queue. The first round's repair met slew on its own estimate, and its routing
 took three tries on DRT-1231, each routing the round's nets again; the slew was not read again
 after the routing. The fix belongs in a scripted ECO stage on this routed database (split the net
-and route the changed nets), followed by a new sign-off run. It was not done in this session.
+and route the changed nets), followed by a new sign-off run. That is the design-rule round of
+release run r18 (runs/r18_release_run.rst), which signed off release 1.2.
 
 Not run
 -------

@@ -17,9 +17,10 @@ r12,sign-off (SIGNOFF FAIL: output_setup func SS),caff517,6,110296,17153,204.984
 r12-gates,global route (trial; gates in front of the lane flops in the lane row; kept),caff517,6,,,204.984 x 202.5,,+1.6 (transmit lanes SS; clock tree; placement parasitics),,+3.1 (transmit lanes SS; clock tree; placement parasitics),0,,r12_lane_gates.rst
 r12-gates-route,detailed route (trial; gates in the lane row; 14 threads; before the ECO rounds),caff517,6,,,204.984 x 202.5,,+0.9 (transmit lanes SS; routed; flow's RC rules),,+2.8 (transmit lanes SS; routed),0,0,r12_lane_gates.rst
 r13,sign-off (SIGNOFF FAIL: hold func and shift FF at two SRAM address pins),caff517,6,110296,17141,204.984 x 202.5,59.1,+0.61 (transmit lanes SS; core +5.4),0,-0.28 (SRAM address pins FF; transmit lanes SS +2.8),0,0,r13_hold_swaps.rst
-r13-vt,sign-off (SIGNOFF PASS; r13 to its first ECO round, swap round with hold swaps by hand),caff517,6,110296,17141,204.984 x 202.5,59.1,+0.61 (transmit lanes SS; core +5.4),0,+2.8 (transmit lanes SS; core func FF +3.8; shift FF +3.8),0,0,r13_hold_swaps.rst
+r13-vt,"sign-off (SIGNOFF PASS; r13 to its first ECO round, swap round with hold swaps by hand)",caff517,6,110296,17141,204.984 x 202.5,59.1,+0.61 (transmit lanes SS; core +5.4),0,+2.8 (transmit lanes SS; core func FF +3.8; shift FF +3.8),0,0,r13_hold_swaps.rst
 r14,release run (SIGNOFF PASS; make signoff from a clean checkout of 9e07edd; release 1.0),caff517,6,110296,17141,204.984 x 202.5,59.1,+0.61 (transmit lanes SS; core +5.4),0,+2.8 (transmit lanes SS; core func FF +3.8; shift FF +3.8),0,0,r14_release_run.rst
 r15,detailed route and final report (release 1.0 rebuilt on this host; the router was killed once by the kernel and restarted; stopped before release 1.0's ECO rounds),caff517,6,110296,,204.984 x 202.5,,+0.6 (transmit lanes SS; routed; flow's RC rules),,+2.8 (transmit lanes SS; routed),0,0,r15_repeatability.rst
 r15-eco1,ECO 1 repair (trial on r15's routed database before release 1.0's rounds; routing stopped in its second try),caff517 + eco/rtl.patch,6,,,204.984 x 202.5,,-31.0 (func; the start's own misses; setup repair left out),,+3.2 (func and shift; flow's estimate),,,r15_eco1_trial.rst
 r16,release run of 1.1 (SIGNOFF PASS on mwd and mwd_eco1; make signoff from a clean checkout of 474fe14 in six parts; ECO 1 routed with 0 violations; per-lane report and pin order equal to release 1.0's),caff517 + eco/rtl.patch,6,110691,17182,204.984 x 202.5,59.2,+0.98 (transmit lanes SS; core +6.5),0,+2.8 (transmit lanes SS; core func FF +4.4; shift FF +4.4),0,0,r16_release_run.rst
-r17,release run of 1.2 (SIGNOFF FAIL on slew alone: 13 pins over 320 ps at SS, 30 at FF, worst 342.7 ps; make signoff from a clean checkout of a0533c7 in two parts; first ECO round routed on the third try after two DRT-1231),a0533c7 (release 1.0 RTL + ECO 1 + five mends),6,111434,17364,204.984 x 202.5,59.6,+1.0 (setup; transmit lanes SS +1.0),0,+2.7 (hold),0,0,r17_release_run.rst
+r17,"release run of 1.2 (SIGNOFF FAIL on slew alone: 13 pins over 320 ps at SS, 30 at FF, worst 342.7 ps; make signoff from a clean checkout of a0533c7 in two parts; first ECO round routed on the third try after two DRT-1231)",a0533c7 (release 1.0 RTL + ECO 1 + five mends),6,111434,17364,204.984 x 202.5,59.6,+1.0 (setup; transmit lanes SS +1.0),0,+2.7 (hold),0,0,r17_release_run.rst
+r18,release run of 1.2 (SIGNOFF PASS on mwd; r17's checkout and build folder continued at 132380f and 805b8b4: design-rule ECO round with 3 buffers on 6 nets routed at the first try and the swap round again; worst slew 265.9 ps at SS),a0533c7 (release 1.0 RTL + ECO 1 + five mends),6,111434,17365,204.984 x 202.5,59.6,+1.0 (setup; transmit lanes SS +1.0),0,+2.7 (hold),0,0,r18_release_run.rst

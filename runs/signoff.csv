@@ -2,7 +2,7 @@ name,figure,value
 mwd,bench_cycles_per_write,4
 mwd,bench_local_latency,6
 mwd,bench_mirror_latency,7
-mwd,cell_area_um2,17364
+mwd,cell_area_um2,17364.5
 mwd,core_area_um2,41509.3
 mwd,die_area_um2,43693.9
 mwd,excepted_endpoints,1914
@@ -11,7 +11,7 @@ mwd,hold_slack_ns,0.002682
 mwd,max_delays_ns,1
 mwd,multicycles,-1
 mwd,period_ns,1
-mwd,power_mw,116.012
+mwd,power_mw,116.011
 mwd,setup_slack_ns,0.001011
 mwd,synth_cells,111434
 mwd,timed_endpoints,43356

@@ -10,17 +10,19 @@ macros, built from RTL with OpenROAD-flow-scripts and the project's own hook scr
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final database of release run r17, release 1.2 (bank 0 macros on the north edge,
+The picture is the final database of release run r18, release 1.2 (bank 0 macros on the north edge,
 bank 1 on the south edge, the entry header and read scoreboard SRAMs in the centre band, west and east
 pins at the sides).
 
-**Status: release 1.2 is built and routed but not signed off.** Its release run r17 (`make signoff
-CORES=8 RECORD=1` on a clean checkout of a0533c7 with an empty build folder, this host,
-runs/r17_release_run.rst) ended with SIGNOFF FAIL on one check, signal slew: 13 pins over the 320 ps
-limit at SS and TT and 30 at FF (worst 342.7 ps); the two worst are loads of one BUFx10 net with 99 loads, and the first
-ECO round's routing, tried three times, laid the round's nets again. All 26 other checks passed, and the own scripts passed. The miss stands
-in signoff/pending; the next step is a slew repair on r17's routed database as a scripted ECO stage,
-then sign-off again. Releases 1.0 and 1.1 stay the signed-off releases.
+**Status: release 1.2 is signed off: SIGNOFF PASS on `mwd`, 27 checks passed, and the own scripts
+passed, in release run r18 (commits 132380f and 805b8b4, runs/r18_release_run.rst).** r18 is the
+release run r17 (`make signoff CORES=8 RECORD=1` on a clean checkout of a0533c7 with an empty build
+folder) continued in its own checkout and build folder: r17's sign-off had failed signal slew alone
+(30 pins at FF, worst 342.7 ps), and r18 added a design-rule ECO round between the first ECO round
+and the swap round (`make eco-drv`), ran it and the swap round on r17's routed database, and signed
+off the result (worst slew 265.9 ps at SS). The stages before the new round were not run again,
+since none of their inputs changed; `make signoff` from an empty build folder at 805b8b4 has not
+been run end to end (see "What is closed and what is open").
 
 Release 1.2 is built from RTL again: release 1.0's RTL with functional ECO 1 (the corrected-error
 threshold interrupt: CE_THRESHOLD, IRQ_STATUS[3], IRQ_ENABLE[3]) in it, and five mends at the ports and
@@ -50,24 +52,24 @@ The outline is the one fixed at freeze: a core of 204.984 x 202.5 um in a die of
 
 ## Targets and measured results
 
-Release 1.2, `mwd`, release run r17:
+Release 1.2, `mwd`, release run r18:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per mirrored write, sustained | <= 4.0 | 4.00 | r17 sign-off, bench |
-| local / mirror latency, cycles | <= 6 / 8 | 6 / 7 | r17 sign-off, bench |
-| cells in the synthesized netlist | about 50,000 planned | 111,434 | r17 sign-off |
-| die area | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r17 |
-| routed utilization / SLVT share | 50 to 70% / <= 32% | 59.6% / 8.7% | r17, make cells |
-| mirror transmit window, 88 lanes | +-35 ps at SS and FF | 0 of 352 rows out; worst setup +1.0 ps, hold +2.8 ps at SS, +12.0 / +13.3 ps at FF | r17, make lanes |
-| core_clk insertion / skew | <= 350 / 80 ps | 339.1 / 46.7 ps at SS (15,456 sinks) | r17, make clocks |
-| rx_fwd capture insertion / skew | <= 120 / 25 ps | 114.9 / 11.3 ps (rx_fwd0), 104.8 / 10.3 ps (rx_fwd1) at SS | r17, make clocks |
-| setup / hold, func and shift, SS and FF, with the 40 ps cfg_clk skew | >= 0 | +1.0 ps / +2.7 ps | r17 sign-off |
-| signal slew | <= 320 ps | **13 pins over at SS, 30 at FF, worst 342.7 ps (open)** | r17 sign-off |
-| power, workload at TT | estimate | 116.0 mW | r17 sign-off |
-| IR, DRC, LVS, equivalence, crossings, clocks | pass | pass | r17 sign-off |
-| scan shift through 32 chains | every chain | pass, 19,900 flops | r17, make scan-shift |
-| coverage, mutants, gate-level runs | bars of the limits | pass | r17 sign-off and CI |
+| cycles per mirrored write, sustained | <= 4.0 | 4.00 | r18 sign-off, bench |
+| local / mirror latency, cycles | <= 6 / 8 | 6 / 7 | r18 sign-off, bench |
+| cells in the synthesized netlist | about 50,000 planned | 111,434 | r18 sign-off |
+| die area | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r18 |
+| routed utilization / SLVT share | 50 to 70% / <= 32% | 59.6% / 8.7% | r18, make cells |
+| mirror transmit window, 88 lanes | +-35 ps at SS and FF | 0 of 352 rows out; worst setup +1.0 ps, hold +2.8 ps at SS, +12.0 / +13.3 ps at FF | r18, make lanes |
+| core_clk insertion / skew | <= 350 / 80 ps | 339.1 / 46.8 ps at SS (15,456 sinks) | r18, make clocks |
+| rx_fwd capture insertion / skew | <= 120 / 25 ps | 114.9 / 11.3 ps (rx_fwd0), 104.8 / 10.3 ps (rx_fwd1) at SS | r18, make clocks |
+| setup / hold, func and shift, SS and FF, with the 40 ps cfg_clk skew | >= 0 | +1.0 ps / +2.7 ps | r18 sign-off |
+| signal slew | <= 320 ps | worst 265.9 ps at SS, 260.2 ps at FF | r18 sign-off |
+| power, workload at TT | estimate | 116.0 mW | r18 sign-off |
+| IR, DRC, LVS, equivalence, crossings, clocks | pass | pass | r18 sign-off |
+| scan shift through 32 chains | every chain | pass, 19,900 flops | r18, make scan-shift |
+| coverage, mutants, gate-level runs | bars of the limits | pass | r18 sign-off and CI |
 
 ## Throughput and latency
 
@@ -89,7 +91,7 @@ unit interval on the mirror pins). The same run is repeated from a random start 
 
 Closed:
 - the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst, rows DR-1 to L-36, T-1 to T-12, E-1 to E-15 and P-1 to P-5) and the
+  (doc/design_review.rst, rows DR-1 to L-37, T-1 to T-12, E-1 to E-15 and P-1 to P-5) and the
   integration notes (doc/integration.rst), true of release 1.2;
 - the five cases mended in release 1.2 (review rows P-1 to P-5): the age rule counts from the frame's
   departure, a lone far-end frame in training is dropped instead of failing the link, reads at the
@@ -100,14 +102,17 @@ Closed:
   four-state reset edges), and the fifth is met by sign-off at SS and FF;
 - the RTL with ECO 1 in it, and the self-checking testbench with its reference model: bench 22 of
   22 items, coverage, mutants, the four-state simulation and the bench's bad-input cases in CI;
-- the release run itself: `make signoff` once from a clean checkout of a0533c7 with an empty build
-  folder, in one part, with no step by hand: the flow, the first ECO round with its detailed routing
-  retried on DRT-1231 (review L-21), and the swap round (reviews L-24, L-33); the testbench of the
-  release commit was pulled into its checkout before its sign-off run (runs/r17_release_run.rst);
+- release 1.2's sign-off (release run r18, SIGNOFF PASS, 27 checks, own scripts passed): r17's
+  `make signoff` from a clean checkout of a0533c7 with an empty build folder built the flow, the
+  first ECO round with its detailed routing retried on DRT-1231 (review L-21) and the swap round
+  (runs/r17_release_run.rst); r18 moved that checkout to 132380f, where `make signoff` ran the new
+  design-rule round (3 buffers on 6 nets, routed at the first try) and the swap round again on r17's
+  first-round database, and then, at 805b8b4 with the slew row taken out of signoff/pending, the
+  sign-off run and own scripts (review L-37, runs/r18_release_run.rst);
 - an output buffer at every transmit pin, the same cell in every lane and both clock lanes, checked by
   the per-lane report (reviews L-23, L-29), and the scan link buffers and the gates in front of the
   lane flops in the lane rows (reviews L-31, L-32);
-- the hand-off views of release 1.2 from r17's final database (`make handoff
+- the hand-off views of release 1.2 from r18's final database (`make handoff
   HANDOFF_DB=build/flow/results/asap7/mwd/base_eco_vt/6_final.odb`), with its per-lane report and pin
   order committed in handoff/;
 - the own checks: floorplan check, per-lane report, clock report, SLVT and utilization, scan shift
@@ -116,11 +121,18 @@ Closed:
   protocol models (`make model`, 9 passed, outside CI).
 
 Open:
-- release 1.2's sign-off: signal slew fails on 13 pins at SS and 30 at FF (worst 342.7 ps of 320;
-  signoff/pending); every other check of r17 passed;
+- `make signoff` of release 1.2 from an empty build folder in one run: r18's databases before the
+  design-rule round are r17's, made by a0533c7's flow scripts, whose only changes since (132380f:
+  `flow/eco.tcl` takes its input by name and reads design rules before repair, the Makefile writes
+  both routed rounds from one template) do not change what that round does; a new run would route
+  again and give other figures (review L-25), and at 5 h 45 min to 6 h 40 min here it did not fit
+  the session after the round was written and tried;
+- the swap round's new slew guard on hold swaps (a swap is undone if a pin goes over its slew limit)
+  made no decision in r18, which needed no hold swap, so it has not been seen to act;
+- `signoff run --release` was not run on r18;
 - no release run of 1.2 on a second host; two runs of one commit give other databases (review
   L-25), since the database's internal order alone changes detailed routing, so every release run is
-  judged on its own figures. The transmit window at SS is thin in every run so far (+1.0 ps in r17,
+  judged on its own figures. The transmit window at SS is thin in every run so far (+1.0 ps in r17 and r18,
   +0.98 ps in r16, +0.61 ps in r14; review L-34), so a run on another host may miss it;
 - the release run takes about 5 h 50 min of work on this host; on the slower Xeon host of the same
   machine kind it would take about twice that and go on across sessions (see "Release run time");
@@ -142,18 +154,20 @@ Open from earlier releases (none of them a failed check):
 
 ## Release run time
 
-The stage times of the release run r17 (release 1.2, this host: an AMD EPYC with 15 cores and 48 GB, 8
-threads), against r16's rebuild of release 1.0 on the same host, in minutes (runs/r17_release_run.rst):
+The stage times of the release runs r17 and r18 (release 1.2, this host: an AMD EPYC with 15 cores
+and 48 GB, 8 threads), against r16's rebuild of release 1.0 on the same host, in minutes
+(runs/r17_release_run.rst, runs/r18_release_run.rst):
 
-| Stage | r17 | r16 |
+| Stage | r17 / r18 | r16 |
 |---|---|---|
 | synthesis, floorplan, placement | 15 | 17 |
 | clock tree, shift-mode hold, global route | 37 | 42 |
 | detailed route (peak 42.2 GB) | 104 | 82 |
 | fill, final report | 8 | 6 |
 | first ECO round: repair, routing (three tries on DRT-1231 in r17, one in r16), report | 113 | 42 |
+| design-rule round: repair, routing (one try, peak 41.4 GB), report (r18) | 51 | - |
 | swap round, report and GDS | 11 | 8 |
-| sign-off run, with the own scripts beside it | 64 (CI beside it) | 30 |
+| sign-off run, with the own scripts beside it | 63 (r18 part 2) | 30 |
 
 Detailed routing at 8 threads needs about 42 GB of the 48, so no router runs beside another and
 nothing large runs beside a router; more router threads do not fit. Every round is a chain of file
@@ -162,9 +176,10 @@ build/stamps, so that `make signoff` run again in the same checkout and build fo
 checkout of the same sources (scripts/build_stamp.sh re-dates the kept build folder), goes on from the
 last database written; build/release_run.log names each part.
 
-Without its stop, r17 came to about 5 h 50 min of work here, 57 minutes of it in the first ECO
-round's two failed routing tries. On the Intel Xeon host of the same machine kind, where release 1.0's
-flow took about twice as long (runs/r15_repeatability.rst), the run would go on across sessions.
+With the design-rule round, a release run comes to about 5 h 45 min of work here if the first
+round's routing needs no retry, and about 6 h 40 min with r17's two failed tries. On the Intel Xeon
+host of the same machine kind, where release 1.0's flow took about twice as long
+(runs/r15_repeatability.rst), the run would go on across sessions.
 
 ## Hand-off views
 
@@ -173,7 +188,7 @@ The views for the package and top-level owners are generated, not committed. Aft
 build/handoff from the swap round's final database, each in an OpenROAD session of its own, and checks
 each (a Liberty pin for every port, every driven net annotated when a view reads a SPEF, the LEF's pins
 against the pin order and the floorplan); build/handoff/manifest.txt lists them with their sizes and
-the database they came from. The views of release 1.2 are those of the release run r17:
+the database they came from. The views of release 1.2 are those of the release run r18:
 
 | View | File | Note |
 |---|---|---|
@@ -188,7 +203,8 @@ the database they came from. The views of release 1.2 are those of the release r
 
 Committed in handoff/, each with the line that names its generator and its database: the per-lane
 report (handoff/mwd_lanes.csv, written by `make lanes` inside `make signoff`) and the pin order
-(handoff/mwd_pin_order.csv, `make handoff-pin-order` with the same HANDOFF_DB), both from r17. There
+(handoff/mwd_pin_order.csv, `make handoff-pin-order` with the same HANDOFF_DB), both from r18 (the
+pin order equals r17's and release 1.1's). There
 is no Liberty view at TT. The Liberty views keep only port arcs, so the paths between `cfg_clk` and
 `core_clk` are met inside the block for the skew that the integration notes allow, and the chip must
 keep its pins within it.
@@ -215,8 +231,9 @@ each part with its time. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | flow stages, a database saved after each, under build/flow (`cts` ends with the shift-mode hold repair) |
 | `make eco` | the first ECO round on the routed database (repair, then detailed routing in sessions of its own, tried again with the nets of any pin that DRT-1231 names), written as the variant FLOW_VARIANT_eco |
-| `make eco-vt`, `eco-vt-case` | the second ECO round, threshold voltage swaps of data cells on the first round's result with its final extraction (to SLVT for setup, then to RVT for hold where setup allows), written as the variant FLOW_VARIANT_eco_vt; and its check's bad input |
-| `make signoff` | the release run: the flow and both rounds, then the sign-off run and the own scripts side by side (`signoff-mwd`); run again on the same checkout and build folder, it goes on from the last database written and repeats no sign-off run or own scripts that passed (stamps in build/stamps; `RECORD=1` writes runs/signoff.csv) |
+| `make eco-drv` | the design-rule ECO round: slew and capacitance repair on the first round's routed result with its final extraction, the same routing sessions, written as the variant FLOW_VARIANT_eco_drv |
+| `make eco-vt`, `eco-vt-case` | the last ECO round, threshold voltage swaps of data cells on the design-rule round's result with its final extraction (to SLVT for setup, then to RVT for hold where setup and the slew limit allow), written as the variant FLOW_VARIANT_eco_vt; and its check's bad input |
+| `make signoff` | the release run: the flow and the three ECO rounds, then the sign-off run and the own scripts side by side (`signoff-mwd`); run again on the same checkout and build folder, it goes on from the last database written and repeats no sign-off run or own scripts that passed (stamps in build/stamps; `RECORD=1` writes runs/signoff.csv) |
 | `scripts/run_record.sh` | stage times, peak memory, database sums (`MWD_RECORD_DEF=1`: also as DEF) and the router's violations after each pass, for a run record |
 | `make timing` | placed timing at SS in both modes |
 | `make lanes`, `clocks`, `cells` | per-lane report, clock insertion and skew, SLVT share and utilization of a routed database |
