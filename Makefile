@@ -141,7 +141,7 @@ $(ECO_VT_RESULTS)/6_final.odb: $(ECO_DRV_RESULTS)/6_final.odb
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VT_VARIANT) do-6_report do-gds
 	MWD_DB=$(ECO_VT_RESULTS)/6_final.odb openroad -python -no_init -exit scripts/grid_collisions.py
 
-# the swap check of the second round must reject a resized and a moved cell (run on a routed
+# the swap check of the swap round must reject a resized and a moved cell (run on a routed
 # database, outside CI)
 eco-vt-case:
 	mkdir -p build/eco_vt_case

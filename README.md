@@ -22,7 +22,8 @@ folder) continued in its own checkout and build folder: r17's sign-off had faile
 and the swap round (`make eco-drv`), ran it and the swap round on r17's routed database, and signed
 off the result (worst slew 265.9 ps at SS). The stages before the new round were not run again,
 since none of their inputs changed; `make signoff` from an empty build folder at 805b8b4 has not
-been run end to end (see "What is closed and what is open").
+been run end to end (see "What is closed and what is open"). The figures below are r18's; the
+commits after 805b8b4 change documents, run records, committed reports and one Makefile comment.
 
 Release 1.2 is built from RTL again: release 1.0's RTL with functional ECO 1 (the corrected-error
 threshold interrupt: CE_THRESHOLD, IRQ_STATUS[3], IRQ_ENABLE[3]) in it, and five mends at the ports and
