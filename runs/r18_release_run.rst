@@ -149,8 +149,23 @@ database: 0 steps failed, 0 views missing, 8 minutes, beside part 2's sign-off r
 (``make handoff-pin-order``) equals r17's file byte for byte, and so release 1.1's but for the
 header line. The layout picture (runs/routed.png) is r18's final database.
 
+Release bars
+------------
+
+After CI, ``signoff run signoff/mwd.toml -j 8 --release -D variant=base_eco_vt --out
+build/signoff_release`` on r18's database in the same checkout (at e0cf283, whose sign-off
+configuration and limits are 805b8b4's), 18:54 to 19:45::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mwd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The run's checkout has no locked limits beside it, so its lock item was not applicable there;
+``signoff lock`` in the project's own checkout gave ``LOCK PASS`` (0 of 2 locked files missing or
+changed).
+
 Not run
 -------
 
-``signoff run --release`` was not run on r18, and no database sums were taken. The slew guard of
-the swap round's hold swaps has not acted on any run.
+No database sums were taken. The slew guard of the swap round's hold swaps has not acted on any
+run.

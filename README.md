@@ -20,7 +20,8 @@ release run r17 (`make signoff CORES=8 RECORD=1` on a clean checkout of a0533c7 
 folder) continued in its own checkout and build folder: r17's sign-off had failed signal slew alone
 (30 pins at FF, worst 342.7 ps), and r18 added a design-rule ECO round between the first ECO round
 and the swap round (`make eco-drv`), ran it and the swap round on r17's routed database, and signed
-off the result (worst slew 265.9 ps at SS). The stages before the new round were not run again,
+off the result (worst slew 265.9 ps at SS). `signoff run --release` on r18's database also passed
+(28 passed; the lock compared by `signoff lock` in the project checkout: LOCK PASS). The stages before the new round were not run again,
 since none of their inputs changed; `make signoff` from an empty build folder at 805b8b4 has not
 been run end to end (see "What is closed and what is open"). The figures below are r18's; the
 commits after 805b8b4 change documents, run records, committed reports and one Makefile comment.
@@ -130,7 +131,6 @@ Open:
   the session after the round was written and tried;
 - the swap round's new slew guard on hold swaps (a swap is undone if a pin goes over its slew limit)
   made no decision in r18, which needed no hold swap, so it has not been seen to act;
-- `signoff run --release` was not run on r18;
 - no release run of 1.2 on a second host; two runs of one commit give other databases (review
   L-25), since the database's internal order alone changes detailed routing, so every release run is
   judged on its own figures. The transmit window at SS is thin in every run so far (+1.0 ps in r17 and r18,
