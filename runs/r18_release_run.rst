@@ -156,11 +156,11 @@ After CI, ``signoff run signoff/mwd.toml -j 8 --release -D variant=base_eco_vt -
 build/signoff_release`` on r18's database in the same checkout (at e0cf283, whose sign-off
 configuration and limits are 805b8b4's), 18:54 to 19:45::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS mwd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The run's checkout has no locked limits beside it, so its lock item was not applicable there;
+The run's checkout has no locked limits beside it, so the tool reported its lock item as not
+applicable there;
 ``signoff lock`` in the project's own checkout gave ``LOCK PASS`` (0 of 2 locked files missing or
 changed).
 
