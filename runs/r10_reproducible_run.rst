@@ -90,7 +90,7 @@ Sign-off
 Verdict and check lines (the order is the order in which the checks ended)::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (not applicable: no locked limits beside this checkout; wording shortened here)
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 35 s

@@ -166,7 +166,7 @@ Verdict and check lines (the order is the order in which the checks ended)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (not applicable: no locked limits beside this checkout; wording shortened here)
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 36 s
     PASS  size         2 of 2 items passed, 44 s

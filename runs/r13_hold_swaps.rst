@@ -103,7 +103,7 @@ Sign-off of r13
 
 Verdict and check lines (the order is the order in which the checks ended)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (not applicable: no locked limits beside this checkout; wording shortened here)
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
@@ -183,7 +183,7 @@ beside it on cores 0 to 6, and then the hand-off::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (not applicable: no locked limits beside this checkout; wording shortened here)
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 40 s
     PASS  size         2 of 2 items passed, 46 s
