@@ -90,7 +90,7 @@
       "+test=errors",
       "+test=link,failed_link_reads",
       "+test=backpressure,slow_credits",
-      "+test=mirror_toggle",
+      "+test=mirror_toggle,silent_credits",
       "+test=core_reset,reset_ports",
       "+test=cfg_reset,registers",
       "+test=resets",

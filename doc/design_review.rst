@@ -14,7 +14,8 @@ come from the review of the plan for functional ECO 1 (release 1.1), and rows
 E-6 to E-14 from a review of its interface and specification text, made from
 the requirements and those two documents alone before the RTL patch was
 written. Rows P-1 to P-5 are cases at the pins found after release 1.1 in
-the RTL of both releases, mended in release 1.2. Test names are runs of the testbench
+the RTL of both releases, mended in release 1.2, and row P-6 a case of
+release 1.2's RTL, mended in release 1.3. Test names are runs of the testbench
 (``test=NAME``), checks of the sign-off tool, or the project's own scripts.
 
 .. list-table::
@@ -970,3 +971,26 @@ the RTL of both releases, mended in release 1.2. Test names are runs of the test
        constraints add it to the uncertainty of every path between the two
        clocks, for setup and hold in both directions.
      - sign-off of release 1.2 (setup and hold at SS and FF)
+   * - P-6
+     - A companion die that fails while it owes the block every credit.
+       With AGE_PERIOD 300, 15 credits granted, each write acknowledged 1
+       to 6 cycles after it arrives and its credit returned 250 cycles
+       later, 40 writes back to back: the 15 frames are acknowledged, the
+       die goes silent, and 25 writes wait for a credit. Since row P-1 only
+       a request whose frame has left ages, so nothing aged, STATUS stayed
+       0x11 and the west channel stalled with no status once the buffer was
+       full; the same with read_policy 1 and eight reads waiting in the
+       transmitter.
+     - high
+     - The transmitter ages the wait for a credit as a request of its own:
+       at each age sweep at which a write, rewrite or read waits with no
+       credit held and none arrived since the sweep before, a count goes
+       up, and the third such sweep in a row fails the link with cause
+       age, at the latest four age periods after the last credit arrived.
+       Credits that never stop for three age periods while requests wait
+       (rows P-1's cases, and one credit returned 180 to 190 cycles after
+       each frame at AGE_PERIOD 100) never fail it. The interface and the
+       integration notes ask the controller to return a credit at least
+       every two age periods while the block waits.
+     - ``test=silent_credits`` (fails on release 1.2's RTL),
+       ``test=slow_credits``

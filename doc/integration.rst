@@ -315,7 +315,8 @@ The mirror controller must:
 * train after every link reset, and after a core reset of the block discard
   everything it received before the new training,
 * return credits only for frames it has consumed, with an initial grant of at
-  most 15,
+  most 15, and, while the block waits for credits, never go two age periods
+  without returning one,
 * answer every write and read frame within one age period (``AGE_PERIOD``,
   4,096 core cycles at its reset value).
 
@@ -325,7 +326,13 @@ back within about 60 core cycles of its frame leaving the block, counting both
 link crossings. And the link is marked failed when a mirror write or read sees
 two age sweeps without an answer, so the controller's worst answer time must
 stay well inside one age period. The age counts from the frame's departure,
-so a controller that returns credits slowly only lowers the rate.
+so a controller that returns credits slowly only lowers the rate. The wait for
+a credit has an age rule of its own: when requests wait for a credit and none
+has arrived at three age sweeps in a row, the link is marked failed with cause
+``age``, at the latest four age periods after the last credit arrived. That
+catches a companion die that fails while it owes the block every credit, and
+it leaves a controller whose credits never stop for three age periods, while
+the block waits for them, free to return them as slowly as it needs.
 
 Power plan
 ----------

@@ -357,7 +357,9 @@ the far end sent across a reset or a retrain does not hold up training.
 The block starts with no credits. Every write or read frame takes one credit,
 and every read data or acknowledge frame returns the number in its credits
 field. A write or read waits in the block until a credit lets its frame go, so
-a controller that returns credits slowly lowers the rate. The mirror controller grants its first credits in acknowledge frames
+a controller that returns credits slowly lowers the rate, as long as, while the
+block waits for credits, it never stops returning them for three age periods
+(see the failure list below). The mirror controller grants its first credits in acknowledge frames
 (with no acknowledge valid) after the link is up. The block never has more
 than 15 frames in flight, so the controller's initial grant is at most 15,
 and after it the controller returns no more credits than the frames it has
@@ -378,6 +380,11 @@ of these:
   data, at two age sweeps in a row after its frame was sent. The sweeps are
   ``AGE_PERIOD`` core cycles apart, so a request is caught between one and
   two periods after its frame left,
+* while the link is up, a write, rewrite or read waiting for a credit, with
+  none held by the block, at three age sweeps in a row with no credit arrived
+  since the sweep before. A far end that stops returning credits while the
+  block waits for them is so caught at most four age periods after its last
+  credit arrived (both age rules give cause ``age``),
 * an uncorrectable acknowledge word in the data lanes of an acknowledge frame.
 
 A failed link sends no frames and ignores received ones until software writes
@@ -652,7 +659,9 @@ On the mirror controller:
   unchanged, and echo each read's epoch and index with its data.
 * It must train after every link reset as above, and after a core reset of the
   block it must discard everything it received before the new training.
-* It must return credits only for frames it has consumed.
+* It must return credits only for frames it has consumed, and while the block
+  waits for credits it must never go two age periods without returning one
+  (the block fails the link on age once none has come for three).
 * It must answer every write and read frame within one age period, so that no
   acknowledge outlives the epoch it was sent under (see "Mirroring on and
   off").

@@ -806,7 +806,7 @@ Failure detection
 
 The causes are listed in *Conebill-MWD interface*, section "Link bring-up,
 credits and failure", with their bits in ``LINK_FAIL_CAUSE``. They fall into
-three kinds:
+four kinds:
 
 * Frame faults: a bad CRC, a type that the block does not receive (anything
   but 3, 4 and 5, so types 1 and 2 as well), a sequence number that differs
@@ -828,9 +828,7 @@ three kinds:
   age bit. A request ages only once the mirror controller has it: an entry
   from the dispatch of its write frame, which the transmitter takes only with
   a credit, and a read from the start of the read frame that carries its
-  request. A request that still waits for a credit is not aged, so a mirror
-  controller that returns credits slowly lowers the rate and does not fail
-  the link. At every ``age_tick`` (once per ``AGE_PERIOD`` core cycles) the
+  request. At every ``age_tick`` (once per ``AGE_PERIOD`` core cycles) the
   bit is set if the request is still waiting, and a bit already set means
   the request has seen two ticks. The write path then pulses
   ``write_timeout`` or read control ``mirror_read_timeout``, and the link is
@@ -838,6 +836,22 @@ three kinds:
   between one and two age periods after its frame was sent, 4,096 to 8,192
   cycles at the reset value. The write age bits are cleared while the link is
   not up, so a slow training is not taken for a silent far end.
+* A far end that stops returning credits: a companion die that goes silent
+  while it owes the block every credit receives no frame, so no request
+  ages. The transmitter ages the wait for a credit as a request of its own.
+  A request waits for a credit when the transmitter holds none and a write or
+  rewrite waits in the scoreboard for its frame (``write_waiting``) or a read
+  request waits in the transmitter's read buffer. At every ``age_tick`` at
+  which a request waits for a credit and no credit has arrived since the
+  previous tick, a count goes up; an arriving credit, or a tick at which
+  nothing waits for one, clears it. The third such tick in a row pulses
+  ``credit_timeout`` and fails the link with cause ``age``. The link fails
+  at the latest four age periods after the last credit arrived (16,384 cycles
+  at the reset value), plus three cycles to ``LINK_FAIL_CAUSE``. A mirror
+  controller whose credits, while requests wait, never stop for three age
+  periods never trips it, so one that returns credits slowly but steadily
+  lowers the rate and does not fail the link. The count is cleared while the
+  link is not up.
 
 The causes are reported in the cycle the link goes from training or up to
 failed, several bits together if they coincide, and not again while it is
@@ -1587,6 +1601,11 @@ slow_credits      a mirror controller that answers 100 to 120 cycles late and
                   returns each credit with its answer, 1,000 writes back to
                   back at AGE_PERIOD 1,024, and mirror reads whose requests wait
                   past two age ticks for a credit (no age failure)
+silent_credits    a companion die that goes silent owing every credit, with 25
+                  writes and then with eight mirror reads waiting for a credit
+                  (age failure within the bound), and one credit in all at
+                  AGE_PERIOD 100, returned 180 to 190 cycles after each frame,
+                  with writes and mirror reads waiting (no age failure)
 lone_frame        one far-end frame left whole in one group by a core reset or
                   a retrain, its start swept in 125 ps steps, with either group
                   0.2 ns late (the link trains every time)

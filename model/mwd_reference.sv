@@ -227,6 +227,21 @@ package mwd_reference_pkg;
       return lines[address];
     endfunction
 
+    // Age rule for the wait for a credit (specification, "Failure detection"): the third age sweep in a row
+    // that finds a write, rewrite or read waiting for a credit, with none held and none arrived since the
+    // sweep before, fails the link with cause age. The latest failure comes four age periods after the last
+    // credit arrived, and LINK_FAIL_CAUSE shows it three core cycles after that sweep.
+    localparam int CREDIT_SWEEPS = 3;
+
+    function longint credit_failure_bound(int age_period);
+      return longint'(CREDIT_SWEEPS + 1) * age_period + 3;
+    endfunction
+
+    // The shortest credit gap, while requests wait, that can fail the link: three age periods.
+    function longint credit_gap_allowed(int age_period);
+      return longint'(CREDIT_SWEEPS) * age_period;
+    endfunction
+
     function bit mirror_usable();
       return mirror_enable && mirror_in_sync && link_up && !mode_changing;
     endfunction

@@ -211,6 +211,8 @@ module mwd
   logic               rewrite_cancel_event;
   logic               write_timeout;
   logic               read_timeout;
+  logic               write_waiting;
+  logic               credit_timeout;
 
   // ingress and allocation
   logic                   rewrite_valid;
@@ -399,7 +401,8 @@ module mwd
     .wr_cpl_tag             (wr_cpl_tag),
     .wr_cpl_status          (wr_cpl_status),
     .commit_dropped_count   (commit_dropped_count),
-    .write_timeout          (write_timeout)
+    .write_timeout          (write_timeout),
+    .write_waiting          (write_waiting)
   );
 
   mwd_local_port u_local_port (
@@ -506,6 +509,9 @@ module mwd
     .link_failed       (link_failed),
     .credit_valid      (credit_valid),
     .credit_count      (credit_count),
+    .age_tick          (age_tick),
+    .write_waiting     (write_waiting),
+    .credit_timeout    (credit_timeout),
     .mtx0_data         (mtx0_data),
     .mtx0_cmd          (mtx0_cmd),
     .tx_fwd0           (tx_fwd0),
@@ -527,6 +533,7 @@ module mwd
     .link_retrain       (link_retrain),
     .write_timeout      (write_timeout),
     .read_timeout       (read_timeout),
+    .credit_timeout     (credit_timeout),
     .ack_valid          (ack_valid),
     .ack_id             (ack_id),
     .mirror_data_valid  (mirror_data_valid),

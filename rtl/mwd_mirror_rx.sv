@@ -26,6 +26,7 @@ module mwd_mirror_rx
   input  logic                          link_retrain,
   input  logic                          write_timeout,
   input  logic                          read_timeout,
+  input  logic                          credit_timeout,
 
   // acknowledges to the scoreboard
   output logic [ACKS_PER_CYCLE-1:0]     ack_valid,
@@ -456,7 +457,7 @@ module mwd_mirror_rx
     cause[3] = monitoring & overflow1;
     cause[4] = training_timeout;
     cause[5] = ((state == LINK_UP) & silence) | (monitoring & (occupancy_gap > INDEX_W'(2)));
-    cause[6] = monitoring & (write_timeout | read_timeout);
+    cause[6] = monitoring & (write_timeout | read_timeout | credit_timeout);
     cause[7] = frame_checked & checked_crc_ok & ~checked_type_known;
     cause[8] = frame_checked & checked_crc_ok & checked_ack & checked_ack_bad;
   end

@@ -35,6 +35,11 @@ module mwd_mirror_tx
   input  logic                    credit_valid,
   input  logic [3:0]              credit_count,
 
+  // age rule for the wait for a credit
+  input  logic                    age_tick,
+  input  logic                    write_waiting,
+  output logic                    credit_timeout,
+
   // pins
   output logic [DATA_LANES-1:0]   mtx0_data,
   output logic [CMD_LANES-1:0]    mtx0_cmd,
@@ -49,6 +54,7 @@ module mwd_mirror_tx
   localparam int PAYLOAD_W = ADDR_W + LINK_ID_W;
   localparam int STARVE_LIMIT = 4;
   localparam int CRC_LOAD_BIT = 12;
+  localparam int CREDIT_SWEEPS = 3;
 
   // training data, bit 36u + l of group g is u[0] ^ l[0] ^ g
   function automatic logic [LINE_W-1:0] training_data();
@@ -101,6 +107,10 @@ module mwd_mirror_tx
   logic [3:0]           credits;
   logic [4:0]           credit_sum;
   logic [3:0]           credits_next;
+  logic                 credit_in;
+  logic                 credit_wait;
+  logic                 credit_arrived;
+  logic [1:0]           credit_sweeps;
   logic                 training_seen;
   logic                 sequence_restart;
   logic [3:0]           tx_sequence;
@@ -189,6 +199,36 @@ module mwd_mirror_tx
       credits <= 4'd0;
     end else begin
       credits <= credits_next;
+    end
+  end
+
+  // Age rule for the wait for a credit. A write or rewrite waiting in the scoreboard, or a read
+  // request in this buffer, that finds no credit is waiting for one. At each age sweep at which such a
+  // request waits, with no credit held and none arrived since the previous sweep, the count goes up;
+  // a credit or a sweep with nothing waiting clears it. The third such sweep in a row fails the link
+  // with cause age, so a far end that stops returning credits while requests wait fails the link at
+  // most four age periods after its last credit, and credits that never stop for three age periods
+  // while requests wait never fail it.
+  assign credit_in = credit_valid & (credit_count != 4'd0);
+  assign credit_wait = (credits == 4'd0) & (write_waiting | reads_waiting);
+
+  always_ff @(posedge clk) begin
+    if (rst | ~link_usable) begin
+      credit_arrived <= 1'b0;
+      credit_sweeps <= 2'd0;
+      credit_timeout <= 1'b0;
+    end else if (age_tick) begin
+      credit_arrived <= credit_in;
+      if (credit_wait & ~credit_arrived & ~credit_in) begin
+        credit_sweeps <= credit_sweeps + 2'd1;
+        credit_timeout <= (credit_sweeps == 2'(CREDIT_SWEEPS - 1));
+      end else begin
+        credit_sweeps <= 2'd0;
+        credit_timeout <= 1'b0;
+      end
+    end else begin
+      credit_arrived <= credit_arrived | credit_in;
+      credit_timeout <= 1'b0;
     end
   end
 

@@ -75,7 +75,8 @@ module mwd_scoreboard
 
   // events
   output logic [3:0]                commit_dropped_count,
-  output logic                      write_timeout
+  output logic                      write_timeout,
+  output logic                      write_waiting
 );
 
   localparam int N = ENTRIES;
@@ -175,8 +176,8 @@ module mwd_scoreboard
   assign done = valid & (~mask_local | committed_local) & (~mask_mirror | committed_mirror);
   assign waiting_mirror = valid & mask_mirror & ~committed_mirror;
 
-  // Only frames already on the link age. An entry still waiting for a credit is not the mirror
-  // controller's yet, and a slow credit return must lower the rate, not fail the link.
+  // Only frames already on the link age here. An entry still waiting for a credit is not the mirror
+  // controller's yet: the transmitter ages the wait for a credit as a request of its own.
   assign ageing = waiting_mirror & mirror_sent_entry;
 
   // allocation
@@ -842,12 +843,15 @@ module mwd_scoreboard
     end
   end
 
-  // age sweep of entries waiting for the mirror
+  // age sweep of entries waiting for the mirror, and whether a write or rewrite waits to be sent (the
+  // transmitter ages that wait while it holds no credit)
   always_ff @(posedge clk) begin
     if (rst) begin
       write_timeout <= 1'b0;
+      write_waiting <= 1'b0;
     end else begin
       write_timeout <= age_tick & link_up & (|(aged & ageing));
+      write_waiting <= |(waiting_mirror & ~mirror_sent_entry);
     end
   end
 

@@ -462,6 +462,7 @@ module mwd_mirror_controller
     count = credits_owed > 15 ? 15 : credits_owed;
     credits_owed -= count;
     credits_granted += count;
+    if (count > 0) last_credit_cycle = cycle;
     return count;
   endfunction
 

@@ -2364,6 +2364,143 @@ module mwd_tb;
     closing_traffic(60, 40);
   endtask
 
+  // A companion die that fails while it owes the block every credit. The mirror controller acknowledges each
+  // write frame 1 to 6 cycles after it arrives and returns its credit 250 cycles later; once the 15 initial
+  // credits are spent and every frame is acknowledged, it sends nothing more on either group. With reads, 15
+  // writes take the credits and eight reads at the mirror follow the silence; without, 25 of 40 writes wait.
+  // The wait for a credit must fail the link on age within the bound of the reference model.
+  task automatic silent_owing_credits(bit with_reads);
+    int writes_before = mirror_writes_seen;
+    int acks_before = mirror_acks_sent;
+    int age_period = 300;
+    longint silent_at;
+    longint bound;
+    logic [31:0] status;
+    string what = with_reads ? "eight mirror reads" : "25 writes";
+    step($sformatf("companion die silent while %s wait for a credit, AGE_PERIOD %0d", what, age_period));
+    reg_write(REG_AGE_PERIOD, age_period);
+    ack_delay_min = 1;
+    ack_delay_max = 6;
+    credit_delay_min = 250;
+    credit_delay_max = 250;
+    queue_writes(with_reads ? 15 : 40, 64);
+    wait_for(mirror_writes_seen, writes_before + 15, 1000, "15 write frames on the initial credits");
+    wait_for(mirror_acks_sent, acks_before + 15, 30, "15 acknowledges within 30 cycles of the 15th frame");
+    mirror_mute = 1;
+    silent_at = cycle;
+    // The block sends reads at the mirror to the local copy as soon as the link fails, before software sees
+    // the failure, so the reference takes either path for reads from the silence on.
+    if (with_reads) begin
+      reference.mode_change_begin();
+      queue_reads(8, 64);
+    end
+    bound = reference.credit_failure_bound(age_period);
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[2] || cycle - silent_at > 1800) break;
+      wait_cycles(10);
+    end
+    if (!status[2]) begin
+      reference.fail($sformatf("silent far end with %s waiting for a credit: STATUS %h %0d cycles after %s",
+                               what, status, cycle - silent_at, "the die went silent, link not failed"));
+      mirror_mute = 0;
+      credit_delay_min = 0;
+      credit_delay_max = 0;
+      reference.mode_change_begin();
+      reference.link_up = 0;
+      recover_link(control_value[3:2]);
+      return;
+    end
+    // STATUS is read over the AXI4-Lite port every 10 cycles, so the failure is seen up to 30 cycles late.
+    check(cycle - last_credit_cycle <= bound + 30,
+          $sformatf("silent far end with %s: link failed %0d cycles after the last credit, bound %0d", what,
+                    cycle - last_credit_cycle, bound));
+    $display("silent far end with %s: link failed %0d cycles after the die went silent, %0d after the last credit",
+             what, cycle - silent_at, cycle - last_credit_cycle);
+    wait_link_failed(CAUSE_AGE, 9'h040, 100);
+    mirror_mute = 0;
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    ack_delay_min = 1;
+    ack_delay_max = 10;
+    recover_link(control_value[3:2]);
+  endtask
+
+  // One credit in all at AGE_PERIOD 100: every frame answered within 20 cycles and its credit returned 180 to
+  // 190 cycles later, while writes and mirror reads wait for that credit across several sweeps. The gaps
+  // between credits stay below three age periods, so the link must stay up.
+  task automatic one_slow_credit();
+    logic [31:0] status;
+    logic [31:0] causes;
+    longint start;
+    int first = reference.writes.size();
+    int mirrored = 0;
+    int responses_before = reference.responses;
+    int reads_before = mirror_reads_seen;
+    step("one credit in all, each returned 180 to 190 cycles after its frame, AGE_PERIOD 100");
+    initial_credits = 1;
+    reg_write(REG_AGE_PERIOD, 32'd100);
+    retrain_link();
+    ack_delay_min = 1;
+    ack_delay_max = 20;
+    mirror_read_delay_min = 2;
+    mirror_read_delay_max = 20;
+    credit_delay_min = 180;
+    credit_delay_max = 190;
+    queue_writes(16, 64);
+    queue_reads(8, 64);
+    start = cycle;
+    forever begin
+      wait_cycles(50);
+      reg_read(REG_STATUS, status);
+      mirrored = 0;
+      for (int i = first; i < reference.writes.size(); i++)
+        mirrored += reference.writes[i].completed && reference.writes[i].mirror_acked;
+      if (status[2] || (mirrored >= 16 && reference.responses - responses_before >= 8) || cycle - start > 12000)
+        break;
+    end
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    initial_credits = 15;
+    ack_delay_min = 1;
+    ack_delay_max = 10;
+    mirror_read_delay_min = 2;
+    mirror_read_delay_max = 16;
+    if (status[2]) begin
+      reg_read(REG_LINK_FAIL_CAUSE, causes);
+      reference.fail($sformatf("one slow credit: link failed with LINK_FAIL_CAUSE %h after %0d cycles", causes,
+                               cycle - start));
+      reference.mode_change_begin();
+      reference.link_up = 0;
+      recover_link(control_value[3:2]);
+    end else begin
+      check(mirrored == 16, $sformatf("one slow credit: %0d of 16 writes completed mirrored", mirrored));
+      check(reference.responses - responses_before == 8,
+            $sformatf("one slow credit: %0d of 8 reads answered", reference.responses - responses_before));
+      check(mirror_reads_seen - reads_before == 8,
+            $sformatf("one slow credit: %0d of 8 read requests reached the mirror", mirror_reads_seen - reads_before));
+      check(cycle - start > 1000, $sformatf("one slow credit: done in %0d cycles, %s", cycle - start,
+                                            "before writes and reads waited across several sweeps"));
+      $display("one slow credit: 16 writes and 8 mirror reads in %0d cycles", cycle - start);
+      reg_expect(REG_LINK_FAIL_CAUSE, 0, "LINK_FAIL_CAUSE after one slow credit");
+      reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after one slow credit", 32'h1);
+      wait_quiet();
+      retrain_link();
+    end
+  endtask
+
+  task automatic test_silent_credits();
+    bring_up(2'd0);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    silent_owing_credits(0);
+    set_control(1, 1, 2'd1);
+    silent_owing_credits(1);
+    one_slow_credit();
+    wait_quiet();
+    reg_write(REG_AGE_PERIOD, 32'd4096);
+    closing_traffic(60, 40);
+  endtask
+
   // Core reset held for 20 cycles and released 0.33 cycle after an edge, with the lone frame offset ns
   // after the release
   task automatic lone_frame_reset(real offset, output real release_time);
@@ -2677,7 +2814,7 @@ module mwd_tb;
         "errors": watchdog_ns += 200_000;
         "cfg_reset", "workload", "reads", "link", "mirror_toggle", "resets": watchdog_ns += 80_000;
         "backpressure": watchdog_ns += 100_000;
-        "slow_credits", "failed_link_reads", "reset_ports": watchdog_ns += 100_000;
+        "slow_credits", "failed_link_reads", "reset_ports", "silent_credits": watchdog_ns += 100_000;
         "lone_frame": watchdog_ns += 200_000;
         default: watchdog_ns += 300_000;
       endcase
@@ -2723,6 +2860,7 @@ module mwd_tb;
         "resets": test_resets();
         "registers": test_registers();
         "slow_credits": test_slow_credits();
+        "silent_credits": test_silent_credits();
         "lone_frame": test_lone_frame();
         "failed_link_reads": test_failed_link_reads();
         "reset_ports": test_reset_ports();

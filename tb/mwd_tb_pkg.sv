@@ -79,6 +79,7 @@ package mwd_tb_pkg;
   bit credit_with_answer = 0;
   int credit_delay_min = 0;
   int credit_delay_max = 0;
+  longint last_credit_cycle = 0;
   bit send_empty_ack = 0;
   int next_frame_type = 0;
   bit mirror_link_reset = 0;
