@@ -384,7 +384,8 @@ of these:
   none held by the block, at three age sweeps in a row with no credit arrived
   since the sweep before. A far end that stops returning credits while the
   block waits for them is so caught at most four age periods after its last
-  credit arrived (both age rules give cause ``age``),
+  credit arrived, or three after the wait began if that is later (both age
+  rules give cause ``age``),
 * an uncorrectable acknowledge word in the data lanes of an acknowledge frame.
 
 A failed link sends no frames and ignores received ones until software writes
@@ -660,8 +661,9 @@ On the mirror controller:
 * It must train after every link reset as above, and after a core reset of the
   block it must discard everything it received before the new training.
 * It must return credits only for frames it has consumed, and while the block
-  waits for credits it must never go two age periods without returning one
-  (the block fails the link on age once none has come for three).
+  waits for credits it must never go two age periods without returning one.
+  The block allows three, and a gap of more than three may fail the link on
+  age, so the rule leaves one age period of margin.
 * It must answer every write and read frame within one age period, so that no
   acknowledge outlives the epoch it was sent under (see "Mirroring on and
   off").

@@ -845,13 +845,18 @@ four kinds:
   which a request waits for a credit and no credit has arrived since the
   previous tick, a count goes up; an arriving credit, or a tick at which
   nothing waits for one, clears it. The third such tick in a row pulses
-  ``credit_timeout`` and fails the link with cause ``age``. The link fails
-  at the latest four age periods after the last credit arrived (16,384 cycles
-  at the reset value), plus three cycles to ``LINK_FAIL_CAUSE``. A mirror
-  controller whose credits, while requests wait, never stop for three age
-  periods never trips it, so one that returns credits slowly but steadily
-  lowers the rate and does not fail the link. The count is cleared while the
-  link is not up.
+  ``credit_timeout`` and fails the link with cause ``age``. A credit that
+  arrives in the cycle of a tick counts for that tick and the next. While
+  requests wait, the failing tick comes at the latest four age periods after
+  the last credit arrived or three after the wait began, whichever is later
+  (16,384 and 12,288 cycles at the reset value), and ``LINK_FAIL_CAUSE`` is
+  set three ``core_clk`` edges after the edge that ends the tick's cycle. So,
+  counted in edges from the edge that takes the last credit, the cause is
+  set within 4 x ``AGE_PERIOD`` + 3 edges. Gaps between credits of at most
+  three age periods never fail the link, so a mirror controller that returns
+  credits slowly but steadily lowers the rate and does not fail it. A gap
+  between three and four periods may fail it, depending on where the ticks
+  fall. The count is cleared while the link is not up.
 
 The causes are reported in the cycle the link goes from training or up to
 failed, several bits together if they coincide, and not again while it is
