@@ -14,19 +14,23 @@ The picture is the final database of release run r18, release 1.2 (bank 0 macros
 bank 1 on the south edge, the entry header and read scoreboard SRAMs in the centre band, west and east
 pins at the sides).
 
-**Status: release 1.2 is signed off: SIGNOFF PASS on `mwd`, 27 checks passed, and the own scripts
-passed, in release run r18 (commits 132380f and 805b8b4, runs/r18_release_run.rst).** r18 is the
-release run r17 (`make signoff CORES=8 RECORD=1` on a clean checkout of a0533c7 with an empty build
-folder) continued in its own checkout and build folder: r17's sign-off had failed signal slew alone
-(30 pins at FF, worst 342.7 ps), and r18 added a design-rule ECO round between the first ECO round
-and the swap round (`make eco-drv`), ran it and the swap round on r17's routed database, and signed
-off the result (worst slew 265.9 ps at SS). `signoff run --release` on r18's database also passed
-(28 passed; the lock compared by `signoff lock` in the project checkout: LOCK PASS). The stages before the new round were not run again,
-since none of their inputs changed; `make signoff` from an empty build folder at 805b8b4 has not
-been run end to end (see "What is closed and what is open"). The figures below are r18's; the
-commits after 805b8b4 change documents, run records, committed reports and one Makefile comment.
+**Status: release 1.3 is not signed off yet.** Release 1.3 is release 1.2's RTL with one mend (review
+row P-6): the wait for a credit ages as a request of its own, so a companion die that goes silent while
+it owes the block every credit fails the link on age (cause 0x040 and the interrupt) at the latest four
+age periods after its last credit arrived, or three after the wait began if that is later. Its release
+run r19 (`make signoff CORES=8 RECORD=1` on a clean checkout of commit 8ccb919 with an empty build
+folder, started at 21:17) had built the flow and the first ECO round and was routing the design-rule
+round when this README was written (runs/r19_release_run.rst); the swap round, the sign-off run and
+the own scripts had not run. Until r19 (or its resume from the same build folder at 8ccb919) gives
+SIGNOFF PASS with the own scripts passing, the signed-off release is 1.2, and the figures below are
+its release run r18's.
 
-Release 1.2 is built from RTL again: release 1.0's RTL with functional ECO 1 (the corrected-error
+Release 1.2 (commit 805b8b4, release runs r17 and r18) is signed off: SIGNOFF PASS on `mwd`, 27 checks
+passed, and the own scripts passed. r18 continued r17's checkout and build folder after a flow change
+(the design-rule ECO round), so release 1.2 never had one `make signoff` from an empty build folder;
+r19 is that run for release 1.3.
+
+Release 1.2 was built from RTL again: release 1.0's RTL with functional ECO 1 (the corrected-error
 threshold interrupt: CE_THRESHOLD, IRQ_STATUS[3], IRQ_ENABLE[3]) in it, and five mends at the ports and
 the link (review rows P-1 to P-5):
 
@@ -42,9 +46,9 @@ the link (review rows P-1 to P-5):
   budget that skew on every path between the two domains.
 
 The interface (doc/interface.rst), the specification (doc/spec.rst) and the integration notes
-(doc/integration.rst) describe release 1.2. Releases 1.0 (commit 9e07edd, release run r14) and 1.1
-(commit 1de07c5, release run r16, release 1.0 plus ECO 1 grafted into its routed database) stay
-buildable at their commits: there `make signoff` rebuilds release 1.0 and, for 1.1, ECO 1's stage and
+(doc/integration.rst) describe release 1.3. Releases 1.0 (commit 9e07edd, release run r14) and 1.1
+(commit 1de07c5, release run r16, release 1.0 plus ECO 1 grafted into its routed database) and 1.2
+(commit 805b8b4, release run r18) stay buildable at their commits: there `make signoff` rebuilds release 1.0 and, for 1.1, ECO 1's stage and
 level. ECO 1's patches, stage scripts and level (eco/, flow/eco1_*.tcl, signoff/mwd_eco1.toml) stay in
 the tree for that commit, outside the build and CI of release 1.2. Their figures are in the README and
 run records of those commits (runs/r14_release_run.rst, runs/r16_release_run.rst).
@@ -54,7 +58,7 @@ The outline is the one fixed at freeze: a core of 204.984 x 202.5 um in a die of
 
 ## Targets and measured results
 
-Release 1.2, `mwd`, release run r18:
+Release 1.2, `mwd`, release run r18 (release 1.3's own figures come with r19's sign-off):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -93,8 +97,19 @@ unit interval on the mirror pins). The same run is repeated from a random start 
 
 Closed:
 - the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst, rows DR-1 to L-37, T-1 to T-12, E-1 to E-15 and P-1 to P-5) and the
-  integration notes (doc/integration.rst), true of release 1.2;
+  (doc/design_review.rst, rows DR-1 to L-37, T-1 to T-12, E-1 to E-15 and P-1 to P-6) and the
+  integration notes (doc/integration.rst), true of release 1.3's RTL;
+- release 1.3's mend (review row P-6): the bench run `silent_credits` (in `+test=mirror_toggle,silent_credits`)
+  fails on release 1.2's RTL (the link still up 1,807 cycles after the die went silent, with 25 writes
+  and then with eight mirror reads waiting) and passes on release 1.3's (failure on age 1,163 and 1,093
+  cycles after the last credit at AGE_PERIOD 300, bound 1,203), and its case of one credit returned 180
+  to 190 cycles after each frame at AGE_PERIOD 100 and the slow-credit cases of `slow_credits` run
+  without a failure; bench 18 of 18 items, coverage and mutants passed in CI on 8ccb919. A probe of
+  the rule's boundaries, written from the documents and run outside the bench since it reads signals
+  inside the block (gaps just under three and over four age periods, credits withheld while
+  acknowledges go on, an idle link with no credit, credits in a tick's cycle, a retrain between
+  ticks), met each case, the worst on the bound exactly; it is not in the tree, since the bench may not
+  reach inside the design;
 - the five cases mended in release 1.2 (review rows P-1 to P-5): the age rule counts from the frame's
   departure, a lone far-end frame in training is dropped instead of failing the link, reads at the
   mirror go to the local copy when the link is down, no port takes a transfer at an edge at which the
@@ -102,8 +117,8 @@ Closed:
   `core_clk` pins; each of the first four has a bench run that fails on release 1.1's RTL and passes
   on release 1.2's (`slow_credits`, `lone_frame`, `failed_link_reads`, `reset_ports`, and the
   four-state reset edges), and the fifth is met by sign-off at SS and FF;
-- the RTL with ECO 1 in it, and the self-checking testbench with its reference model: bench 22 of
-  22 items, coverage, mutants, the four-state simulation and the bench's bad-input cases in CI;
+- the RTL with ECO 1 in it, and the self-checking testbench with its reference model: bench 18 of
+  18 items, coverage, mutants, the four-state simulation and the bench's bad-input cases in CI;
 - release 1.2's sign-off (release run r18, SIGNOFF PASS, 27 checks, own scripts passed): r17's
   `make signoff` from a clean checkout of a0533c7 with an empty build folder built the flow, the
   first ECO round with its detailed routing retried on DRT-1231 (review L-21) and the swap round
@@ -123,12 +138,20 @@ Closed:
   protocol models (`make model`, 9 passed, outside CI).
 
 Open:
-- `make signoff` of release 1.2 from an empty build folder in one run: r18's databases before the
-  design-rule round are r17's, made by a0533c7's flow scripts, whose only changes since (132380f:
-  `flow/eco.tcl` takes its input by name and reads design rules before repair, the Makefile writes
-  both routed rounds from one template) do not change what that round does; a new run would route
-  again and give other figures (review L-25), and at 5 h 45 min to 6 h 40 min here it did not fit
-  the session after the round was written and tried;
+- release 1.3's sign-off: release run r19 (clean checkout of 8ccb919, empty build folder) had not
+  reached its swap round, sign-off run and own scripts when this README was written. Its global
+  route needed 2,635 s of timing repair (3,700 hold buffers against r17's 991) and left hold checks
+  within margin unrepaired (RSZ-0064), the first ECO round read -126.6 ps of setup on the routed
+  database and its routing stopped once on DRT-1231 (review L-21), and the design-rule round read
+  -57.1 ps of setup after the first round's routing, which the swap round must recover. If r19 is
+  stopped, `make signoff CORES=8 RECORD=1` in a checkout of 8ccb919 with r19's build folder goes on
+  from its last database (scripts/build_stamp.sh); release 1.3 is signed off only on that run's
+  SIGNOFF PASS with the own scripts passing;
+- `make signoff` of release 1.2 from an empty build folder in one run was never done (r18 continued
+  r17's databases);
+- the credit-wait age rule with a rewrite waiting for a credit, AGE_PERIOD changed while the count
+  runs, and a core reset while it runs were not simulated; rewrites wait in the same scoreboard entries
+  as writes;
 - the swap round's new slew guard on hold swaps (a swap is undone if a pin goes over its slew limit)
   made no decision in r18, which needed no hold swap, so it has not been seen to act;
 - no release run of 1.2 on a second host; two runs of one commit give other databases (review
