@@ -37,12 +37,14 @@ design-rule round                   running  routing 40% done at 01:57
 
 Global route took 58 minutes against r17's 20. Its repair of the GRT parasitics found 408 setup
 endpoints (worst -138.7 ps with the 15 ps margin) and 2,289 hold endpoints (worst -73.9 ps, r17:
-906 and -16.5 ps), inserted about 3,700 hold buffers (r17: 991) in 2,635 s and stopped with::
+906 and -16.5 ps), and grew the cell area by 1.5% (r17: 0.3%) in 2,635 s. For about 500 of its
+iterations the worst hold check stood at -27.9 ps on a scan input in read control
+(``u_read_ctrl.slot_tag[28]``, with the 10 ps margin), and it ended at -1.0 ps within the margin::
 
+    final |  1 |  71 |  0 |  +1.5% |  -1.046 |  -1.593 | u_scoreboard.mask_mirror[243]$_SDFFE_PN0P_/SI
     [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-the last of them on scan inputs in read control (``u_read_ctrl.slot_tag[28]``, -27.9 ps with the
-10 ps margin). The cause was not found in this session.
+The cause of the larger hold repair was not found in this session.
 
 The first ECO round read the routed database with the flow's extraction::
 

@@ -140,8 +140,8 @@ Closed:
 Open:
 - release 1.3's sign-off: release run r19 (clean checkout of 8ccb919, empty build folder) had not
   reached its swap round, sign-off run and own scripts when this README was written. Its global
-  route needed 2,635 s of timing repair (3,700 hold buffers against r17's 991) and left hold checks
-  within margin unrepaired (RSZ-0064), the first ECO round read -126.6 ps of setup on the routed
+  route needed 2,635 s of timing repair (cell area +1.5% against r17's +0.3%) and ended 1.0 ps
+  short of its 10 ps hold margin (RSZ-0064), the first ECO round read -126.6 ps of setup on the routed
   database and its routing stopped once on DRT-1231 (review L-21), and the design-rule round read
   -57.1 ps of setup after the first round's routing, which the swap round must recover. If r19 is
   stopped, `make signoff CORES=8 RECORD=1` in a checkout of 8ccb919 with r19's build folder goes on
