@@ -14,16 +14,19 @@ The picture is the final database of release run r18, release 1.2 (bank 0 macros
 bank 1 on the south edge, the entry header and read scoreboard SRAMs in the centre band, west and east
 pins at the sides).
 
-**Status: release 1.3 is not signed off yet.** Release 1.3 is release 1.2's RTL with one mend (review
+**Status: release 1.3 is not signed off.** Release 1.3 is release 1.2's RTL with one mend (review
 row P-6): the wait for a credit ages as a request of its own, so a companion die that goes silent while
 it owes the block every credit fails the link on age (cause 0x040 and the interrupt) at the latest four
 age periods after its last credit arrived, or three after the wait began if that is later. Its release
 run r19 (`make signoff CORES=8 RECORD=1` on a clean checkout of commit 8ccb919 with an empty build
-folder, started at 21:17) had built the flow and the first ECO round and was routing the design-rule
-round when this README was written (runs/r19_release_run.rst); the swap round, the sign-off run and
-the own scripts had not run. Until r19 (or its resume from the same build folder at 8ccb919) gives
-SIGNOFF PASS with the own scripts passing, the signed-off release is 1.2, and the figures below are
-its release run r18's.
+folder, every database made in that one run) ended in SIGNOFF FAIL, and the own clock report failed
+(runs/r19_release_run.rst, signoff/pending, runs/r19_routed.png). The routed `core_clk` tree arrives 353.9 to 462.6 ps
+after the pin with 108.7 ps of skew at SS (limits 350 and 80 ps; r17: 339.1 and 46.8 ps), and with it
+10 pins miss the 320 ps slew limit at SS (worst 387.2 ps), and shift-mode hold at FF misses by 2.4 ps
+inside the block and 5.1 ps at the `tx_fwd1` output. The tree came out of the tree stage like r17's
+and grew in routing, where global route needed 11 extra iterations to remove overflow against r17's
+one; why that run was so much more crowded is open. The signed-off release stays 1.2, and the figures
+below are its release run r18's.
 
 Release 1.2 (commit 805b8b4, release runs r17 and r18) is signed off: SIGNOFF PASS on `mwd`, 27 checks
 passed, and the own scripts passed. r18 continued r17's checkout and build folder after a flow change
@@ -58,7 +61,7 @@ The outline is the one fixed at freeze: a core of 204.984 x 202.5 um in a die of
 
 ## Targets and measured results
 
-Release 1.2, `mwd`, release run r18 (release 1.3's own figures come with r19's sign-off):
+Release 1.2, `mwd`, release run r18 (release 1.3's run r19 failed sign-off; its figures are in runs/r19_release_run.rst):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -138,15 +141,11 @@ Closed:
   protocol models (`make model`, 9 passed, outside CI).
 
 Open:
-- release 1.3's sign-off: release run r19 (clean checkout of 8ccb919, empty build folder) had not
-  reached its swap round, sign-off run and own scripts when this README was written. Its global
-  route needed 2,635 s of timing repair (cell area +1.5% against r17's +0.3%) and ended 1.0 ps
-  short of its 10 ps hold margin (RSZ-0064), the first ECO round read -126.6 ps of setup on the routed
-  database and its routing stopped once on DRT-1231 (review L-21), and the design-rule round read
-  -57.1 ps of setup after the first round's routing, which the swap round must recover. If r19 is
-  stopped, `make signoff CORES=8 RECORD=1` in a checkout of 8ccb919 with r19's build folder goes on
-  from its last database (scripts/build_stamp.sh); release 1.3 is signed off only on that run's
-  SIGNOFF PASS with the own scripts passing;
+- release 1.3's sign-off: r19, the one `make signoff` from a clean checkout of 8ccb919, failed on
+  the routed `core_clk` tree (insertion up to 462.6 ps, skew 108.7 ps at SS) and on what follows from
+  it (signal slew at 10 pins, shift-mode hold at FF by 2.4 and 5.1 ps); every other check that ran
+  passed (runs/r19_release_run.rst). A new release run needs a flow change first: the clock nets'
+  routing in a crowded global route, read from the congestion map and the clock nets' detours;
 - `make signoff` of release 1.2 from an empty build folder in one run was never done (r18 continued
   r17's databases);
 - the credit-wait age rule with a rewrite waiting for a credit, AGE_PERIOD changed while the count
