@@ -90,11 +90,11 @@
       "+test=errors",
       "+test=link,failed_link_reads",
       "+test=backpressure,slow_credits",
-      "+test=mirror_toggle,silent_credits",
+      "+test=mirror_toggle,silent_credits,idle_credit_bursts",
       "+test=core_reset,reset_ports",
       "+test=cfg_reset,registers",
       "+test=resets",
-      "+test=lone_frame",
+      "+test=lone_frame,stale_training",
       "+test=latency +verilator+rand+reset+2"
     ]
   },

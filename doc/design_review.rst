@@ -15,7 +15,8 @@ E-6 to E-14 from a review of its interface and specification text, made from
 the requirements and those two documents alone before the RTL patch was
 written. Rows P-1 to P-5 are cases at the pins found after release 1.1 in
 the RTL of both releases, mended in release 1.2, and row P-6 a case of
-release 1.2's RTL, mended in release 1.3. Test names are runs of the testbench
+release 1.2's RTL, mended in release 1.3. Rows P-7 and P-8 are cases of
+release 1.3's RTL, mended in release 1.4. Test names are runs of the testbench
 (``test=NAME``), checks of the sign-off tool, or the project's own scripts.
 
 .. list-table::
@@ -984,13 +985,48 @@ release 1.2's RTL, mended in release 1.3. Test names are runs of the testbench
      - high
      - The transmitter ages the wait for a credit as a request of its own:
        at each age sweep at which a write, rewrite or read waits with no
-       credit held and none arrived since the sweep before, a count goes
-       up, and the third such sweep in a row fails the link with cause
-       age, at the latest four age periods after the last credit arrived.
-       Credits that never stop for three age periods while requests wait
-       (rows P-1's cases, and one credit returned 180 to 190 cycles after
-       each frame at AGE_PERIOD 100) never fail it. The interface and the
-       integration notes ask the controller to return a credit at least
-       every two age periods while the block waits.
+       credit held, and no credit arrived nor wait began since the sweep
+       before, a count goes up, and the third such sweep in a row fails the
+       link with cause age, at the latest four age periods after the later
+       of the last credit's arrival and the start of the wait. Waits that
+       never go three age periods without a credit (row P-1's cases, and one
+       credit returned 180 to 190 cycles after each frame at AGE_PERIOD 100)
+       never fail it. The interface and the integration notes ask the
+       controller to return a credit at least every two age periods while
+       the block waits.
      - ``test=silent_credits`` (fails on release 1.2's RTL),
        ``test=slow_credits``
+   * - P-7
+     - A far-end frame left whole in group 1 alone by a core reset (or by
+       the drain of a retrain), with the far end answering the block's
+       training at once and numbering its training frames from 0. With the
+       stale acknowledge numbered 4, group 0's first training frame (0)
+       reached its buffer head as the stale frame's 16-cycle window ended.
+       Training dropped the head of the group that was behind by sequence
+       number, which was group 0's training frame, then its next one, and
+       the frame counts drifted three apart, so the link failed on silence
+       (0x020, and 0x022 after a retrain) for stale numbers 2 to 8.
+     - high
+     - While training, when the buffer heads differ in sequence number, the
+       head of the group that holds more frames is dropped, and nothing is
+       dropped while both hold as many. A reset or a drain leaves each group
+       holding the far end's frames from some frame on, so the group that
+       holds more has the lone frame at its head, whatever the sequence
+       numbers.
+     - ``test=stale_training`` (fails on release 1.3's RTL),
+       ``test=lone_frame``
+   * - P-8
+     - One credit in all at AGE_PERIOD 100, each write acknowledged within
+       20 cycles and its credit returned 180 to 190 cycles after the frame,
+       and bursts of three writes after idle spells of 260 to 420 cycles.
+       In the burst whose wait for the credit began a few cycles before an
+       age sweep, the credit came back 199 cycles after the frame and the
+       link failed on age 10 cycles later. The sweep just after the wait
+       began counted as a whole period without a credit.
+     - high
+     - The start of a wait for a credit counts like an arriving credit, so
+       the sweep in whose period the wait began is not counted, and a wait
+       fails the link only after more than three age periods without a
+       credit (row P-6).
+     - ``test=idle_credit_bursts`` (fails on release 1.3's RTL),
+       ``test=silent_credits``, ``test=slow_credits``

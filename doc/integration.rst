@@ -328,9 +328,10 @@ two age sweeps without an answer, so the controller's worst answer time must
 stay well inside one age period. The age counts from the frame's departure,
 so a controller that returns credits slowly only lowers the rate. The wait for
 a credit has an age rule of its own: when requests wait for a credit and none
-has arrived at three age sweeps in a row, the link is marked failed with cause
-``age``, at the latest four age periods after the last credit arrived, or
-three after the wait began if that is later. That catches a companion die
+has arrived, nor a wait begun, at three age sweeps in a row, the link is
+marked failed with cause ``age``, at the latest four age periods after the
+later of the last credit's arrival and the start of the wait. That catches a
+companion die
 that fails while it owes the block every credit, and it leaves a controller
 whose credits never stop for more than three age periods, while the block
 waits for them, free to return them as slowly as it needs. The rule above

@@ -350,9 +350,15 @@ pattern on both groups). The link is up when the block has received four good
 training frames in a row and then one with the trained bit set. The block
 then stops sending training frames, and expects none. The mirror controller
 must follow the same rule. If the link is not up 4,096 core cycles after the
-reset, training has failed. While training, a frame that waits in one group
-for 16 core cycles while the other group has none is dropped, so a frame that
-the far end sent across a reset or a retrain does not hold up training.
+reset, training has failed. A frame that the far end sent across a reset or a
+retrain may reach only one group, and the far end may answer the block's
+training at once, numbering its training frames from 0. So while training,
+when the two groups' next frames differ in sequence number, the block drops
+that of the group holding more frames, and a frame that waits in one group
+for 16 core cycles while the other group has none is dropped too. Neither
+holds up training, whatever the far end's answer time and the phases of
+``rx_fwd0`` and ``rx_fwd1``. A lone frame whose sequence number happens to
+equal that of the far end's next frame costs one training frame.
 
 The block starts with no credits. Every write or read frame takes one credit,
 and every read data or acknowledge frame returns the number in its credits
@@ -382,10 +388,10 @@ of these:
   two periods after its frame left,
 * while the link is up, a write, rewrite or read waiting for a credit, with
   none held by the block, at three age sweeps in a row with no credit arrived
-  since the sweep before. A far end that stops returning credits while the
-  block waits for them is so caught at most four age periods after its last
-  credit arrived, or three after the wait began if that is later (both age
-  rules give cause ``age``),
+  and no wait begun since the sweep before. A far end that stops returning
+  credits while the block waits for them is so caught at most four age
+  periods after the later of its last credit's arrival and the start of the
+  wait (both age rules give cause ``age``),
 * an uncorrectable acknowledge word in the data lanes of an acknowledge frame.
 
 A failed link sends no frames and ignores received ones until software writes

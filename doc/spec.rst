@@ -784,14 +784,24 @@ good, consecutive training frame that carries the trained bit. Only then are
 credits granted and write or read frames sent, so nothing is sent before both
 groups and their pairing have been checked.
 
-While training, a frame error only clears the run. If the two buffer heads
-hold different sequence numbers, the frame of the group that is behind (by 1
-to 7, modulo 16) is popped and dropped, which realigns groups that a reset or
-a drain left one frame apart. A frame that waits in one group's buffer for 16
-cycles while the other buffer is empty is dropped too. A reset or a drain can
-leave the last frame of the far end whole in one group and not at all in the
-other, and the far end then sends nothing until it sees our training frames,
-so that frame would otherwise never find its pair. Once the link is up, a
+While training, a frame error only clears the run. A core reset or a drain
+can leave a frame of the far end whole in one group and not at all in the
+other. Each group's buffer then holds the far end's frames from some frame on,
+and the group that started earlier holds one frame more, with the lone frame
+at its head. So if the two buffer heads hold different sequence numbers, the
+head of the group that holds more frames is popped and dropped. While both
+hold as many, nothing is popped, and the next frame to arrive (at most a cycle
+later in the other group) tells which group is ahead. The sequence numbers
+cannot tell it, because the far end numbers its training frames from 0 again
+once it sees ours, and may answer at once. For example, with a stale
+acknowledge numbered 4 in group 1 and the far end's first training frame
+numbered 0 in both groups, group 1 holds two frames and group 0 one, so the
+acknowledge is dropped and the training frames pair. A frame that waits in
+one group's buffer for 16 cycles while the other buffer is empty is dropped
+too, because the far end may send nothing until it sees our training frames.
+A lone frame whose sequence number equals that of the far end's next frame
+pairs with it, the pair fails its check, and the groups realign one frame
+later, so training then takes one training frame more. Once the link is up, a
 sequence mismatch or 16 cycles of unequal occupancy fail the link.
 If the link is not up 4,096 cycles after the reset state began, training has
 failed.
@@ -841,22 +851,26 @@ four kinds:
   ages. The transmitter ages the wait for a credit as a request of its own.
   A request waits for a credit when the transmitter holds none and a write or
   rewrite waits in the scoreboard for its frame (``write_waiting``) or a read
-  request waits in the transmitter's read buffer. At every ``age_tick`` at
-  which a request waits for a credit and no credit has arrived since the
-  previous tick, a count goes up; an arriving credit, or a tick at which
-  nothing waits for one, clears it. The third such tick in a row pulses
-  ``credit_timeout`` and fails the link with cause ``age``. A credit that
-  arrives in the cycle of a tick counts for that tick and the next. While
-  requests wait, the failing tick comes at the latest four age periods after
-  the last credit arrived or three after the wait began, whichever is later
-  (16,384 and 12,288 cycles at the reset value), and ``LINK_FAIL_CAUSE`` is
-  set three ``core_clk`` edges after the edge that ends the tick's cycle. So,
-  counted in edges from the edge that takes the last credit, the cause is
-  set within 4 x ``AGE_PERIOD`` + 3 edges. Gaps between credits of at most
-  three age periods never fail the link, so a mirror controller that returns
-  credits slowly but steadily lowers the rate and does not fail it. A gap
-  between three and four periods may fail it, depending on where the ticks
-  fall. The count is cleared while the link is not up.
+  request waits in the transmitter's read buffer. The start of a wait counts
+  like an arriving credit. At every ``age_tick`` at which a request waits for
+  a credit, and no credit has arrived and no wait has begun since the
+  previous tick, a count goes up. An arriving credit, the start of a wait, or
+  a tick at which nothing waits for one clears it. The third such tick in a
+  row pulses ``credit_timeout`` and fails the link with cause ``age``. A
+  credit or a wait's start in the cycle of a tick counts for that tick and
+  the next. While requests wait, the failing tick comes at the latest four
+  age periods after the later of the last credit's arrival and the start of
+  the wait (16,384 cycles at the reset value), and ``LINK_FAIL_CAUSE`` is set
+  three ``core_clk`` edges after the edge that ends the tick's cycle. So,
+  counted in edges from the later of the edge that takes the last credit and
+  the edge that ends the wait's first cycle, the cause is set within
+  4 x ``AGE_PERIOD`` + 3 edges. A wait never fails the link if no gap of more
+  than three age periods opens between its start, the credits that arrive
+  during it and the next credit, so a mirror controller that returns credits
+  slowly but steadily lowers the rate and does not fail it, also when a
+  burst finds the block idle. A gap between three and four periods may fail
+  it, depending on where the ticks fall. The count is cleared while the link
+  is not up.
 
 The causes are reported in the cycle the link goes from training or up to
 failed, several bits together if they coincide, and not again while it is
@@ -1567,66 +1581,75 @@ running on its own forwarded clocks with a slow drift.
 Bench runs
 ~~~~~~~~~~
 
-================= ==============================================================
-Run               What it does
-================= ==============================================================
-workload          sustained write-only traffic to both copies, all readies high,
-                  credits plentiful, prints ``cycles_per_write``, and gives the
-                  activity for power
-latency           single writes at each of the four arrival phases against a
-                  4-cycle grid, prints ``local_latency`` and ``mirror_latency``
-reads             reads under each policy, reads of lines still in the buffer
-                  (old or new line, never mixed), and read after a completed
-                  write on both copies
-errors            single and double-bit errors at ingress, read errors in the
-                  local, the mirror and both copies, rewrites, five failing reads
-                  at once, a full buffer with a local double-bit error, and the
-                  rewrite cancel rule
-link              CRC and pairing errors, a stopped ``rx_fwd1`` in mid-traffic,
-                  acknowledge-only frames with a single write in flight, a lost
-                  transmit frame and a silent companion die (age rule), status,
-                  interrupt and recovery
-backpressure      random backpressure on every ``ready`` and on credits,
-                  ``rd_rsp_ready`` low for 200 cycles with mirror reads under
-                  sustained writes, ``wr_cpl_ready`` low for over 1,000 cycles
-                  with 250 writes committed
-mirror_toggle     mirror disable and enable with entries in flight, stale
-                  acknowledges released after re-enable, reads outstanding at
-                  the mirror, ``mirror_in_sync``
-core_reset        core reset alone in mid-traffic with reads and writes
-                  outstanding, an access in the first cycle allowed after it
-cfg_reset         cfg reset alone at its minimum length at each phase of the
-                  2:1 clocks in mid-traffic, and an AXI4-Lite write held off by a
-                  core reset
-resets            both resets at their minimum lengths, alone and together, from
-                  a random start, and in each cycle of a transfer between clocks
-registers         reset values, access types, write-one-to-clear, counter clear,
-                  SLVERR, byte strobes
-slow_credits      a mirror controller that answers 100 to 120 cycles late and
-                  returns each credit with its answer, 1,000 writes back to
-                  back at AGE_PERIOD 1,024, and mirror reads whose requests wait
-                  past two age ticks for a credit (no age failure)
-silent_credits    a companion die that goes silent owing every credit, with 25
-                  writes and then with eight mirror reads waiting for a credit
-                  (age failure within the bound), and one credit in all at
-                  AGE_PERIOD 100, returned 180 to 190 cycles after each frame,
-                  with writes and mirror reads waiting (no age failure)
-lone_frame        one far-end frame left whole in one group by a core reset or
-                  a retrain, its start swept in 125 ps steps, with either group
-                  0.2 ns late (the link trains every time)
-failed_link_reads four reads at the mirror when a bad CRC fails the link with
-                  ``mirror_enable`` still 1, then twelve local reads (all are
-                  answered from the local copy)
-reset_ports       AXI4-Lite writes and west and local traffic around the fall
-                  of ``core_rst_n``, with every ready and valid low from edge 5
-                  and a write offered then taking effect after the reset
-================= ==============================================================
+================== ==============================================================
+Run                What it does
+================== ==============================================================
+workload           sustained write-only traffic to both copies, all readies high,
+                   credits plentiful, prints ``cycles_per_write``, and gives the
+                   activity for power
+latency            single writes at each of the four arrival phases against a
+                   4-cycle grid, prints ``local_latency`` and ``mirror_latency``
+reads              reads under each policy, reads of lines still in the buffer
+                   (old or new line, never mixed), and read after a completed
+                   write on both copies
+errors             single and double-bit errors at ingress, read errors in the
+                   local, the mirror and both copies, rewrites, five failing reads
+                   at once, a full buffer with a local double-bit error, and the
+                   rewrite cancel rule
+link               CRC and pairing errors, a stopped ``rx_fwd1`` in mid-traffic,
+                   acknowledge-only frames with a single write in flight, a lost
+                   transmit frame and a silent companion die (age rule), status,
+                   interrupt and recovery
+backpressure       random backpressure on every ``ready`` and on credits,
+                   ``rd_rsp_ready`` low for 200 cycles with mirror reads under
+                   sustained writes, ``wr_cpl_ready`` low for over 1,000 cycles
+                   with 250 writes committed
+mirror_toggle      mirror disable and enable with entries in flight, stale
+                   acknowledges released after re-enable, reads outstanding at
+                   the mirror, ``mirror_in_sync``
+core_reset         core reset alone in mid-traffic with reads and writes
+                   outstanding, an access in the first cycle allowed after it
+cfg_reset          cfg reset alone at its minimum length at each phase of the
+                   2:1 clocks in mid-traffic, and an AXI4-Lite write held off by a
+                   core reset
+resets             both resets at their minimum lengths, alone and together, from
+                   a random start, and in each cycle of a transfer between clocks
+registers          reset values, access types, write-one-to-clear, counter clear,
+                   SLVERR, byte strobes
+slow_credits       a mirror controller that answers 100 to 120 cycles late and
+                   returns each credit with its answer, 1,000 writes back to
+                   back at AGE_PERIOD 1,024, and mirror reads whose requests wait
+                   past two age ticks for a credit (no age failure)
+silent_credits     a companion die that goes silent owing every credit, with 25
+                   writes and then with eight mirror reads waiting for a credit
+                   (age failure within the bound), and one credit in all at
+                   AGE_PERIOD 100, returned 180 to 190 cycles after each frame,
+                   with writes and mirror reads waiting (no age failure)
+idle_credit_bursts one credit in all at AGE_PERIOD 100, returned 180 to 190
+                   cycles after each frame, and 100 bursts of three writes after
+                   idle spells of 260 to 359 cycles, so that waits for the
+                   credit begin at every phase of the age sweep (no age failure)
+lone_frame         one far-end frame left whole in one group by a core reset or
+                   a retrain, its start swept in 125 ps steps, with either group
+                   0.2 ns late (the link trains every time)
+stale_training     a far-end frame numbered 0 to 15 left whole in one group by a
+                   core reset or a retrain's drain, with the far end answering
+                   the block's training at once and numbering its training
+                   frames from 0, with either group late (the link trains every
+                   time)
+failed_link_reads  four reads at the mirror when a bad CRC fails the link with
+                   ``mirror_enable`` still 1, then twelve local reads (all are
+                   answered from the local copy)
+reset_ports        AXI4-Lite writes and west and local traffic around the fall
+                   of ``core_rst_n``, with every ready and valid low from edge 5
+                   and a write offered then taking effect after the reset
+================== ==============================================================
 
-The sign-off tool takes at most twelve runs, so the last four are chained
-behind others in one run each (``+test=link,failed_link_reads``,
-``backpressure,slow_credits``, ``core_reset,reset_ports``, and
-``cfg_reset,registers`` to make room), each later test starting from quiet
-traffic and a fresh power-on. Every run ends with ``BENCH PASS`` and has a watchdog, and all of them
+The sign-off tool takes at most twelve runs, so some tests are chained in one
+run (``+test=link,failed_link_reads``, ``backpressure,slow_credits``,
+``mirror_toggle,silent_credits,idle_credit_bursts``, ``core_reset,reset_ports``,
+``cfg_reset,registers`` and ``lone_frame,stale_training``), each later test
+starting from quiet traffic and a fresh power-on. Every run ends with ``BENCH PASS`` and has a watchdog, and all of them
 together take well under 40 seconds, because they are repeated for gate-level
 simulation and mutants. The bench prints three figures:
 

@@ -85,4 +85,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_before.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The tree's nets above the leaves go on M6 and M7. On M4 and M5 they share the signal nets' most
+# used layers, and in run r19 global route bent the core_clk port net 45 um south around congestion
+# (199 um of M4 and M5 for 105 um of distance), which made the whole tree arrive 95 ps late. The leaf
+# nets stay on the signal layers.
+export MIN_CLK_ROUTING_LAYER = M6
 export MWD_SYNC_STAGES = 2

@@ -228,16 +228,23 @@ package mwd_reference_pkg;
     endfunction
 
     // Age rule for the wait for a credit (specification, "Failure detection"): the third age sweep in a row
-    // that finds a write, rewrite or read waiting for a credit, with none held and none arrived since the
-    // sweep before, fails the link with cause age. The latest failure comes four age periods after the last
-    // credit arrived, and LINK_FAIL_CAUSE shows it three core cycles after that sweep.
+    // that finds a write, rewrite or read waiting for a credit, with none held and no credit arrived nor wait
+    // begun since the sweep before, fails the link with cause age. The latest failure comes four age periods
+    // after the later of the last credit's arrival and the start of the wait, and LINK_FAIL_CAUSE shows it
+    // three core cycles after that sweep.
     localparam int CREDIT_SWEEPS = 3;
 
     function longint credit_failure_bound(int age_period);
       return longint'(CREDIT_SWEEPS + 1) * age_period + 3;
     endfunction
 
-    // The shortest credit gap, while requests wait, that can fail the link: three age periods.
+    // the last cycle by which LINK_FAIL_CAUSE must show a wait that no credit ends
+    function longint credit_failure_deadline(int age_period, longint last_credit, longint wait_start);
+      return (last_credit > wait_start ? last_credit : wait_start) + credit_failure_bound(age_period);
+    endfunction
+
+    // The shortest gap that can fail the link, from the start of a wait or a credit that arrives during it
+    // to the next credit: three age periods.
     function longint credit_gap_allowed(int age_period);
       return longint'(CREDIT_SWEEPS) * age_period;
     endfunction

@@ -115,7 +115,6 @@ module mwd_mirror_rx
   logic                 monitoring;
 
   // pairing and pipeline valids
-  logic [3:0]           sequence_gap;
   logic                 pair_pop;
   logic                 pair_read;
   logic                 pair_held;
@@ -265,12 +264,14 @@ module mwd_mirror_rx
     .overflow      (overflow1)
   );
 
-  // Pop every pair at once. While training, a pair whose sequence numbers differ drops the frame
-  // of the group that is behind, and a frame left alone in one group for the silence window is
-  // dropped, which realigns groups split by a reset or a flush. The far end sends nothing more
-  // until it sees our training frames, so a lone frame would otherwise wait for ever. A reset or
-  // failed link drains both buffers.
-  assign sequence_gap = head_sequence0 - head_sequence1;
+  // Pop every pair at once. A core reset or a drain can leave one group holding a frame whose other
+  // half was lost. Each group holds the far end's frames from some frame on, so while training, when
+  // the head frames' sequence numbers differ, the group that holds more frames holds that lone
+  // frame at its head, which is dropped; while both hold as many, the next frame to arrive tells
+  // which. The sequence numbers themselves cannot tell, since the far end numbers its training
+  // frames from 0 again once it sees ours. A frame left alone in one group for the silence window
+  // is dropped too, since the far end may send nothing more until it sees our training frames. A
+  // reset or failed link drains both buffers.
 
   always_comb begin
     pop0 = 1'b0;
@@ -279,14 +280,13 @@ module mwd_mirror_rx
     case (state)
       LINK_TRAINING: begin
         if (nonempty0 & nonempty1) begin
-          if (sequence_gap == 4'd0) begin
+          if (head_sequence0 == head_sequence1) begin
             pop0 = 1'b1;
             pop1 = 1'b1;
             pair_pop = 1'b1;
-          end else if (~sequence_gap[3]) begin
-            pop1 = 1'b1;
           end else begin
-            pop0 = 1'b1;
+            pop0 = (occupancy0 > occupancy1);
+            pop1 = (occupancy1 > occupancy0);
           end
         end else if (silence) begin
           pop0 = nonempty0;

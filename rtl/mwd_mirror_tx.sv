@@ -109,6 +109,8 @@ module mwd_mirror_tx
   logic [3:0]           credits_next;
   logic                 credit_in;
   logic                 credit_wait;
+  logic                 credit_waited;
+  logic                 credit_mark;
   logic                 credit_arrived;
   logic [1:0]           credit_sweeps;
   logic                 training_seen;
@@ -203,23 +205,27 @@ module mwd_mirror_tx
   end
 
   // Age rule for the wait for a credit. A write or rewrite waiting in the scoreboard, or a read
-  // request in this buffer, that finds no credit is waiting for one. At each age sweep at which such a
-  // request waits, with no credit held and none arrived since the previous sweep, the count goes up;
-  // a credit or a sweep with nothing waiting clears it. The third such sweep in a row fails the link
+  // request in this buffer, that finds no credit is waiting for one. The start of such a wait counts
+  // like an arriving credit. At each age sweep at which a request waits, with no credit held and no
+  // credit arrived nor wait begun since the previous sweep, the count goes up; a credit, the start
+  // of a wait or a sweep with nothing waiting clears it. The third such sweep in a row fails the link
   // with cause age, so a far end that stops returning credits while requests wait fails the link at
-  // most four age periods after its last credit, and credits that never stop for three age periods
-  // while requests wait never fail it.
+  // most four age periods after the later of its last credit and the start of the wait, and a wait
+  // that never goes three age periods without a credit never fails it.
   assign credit_in = credit_valid & (credit_count != 4'd0);
   assign credit_wait = (credits == 4'd0) & (write_waiting | reads_waiting);
+  assign credit_mark = credit_in | (credit_wait & ~credit_waited);
 
   always_ff @(posedge clk) begin
     if (rst | ~link_usable) begin
+      credit_waited <= 1'b0;
       credit_arrived <= 1'b0;
       credit_sweeps <= 2'd0;
       credit_timeout <= 1'b0;
     end else if (age_tick) begin
-      credit_arrived <= credit_in;
-      if (credit_wait & ~credit_arrived & ~credit_in) begin
+      credit_waited <= credit_wait;
+      credit_arrived <= credit_mark;
+      if (credit_wait & ~credit_arrived & ~credit_mark) begin
         credit_sweeps <= credit_sweeps + 2'd1;
         credit_timeout <= (credit_sweeps == 2'(CREDIT_SWEEPS - 1));
       end else begin
@@ -227,7 +233,8 @@ module mwd_mirror_tx
         credit_timeout <= 1'b0;
       end
     end else begin
-      credit_arrived <= credit_arrived | credit_in;
+      credit_waited <= credit_wait;
+      credit_arrived <= credit_arrived | credit_mark;
       credit_timeout <= 1'b0;
     end
   end

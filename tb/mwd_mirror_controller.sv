@@ -657,11 +657,11 @@ module mwd_mirror_controller
     if (lone_first) begin
       frame_t frame;
       frame.kind = FRAME_ACK;
-      frame.sequence_number = tx_sequence;
+      frame.sequence_number = (lone_frame_sequence < 0) ? tx_sequence : 4'(lone_frame_sequence);
       frame.payload = '0;
       frame.data0 = '0;
       frame.data1 = '0;
-      tx_sequence = tx_sequence + 1;
+      tx_sequence = frame.sequence_number + 1;
       frame_halves(frame, lone_half[0], lone_half[1]);
       lone_frame_sent = 1;
       lone_first = 0;
@@ -689,6 +689,22 @@ module mwd_mirror_controller
     return wait_time;
   endfunction
 
+  // The stretch of the cycle ahead, from the start of the leading group's first UI. With rx_phase_ns set,
+  // the stretch holds the clock phase instead, and a lone frame then starts in the last cycle that begins at
+  // or before lone_frame_time. Times are taken in whole picoseconds, so that a cycle already in phase is not
+  // stretched by a whole period.
+  function automatic real cycle_stretch(real quarter);
+    real stretch = lone_frame_delay(rx_period_ns[0]);
+    longint period_ps;
+    longint rise_ps;
+    longint target_ps;
+    if (rx_phase_ns < 0.0) return stretch;
+    period_ps = longint'(rx_period_ns[0] * 1000.0);
+    rise_ps = longint'(($realtime + quarter) * 1000.0);
+    target_ps = longint'((core_edge_time[1] + rx_phase_ns) * 1000.0);
+    return real'(((target_ps - rise_ps) % period_ps + period_ps) % period_ps) / 1000.0;
+  endfunction
+
   task automatic first_ui(int group);
     if (stop_rx_clock[group]) return;
     if (!core_rst_n) begin
@@ -706,12 +722,13 @@ module mwd_mirror_controller
   endtask
 
   // Group 1 runs a quarter period behind group 0, so that one process serves both on shared quarter points.
-  // Both drift together against core_clk by a picosecond now and then. With group_lag_ns set, the lagging
-  // group is that much behind instead, less than a quarter period.
+  // Both drift together against core_clk by a picosecond now and then, unless rx_phase_ns holds them. With
+  // group_lag_ns set, the lagging group is that much behind instead, less than half a period.
   task automatic run_clocks(real offset);
     real quarter;
     real lag;
     real stretch;
+    real drift;
     int lead;
     int trail;
     int count = 0;
@@ -723,6 +740,7 @@ module mwd_mirror_controller
     forever begin
       quarter = rx_period_ns[0] / 4.0;
       lag = group_lag_ns;
+      drift = (rx_phase_ns < 0.0 && (count + 1) % 97 == 0) ? 0.001 : 0.0;
       if (lag < 0.0) begin
         rise(0);
         first_ui(1);
@@ -733,14 +751,13 @@ module mwd_mirror_controller
         fall(0);
         second_ui(1);
         #(quarter);
-        stretch = lone_frame_delay(rx_period_ns[0]);
+        stretch = cycle_stretch(quarter);
         if (stretch > 0.0) #(stretch);
         first_ui(0);
         fall(1);
         count++;
-        if (count % 97 == 0) #(quarter + 0.001);
-        else #(quarter);
-      end else begin
+        #(quarter + drift);
+      end else if (lag < quarter) begin
         trail = lagging_group;
         lead = 1 - trail;
         rise(lead);
@@ -755,14 +772,38 @@ module mwd_mirror_controller
         #(lag);
         fall(trail);
         #(quarter - lag);
-        stretch = lone_frame_delay(rx_period_ns[0]);
+        stretch = cycle_stretch(quarter);
         if (stretch > 0.0) #(stretch);
         first_ui(lead);
         #(lag);
         first_ui(trail);
         count++;
-        if (count % 97 == 0) #(quarter - lag + 0.001);
-        else #(quarter - lag);
+        #(quarter - lag + drift);
+      end else begin
+        // A lagging group a quarter period or more behind takes its first UI after the leading group's next
+        // rising edge.
+        trail = lagging_group;
+        lead = 1 - trail;
+        lag -= quarter;
+        rise(lead);
+        #(lag);
+        first_ui(trail);
+        #(quarter - lag);
+        second_ui(lead);
+        #(lag);
+        rise(trail);
+        #(quarter - lag);
+        fall(lead);
+        #(lag);
+        second_ui(trail);
+        #(quarter - lag);
+        stretch = cycle_stretch(quarter);
+        if (stretch > 0.0) #(stretch);
+        first_ui(lead);
+        #(lag);
+        fall(trail);
+        count++;
+        #(quarter - lag + drift);
       end
     end
   endtask

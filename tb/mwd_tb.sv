@@ -2368,13 +2368,18 @@ module mwd_tb;
   // write frame 1 to 6 cycles after it arrives and returns its credit 250 cycles later; once the 15 initial
   // credits are spent and every frame is acknowledged, it sends nothing more on either group. With reads, 15
   // writes take the credits and eight reads at the mirror follow the silence; without, 25 of 40 writes wait.
-  // The wait for a credit must fail the link on age within the bound of the reference model.
+  // The wait for a credit must fail the link on age within the bound of the reference model, counted from
+  // the later of the last credit and the start of the wait. The bench takes the wait to start when the 15th
+  // write frame reaches the mirror, a few cycles after the block took the last credit, or when the first read
+  // is accepted, a few cycles before it reaches the transmitter.
   task automatic silent_owing_credits(bit with_reads);
     int writes_before = mirror_writes_seen;
     int acks_before = mirror_acks_sent;
+    int reads_before = reference.reads.size();
     int age_period = 300;
     longint silent_at;
-    longint bound;
+    longint wait_start;
+    longint deadline;
     logic [31:0] status;
     string what = with_reads ? "eight mirror reads" : "25 writes";
     step($sformatf("companion die silent while %s wait for a credit, AGE_PERIOD %0d", what, age_period));
@@ -2385,6 +2390,7 @@ module mwd_tb;
     credit_delay_max = 250;
     queue_writes(with_reads ? 15 : 40, 64);
     wait_for(mirror_writes_seen, writes_before + 15, 1000, "15 write frames on the initial credits");
+    wait_start = cycle;
     wait_for(mirror_acks_sent, acks_before + 15, 30, "15 acknowledges within 30 cycles of the 15th frame");
     mirror_mute = 1;
     silent_at = cycle;
@@ -2394,12 +2400,13 @@ module mwd_tb;
       reference.mode_change_begin();
       queue_reads(8, 64);
     end
-    bound = reference.credit_failure_bound(age_period);
     forever begin
       reg_read(REG_STATUS, status);
       if (status[2] || cycle - silent_at > 1800) break;
       wait_cycles(10);
     end
+    if (with_reads && reference.reads.size() > reads_before) wait_start = reference.reads[reads_before].accepted_cycle;
+    deadline = reference.credit_failure_deadline(age_period, last_credit_cycle, wait_start);
     if (!status[2]) begin
       reference.fail($sformatf("silent far end with %s waiting for a credit: STATUS %h %0d cycles after %s",
                                what, status, cycle - silent_at, "the die went silent, link not failed"));
@@ -2412,11 +2419,13 @@ module mwd_tb;
       return;
     end
     // STATUS is read over the AXI4-Lite port every 10 cycles, so the failure is seen up to 30 cycles late.
-    check(cycle - last_credit_cycle <= bound + 30,
-          $sformatf("silent far end with %s: link failed %0d cycles after the last credit, bound %0d", what,
-                    cycle - last_credit_cycle, bound));
-    $display("silent far end with %s: link failed %0d cycles after the die went silent, %0d after the last credit",
-             what, cycle - silent_at, cycle - last_credit_cycle);
+    check(cycle <= deadline + 30,
+          $sformatf("silent far end with %s: link failed %0d cycles after the last credit and %0d after %s, bound %0d",
+                    what, cycle - last_credit_cycle, cycle - wait_start, "the wait began",
+                    reference.credit_failure_bound(age_period)));
+    $display("silent far end with %s: link failed %0d cycles after the die went silent, %0d after the last credit, %s",
+             what, cycle - silent_at, cycle - last_credit_cycle,
+             $sformatf("%0d after the wait began", cycle - wait_start));
     wait_link_failed(CAUSE_AGE, 9'h040, 100);
     mirror_mute = 0;
     credit_delay_min = 0;
@@ -2501,16 +2510,98 @@ module mwd_tb;
     closing_traffic(60, 40);
   endtask
 
-  // Core reset held for 20 cycles and released 0.33 cycle after an edge, with the lone frame offset ns
-  // after the release
-  task automatic lone_frame_reset(real offset, output real release_time);
+  // One credit in all at AGE_PERIOD 100, each returned 180 to 190 cycles after its frame. Each burst of three
+  // writes finds the block idle, so the first frame takes the credit and the other two wait for one credit
+  // each. The bench cannot see the age sweep, so burst b starts b cycles later against it than burst 0, and
+  // over 100 bursts the wait begins at every phase of the sweep. The idle spells run from 260 to 359 cycles
+  // after the last credit.
+  task automatic test_idle_credit_bursts();
+    int bursts = 100;
+    int mirrored = 0;
+    longint origin = 0;
+    longint last_frame = 0;
+    longint start = 0;
+    longint began;
+    logic [31:0] causes;
+    bring_up(2'd0);
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_AGE_PERIOD, 32'd100);
+    initial_credits = 1;
+    retrain_link();
+    ack_delay_min = 1;
+    ack_delay_max = 20;
+    credit_delay_min = 180;
+    credit_delay_max = 190;
+    step($sformatf("%0d bursts of three writes at an idle block, one credit returned 180 to 190 cycles %s", bursts,
+                   "after each frame, AGE_PERIOD 100"));
+    began = cycle;
+    for (int burst = 0; burst < bursts; burst++) begin
+      int first = reference.writes.size();
+      int frames = mirror_writes_seen;
+      longint limit = cycle + 1000;
+      while (last_credit_cycle <= last_frame && cycle < limit) wait_cycles(1);
+      check(last_credit_cycle > last_frame, $sformatf("idle credit bursts: burst %0d, credit not back", burst));
+
+      start = last_credit_cycle + 260;
+      if (burst == 0) origin = start;
+      start += ((origin + burst - start) % 100 + 100) % 100;
+      while (start <= cycle) start += 100;
+      wait_cycles(int'(start - cycle));
+      queue_writes(3, 64);
+
+      limit = cycle + 1000;
+      while (mirror_writes_seen < frames + 3 && !irq && cycle < limit) wait_cycles(1);
+      last_frame = cycle;
+      mirrored = 0;
+      while (mirrored < 3 && !irq && cycle < limit) begin
+        wait_cycles(1);
+        mirrored = 0;
+        for (int i = first; i < reference.writes.size(); i++)
+          mirrored += reference.writes[i].completed && reference.writes[i].mirror_acked;
+      end
+      if (irq) begin
+        reg_read(REG_LINK_FAIL_CAUSE, causes);
+        reference.fail($sformatf("idle credit bursts: burst %0d, %0d cycles after burst 0 modulo 100, %s %h, %0d %s",
+                                 burst, (start - origin) % 100, "link failed with LINK_FAIL_CAUSE", causes,
+                                 cycle - start, "cycles after its writes were queued"));
+        reference.mode_change_begin();
+        reference.link_up = 0;
+        break;
+      end
+      check(mirrored == 3, $sformatf("idle credit bursts: burst %0d, %0d of 3 writes completed mirrored", burst,
+                                     mirrored));
+      if (mirrored != 3) break;
+    end
+
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    initial_credits = 15;
+    ack_delay_min = 1;
+    ack_delay_max = 10;
+    if (!reference.link_up) begin
+      recover_link(2'd0);
+    end else begin
+      $display("idle credit bursts: %0d bursts in %0d cycles, link up", bursts, cycle - began);
+      reg_expect(REG_LINK_FAIL_CAUSE, 0, "LINK_FAIL_CAUSE after idle credit bursts");
+      reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after idle credit bursts", 32'h1);
+      wait_quiet();
+      retrain_link();
+    end
+    reg_write(REG_AGE_PERIOD, 32'd4096);
+    closing_traffic(60, 40);
+  endtask
+
+  // Core reset held for length cycles and released the given fraction of a cycle after an edge, with the
+  // lone frame offset ns after the release
+  task automatic lone_frame_reset(real offset, output real release_time, input int length = 20,
+                                  input real fraction = 0.33);
     @(posedge core_clk);
     #(0.33 * period);
     core_rst_n = 0;
     mirror_link_reset = 1;
     lone_frame_sent = 0;
-    wait_cycles(10);
-    #(0.33 * period);
+    wait_cycles(length - 10);
+    #(fraction * period);
     release_time = $realtime + 10.0 * period;
     lone_frame_time = release_time + offset;
     #(10.0 * period);
@@ -2563,6 +2654,22 @@ module mwd_tb;
     wait_cycles(20);
   endtask
 
+  // The receive clocks are changed inside a core reset of 20 cycles, so that no frame is cut on the lanes.
+  task automatic lone_frame_clocks(int trail, real lag, real phase);
+    @(posedge core_clk);
+    #(0.33 * period);
+    core_rst_n = 0;
+    mirror_link_reset = 1;
+    lagging_group = trail;
+    group_lag_ns = lag;
+    rx_phase_ns = phase;
+    wait_cycles(20);
+    #(0.33 * period);
+    core_rst_n = 1;
+    control_value = 0;
+    wait_link_up();
+  endtask
+
   // The far end answers training 32 cycles after the block's first training frame, later than the silence
   // window, so that a lone frame left in one group meets that window alone. Each sweep runs with group 1
   // 0.2 ns behind group 0 and then the other way round, changed inside a core reset.
@@ -2577,18 +2684,7 @@ module mwd_tb;
       int failures = 0;
       string offsets = "";
       string what;
-      if (trail != lagging_group) begin
-        @(posedge core_clk);
-        #(0.33 * period);
-        core_rst_n = 0;
-        mirror_link_reset = 1;
-        lagging_group = trail;
-        wait_cycles(20);
-        #(0.33 * period);
-        core_rst_n = 1;
-        control_value = 0;
-        wait_link_up();
-      end
+      if (trail != lagging_group) lone_frame_clocks(trail, group_lag_ns, rx_phase_ns);
 
       what = $sformatf("core reset, group %0d 0.2 ns late", trail);
       step($sformatf("a lone acknowledge frame from 1 ns before to 3 ns after a core reset ends, group %0d 0.2 ns late",
@@ -2620,6 +2716,73 @@ module mwd_tb;
     reference.mode_change_end(0, 0, 1);
     resume_mirroring(2'd0);
     closing_traffic(100, 60);
+  endtask
+
+  // A stale acknowledge frame, numbered from 0 to 15, left whole in the trailing group by a core reset or by the
+  // drain of a retrain, while the far end answers the block's first training frame within 0 to 3 cycles and
+  // numbers its own training frames from 0. Every sequence number meets every answer time.
+  task automatic stale_frame_sweep(bit retrain, int trail, real offset, inout int latency);
+    int failures = 0;
+    string offsets = "";
+    string cases = "";
+    string what;
+    real reference_time;
+    for (int number = 0; number < 16; number++) begin
+      for (int answer = 0; answer < 4; answer++) begin
+        int failures_before = failures;
+        lone_frame_sequence = number;
+        training_reply_delay = answer;
+        what = $sformatf("%0s, group %0d late, stale frame %0d, answer after %0d cycles",
+                         retrain ? "retrain" : "core reset", trail, number, answer);
+        if (retrain) lone_frame_retrain(REG_LINK_CONTROL, 32'h1, offset, latency, reference_time);
+        else lone_frame_reset(offset, reference_time, 21, 0.84);
+        lone_frame_outcome(what, reference_time, failures, offsets);
+        if (failures > failures_before) cases = {cases, cases == "" ? "" : " ", $sformatf("%0d/%0d", number, answer)};
+      end
+    end
+    what = $sformatf("%0s, group %0d late, stale frame %0.3f ns after the %0s", retrain ? "retrain" : "core reset",
+                     trail, offset, retrain ? "write acted" : "release");
+    $display("%s: %0d of 64 stale frames failed the link", what, failures);
+    check(failures == 0, $sformatf("%s: the link failed to train for %0d of 64 stale frames (sequence/answer %s)",
+                                   what, failures, cases));
+  endtask
+
+  // The leading rx_fwd rises 215 ps before every core_clk edge and the trailing one 85 ps after it. A core
+  // reset released 160 ps before an edge then frees the trailing group's receive domain one rx cycle before
+  // the leading one's, and a frame whose first UI the leading group samples at its first edge after the
+  // release is stored whole in the trailing group alone.
+  task automatic test_stale_training();
+    int latency = -1;
+    real act_time;
+    real lag = group_lag_ns;
+    real phase = rx_phase_ns;
+    int trail_before = lagging_group;
+    int reset_first = 0;
+    int reset_last = 0;
+    int retrain_first = -4;
+    int retrain_last = -1;
+    void'($value$plusargs("stale_reset_first=%d", reset_first));
+    void'($value$plusargs("stale_reset_last=%d", reset_last));
+    void'($value$plusargs("stale_retrain_first=%d", retrain_first));
+    void'($value$plusargs("stale_retrain_last=%d", retrain_last));
+    wait_link_up();
+    lone_frame_retrain(REG_AGE_PERIOD, 32'd4096, 0.0, latency, act_time);
+    for (int trail = 1; trail >= 0; trail--) begin
+      lone_frame_clocks(trail, 0.3 * period, period - 0.215);
+      step($sformatf("stale far-end frame in group %0d after a core reset, far end answering at once", trail));
+      for (int k = reset_first; k <= reset_last; k++) stale_frame_sweep(0, trail, (1.2 + k) * period, latency);
+      step($sformatf("stale far-end frame in group %0d after the drain of a retrain, far end answering at once",
+                     trail));
+      for (int k = retrain_first; k <= retrain_last; k++) stale_frame_sweep(1, trail, k * period, latency);
+    end
+
+    lone_frame_sequence = -1;
+    training_reply_delay = 0;
+    lone_frame_clocks(trail_before, lag, phase);
+    reference.mode_change_begin();
+    reference.mode_change_end(0, 0, 1);
+    resume_mirroring(2'd0);
+    closing_traffic(60, 40);
   endtask
 
   task automatic test_failed_link_reads();
@@ -2816,6 +2979,7 @@ module mwd_tb;
         "backpressure": watchdog_ns += 100_000;
         "slow_credits", "failed_link_reads", "reset_ports", "silent_credits": watchdog_ns += 100_000;
         "lone_frame": watchdog_ns += 200_000;
+        "stale_training", "idle_credit_bursts": watchdog_ns += 400_000;
         default: watchdog_ns += 300_000;
       endcase
     end
@@ -2862,6 +3026,8 @@ module mwd_tb;
         "slow_credits": test_slow_credits();
         "silent_credits": test_silent_credits();
         "lone_frame": test_lone_frame();
+        "stale_training": test_stale_training();
+        "idle_credit_bursts": test_idle_credit_bursts();
         "failed_link_reads": test_failed_link_reads();
         "reset_ports": test_reset_ports();
         default: reference.fail($sformatf("no test named %s", test_list[i]));

@@ -89,9 +89,14 @@ package mwd_tb_pkg;
   // group 1 lags group 0 by a quarter of the rx period, unless group_lag_ns is 0 or more
   real group_lag_ns = -1.0;
   int lagging_group = 1;
+  // With rx_phase_ns at 0 or more, the leading group's rx_fwd rises that long after every core_clk rising
+  // edge, with no drift.
+  real rx_phase_ns = -1.0;
 
   // lone acknowledge frame at a set time, for the resets and retrains that can split it between groups
   real lone_frame_time = -1.0;
+  // sequence number of the lone frame, the far end's count from before the reset, or -1 for its current one
+  int lone_frame_sequence = -1;
   real lone_frame_start = 0.0;
   bit lone_frame_sent = 0;
   bit quiet_until_training = 0;
