@@ -14,24 +14,30 @@ The picture is the final database of release run r18, release 1.2 (bank 0 macros
 bank 1 on the south edge, the entry header and read scoreboard SRAMs in the centre band, west and east
 pins at the sides).
 
-**Status: release 1.3 is not signed off.** Release 1.3 is release 1.2's RTL with one mend (review
-row P-6): the wait for a credit ages as a request of its own, so a companion die that goes silent while
-it owes the block every credit fails the link on age (cause 0x040 and the interrupt) at the latest four
-age periods after its last credit arrived, or three after the wait began if that is later. Its release
-run r19 (`make signoff CORES=8 RECORD=1` on a clean checkout of commit 8ccb919 with an empty build
-folder, every database made in that one run) ended in SIGNOFF FAIL, and the own clock report failed
-(runs/r19_release_run.rst, signoff/pending, runs/r19_routed.png). The routed `core_clk` tree arrives 353.9 to 462.6 ps
-after the pin with 108.7 ps of skew at SS (limits 350 and 80 ps; r17: 339.1 and 46.8 ps), and with it
-10 pins miss the 320 ps slew limit at SS (worst 387.2 ps), and shift-mode hold at FF misses by 2.4 ps
-inside the block and 5.1 ps at the `tx_fwd1` output. The tree came out of the tree stage like r17's
-and grew in routing, where global route needed 11 extra iterations to remove overflow against r17's
-one; why that run was so much more crowded is open. The signed-off release stays 1.2, and the figures
-below are its release run r18's.
+**Status: release 1.4 is not signed off; its release run r20 is in progress.** Release 1.4 is release
+1.2's RTL with three mends of the mirror link (review rows P-6 to P-8):
 
-Release 1.2 (commit 805b8b4, release runs r17 and r18) is signed off: SIGNOFF PASS on `mwd`, 27 checks
-passed, and the own scripts passed. r18 continued r17's checkout and build folder after a flow change
-(the design-rule ECO round), so release 1.2 never had one `make signoff` from an empty build folder;
-r19 is that run for release 1.3.
+- the wait for a credit ages as a request of its own, so a companion die that goes silent while it owes
+  the block every credit fails the link on age (cause 0x040 and the interrupt) at the latest four age
+  periods after the later of its last credit and the start of the wait;
+- the start of such a wait counts like an arriving credit, so a slow controller that returns a credit
+  within two age periods never fails the link, also when a burst finds the block idle;
+- in training, when the receive groups' next frames differ in sequence number, the frame of the group
+  that holds more frames is dropped, so a far-end frame that a core reset or a retrain leaves in one
+  group no longer costs the far end's new training frames, whatever their numbers and its answer time.
+
+Its layout is new, with one flow change: the clock tree's nets above the leaves route on M6 and M7, since
+release 1.3's run r19 failed on a `core_clk` port net that global route had bent around congestion on
+M4 and M5 (runs/r19_release_run.rst). The release run r20 (`make signoff CORES=8 RECORD=1` on a clean
+checkout of commit 377afc7 with an empty build folder) started at 06:45 on 2026-12-29 and was still
+running when this README was written; it goes on in its build folder, and the release is signed off
+only if that one run gives SIGNOFF PASS with the own scripts passing.
+
+No release has yet passed sign-off in one `make signoff` from a clean checkout with an empty build
+folder, which is what the requirements define as sign-off. Release 1.2's SIGNOFF PASS (run r18)
+came from a run that continued r17's checkout and build folder after a flow change, and release 1.3's
+one such run (r19, commit 8ccb919) ended in SIGNOFF FAIL. The target table below therefore gives
+release 1.2's figures from r18, a layout of older RTL, until r20 ends.
 
 Release 1.2 was built from RTL again: release 1.0's RTL with functional ECO 1 (the corrected-error
 threshold interrupt: CE_THRESHOLD, IRQ_STATUS[3], IRQ_ENABLE[3]) in it, and five mends at the ports and
@@ -49,7 +55,7 @@ the link (review rows P-1 to P-5):
   budget that skew on every path between the two domains.
 
 The interface (doc/interface.rst), the specification (doc/spec.rst) and the integration notes
-(doc/integration.rst) describe release 1.3. Releases 1.0 (commit 9e07edd, release run r14) and 1.1
+(doc/integration.rst) describe release 1.4. Releases 1.0 (commit 9e07edd, release run r14) and 1.1
 (commit 1de07c5, release run r16, release 1.0 plus ECO 1 grafted into its routed database) and 1.2
 (commit 805b8b4, release run r18) stay buildable at their commits: there `make signoff` rebuilds release 1.0 and, for 1.1, ECO 1's stage and
 level. ECO 1's patches, stage scripts and level (eco/, flow/eco1_*.tcl, signoff/mwd_eco1.toml) stay in
@@ -61,7 +67,7 @@ The outline is the one fixed at freeze: a core of 204.984 x 202.5 um in a die of
 
 ## Targets and measured results
 
-Release 1.2, `mwd`, release run r18 (release 1.3's run r19 failed sign-off; its figures are in runs/r19_release_run.rst):
+Release 1.2, `mwd`, release run r18, which continued r17's build folder (release 1.3's run r19 failed sign-off, its figures in runs/r19_release_run.rst; release 1.4's run r20 has not ended):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -100,19 +106,26 @@ unit interval on the mirror pins). The same run is repeated from a random start 
 
 Closed:
 - the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst, rows DR-1 to L-37, T-1 to T-12, E-1 to E-15 and P-1 to P-6) and the
-  integration notes (doc/integration.rst), true of release 1.3's RTL;
-- release 1.3's mend (review row P-6): the bench run `silent_credits` (in `+test=mirror_toggle,silent_credits`)
-  fails on release 1.2's RTL (the link still up 1,807 cycles after the die went silent, with 25 writes
-  and then with eight mirror reads waiting) and passes on release 1.3's (failure on age 1,163 and 1,093
-  cycles after the last credit at AGE_PERIOD 300, bound 1,203), and its case of one credit returned 180
-  to 190 cycles after each frame at AGE_PERIOD 100 and the slow-credit cases of `slow_credits` run
-  without a failure; bench 18 of 18 items, coverage and mutants passed in CI on 8ccb919. A probe of
-  the rule's boundaries, written from the documents and run outside the bench since it reads signals
-  inside the block (gaps just under three and over four age periods, credits withheld while
-  acknowledges go on, an idle link with no credit, credits in a tick's cycle, a retrain between
-  ticks), met each case, the worst on the bound exactly; it is not in the tree, since the bench may not
-  reach inside the design;
+  (doc/design_review.rst, rows DR-1 to L-37, T-1 to T-12, E-1 to E-15 and P-1 to P-8) and the
+  integration notes (doc/integration.rst), true of release 1.4's RTL;
+- release 1.4's mends, each with a bench test that fails on the RTL before it and passes on release
+  1.4's (bench 18 of 18 items on 377afc7's tree, all runs 34 s together):
+  - `stale_training` (review P-7, in `+test=lone_frame,stale_training`): a far-end frame numbered 0 to
+    15 left whole in one group by a core reset or a retrain's drain, with the far end answering the
+    block's training 0 to 3 cycles after it sees it; release 1.3's RTL fails 28 of 64 cases after the
+    core reset and after the retrain with group 1 late, and 24 of 64 with group 0 late (stale numbers 2
+    to 8, cause 0x020), release 1.4's none;
+  - `idle_credit_bursts` (review P-8, in `+test=mirror_toggle,silent_credits,idle_credit_bursts`): one
+    credit at AGE_PERIOD 100 returned 180 to 190 cycles after each frame, 100 bursts of three writes
+    into an idle block at every phase of the age sweep; release 1.3's RTL fails burst 81 with cause
+    0x040, release 1.4 keeps the link up through all 100;
+  - `silent_credits` (review P-6): a companion die silent while 25 writes, and then eight mirror
+    reads, wait for a credit; release 1.2's RTL never fails the link, release 1.4 fails it on age
+    within four age periods of the later of the last credit and the start of the wait, and the case of
+    one credit returned 180 to 190 cycles late and `slow_credits` run without a failure;
+- a probe of release 1.3's credit-wait rule at its boundaries, written from the documents and run
+  outside the bench since it reads signals inside the block, met each case on release 1.3's RTL; it was not
+  run again on release 1.4's rule;
 - the five cases mended in release 1.2 (review rows P-1 to P-5): the age rule counts from the frame's
   departure, a lone far-end frame in training is dropped instead of failing the link, reads at the
   mirror go to the local copy when the link is down, no port takes a transfer at an edge at which the
@@ -122,13 +135,6 @@ Closed:
   four-state reset edges), and the fifth is met by sign-off at SS and FF;
 - the RTL with ECO 1 in it, and the self-checking testbench with its reference model: bench 18 of
   18 items, coverage, mutants, the four-state simulation and the bench's bad-input cases in CI;
-- release 1.2's sign-off (release run r18, SIGNOFF PASS, 27 checks, own scripts passed): r17's
-  `make signoff` from a clean checkout of a0533c7 with an empty build folder built the flow, the
-  first ECO round with its detailed routing retried on DRT-1231 (review L-21) and the swap round
-  (runs/r17_release_run.rst); r18 moved that checkout to 132380f, where `make signoff` ran the new
-  design-rule round (3 buffers on 6 nets, routed at the first try) and the swap round again on r17's
-  first-round database, and then, at 805b8b4 with the slew row taken out of signoff/pending, the
-  sign-off run and own scripts (review L-37, runs/r18_release_run.rst);
 - an output buffer at every transmit pin, the same cell in every lane and both clock lanes, checked by
   the per-lane report (reviews L-23, L-29), and the scan link buffers and the gates in front of the
   lane flops in the lane rows (reviews L-31, L-32);
@@ -141,13 +147,18 @@ Closed:
   protocol models (`make model`, 9 passed, outside CI).
 
 Open:
-- release 1.3's sign-off: r19, the one `make signoff` from a clean checkout of 8ccb919, failed on
-  the routed `core_clk` tree (insertion up to 462.6 ps, skew 108.7 ps at SS) and on what follows from
-  it (signal slew at 10 pins, shift-mode hold at FF by 2.4 and 5.1 ps); every other check that ran
-  passed (runs/r19_release_run.rst). A new release run needs a flow change first: the clock nets'
-  routing in a crowded global route, read from the congestion map and the clock nets' detours;
-- `make signoff` of release 1.2 from an empty build folder in one run was never done (r18 continued
-  r17's databases);
+- release 1.4's sign-off: release run r20 from a clean checkout of 377afc7 was started at 06:45 and had
+  not ended when this README was written. The flow change (clock nets above the leaves on M6 and M7)
+  was judged only on a global route of r19's tree database; no detailed route with it had ended. The
+  stale pending rows of r19 were removed, since they stated misses of release 1.3's layout;
+- no release has passed sign-off in one `make signoff` from an empty build folder: release 1.2's r18
+  (SIGNOFF PASS, 27 checks, own scripts passed) continued r17's checkout and build folder at 132380f
+  and 805b8b4 after a flow change (runs/r17_release_run.rst, runs/r18_release_run.rst), and release
+  1.3's r19 failed;
+- coverage and mutants on release 1.4's RTL were running beside r20 when this README was written;
+- the testbench restores the mirror controller's timing in two tests with the same five lines
+  (tb/mwd_tb.sv, found by the duplicate check), left as they are so that r20's sources stay those
+  of its commit;
 - the credit-wait age rule with a rewrite waiting for a credit, AGE_PERIOD changed while the count
   runs, and a core reset while it runs were not simulated; rewrites wait in the same scoreboard entries
   as writes;
@@ -166,6 +177,9 @@ Open:
 - `test=lone_frame` catches release 1.1's defect in 1 or 2 points of each sweep of 33 and 97 starts
   (the failing window is about 0.2 ns wide), and only with a far end that answers training 32 cycles
   late, as the rules allow;
+- a lone frame whose sequence number equals that of the far end's first training frame pairs with it
+  in training; the pair fails its check and training takes one training frame more (the link trains,
+  `stale_training` number 0);
 
 Open from earlier releases (none of them a failed check):
 - the cell count is about twice the plan (111,434 against about 50,000), and mutants that no test
