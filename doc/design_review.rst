@@ -16,7 +16,8 @@ the requirements and those two documents alone before the RTL patch was
 written. Rows P-1 to P-5 are cases at the pins found after release 1.1 in
 the RTL of both releases, mended in release 1.2, and row P-6 a case of
 release 1.2's RTL, mended in release 1.3. Rows P-7 and P-8 are cases of
-release 1.3's RTL, mended in release 1.4. Test names are runs of the testbench
+release 1.3's RTL, mended in release 1.4, and row P-9 a case of release
+1.4's RTL, mended in release 1.5. Test names are runs of the testbench
 (``test=NAME``), checks of the sign-off tool, or the project's own scripts.
 
 .. list-table::
@@ -1030,3 +1031,21 @@ release 1.3's RTL, mended in release 1.4. Test names are runs of the testbench
        credit (row P-6).
      - ``test=idle_credit_bursts`` (fails on release 1.3's RTL),
        ``test=silent_credits``, ``test=slow_credits``
+   * - P-9
+     - Both groups in phase, so each far-end frame reaches both buffers in
+       the same core cycle. After a retrain the far end starts training 7
+       cycles after the block's first training frame, and its first
+       training frame carries one bit error on group 1's sequence lane for
+       bit 0 (the CRC as sent), or a group 1 sequence number of 15 with a
+       CRC that fits. Both buffer heads then differ with one frame each, so
+       release 1.4's rule popped nothing, every later frame landed in both
+       groups in the same cycle, and both buffers overflowed (0x00C) 36
+       cycles after training began. With group 1 a cycle late the same
+       faults trained.
+     - high
+     - While training, when both buffers have held as many frames with
+       different heads for two cycles (longer than the groups can be apart
+       in arrival), the two heads are popped as a pair, which fails its
+       check and clears the run, and training goes on.
+     - ``test=sequence_fault_training`` (fails on release 1.4's RTL),
+       ``test=stale_training``, ``test=lone_frame``

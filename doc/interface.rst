@@ -355,8 +355,12 @@ retrain may reach only one group, and the far end may answer the block's
 training at once, numbering its training frames from 0. So while training,
 when the two groups' next frames differ in sequence number, the block drops
 that of the group holding more frames, and a frame that waits in one group
-for 16 core cycles while the other group has none is dropped too. Neither
-holds up training, whatever the far end's answer time and the phases of
+for 16 core cycles while the other group has none is dropped too. When both
+groups hold as many frames for two core cycles and their next frames still
+differ, a frame fault (a bit error on a sequence lane, for example) is the
+cause, and the two frames are taken as a pair. While training, a frame fault
+only clears the run of good training frames, and training goes on. None of
+this holds up training, whatever the far end's answer time and the phases of
 ``rx_fwd0`` and ``rx_fwd1``. A lone frame whose sequence number happens to
 equal that of the far end's next frame costs one training frame.
 
@@ -374,9 +378,9 @@ consumed.
 The link is marked failed, with ``LINK_FAIL_CAUSE`` and the interrupt, on any
 of these:
 
-* a received frame with a bad CRC, a frame type that is not used in the
-  receive direction (anything but 3, 4 and 5), or a sequence number that
-  differs between the groups or from the one expected,
+* while the link is up, a received frame with a bad CRC, a frame type that
+  is not used in the receive direction (anything but 3, 4 and 5), or a
+  sequence number that differs between the groups or from the one expected,
 * an elastic buffer overflow in either receive group,
 * a training failure,
 * while the link is up, one group delivering frames while the other is

@@ -784,27 +784,30 @@ good, consecutive training frame that carries the trained bit. Only then are
 credits granted and write or read frames sent, so nothing is sent before both
 groups and their pairing have been checked.
 
-While training, a frame error only clears the run. A core reset or a drain
-can leave a frame of the far end whole in one group and not at all in the
-other. Each group's buffer then holds the far end's frames from some frame on,
-and the group that started earlier holds one frame more, with the lone frame
-at its head. So if the two buffer heads hold different sequence numbers, the
-head of the group that holds more frames is popped and dropped. While both
-hold as many, nothing is popped, and the next frame to arrive (at most a cycle
-later in the other group) tells which group is ahead. The sequence numbers
-cannot tell it, because the far end numbers its training frames from 0 again
-once it sees ours, and may answer at once. For example, with a stale
-acknowledge numbered 4 in group 1 and the far end's first training frame
-numbered 0 in both groups, group 1 holds two frames and group 0 one, so the
-acknowledge is dropped and the training frames pair. A frame that waits in
-one group's buffer for 16 cycles while the other buffer is empty is dropped
-too, because the far end may send nothing until it sees our training frames.
-A lone frame whose sequence number equals that of the far end's next frame
-pairs with it, the pair fails its check, and the groups realign one frame
-later, so training then takes one training frame more. Once the link is up, a
-sequence mismatch or 16 cycles of unequal occupancy fail the link.
-If the link is not up 4,096 cycles after the reset state began, training has
-failed.
+While training, a frame error only clears the run. A core reset or a drain can
+leave a frame of the far end whole in one group and not at all in the other.
+Each group's buffer then holds the far end's frames from some frame on, and
+the group that started earlier holds one frame more, with the lone frame at
+its head. So if the two buffer heads hold different sequence numbers, the head
+of the group that holds more frames is popped and dropped. While both hold as
+many, nothing is popped, and the next frame to arrive (at most a cycle later
+in the other group) tells which group is ahead. The sequence numbers cannot
+tell it, because the far end numbers its training frames from 0 again once it
+sees ours, and may answer at once. For example, with a stale acknowledge
+numbered 4 in group 1 and the far end's first training frame numbered 0 in
+both groups, group 1 holds two frames and group 0 one, so the acknowledge is
+dropped and the training frames pair. If both buffers still hold as many
+frames with different heads two cycles later, neither holds a lone frame, and
+the heads differ through a frame fault, such as a bit error on a sequence
+lane. The two heads are then popped as a pair, which fails its check and
+clears the run. A frame that waits in one group's buffer for 16 cycles while
+the other buffer is empty is dropped too, because the far end may send nothing
+until it sees our training frames. A lone frame whose sequence number equals
+that of the far end's next frame pairs with it, the pair fails its check, and
+the groups realign one frame later, so training then takes one training frame
+more. Once the link is up, a sequence mismatch or 16 cycles of unequal
+occupancy fail the link. If the link is not up 4,096 cycles after the reset
+state began, training has failed.
 
 A retrain needs nothing from the ``rx_fwd`` clocks. The receive domains are
 never reset by it, and the failed and reset states drain both buffers from

@@ -173,6 +173,11 @@ module mwd_mirror_rx
   logic                 training_done;
   logic                 training_timeout;
 
+  // heads that differ while both groups hold as many frames
+  logic                 heads_split;
+  logic                 split_pair;
+  logic [1:0]           split_count;
+
   // silence and imbalance
   logic [INDEX_W-1:0]   occupancy_gap;
   logic [4:0]           silence_count;
@@ -267,11 +272,24 @@ module mwd_mirror_rx
   // Pop every pair at once. A core reset or a drain can leave one group holding a frame whose other
   // half was lost. Each group holds the far end's frames from some frame on, so while training, when
   // the head frames' sequence numbers differ, the group that holds more frames holds that lone
-  // frame at its head, which is dropped; while both hold as many, the next frame to arrive tells
-  // which. The sequence numbers themselves cannot tell, since the far end numbers its training
-  // frames from 0 again once it sees ours. A frame left alone in one group for the silence window
-  // is dropped too, since the far end may send nothing more until it sees our training frames. A
-  // reset or failed link drains both buffers.
+  // frame at its head, which is dropped. The sequence numbers themselves cannot tell, since the far
+  // end numbers its training frames from 0 again once it sees ours. While both hold as many, the
+  // next frame to arrive (at most a cycle later in the other group) tells which, so after two such
+  // cycles neither group holds a lone frame and the heads differ through a frame fault. They are then
+  // popped as a pair, which fails its check and clears the run. A frame left alone in one group for
+  // the silence window is dropped too, since the far end may send nothing more until it sees our
+  // training frames. A reset or failed link drains both buffers.
+  assign heads_split = (state == LINK_TRAINING) & nonempty0 & nonempty1 & (head_sequence0 != head_sequence1)
+                     & (occupancy0 == occupancy1);
+  assign split_pair = heads_split & (split_count == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst | ~heads_split | split_pair) begin
+      split_count <= 2'd0;
+    end else begin
+      split_count <= split_count + 2'd1;
+    end
+  end
 
   always_comb begin
     pop0 = 1'b0;
@@ -285,8 +303,9 @@ module mwd_mirror_rx
             pop1 = 1'b1;
             pair_pop = 1'b1;
           end else begin
-            pop0 = (occupancy0 > occupancy1);
-            pop1 = (occupancy1 > occupancy0);
+            pop0 = (occupancy0 > occupancy1) | split_pair;
+            pop1 = (occupancy1 > occupancy0) | split_pair;
+            pair_pop = split_pair;
           end
         end else if (silence) begin
           pop0 = nonempty0;

@@ -25,3 +25,4 @@ r16,release run of 1.1 (SIGNOFF PASS on mwd and mwd_eco1; make signoff from a cl
 r17,"release run of 1.2 (SIGNOFF FAIL on slew alone: 13 pins over 320 ps at SS, 30 at FF, worst 342.7 ps; make signoff from a clean checkout of a0533c7 in two parts; first ECO round routed on the third try after two DRT-1231)",a0533c7 (release 1.0 RTL + ECO 1 + five mends),6,111434,17364,204.984 x 202.5,59.6,+1.0 (setup; transmit lanes SS +1.0),0,+2.7 (hold),0,0,r17_release_run.rst
 r18,release run of 1.2 (SIGNOFF PASS on mwd; r17's checkout and build folder continued at 132380f and 805b8b4: design-rule ECO round with 3 buffers on 6 nets routed at the first try and the swap round again; worst slew 265.9 ps at SS),a0533c7 (release 1.0 RTL + ECO 1 + five mends),6,111434,17365,204.984 x 202.5,59.6,+1.0 (setup; transmit lanes SS +1.0),0,+2.7 (hold),0,0,r18_release_run.rst
 r19,"release run of 1.3 (SIGNOFF FAIL: slew at 10 pins, shift hold at FF -2.4 ps and -5.1 ps at tx_fwd1; own clock report failed, core_clk insertion up to 462.6 ps and skew 108.7 ps at SS; make signoff from a clean checkout of 8ccb919 in one part)",8ccb919 (release 1.2 RTL + credit-wait age rule),6,111164,17704,204.984 x 202.5,,+0.8 (transmit lanes SS),,-5.1 (shift FF at tx_fwd1; core -2.4),0,0,r19_release_run.rst
+r20,"release run of 1.4 (stopped in the clock tree stage with the session that started it; build folder not recovered, no figures; global route, routing, ECO rounds and sign-off not run)",377afc7 (release 1.3 RTL + training and credit-wait mends),6,,,,,,,,,,r20_release_run.rst
