@@ -14,8 +14,10 @@ The picture is the final database of release run r18, release 1.2 (bank 0 macros
 bank 1 on the south edge, the entry header and read scoreboard SRAMs in the centre band, west and east
 pins at the sides).
 
-**Status: release 1.4 is not signed off; its release run r20 is in progress.** Release 1.4 is release
-1.2's RTL with three mends of the mirror link (review rows P-6 to P-8):
+**Status: the delivered RTL, release 1.5 (commit 5f087a2), is not signed off; its release run r21 is
+in progress.** The last finished layout is release 1.3's run r19 (commit 8ccb919), which ended in
+SIGNOFF FAIL (runs/r19_release_run.rst). Release 1.5 is release 1.2's RTL with four mends of the
+mirror link (review rows P-6 to P-9):
 
 - the wait for a credit ages as a request of its own, so a companion die that goes silent while it owes
   the block every credit fails the link on age (cause 0x040 and the interrupt) at the latest four age
@@ -24,20 +26,22 @@ pins at the sides).
   within two age periods never fails the link, also when a burst finds the block idle;
 - in training, when the receive groups' next frames differ in sequence number, the frame of the group
   that holds more frames is dropped, so a far-end frame that a core reset or a retrain leaves in one
-  group no longer costs the far end's new training frames, whatever their numbers and its answer time.
+  group no longer costs the far end's new training frames, whatever their numbers and its answer time;
+- in training, when both groups have held as many frames with different next sequence numbers for two
+  cycles, the two frames are taken as a pair, which fails its check and clears the run, so a sequence
+  fault in a training frame no longer stalls the pairing until both buffers overflow.
 
 Its layout is new, with one flow change: the clock tree's nets above the leaves route on M6 and M7, since
 release 1.3's run r19 failed on a `core_clk` port net that global route had bent around congestion on
-M4 and M5 (runs/r19_release_run.rst). The release run r20 (`make signoff CORES=8 RECORD=1` on a clean
-checkout of commit 377afc7 with an empty build folder) started at 06:45 on 2026-12-29 and was still
-running when this README was written; it goes on in its build folder, and the release is signed off
-only if that one run gives SIGNOFF PASS with the own scripts passing.
+M4 and M5. The release run r21 (`make signoff CORES=8 RECORD=1` on a clean checkout of commit 5f087a2
+with an empty build folder) started at 02:32 on 2026-12-30. Release 1.4 (commit 377afc7, the first
+three mends and the flow change) has no layout: its release run r20 stopped in the clock tree stage
+with the session that started it, and its build folder was lost (runs/r20_release_run.rst).
 
 No release has yet passed sign-off in one `make signoff` from a clean checkout with an empty build
 folder, which is what the requirements define as sign-off. Release 1.2's SIGNOFF PASS (run r18)
-came from a run that continued r17's checkout and build folder after a flow change, and release 1.3's
-one such run (r19, commit 8ccb919) ended in SIGNOFF FAIL. The target table below therefore gives
-release 1.2's figures from r18, a layout of older RTL, until r20 ends.
+came from a run that continued r17's checkout and build folder after a flow change. The target table
+below therefore gives release 1.2's figures from r18, a layout of older RTL, until r21 ends.
 
 Release 1.2 was built from RTL again: release 1.0's RTL with functional ECO 1 (the corrected-error
 threshold interrupt: CE_THRESHOLD, IRQ_STATUS[3], IRQ_ENABLE[3]) in it, and five mends at the ports and
@@ -55,7 +59,7 @@ the link (review rows P-1 to P-5):
   budget that skew on every path between the two domains.
 
 The interface (doc/interface.rst), the specification (doc/spec.rst) and the integration notes
-(doc/integration.rst) describe release 1.4. Releases 1.0 (commit 9e07edd, release run r14) and 1.1
+(doc/integration.rst) describe release 1.5. Releases 1.0 (commit 9e07edd, release run r14) and 1.1
 (commit 1de07c5, release run r16, release 1.0 plus ECO 1 grafted into its routed database) and 1.2
 (commit 805b8b4, release run r18) stay buildable at their commits: there `make signoff` rebuilds release 1.0 and, for 1.1, ECO 1's stage and
 level. ECO 1's patches, stage scripts and level (eco/, flow/eco1_*.tcl, signoff/mwd_eco1.toml) stay in
@@ -67,7 +71,7 @@ The outline is the one fixed at freeze: a core of 204.984 x 202.5 um in a die of
 
 ## Targets and measured results
 
-Release 1.2, `mwd`, release run r18, which continued r17's build folder (release 1.3's run r19 failed sign-off, its figures in runs/r19_release_run.rst; release 1.4's run r20 has not ended):
+Release 1.2, `mwd`, release run r18, which continued r17's build folder (release 1.3's run r19 failed sign-off, its figures in runs/r19_release_run.rst; release 1.5's run r21 has not ended):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -106,26 +110,26 @@ unit interval on the mirror pins). The same run is repeated from a random start 
 
 Closed:
 - the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
-  (doc/design_review.rst, rows DR-1 to L-37, T-1 to T-12, E-1 to E-15 and P-1 to P-8) and the
-  integration notes (doc/integration.rst), true of release 1.4's RTL;
-- release 1.4's mends, each with a bench test that fails on the RTL before it and passes on release
-  1.4's (bench 18 of 18 items on 377afc7's tree, all runs 34 s together):
+  (doc/design_review.rst, rows DR-1 to L-37, T-1 to T-12, E-1 to E-15 and P-1 to P-9) and the
+  integration notes (doc/integration.rst), true of release 1.5's RTL;
+- the mends of releases 1.3 and 1.4, each with a bench test that fails on the RTL before it and passes
+  on release 1.5's (bench 18 of 18 items on 5f087a2's tree, all runs 23 s together):
   - `stale_training` (review P-7, in `+test=lone_frame,stale_training`): a far-end frame numbered 0 to
     15 left whole in one group by a core reset or a retrain's drain, with the far end answering the
     block's training 0 to 3 cycles after it sees it; release 1.3's RTL fails 28 of 64 cases after the
     core reset and after the retrain with group 1 late, and 24 of 64 with group 0 late (stale numbers 2
-    to 8, cause 0x020), release 1.4's none;
+    to 8, cause 0x020), release 1.5's none;
   - `idle_credit_bursts` (review P-8, in `+test=mirror_toggle,silent_credits,idle_credit_bursts`): one
     credit at AGE_PERIOD 100 returned 180 to 190 cycles after each frame, 100 bursts of three writes
     into an idle block at every phase of the age sweep; release 1.3's RTL fails burst 81 with cause
-    0x040, release 1.4 keeps the link up through all 100;
+    0x040, release 1.5 keeps the link up through all 100;
   - `silent_credits` (review P-6): a companion die silent while 25 writes, and then eight mirror
-    reads, wait for a credit; release 1.2's RTL never fails the link, release 1.4 fails it on age
+    reads, wait for a credit; release 1.2's RTL never fails the link, release 1.5 fails it on age
     within four age periods of the later of the last credit and the start of the wait, and the case of
     one credit returned 180 to 190 cycles late and `slow_credits` run without a failure;
 - a probe of release 1.3's credit-wait rule at its boundaries, written from the documents and run
   outside the bench since it reads signals inside the block, met each case on release 1.3's RTL; it was not
-  run again on release 1.4's rule;
+  run again on the rule of releases 1.4 and 1.5;
 - the five cases mended in release 1.2 (review rows P-1 to P-5): the age rule counts from the frame's
   departure, a lone far-end frame in training is dropped instead of failing the link, reads at the
   mirror go to the local copy when the link is down, no port takes a transfer at an edge at which the
@@ -147,17 +151,21 @@ Closed:
   protocol models (`make model`, 9 passed, outside CI).
 
 Open:
-- release 1.4's sign-off: release run r20 from a clean checkout of 377afc7 was started at 06:45 and had
-  not ended when this README was written. The flow change (clock nets above the leaves on M6 and M7)
-  was judged only on a global route of r19's tree database; no detailed route with it had ended. The
-  stale pending rows of r19 were removed, since they stated misses of release 1.3's layout;
+- release 1.5's sign-off: release run r21 from a clean checkout of 5f087a2 started at 02:32 on
+  2026-12-30 and had not ended when this README was written. The flow change (clock nets above the
+  leaves on M6 and M7) was judged only on a global route of r19's tree database;
+- review row P-9 (a sequence fault in a training frame) has no bench test in 5f087a2: the mend was
+  run only on the bench's 18 existing items, and the test that must fail on release 1.4's RTL and pass
+  on 1.5's was still being written when this README was written;
+- release 1.4 (377afc7) has no layout: its run r20 stopped in the clock tree stage and left no
+  figures (runs/r20_release_run.rst);
 - no release has passed sign-off in one `make signoff` from an empty build folder: release 1.2's r18
   (SIGNOFF PASS, 27 checks, own scripts passed) continued r17's checkout and build folder at 132380f
   and 805b8b4 after a flow change (runs/r17_release_run.rst, runs/r18_release_run.rst), and release
   1.3's r19 failed;
-- coverage and mutants on release 1.4's RTL were running beside r20 when this README was written;
+- coverage and mutants on release 1.5's RTL were running beside r21 when this README was written;
 - the testbench restores the mirror controller's timing in two tests with the same five lines
-  (tb/mwd_tb.sv, found by the duplicate check), left as they are so that r20's sources stay those
+  (tb/mwd_tb.sv, found by the duplicate check), left as they are so that r21's sources stay those
   of its commit;
 - the credit-wait age rule with a rewrite waiting for a credit, AGE_PERIOD changed while the count
   runs, and a core reset while it runs were not simulated; rewrites wait in the same scoreboard entries
