@@ -88,7 +88,7 @@
       "+test=latency",
       "+test=reads",
       "+test=errors",
-      "+test=link,failed_link_reads",
+      "+test=link,failed_link_reads,sequence_fault_training",
       "+test=backpressure,slow_credits",
       "+test=mirror_toggle,silent_credits,idle_credit_bursts",
       "+test=core_reset,reset_ports",

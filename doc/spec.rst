@@ -1584,77 +1584,85 @@ running on its own forwarded clocks with a slow drift.
 Bench runs
 ~~~~~~~~~~
 
-================== ==============================================================
-Run                What it does
-================== ==============================================================
-workload           sustained write-only traffic to both copies, all readies high,
-                   credits plentiful, prints ``cycles_per_write``, and gives the
-                   activity for power
-latency            single writes at each of the four arrival phases against a
-                   4-cycle grid, prints ``local_latency`` and ``mirror_latency``
-reads              reads under each policy, reads of lines still in the buffer
-                   (old or new line, never mixed), and read after a completed
-                   write on both copies
-errors             single and double-bit errors at ingress, read errors in the
-                   local, the mirror and both copies, rewrites, five failing reads
-                   at once, a full buffer with a local double-bit error, and the
-                   rewrite cancel rule
-link               CRC and pairing errors, a stopped ``rx_fwd1`` in mid-traffic,
-                   acknowledge-only frames with a single write in flight, a lost
-                   transmit frame and a silent companion die (age rule), status,
-                   interrupt and recovery
-backpressure       random backpressure on every ``ready`` and on credits,
-                   ``rd_rsp_ready`` low for 200 cycles with mirror reads under
-                   sustained writes, ``wr_cpl_ready`` low for over 1,000 cycles
-                   with 250 writes committed
-mirror_toggle      mirror disable and enable with entries in flight, stale
-                   acknowledges released after re-enable, reads outstanding at
-                   the mirror, ``mirror_in_sync``
-core_reset         core reset alone in mid-traffic with reads and writes
-                   outstanding, an access in the first cycle allowed after it
-cfg_reset          cfg reset alone at its minimum length at each phase of the
-                   2:1 clocks in mid-traffic, and an AXI4-Lite write held off by a
-                   core reset
-resets             both resets at their minimum lengths, alone and together, from
-                   a random start, and in each cycle of a transfer between clocks
-registers          reset values, access types, write-one-to-clear, counter clear,
-                   SLVERR, byte strobes
-slow_credits       a mirror controller that answers 100 to 120 cycles late and
-                   returns each credit with its answer, 1,000 writes back to
-                   back at AGE_PERIOD 1,024, and mirror reads whose requests wait
-                   past two age ticks for a credit (no age failure)
-silent_credits     a companion die that goes silent owing every credit, with 25
-                   writes and then with eight mirror reads waiting for a credit
-                   (age failure within the bound), and one credit in all at
-                   AGE_PERIOD 100, returned 180 to 190 cycles after each frame,
-                   with writes and mirror reads waiting (no age failure)
-idle_credit_bursts one credit in all at AGE_PERIOD 100, returned 180 to 190
-                   cycles after each frame, and 100 bursts of three writes after
-                   idle spells of 260 to 359 cycles, so that waits for the
-                   credit begin at every phase of the age sweep (no age failure)
-lone_frame         one far-end frame left whole in one group by a core reset or
-                   a retrain, its start swept in 125 ps steps, with either group
-                   0.2 ns late (the link trains every time)
-stale_training     a far-end frame numbered 0 to 15 left whole in one group by a
-                   core reset or a retrain's drain, with the far end answering
-                   the block's training at once and numbering its training
-                   frames from 0, with either group late (the link trains every
-                   time)
-failed_link_reads  four reads at the mirror when a bad CRC fails the link with
-                   ``mirror_enable`` still 1, then twelve local reads (all are
-                   answered from the local copy)
-reset_ports        AXI4-Lite writes and west and local traffic around the fall
-                   of ``core_rst_n``, with every ready and valid low from edge 5
-                   and a write offered then taking effect after the reset
-================== ==============================================================
+======================== ==============================================================
+Run                      What it does
+======================== ==============================================================
+workload                 sustained write-only traffic to both copies, all readies high,
+                         credits plentiful, prints ``cycles_per_write``, and gives the
+                         activity for power
+latency                  single writes at each of the four arrival phases against a
+                         4-cycle grid, prints ``local_latency`` and ``mirror_latency``
+reads                    reads under each policy, reads of lines still in the buffer
+                         (old or new line, never mixed), and read after a completed
+                         write on both copies
+errors                   single and double-bit errors at ingress, read errors in the
+                         local, the mirror and both copies, rewrites, five failing reads
+                         at once, a full buffer with a local double-bit error, and the
+                         rewrite cancel rule
+link                     CRC and pairing errors, a stopped ``rx_fwd1`` in mid-traffic,
+                         acknowledge-only frames with a single write in flight, a lost
+                         transmit frame and a silent companion die (age rule), status,
+                         interrupt and recovery
+backpressure             random backpressure on every ``ready`` and on credits,
+                         ``rd_rsp_ready`` low for 200 cycles with mirror reads under
+                         sustained writes, ``wr_cpl_ready`` low for over 1,000 cycles
+                         with 250 writes committed
+mirror_toggle            mirror disable and enable with entries in flight, stale
+                         acknowledges released after re-enable, reads outstanding at
+                         the mirror, ``mirror_in_sync``
+core_reset               core reset alone in mid-traffic with reads and writes
+                         outstanding, an access in the first cycle allowed after it
+cfg_reset                cfg reset alone at its minimum length at each phase of the
+                         2:1 clocks in mid-traffic, and an AXI4-Lite write held off by a
+                         core reset
+resets                   both resets at their minimum lengths, alone and together, from
+                         a random start, and in each cycle of a transfer between clocks
+registers                reset values, access types, write-one-to-clear, counter clear,
+                         SLVERR, byte strobes
+slow_credits             a mirror controller that answers 100 to 120 cycles late and
+                         returns each credit with its answer, 1,000 writes back to
+                         back at AGE_PERIOD 1,024, and mirror reads whose requests wait
+                         past two age ticks for a credit (no age failure)
+silent_credits           a companion die that goes silent owing every credit, with 25
+                         writes and then with eight mirror reads waiting for a credit
+                         (age failure within the bound), and one credit in all at
+                         AGE_PERIOD 100, returned 180 to 190 cycles after each frame,
+                         with writes and mirror reads waiting (no age failure)
+idle_credit_bursts       one credit in all at AGE_PERIOD 100, returned 180 to 190
+                         cycles after each frame, and 100 bursts of three writes after
+                         idle spells of 260 to 359 cycles, so that waits for the
+                         credit begin at every phase of the age sweep (no age failure)
+lone_frame               one far-end frame left whole in one group by a core reset or
+                         a retrain, its start swept in 125 ps steps, with either group
+                         0.2 ns late (the link trains every time)
+stale_training           a far-end frame numbered 0 to 15 left whole in one group by a
+                         core reset or a retrain's drain, with the far end answering
+                         the block's training at once and numbering its training
+                         frames from 0, with either group late (the link trains every
+                         time)
+sequence_fault_training  retrains whose far end answers the block's training 0 to 7
+                         cycles after it sees it, its first or third training frame
+                         carrying a bit error on sequence bit 0 of either group (CRC
+                         as sent) or group 1 numbered 15 with a fitting CRC, with both
+                         groups in phase and with either group a cycle late (the link
+                         trains with no cause set, 240 retrains)
+failed_link_reads        four reads at the mirror when a bad CRC fails the link with
+                         ``mirror_enable`` still 1, then twelve local reads (all are
+                         answered from the local copy)
+reset_ports              AXI4-Lite writes and west and local traffic around the fall
+                         of ``core_rst_n``, with every ready and valid low from edge 5
+                         and a write offered then taking effect after the reset
+======================== ==============================================================
 
 The sign-off tool takes at most twelve runs, so some tests are chained in one
-run (``+test=link,failed_link_reads``, ``backpressure,slow_credits``,
-``mirror_toggle,silent_credits,idle_credit_bursts``, ``core_reset,reset_ports``,
-``cfg_reset,registers`` and ``lone_frame,stale_training``), each later test
-starting from quiet traffic and a fresh power-on. Every run ends with ``BENCH PASS`` and has a watchdog, and all of them
-together take well under 40 seconds, because they are repeated for gate-level
-simulation and mutants. The bench prints three figures:
+run (``+test=link,failed_link_reads,sequence_fault_training``,
+``backpressure,slow_credits``,
+``mirror_toggle,silent_credits,idle_credit_bursts``,
+``core_reset,reset_ports``, ``cfg_reset,registers`` and
+``lone_frame,stale_training``), each later test starting from quiet traffic
+and a fresh power-on. Every run ends with ``BENCH PASS`` and has a watchdog,
+and all of them together take well under 40 seconds, because they are repeated
+for gate-level simulation and mutants. The bench prints three figures:
 
 ======================== ======= ==================================================
 Figure                   Limit   Measured as

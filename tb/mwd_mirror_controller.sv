@@ -296,6 +296,8 @@ module mwd_mirror_controller
         mirror_link_reset = 0;
         mirror_training_starts++;
         training_start = cycle;
+        training_seen_start = half0.start;
+        far_training_start = -1.0;
         rx_sequence = 0;
       end
       if (state == STATE_WAIT) begin
@@ -434,6 +436,19 @@ module mwd_mirror_controller
       group1.half[3:0] = group1.half[3:0] + 4'd1;
       group1.half[59:44] = crc16({group1.half[43:0], group0.half});
       corrupt_next_pairing = 0;
+    end
+    if (frame.kind == FRAME_TRAINING && frame.sequence_number == 0 && far_training_start < 0.0)
+      far_training_start = $realtime;
+    // group 0 carries sequence bit b on command lane 3 + b of its first UI, group 1 on lane b
+    if (frame.kind == FRAME_TRAINING && sequence_error_frame == int'(frame.sequence_number)) begin
+      if (sequence_error_group == 0) group0.half[3 + sequence_error_bit] = ~group0.half[3 + sequence_error_bit];
+      else group1.half[sequence_error_bit] = ~group1.half[sequence_error_bit];
+      sequence_error_frame = -1;
+    end
+    if (frame.kind == FRAME_TRAINING && split_sequence_frame == int'(frame.sequence_number)) begin
+      group1.half[3:0] = 4'(split_sequence_number);
+      group1.half[59:44] = crc16({group1.half[43:0], group0.half});
+      split_sequence_frame = -1;
     end
     group0.data = frame.data0;
     group1.data = frame.data1;

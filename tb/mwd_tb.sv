@@ -2785,6 +2785,104 @@ module mwd_tb;
     closing_traffic(60, 40);
   endtask
 
+  // Sequence faults in the far end's training frames
+  string sequence_fault_name[3] = '{"group 1 sequence bit 0 error", "group 0 sequence bit 0 error",
+                                    "group 1 numbered 15"};
+
+  task automatic sequence_fault_retrain(int fault, int frame, int answer, output bit up, output logic [31:0] causes,
+                                        output int answer_edge);
+    training_reply_delay = answer;
+    if (fault == 2) begin
+      split_sequence_frame = frame;
+      split_sequence_number = 15;
+    end else begin
+      sequence_error_frame = frame;
+      sequence_error_group = (fault == 1) ? 0 : 1;
+      sequence_error_bit = 0;
+    end
+    quiet_until_training = 1;
+    mirror_link_reset = 1;
+    reg_write(REG_LINK_CONTROL, 32'h1);
+    wait_cycles(4);
+    wait_trained(up, causes);
+    // in core edges from the one that starts the block's first training frame, whose first UI is sampled a
+    // quarter period after it
+    answer_edge = int'($floor((far_training_start - training_seen_start) / period + 0.25));
+    check(sequence_error_frame < 0 && split_sequence_frame < 0,
+          $sformatf("%s in training frame %0d never sent", sequence_fault_name[fault], frame));
+    sequence_error_frame = -1;
+    split_sequence_frame = -1;
+  endtask
+
+  // each fault in the far end's first and third training frames, far end answering after 0 to 7 cycles
+  task automatic sequence_fault_sweep(string clocks, inout int failures, inout int total, inout string counts);
+    int failed = 0;
+    int cases = 0;
+    int first_edge = 99;
+    int last_edge = -99;
+    for (int frame = 0; frame <= 2; frame += 2) begin
+      for (int fault = 0; fault < 3; fault++) begin
+        for (int answer = 0; answer < 8; answer++) begin
+          bit up;
+          logic [31:0] causes;
+          int answer_edge;
+          sequence_fault_retrain(fault, frame, answer, up, causes, answer_edge);
+          if (answer_edge < first_edge) first_edge = answer_edge;
+          if (answer_edge > last_edge) last_edge = answer_edge;
+          cases++;
+          if (!up || causes != 0) begin
+            $display("%s, %s in training frame %0d, far end training from edge %0d: link %0s, LINK_FAIL_CAUSE %h",
+                     clocks, sequence_fault_name[fault], frame, answer_edge, up ? "up" : "not up", causes);
+            failed++;
+            // The far end is held quiet because it is still training. Its frames from before the retrain can
+            // bring the block's run to four, and the far end then goes up on the block's trained bit while its
+            // renumbering breaks that run, so the retrain times out.
+            quiet_until_training = 1;
+            retrain_failed(causes);
+          end
+          reference.link_up = 1;
+          wait_cycles(20);
+        end
+      end
+    end
+    $display("%s, far end training from edges %0d to %0d: %0d of %0d sequence faults failed the link", clocks,
+             first_edge, last_edge, failed, cases);
+    failures += failed;
+    total += cases;
+    counts = {counts, counts == "" ? "" : ", ", $sformatf("%0d of %0d with %s", failed, cases, clocks)};
+  endtask
+
+  // With rx_fwd rising 0.95 ns after core_clk both groups take a frame in the same core cycle, and a group
+  // 0.22 ns or 0.284 ns behind takes it a cycle later. At 0.2 ns the far end can answer from edge 3.
+  task automatic test_sequence_fault_training();
+    int trails[5] = '{1, 1, 1, 1, 0};
+    real lags[5] = '{0.0, 0.0, 0.22, 0.284, 0.284};
+    real phases[5] = '{0.95, 0.2, 0.95, 0.95, 0.95};
+    real lag = group_lag_ns;
+    real phase = rx_phase_ns;
+    int trail_before = lagging_group;
+    int failures = 0;
+    int total = 0;
+    string counts = "";
+    wait_link_up();
+    foreach (trails[k]) begin
+      string clocks = (lags[k] == 0.0) ? $sformatf("groups in phase %0.3f ns after core_clk", phases[k])
+                                       : $sformatf("group %0d %0.3f ns late", trails[k], lags[k]);
+      lone_frame_clocks(trails[k], lags[k], phases[k]);
+      step($sformatf("sequence faults in the far end's training frames, %s", clocks));
+      sequence_fault_sweep(clocks, failures, total, counts);
+    end
+    check(failures == 0, $sformatf("sequence faults in training: the link failed to train in %0d of %0d retrains (%s)",
+                                   failures, total, counts));
+
+    training_reply_delay = 0;
+    lone_frame_clocks(trail_before, lag, phase);
+    reference.mode_change_begin();
+    reference.mode_change_end(0, 0, 1);
+    resume_mirroring(2'd0);
+    closing_traffic(40, 20);
+  endtask
+
   task automatic test_failed_link_reads();
     int first_read;
     int local_before;
@@ -2980,6 +3078,7 @@ module mwd_tb;
         "slow_credits", "failed_link_reads", "reset_ports", "silent_credits": watchdog_ns += 100_000;
         "lone_frame": watchdog_ns += 200_000;
         "stale_training", "idle_credit_bursts": watchdog_ns += 400_000;
+        "sequence_fault_training": watchdog_ns += 120_000;
         default: watchdog_ns += 300_000;
       endcase
     end
@@ -3030,6 +3129,7 @@ module mwd_tb;
         "idle_credit_bursts": test_idle_credit_bursts();
         "failed_link_reads": test_failed_link_reads();
         "reset_ports": test_reset_ports();
+        "sequence_fault_training": test_sequence_fault_training();
         default: reference.fail($sformatf("no test named %s", test_list[i]));
       endcase
     end

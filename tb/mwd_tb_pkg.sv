@@ -74,6 +74,14 @@ package mwd_tb_pkg;
   bit corrupt_training_crc = 0;
   int skip_training_sequence = -1;
   int drop_training_half[2] = '{-1, -1};
+  // One-shot faults in the far end's training frame of the given number, -1 for none. The first flips one
+  // sequence lane and leaves the CRC as sent, the second gives group 1's half another number and a CRC that
+  // fits it.
+  int sequence_error_frame = -1;
+  int sequence_error_group = 1;
+  int sequence_error_bit = 0;
+  int split_sequence_frame = -1;
+  int split_sequence_number = 15;
   int surplus_credits = 0;
   // credits returned with the frame that answers, or held back a number of cycles
   bit credit_with_answer = 0;
@@ -100,6 +108,10 @@ package mwd_tb_pkg;
   real lone_frame_start = 0.0;
   bit lone_frame_sent = 0;
   bit quiet_until_training = 0;
+  // first UI of the block's training frame that restarted the far end, and of the far end's first training
+  // frame
+  real training_seen_start = 0.0;
+  real far_training_start = 0.0;
   real last_mirror_time = 0.0;
   int mirror_frames_seen = 0;
   int mirror_writes_seen = 0;
