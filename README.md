@@ -112,8 +112,13 @@ Closed:
 - the specification (doc/spec.rst), the interface (doc/interface.rst), the review table
   (doc/design_review.rst, rows DR-1 to L-37, T-1 to T-12, E-1 to E-15 and P-1 to P-9) and the
   integration notes (doc/integration.rst), true of release 1.5's RTL;
-- the mends of releases 1.3 and 1.4, each with a bench test that fails on the RTL before it and passes
+- the mends of releases 1.3 to 1.5, each with a bench test that fails on the RTL before it and passes
   on release 1.5's (bench 18 of 18 items on 5f087a2's tree, all runs 23 s together):
+  - `sequence_fault_training` (review P-9, in `+test=link,failed_link_reads,sequence_fault_training`,
+    commit 554d890): 240 retrains whose far end answers 0 to 7 cycles after it sees the block's
+    training, with a bit error on sequence bit 0 of either group (CRC as sent) or group 1 numbered 15
+    with a fitting CRC in its first or third training frame, groups in phase and a cycle apart;
+    release 1.4's RTL fails the 96 retrains with the groups in phase (cause 0x00C), release 1.5's none;
   - `stale_training` (review P-7, in `+test=lone_frame,stale_training`): a far-end frame numbered 0 to
     15 left whole in one group by a core reset or a retrain's drain, with the far end answering the
     block's training 0 to 3 cycles after it sees it; release 1.3's RTL fails 28 of 64 cases after the
@@ -154,9 +159,18 @@ Open:
 - release 1.5's sign-off: release run r21 from a clean checkout of 5f087a2 started at 02:32 on
   2026-12-30 and had not ended when this README was written. The flow change (clock nets above the
   leaves on M6 and M7) was judged only on a global route of r19's tree database;
-- review row P-9 (a sequence fault in a training frame) has no bench test in 5f087a2: the mend was
-  run only on the bench's 18 existing items, and the test that must fail on release 1.4's RTL and pass
-  on 1.5's was still being written when this README was written;
+- the test of review row P-9 (`sequence_fault_training`) landed in 554d890, after the release
+  commit 5f087a2 from which r21 was started, so r21's sign-off runs the bench without it; the bench,
+  coverage and mutants of 554d890 are run on their own (`signoff run --only
+  lock,design,bench,coverage,mutants`);
+- a retrain that recovers a link which failed while the far end was still training can time out
+  (cause 0x010): far-end training frames sent before the far end saw the new training can bring the
+  block's run to four, the far end then goes up on the block's trained bit, and its renumbering from 0
+  has already broken the block's run. This was seen on release 1.4's RTL while the P-9 test was
+  written, with the far end answering 4 cycles after the block's first training frame, and was not
+  simulated on release 1.5's; both ends keep to the documented rules, so it is a gap in the training
+  handshake. The bench holds the far end quiet until it sees the block's new training before each
+  such recovery;
 - release 1.4 (377afc7) has no layout: its run r20 stopped in the clock tree stage and left no
   figures (runs/r20_release_run.rst);
 - no release has passed sign-off in one `make signoff` from an empty build folder: release 1.2's r18
