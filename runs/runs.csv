@@ -26,3 +26,4 @@ r17,"release run of 1.2 (SIGNOFF FAIL on slew alone: 13 pins over 320 ps at SS, 
 r18,release run of 1.2 (SIGNOFF PASS on mwd; r17's checkout and build folder continued at 132380f and 805b8b4: design-rule ECO round with 3 buffers on 6 nets routed at the first try and the swap round again; worst slew 265.9 ps at SS),a0533c7 (release 1.0 RTL + ECO 1 + five mends),6,111434,17365,204.984 x 202.5,59.6,+1.0 (setup; transmit lanes SS +1.0),0,+2.7 (hold),0,0,r18_release_run.rst
 r19,"release run of 1.3 (SIGNOFF FAIL: slew at 10 pins, shift hold at FF -2.4 ps and -5.1 ps at tx_fwd1; own clock report failed, core_clk insertion up to 462.6 ps and skew 108.7 ps at SS; make signoff from a clean checkout of 8ccb919 in one part)",8ccb919 (release 1.2 RTL + credit-wait age rule),6,111164,17704,204.984 x 202.5,,+0.8 (transmit lanes SS),,-5.1 (shift FF at tx_fwd1; core -2.4),0,0,r19_release_run.rst
 r20,"release run of 1.4 (stopped in the clock tree stage with the session that started it; build folder not recovered, no figures; global route, routing, ECO rounds and sign-off not run)",377afc7 (release 1.3 RTL + training and credit-wait mends),6,,,,,,,,,,r20_release_run.rst
+r21,"release run of 1.5 (SIGNOFF PASS on mwd, 27 passed; make signoff from a clean checkout of 5f087a2 with an empty build folder, in one part; own scripts passed; core_clk 301.0 to 331.8 ps, skew 30.8 ps at SS)",5f087a2 (release 1.2 RTL + four link mends P-6 to P-9),6,111787,17377,204.984 x 202.5,59.7,+0.7 (setup; transmit lanes SS +0.7),0,+2.3 (hold),0,0,r21_release_run.rst

@@ -10,13 +10,14 @@ macros, built from RTL with OpenROAD-flow-scripts and the project's own hook scr
 
 ![Routed layout](runs/routed.png)
 
-The picture is the final database of release run r18, release 1.2 (bank 0 macros on the north edge,
+The picture is the final database of release run r21, release 1.5 (bank 0 macros on the north edge,
 bank 1 on the south edge, the entry header and read scoreboard SRAMs in the centre band, west and east
 pins at the sides).
 
-**Status: the delivered RTL, release 1.5 (commit 5f087a2), is not signed off; its release run r21 is
-in progress.** The last finished layout is release 1.3's run r19 (commit 8ccb919), which ended in
-SIGNOFF FAIL (runs/r19_release_run.rst). Release 1.5 is release 1.2's RTL with four mends of the
+**Status: release 1.5 (commit 5f087a2) is signed off.** Its release run r21, `make signoff CORES=8
+RECORD=1` on a clean checkout of 5f087a2 with an empty build folder, in one part, gave SIGNOFF PASS
+(27 passed) and the own scripts passed (runs/r21_release_run.rst). It is the first release signed off
+by one such run. Release 1.5 is release 1.2's RTL with four mends of the
 mirror link (review rows P-6 to P-9):
 
 - the wait for a credit ages as a request of its own, so a companion die that goes silent while it owes
@@ -31,17 +32,16 @@ mirror link (review rows P-6 to P-9):
   cycles, the two frames are taken as a pair, which fails its check and clears the run, so a sequence
   fault in a training frame no longer stalls the pairing until both buffers overflow.
 
-Its layout is new, with one flow change: the clock tree's nets above the leaves route on M6 and M7, since
-release 1.3's run r19 failed on a `core_clk` port net that global route had bent around congestion on
-M4 and M5. The release run r21 (`make signoff CORES=8 RECORD=1` on a clean checkout of commit 5f087a2
-with an empty build folder) started at 02:32 on 2026-12-30. Release 1.4 (commit 377afc7, the first
-three mends and the flow change) has no layout: its release run r20 stopped in the clock tree stage
-with the session that started it, and its build folder was lost (runs/r20_release_run.rst).
-
-No release has yet passed sign-off in one `make signoff` from a clean checkout with an empty build
-folder, which is what the requirements define as sign-off. Release 1.2's SIGNOFF PASS (run r18)
-came from a run that continued r17's checkout and build folder after a flow change. The target table
-below therefore gives release 1.2's figures from r18, a layout of older RTL, until r21 ends.
+Its layout is new, with one flow change: the clock tree's nets above the leaves route on M6 and M7,
+since release 1.3's run r19 failed on a `core_clk` port net that global route had bent around
+congestion on M4 and M5. In r21 `core_clk` arrives 301.0 to 331.8 ps with 30.8 ps of skew at SS
+(r19: 353.9 to 462.6 ps, 108.7 ps). The bench test of review row P-9 (`sequence_fault_training`)
+landed in 554d890, after r21 had started, so r21's sign-off ran the bench without it; 554d890 differs
+from 5f087a2 only in the testbench, design.json's bench list and documents, and its bench, coverage
+and mutants passed on their own. Release 1.4 (commit 377afc7) has no layout: its release run r20
+stopped in the clock tree stage with the session that started it, and its build folder was lost
+(runs/r20_release_run.rst). Release 1.2's SIGNOFF PASS (run r18) came from a run that continued
+r17's checkout and build folder after a flow change.
 
 Release 1.2 was built from RTL again: release 1.0's RTL with functional ECO 1 (the corrected-error
 threshold interrupt: CE_THRESHOLD, IRQ_STATUS[3], IRQ_ENABLE[3]) in it, and five mends at the ports and
@@ -71,24 +71,24 @@ The outline is the one fixed at freeze: a core of 204.984 x 202.5 um in a die of
 
 ## Targets and measured results
 
-Release 1.2, `mwd`, release run r18, which continued r17's build folder (release 1.3's run r19 failed sign-off, its figures in runs/r19_release_run.rst; release 1.5's run r21 has not ended):
+Release 1.5, `mwd`, release run r21 from a clean checkout of 5f087a2:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| cycles per mirrored write, sustained | <= 4.0 | 4.00 | r18 sign-off, bench |
-| local / mirror latency, cycles | <= 6 / 8 | 6 / 7 | r18 sign-off, bench |
-| cells in the synthesized netlist | about 50,000 planned | 111,434 | r18 sign-off |
-| die area | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r18 |
-| routed utilization / SLVT share | 50 to 70% / <= 32% | 59.6% / 8.7% | r18, make cells |
-| mirror transmit window, 88 lanes | +-35 ps at SS and FF | 0 of 352 rows out; worst setup +1.0 ps, hold +2.8 ps at SS, +12.0 / +13.3 ps at FF | r18, make lanes |
-| core_clk insertion / skew | <= 350 / 80 ps | 339.1 / 46.8 ps at SS (15,456 sinks) | r18, make clocks |
-| rx_fwd capture insertion / skew | <= 120 / 25 ps | 114.9 / 11.3 ps (rx_fwd0), 104.8 / 10.3 ps (rx_fwd1) at SS | r18, make clocks |
-| setup / hold, func and shift, SS and FF, with the 40 ps cfg_clk skew | >= 0 | +1.0 ps / +2.7 ps | r18 sign-off |
-| signal slew | <= 320 ps | worst 265.9 ps at SS, 260.2 ps at FF | r18 sign-off |
-| power, workload at TT | estimate | 116.0 mW | r18 sign-off |
-| IR, DRC, LVS, equivalence, crossings, clocks | pass | pass | r18 sign-off |
-| scan shift through 32 chains | every chain | pass, 19,900 flops | r18, make scan-shift |
-| coverage, mutants, gate-level runs | bars of the limits | pass | r18 sign-off and CI |
+| cycles per mirrored write, sustained | <= 4.0 | 4.00 | r21 sign-off, bench |
+| local / mirror latency, cycles | <= 6 / 8 | 6 / 7 | r21 sign-off, bench |
+| cells in the synthesized netlist | about 50,000 planned | 111,787 | r21 sign-off |
+| die area | <= 43,750 um2 | 43,694 um2 (core 204.984 x 202.5 um) | r21 |
+| routed utilization / SLVT share | 50 to 70% / <= 32% | 59.7% / 7.5% | r21, make cells |
+| mirror transmit window, 88 lanes | +-35 ps at SS and FF | 0 of 352 rows out; worst setup +0.7 ps, hold +2.3 ps at SS, +11.3 / +12.9 ps at FF | r21, make lanes |
+| core_clk insertion / skew | <= 350 / 80 ps | 331.8 / 30.8 ps at SS (15,474 sinks) | r21, make clocks |
+| rx_fwd capture insertion / skew | <= 120 / 25 ps | 114.1 / 13.6 ps (rx_fwd0), 104.3 / 8.0 ps (rx_fwd1) at SS | r21, make clocks |
+| setup / hold, func and shift, SS and FF, with the 40 ps cfg_clk skew | >= 0 | +0.7 ps / +2.3 ps | r21 sign-off |
+| signal slew | <= 320 ps | worst 279.3 ps at SS, 291.2 ps at FF | r21 sign-off |
+| power, workload at TT | estimate | 115.8 mW | r21 sign-off |
+| IR, DRC, LVS, equivalence, crossings, clocks | pass | pass | r21 sign-off |
+| scan shift through 32 chains | every chain | pass, 19,918 flops | r21, make scan-shift |
+| coverage, mutants, gate-level runs | bars of the limits | pass | r21 sign-off; 554d890's coverage and mutants on their own |
 
 ## Throughput and latency
 
@@ -147,7 +147,7 @@ Closed:
 - an output buffer at every transmit pin, the same cell in every lane and both clock lanes, checked by
   the per-lane report (reviews L-23, L-29), and the scan link buffers and the gates in front of the
   lane flops in the lane rows (reviews L-31, L-32);
-- the hand-off views of release 1.2 from r18's final database (`make handoff
+- the hand-off views of release 1.5 from r21's final database (`make handoff
   HANDOFF_DB=build/flow/results/asap7/mwd/base_eco_vt/6_final.odb`), with its per-lane report and pin
   order committed in handoff/;
 - the own checks: floorplan check, per-lane report, clock report, SLVT and utilization, scan shift
@@ -156,13 +156,10 @@ Closed:
   protocol models (`make model`, 9 passed, outside CI).
 
 Open:
-- release 1.5's sign-off: release run r21 from a clean checkout of 5f087a2 started at 02:32 on
-  2026-12-30 and had not ended when this README was written. The flow change (clock nets above the
-  leaves on M6 and M7) was judged only on a global route of r19's tree database;
 - the test of review row P-9 (`sequence_fault_training`) landed in 554d890, after the release
-  commit 5f087a2 from which r21 was started, so r21's sign-off runs the bench without it; the bench,
-  coverage and mutants of 554d890 are run on their own (`signoff run --only
-  lock,design,bench,coverage,mutants`);
+  commit 5f087a2 from which r21 was started, so r21's sign-off ran the bench without it; the bench
+  (18 of 18), coverage and mutants of 554d890 passed on their own (`signoff run --only
+  lock,design,bench,coverage,mutants`), and no `make signoff` has run on 554d890;
 - a retrain that recovers a link which failed while the far end was still training can time out
   (cause 0x010): far-end training frames sent before the far end saw the new training can bring the
   block's run to four, the far end then goes up on the block's trained bit, and its renumbering from 0
@@ -173,11 +170,8 @@ Open:
   such recovery;
 - release 1.4 (377afc7) has no layout: its run r20 stopped in the clock tree stage and left no
   figures (runs/r20_release_run.rst);
-- no release has passed sign-off in one `make signoff` from an empty build folder: release 1.2's r18
-  (SIGNOFF PASS, 27 checks, own scripts passed) continued r17's checkout and build folder at 132380f
-  and 805b8b4 after a flow change (runs/r17_release_run.rst, runs/r18_release_run.rst), and release
-  1.3's r19 failed;
-- coverage and mutants on release 1.5's RTL were running beside r21 when this README was written;
+- the lock is compared by `signoff lock` in the project checkout, not in the release run's clean
+  checkout, where sign-off finds it not applicable;
 - the testbench restores the mirror controller's timing in two tests with the same five lines
   (tb/mwd_tb.sv, found by the duplicate check), left as they are so that r21's sources stay those
   of its commit;
@@ -185,12 +179,12 @@ Open:
   runs, and a core reset while it runs were not simulated; rewrites wait in the same scoreboard entries
   as writes;
 - the swap round's new slew guard on hold swaps (a swap is undone if a pin goes over its slew limit)
-  made no decision in r18, which needed no hold swap, so it has not been seen to act;
-- no release run of 1.2 on a second host; two runs of one commit give other databases (review
+  made no decision in r18 or r21, which needed no hold swap, so it has not been seen to act;
+- no release run on a second host; two runs of one commit give other databases (review
   L-25), since the database's internal order alone changes detailed routing, so every release run is
-  judged on its own figures. The transmit window at SS is thin in every run so far (+1.0 ps in r17 and r18,
+  judged on its own figures. The transmit window at SS is thin in every run so far (+0.7 ps in r21, +1.0 ps in r17 and r18,
   +0.98 ps in r16, +0.61 ps in r14; review L-34), so a run on another host may miss it;
-- the release run takes about 5 h 50 min of work on this host; on the slower Xeon host of the same
+- the release run takes about 5 h 30 min of work on this host (r21: 02:32 to 07:59); on the slower Xeon host of the same
   machine kind it would take about twice that and go on across sessions (see "Release run time");
 - `test=reset_ports` judges the port readies and valids by level from edge 5, since the bench's home
   agent and local controller drop their own valids at the first edge of a reset, so no handshake at
@@ -247,7 +241,8 @@ The views for the package and top-level owners are generated, not committed. Aft
 build/handoff from the swap round's final database, each in an OpenROAD session of its own, and checks
 each (a Liberty pin for every port, every driven net annotated when a view reads a SPEF, the LEF's pins
 against the pin order and the floorplan); build/handoff/manifest.txt lists them with their sizes and
-the database they came from. The views of release 1.2 are those of the release run r18:
+the database they came from. The views of release 1.5 are those of the release run r21, written in
+its checkout after its `make signoff` (0 steps failed, 0 views missing):
 
 | View | File | Note |
 |---|---|---|
@@ -262,8 +257,8 @@ the database they came from. The views of release 1.2 are those of the release r
 
 Committed in handoff/, each with the line that names its generator and its database: the per-lane
 report (handoff/mwd_lanes.csv, written by `make lanes` inside `make signoff`) and the pin order
-(handoff/mwd_pin_order.csv, `make handoff-pin-order` with the same HANDOFF_DB), both from r18 (the
-pin order equals r17's and release 1.1's). There
+(handoff/mwd_pin_order.csv, `make handoff-pin-order` with the same HANDOFF_DB), both from r21 (the
+pin order equals r18's, r17's and release 1.1's). There
 is no Liberty view at TT. The Liberty views keep only port arcs, so the paths between `cfg_clk` and
 `core_clk` are met inside the block for the skew that the integration notes allow, and the chip must
 keep its pins within it.
