@@ -172,9 +172,9 @@ Open:
   figures (runs/r20_release_run.rst);
 - the lock is compared by `signoff lock` in the project checkout, not in the release run's clean
   checkout, where sign-off finds it not applicable;
-- the testbench restores the mirror controller's timing in two tests with the same five lines
-  (tb/mwd_tb.sv, found by the duplicate check), left as they are so that r21's sources stay those
-  of its commit;
+- the testbench restores the mirror controller's timing and the receive clocks with lines of the
+  same shape in three tests (`stale_training`, `sequence_fault_training` and an earlier one in
+  tb/mwd_tb.sv, found by the duplicate check), left as they are;
 - the credit-wait age rule with a rewrite waiting for a credit, AGE_PERIOD changed while the count
   runs, and a core reset while it runs were not simulated; rewrites wait in the same scoreboard entries
   as writes;
